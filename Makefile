@@ -1,0 +1,96 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+.PHONY: all
+all: detail_place
+
+# ==============================================================================
+# Implementation flow: synthesis to a placed, repaired database
+# ==============================================================================
+
+FLOW_BUILD := $(CURDIR)/build/flow
+FLOW_SCRIPTS := $(CURDIR)/flow/scripts
+FLOW_THREADS := 8
+ORFS_WORK := $(FLOW_BUILD)/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/tufa_aclr/base
+
+FARROW_ORDER ?= 3
+FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
+CELL_AREA ?= 520000
+RTL_FILES ?=
+
+export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS
+export FLOW_ROOT := $(CURDIR)
+export MACRO_VIEWS := $(FLOW_BUILD)/macros
+
+ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(ORFS_WORK) \
+	PROJECT_ROOT=$(CURDIR) FARROW_ORDER=$(FARROW_ORDER) \
+	$(if $(strip $(RTL_FILES)),RTL_FILES="$(abspath $(RTL_FILES))")
+
+# Each stage reads the previous database and writes its own.
+define openroad_stage
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "stage $(1): $$(date -u +%FT%TZ)"
+	cd $(FLOW_BUILD) && SECONDS=0 && \
+	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/$(1).tcl 2>&1 | tee logs/$(1).log && \
+	echo "stage $(1) took $$SECONDS s" | tee -a logs/$(1).log
+endef
+
+.PHONY: macro_views synth floorplan grid taps scan global_place detail_place \
+	global_route floorplan_trial check_floorplan flow_image clean_flow
+
+macro_views: $(MACRO_VIEWS)/.done
+$(MACRO_VIEWS)/.done: flow/macro_views.py
+	python3 flow/macro_views.py --pdk-root $(PDK_ROOT) --out $(MACRO_VIEWS)
+	touch $@
+
+synth: $(FLOW_BUILD)/1_synth.odb
+$(FLOW_BUILD)/1_synth.odb: $(MACRO_VIEWS)/.done flow/config.mk $(wildcard rtl/*.sv) $(FUNC_SDC)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	SECONDS=0 && $(ORFS_MAKE) clean_synth synth 2>&1 | tee $(FLOW_BUILD)/logs/synth.log && \
+	echo "stage synth took $$SECONDS s" | tee -a $(FLOW_BUILD)/logs/synth.log
+	cp $(ORFS_RESULTS)/1_synth.odb $@
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
+	cp $(ORFS_WORK)/reports/sky130hd/tufa_aclr/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
+
+floorplan: $(FLOW_BUILD)/2_floorplan.odb
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/load.tcl
+	$(call openroad_stage,floorplan)
+
+grid: $(FLOW_BUILD)/3_grid.odb
+$(FLOW_BUILD)/3_grid.odb: $(FLOW_BUILD)/2_floorplan.odb flow/scripts/grid.tcl
+	$(call openroad_stage,grid)
+
+taps: $(FLOW_BUILD)/4_taps.odb
+$(FLOW_BUILD)/4_taps.odb: $(FLOW_BUILD)/3_grid.odb flow/scripts/taps.tcl
+	$(call openroad_stage,taps)
+
+scan: $(FLOW_BUILD)/5_scan.odb
+$(FLOW_BUILD)/5_scan.odb: $(FLOW_BUILD)/4_taps.odb flow/scripts/scan.tcl
+	$(call openroad_stage,scan)
+
+global_place: $(FLOW_BUILD)/6_global_place.odb
+$(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/5_scan.odb flow/scripts/global_place.tcl
+	$(call openroad_stage,global_place)
+
+detail_place: $(FLOW_BUILD)/7_detail_place.odb
+$(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/6_global_place.odb flow/scripts/detail_place.tcl
+	$(call openroad_stage,detail_place)
+
+global_route: $(FLOW_BUILD)/8_global_route.odb
+$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_detail_place.odb flow/scripts/global_route.tcl flow/scripts/route_layers.tcl
+	$(call openroad_stage,global_route)
+
+check_floorplan: $(FLOW_BUILD)/7_detail_place.odb
+	openroad -no_init -exit -python scripts/check_floorplan.py $<
+
+flow_image: $(FLOW_BUILD)/8_global_route.odb
+	cd $(FLOW_BUILD) && xvfb-run -a openroad -no_init -exit -gui $(FLOW_SCRIPTS)/image.tcl 2>&1 | tee logs/image.log
+
+floorplan_trial: global_route check_floorplan flow_image
+
+clean_flow:
+	rm -rf $(FLOW_BUILD)/[0-9]_* $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(ORFS_WORK)
+
+# ==============================================================================

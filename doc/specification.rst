@@ -1,0 +1,410 @@
+=========================
+tufa-aclr specification
+=========================
+
+tufa-aclr measures the adjacent-channel leakage ratio (ACLR) of the transmitter from the observation receiver. It captures 512 samples of the observed PA output and of the predistortion reference, aligns the reference to the observation with a Farrow fractional delay and a complex gain, subtracts it, and transforms the residual and the aligned reference. Bin powers are accumulated over several captures. Noise captures, taken in idle symbols, give the noise floor, and the reduce unit turns channel sums into the lower and upper ACLR in fixed-point dB.
+
+The block is flat: one level, ``tufa_aclr``, on sky130hd, with seven SRAM macros. Ports, registers and the outcome of every collision are in the interface description (``doc/interface.rst``). This document gives the operation, the number formats of every datapath stage, the budgets and the physical plan.
+
+Conventions
+===========
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic shift right, which rounds toward minus infinity. ``sat(x, w)`` clips ``x`` to the range of a ``w``-bit signed number, and ``usat(x, w)`` clips to a ``w``-bit unsigned number. A complex word in a capture buffer holds I in bits 31:16 and Q in bits 15:0. ``Qm.n`` names a signed format with ``m`` integer bits (sign included) and ``n`` fraction bits.
+
+The reference model (``model/aclr_model.py``) implements this section bit for bit, and the testbench compares the RTL with it.
+
+Clocks, resets and modes
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Frequency
+     - Period in the SDC
+     - Use
+   * - core_clk
+     - core_clk
+     - 92.16 MHz
+     - 10.850 ns
+     - every unit but the register block
+   * - reg_clk
+     - reg_clk
+     - 46.08 MHz
+     - 21.700 ns
+     - register block; generated clock, divide by 2 of core_clk, defined on its port
+   * - shift
+     - core_clk, reg_clk
+     - 25 MHz
+     - 40.000 ns
+     - scan shift, both ports driven by the tester
+
+core_clk is the radio's 368.64 MHz sample-clock PLL divided by four. reg_clk is divided from core_clk outside the block, with its rising edges on every other rising edge of core_clk. The two clocks are one family, so paths between them are timed by STA with one core_clk period and need no synchronizer. This holds only if every signal that crosses is a level that is stable for a whole reg_clk period. Two rules keep it so.
+
+* A core-to-register event (done, overrun, saturation, overflow, capture done) sets a sticky bit in the core domain. The register block reads the bit as a level and clears it with a write-1-to-clear command.
+* A register-to-core command (start, abort, load, write-1-to-clear, window access) is held as a level for one reg_clk period and acts on exactly one core_clk edge. The core finds that edge from a phase flag, which is the reg_clk-domain toggle bit sampled in the core domain.
+
+The chip must keep the arrival of reg_clk at its port within the window given in the integration notes of the interface description. The functional SDC applies that window as source latency on reg_clk.
+
+Resets
+------
+
+Each domain has an active-low reset port (``core_rst_n``, ``reg_rst_n``). Both edges of a reset pass a two-flop synchronizer (``reset_sync``) in the domain that uses it, and every flop of the domain is reset synchronously from the synchronizer's output. A reset therefore takes effect on one clock edge for the whole domain and never changes a flop between edges. Each domain also sees the other domain's reset through a ``reset_sync`` of its own. In test mode the raw port drives the reset, so the tester controls it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Clears
+     - Leaves unchanged
+   * - core_rst_n
+     - sequencer (busy, state), capture, align, transform, accumulate and reduce pipelines, shadow configuration, tracking state (gain 1.0, delay 0), sticky events, results, drop count
+     - register-block configuration, SRAM contents (an access in flight at the reset edge may or may not complete)
+   * - reg_rst_n
+     - register-block configuration (to defaults), IRQ enables, the AXI4-Lite slave, done_irq
+     - everything in the core domain: a running measurement finishes with the configuration it copied at its start, and tables are not written
+
+While the core reset, or its release, is visible in the reg_clk domain, the register block answers SLVERR to every access that needs the core (memory windows, status, events, results, commands) and drives nothing into the core. While the register reset is visible in the core domain, the core ignores every register-side request. Flops that drive the other domain are reset from their own domain's synchronized reset, so a reset changes a crossing only at a clock edge.
+
+Each reset must be held low for at least 8 reg_clk cycles (16 core_clk cycles, 173.6 ns) with both clocks running. That covers the own synchronizer (2 cycles), the other domain's synchronizer (2 reg_clk cycles), the clearing edge and the abort of a register access in flight, with margin. Resets of any length from that minimum up are tested alone and together.
+
+Modes
+-----
+
+``func`` has test_mode = 0 and scan_en = 0 by case analysis. ``shift`` has test_mode = 1, scan_en = 1 and both clocks at 40 ns. Each mode has its own SDC (``constraints/func.sdc``, ``constraints/shift.sdc``). Each unit has its own clock gate (sky130_fd_sc_hd__sdlclkp behind ``clock_gate``), whose test enable is scan_en or test_mode.
+
+Measurement
+===========
+
+A measurement runs from a START command to the done event. START copies the configuration registers into shadow registers, clears the three spectra (512 cycles) and arms the trigger. Each trigger then starts a capture of the kind the idle flag gives:
+
+* tdd_idle = 0: a pair capture. Observation and reference are captured, the align pass subtracts the aligned reference, both buffers are transformed, and the residual and reference bin powers are added into SPEC_RES and SPEC_REF.
+* tdd_idle = 1: a noise capture. Only the observation is captured, the window pass windows it in place, and one transform adds its bin powers into SPEC_NOISE.
+
+A trigger is ignored when the count of its kind is already complete. When both counts are complete, reduce computes the results and the done event is set. The capture counts are powers of two: 2^PAIR_LOG2 pair captures and 2^NOISE_LOG2 noise captures, each log from 0 to 7.
+
+A trigger that arrives while the engine is processing (clear, capture, align, transform, accumulate, reduce) is dropped. It increments the drop count and sets the overrun event. A trigger while the engine is idle, with no measurement running, is ignored and not counted. ABORT returns the engine to idle from any state; the spectra are then undefined and no done event is set.
+
+Trigger and capture
+===================
+
+tdd_trigger and tdd_idle are sampled on every core_clk edge. A trigger is an edge at which tdd_trigger is sampled 1 after it was sampled 0 at the edge before; tdd_idle is taken at that same edge (edge T).
+
+The block counts valid observation samples and valid reference samples from the START command, each with its own 16-bit counter that wraps. Pairing is by count, so it does not depend on the phase of the trigger or of either valid.
+
+* Reference: the capture takes the first 512 reference samples sampled after edge T. Let r0 be the count of the first one.
+* Observation, pair capture: the capture takes the 512 observation samples with counts r0 + OBS_DELAY to r0 + OBS_DELAY + 511 (modulo 2^16). OBS_DELAY is 2 to 4095, and smaller values act as 2, so the first observation sample is always ahead of the counter.
+* Observation, noise capture: the first 512 observation samples sampled after edge T.
+
+Both streams must run at the same average rate, as they do at 61.44 Msps. Each capture buffer word is written as
+
+.. code-block:: text
+
+   CAP_OBS[j] = { obs_i << 2, obs_q << 2 }      observation, Q1.15 in 16 bits
+   CAP_REF[i] = { ref_i, ref_q }                reference, Q1.15
+
+Capture writes through port 0 of each capture buffer. A register window access that is granted while the engine is armed owns port 0 of its memory for one core cycle. A sample that capture must write in that cycle waits in a two-entry skid buffer and is written in the next free cycle, so no sample is lost and the access is not disturbed. Samples arrive in at most two of every three cycles and window slots are at least four cycles apart, so two entries are enough.
+
+Align pass (pair capture)
+=========================
+
+The align pass runs once per pair capture, over n = 0 to 511, one sample per cycle. It reads CAP_OBS and CAP_REF through port 1, and writes the windowed residual to CAP_OBS and the windowed aligned reference to CAP_REF through port 0, in place.
+
+Delay and tracking state
+------------------------
+
+The tracking state persists across captures and measurements. It is set by core reset (gain 1.0, delay 0) and by the LOAD_TRACK command (from GAIN_INIT_I, GAIN_INIT_Q and DELAY_INIT).
+
+.. list-table::
+   :header-rows: 1
+
+   * - State
+     - Format
+     - Range
+   * - gain accumulator ``gain_acc_i``, ``gain_acc_q``
+     - 32-bit signed, Q2.30
+     - [-2, 2), saturating
+   * - delay accumulator ``delay_acc``
+     - 28-bit signed, Q4.24 (samples)
+     - [-8, 8), saturating
+
+The gain used in the datapath is ``g = gain_acc >>> 14`` (18-bit, Q2.16). At the start of each align pass the delay is rounded to an integer read offset and the pass limits are set:
+
+.. code-block:: text
+
+   D  = (delay_acc + 2**23) >>> 24                  integer offset, -8 to 8
+   lo = max(-2**27,     (D - 1) << 24)
+   hi = min(2**27 - 1, ((D + 1) << 24) - 1)
+
+During the pass the fractional delay ``mu = (delay_acc - (D << 24)) >>> 9`` (16-bit, Q1.15) stays within [-1, 1), because every delay update saturates at ``lo`` and ``hi``. The next pass rounds again, so the integer part follows a drifting delay from pass to pass without wind-up. The offset is kept within 8 samples so that the in-place writes never overtake the reference reads (see below); capture's OBS_DELAY removes the coarse delay.
+
+Farrow interpolator
+-------------------
+
+FARROW_ORDER (N, parameter of the top, 2 to 4, default 3) sets the order. The taps of sample n are ``T[k] = x[n - D - k]`` for k in the tap set below, where x is the reference in CAP_REF and a tap outside 0 to 511 reads as zero. The polynomial through the points (k, T[k]) has the coefficients ``c[j] = sat((sum over k of H[j][k] * T[k]) >>> 14, 18)``, computed separately for I and Q. H is the inverse of the Vandermonde matrix of the tap set, times 2^14, rounded to the nearest integer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N
+     - Taps k
+     - H rows c0 to cN (one entry per tap, in tap order)
+   * - 2
+     - -1, 0, 1
+     - [0, 16384, 0]; [-8192, 0, 8192]; [8192, -16384, 8192]
+   * - 3
+     - -1, 0, 1, 2
+     - [0, 16384, 0, 0]; [-5461, -8192, 16384, -2731]; [8192, -16384, 8192, 0]; [-2731, 8192, -8192, 2731]
+   * - 4
+     - -2, -1, 0, 1, 2
+     - [0, 0, 16384, 0, 0]; [1365, -10923, 0, 10923, -1365]; [-683, 10923, -20480, 10923, -683]; [-1365, 2731, 0, -2731, 1365]; [683, -2731, 4096, -2731, 683]
+
+The subfilters depend only on the reference, so they sit outside the tracking loop. Horner's rule evaluates the polynomial and its derivative in mu, per component, each step saturating to 18 bits:
+
+.. code-block:: text
+
+   v = c[N]; dv = 0
+   for j = N-1 down to 0:
+       dv = sat(((dv * mu) >>> 15) + v, 18)        uses v before its update
+       v  = sat(((v * mu) >>> 15) + c[j], 18)
+   y  = sat(v, 16)                                   interpolated reference, Q1.15
+   yd = dv                                           derivative, Q3.15
+
+Gain, subtraction and window
+----------------------------
+
+With o the observation word of sample n (CAP_OBS[n]) and g the gain that sample n sees:
+
+.. code-block:: text
+
+   a_i  = sat((g_i * y_i  - g_q * y_q ) >>> 16, 16)     aligned reference
+   a_q  = sat((g_i * y_q  + g_q * y_i ) >>> 16, 16)
+   ad_i = sat((g_i * yd_i - g_q * yd_q) >>> 16, 18)     gain-weighted derivative
+   ad_q = sat((g_i * yd_q + g_q * yd_i) >>> 16, 18)
+   e_i  = sat(o_i - a_i, 16)                            residual
+   e_q  = sat(o_q - a_q, 16)
+
+   CAP_OBS[n] = { (e_i * w[n]) >>> 16, (e_q * w[n]) >>> 16 }
+   CAP_REF[n] = { (a_i * w[n]) >>> 16, (a_q * w[n]) >>> 16 }
+
+w[n] is the window coefficient, 16-bit unsigned Q0.16, from WINDOW word n >> 1: bits 15:0 for even n and bits 31:16 for odd n.
+
+Delayed-LMS update
+------------------
+
+Each sample carries an update enable beside its data down the loop pipeline. It is 1 when every tap of the sample lies inside 0 to 511, and it is registered at the subtraction stage next to the observation sample register. A sample with the enable at 0 makes no update.
+
+.. code-block:: text
+
+   if enable and GAIN_UPDATE:
+       dg_i = e_i * y_i + e_q * y_q                      Q2.30
+       dg_q = e_q * y_i - e_i * y_q
+       gain_acc_i = sat(gain_acc_i + (dg_i >>> GAIN_SHIFT), 32)
+       gain_acc_q = sat(gain_acc_q + (dg_q >>> GAIN_SHIFT), 32)
+   if enable and DELAY_UPDATE:
+       dd = e_i * ad_i + e_q * ad_q                      LSB taken as 2^-24 sample
+       delay_acc = min(max(delay_acc + (dd >>> DELAY_SHIFT), lo), hi)
+
+The gain update is the complex LMS step e times the conjugate of the regressor y. The delay update is the real part of e times the conjugate of the gain-weighted derivative, which is the gradient of the squared residual in mu, so a positive step moves the delay toward a smaller residual.
+
+Loop latency
+------------
+
+The update is delayed by the loop pipeline, and the model applies exactly these delays. Sample n enters the Horner evaluation in cycle n of the pass. The update of sample m is in the accumulators from cycle m + L on, where L = 3N + 10 (19 for N = 3).
+
+* Sample n reads mu at its entry, so it sees the delay updates of samples 0 to n - L.
+* Sample n reads g at the gain multiply, 3N cycles after entry, so it sees the gain updates of samples 0 to n - 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop segment
+     - Cycles, N = 3
+   * - Horner evaluation, N steps of multiply (2) and add with saturation (1)
+     - 9
+   * - complex gain multiply (2) and sum with saturation (1)
+     - 3
+   * - subtraction from the observation
+     - 1
+   * - error times regressor or derivative: multiply (2), sum (1), shift (1)
+     - 4
+   * - accumulate with saturation (1), accumulator register (1)
+     - 2
+   * - total L
+     - 19
+
+The architecture limits the loop to 28 cycles. N = 4 gives 22, N = 2 gives 16.
+
+Memory order
+------------
+
+The pass reads reference word n - D + 1 (the newest tap for N = 3; n - D + 2 for N = 4) a few cycles before sample n enters, and writes the aligned reference to word n about L + 4 cycles after. A word is read for the last time as the oldest tap of sample n = word + D + 2 (N = 3), that is, at most 10 cycles after its own sample slot, while its write comes at least 20 cycles after. With |D| at most 8 the write never overtakes a read, and no word is read and written in the same cycle.
+
+Window pass (noise capture)
+===========================
+
+.. code-block:: text
+
+   CAP_OBS[n] = { (o_i * w[n]) >>> 16, (o_q * w[n]) >>> 16 }      n = 0 .. 511
+
+Transform
+=========
+
+Each transform is an in-place 512-point radix-2 decimation-in-frequency transform of one capture buffer, with natural-order input and bit-reversed output. It runs nine stages, s = 0 to 8, one butterfly every two cycles. The order of butterflies within a stage is free, since they touch disjoint words. Stage s reads words that stage s - 1 writes late in its pass, so each stage waits until the previous one has drained.
+
+.. code-block:: text
+
+   half = 256 >> s
+   for group in 0 .. 2**s - 1, j in 0 .. half - 1:
+       i0 = group * 2 * half + j;  i1 = i0 + half;  k = j << s
+       A = X[i0];  B = X[i1];  W = TWIDDLE[k]          W_i = bits 31:16, W_q = bits 15:0, Q1.15
+       S = A + B;  Dd = A - B                          17-bit per component
+       if bit s of the schedule is 1:  S = S >>> 1;  Dd = Dd >>> 1
+       else:                           S = sat(S, 16); Dd = sat(Dd, 16)
+       X[i0] = S
+       X[i1] = { sat((Dd_i * W_i - Dd_q * W_q + 2**14) >>> 15, 16),
+                 sat((Dd_i * W_q + Dd_q * W_i + 2**14) >>> 15, 16) }
+
+A saturation (any ``sat`` that clips) sets the saturation event. The scaling schedule is SCALE_PAIR for both transforms of a pair capture and SCALE_NOISE for a noise capture. The twiddle table holds ``TWIDDLE[k] = exp(-j 2 pi k / 512)`` for k = 0 to 255, written by software; the model and the bench use round(32767 cos) and round(-32767 sin), but the transform uses whatever the table holds, so k = 0 is multiplied by 32767/32768 as written.
+
+After stage 8, word a holds bin bitreverse9(a). The stage-8 results are written back to the buffer and also go straight to accumulate.
+
+Accumulate
+==========
+
+Every stage-8 output X at address a adds its power into the spectrum of its transform (SPEC_RES for the residual, SPEC_REF for the aligned reference, SPEC_NOISE for a noise capture) by read-modify-write through the spectrum's port 1 (read) and port 0 (write):
+
+.. code-block:: text
+
+   bin = bitreverse9(a)
+   p   = X_i * X_i + X_q * X_q                        unsigned, at most 2^31
+   SPEC[bin] = usat(SPEC[bin] + (p >> PSHIFT), 32)
+
+PSHIFT is PSHIFT_PAIR or PSHIFT_NOISE, 0 to 15. A sum that clips at 2^32 - 1 sets the overflow event. Each bin is touched once per transform, so there is no read-after-write hazard. The capture-done event is set when the last accumulate write of a capture is done.
+
+Reduce
+======
+
+Reduce runs once when both capture counts are complete. It sums each channel's bin range from the three spectra, removes the noise floor, and converts the ratio to dB.
+
+Ranges
+------
+
+A range is a start bin (0 to 511) and a length (0 to 512). Its bins are ``(start + i) mod 512`` for i = 0 to length - 1, so a range may wrap past bin 511 to bin 0. A length of 0 gives an empty range, whose sums are 0. Bin 0 is DC, bins 1 to 255 are positive frequencies and bins 257 to 511 are negative ones.
+
+Sums and scaling
+----------------
+
+For a range r, R(r), F(r) and Z(r) are the sums of SPEC_RES, SPEC_REF and SPEC_NOISE over its bins (41-bit unsigned). A spectrum word holds the true mean power divided by 2^e, where
+
+.. code-block:: text
+
+   e_pair  = 2 * popcount(SCALE_PAIR)  + PSHIFT_PAIR  - PAIR_LOG2
+   e_noise = 2 * popcount(SCALE_NOISE) + PSHIFT_NOISE - NOISE_LOG2
+
+The transforms' halvings scale power by 4 each, and the capture count is a power of two, so normalization is a shift. The noise sum must be brought to the residual's scale before the subtraction. Both are brought to the coarser scale, so the subtraction never needs more than 41 bits:
+
+.. code-block:: text
+
+   e = max(e_pair, e_noise)
+   for channel c in (lower, upper):
+       A = R(c) >> (e - e_pair)
+       B = Z(c) >> (e - e_noise)
+       clamp[c] = B > A
+       P[c] = 0 if clamp[c] else A - B             exponent e
+   P_main = F(main)                                exponent e_pair
+
+For example, with SCALE_PAIR halving in all nine stages, SCALE_NOISE in six, both power shifts 0 and one capture of each, e_pair = 18 and e_noise = 12. A lower-channel residual sum of 10 and a noise sum of 64 (which is 1 at the residual's scale) give P = 10 - (64 >> 6) = 9.
+
+Logarithm
+---------
+
+log2 of a positive sum P (up to 41 bits) is computed without a multiplier, in Q6.16:
+
+.. code-block:: text
+
+   k = position of the leading one of P                    0 .. 40
+   Z = (P << (23 - k)) if k <= 23 else (P >> (k - 23))     24 bits, Z in [2^23, 2^24)
+   F = 0
+   for i = 1 .. 16:
+       t = Z + (Z >> i)
+       if t < 2**24:  Z = t;  F = F + C[i]
+   L(P) = (k << 16) + 65536 - F
+
+   C[1..16] = 38336, 21098, 11136, 5732, 2909, 1466, 736, 369,
+              184, 92, 46, 23, 12, 6, 3, 1                 round(2^16 log2(1 + 2^-i))
+
+The loop multiplies Z toward 2 by factors (1 + 2^-i), so log2 of the mantissa is 1 less the sum of their logarithms. The error is within a few units of 2^-16.
+
+dB result
+---------
+
+.. code-block:: text
+
+   for c in (lower, upper):
+       if P_main == 0:  ACLR[c] = -32768               main_zero
+       elif P[c] == 0:  ACLR[c] = 32767                lower_zero or upper_zero
+       else:
+           d = (L(P_main) + (e_pair << 16)) - (L(P[c]) + (e << 16))     signed, Q.16 log2
+           ACLR[c] = sat((d * 49321 + 2**21) >>> 22, 16)                 dB in Q8.8
+
+49321 is round(2^14 * 10 log10 2). The product is formed by shift and add over several cycles, since reduce has no multiplier. ACLR is the main-channel reference power over the noise-corrected residual power in the channel, so a clean transmitter gives a large positive number.
+
+Sequencer and throughput
+========================
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Pair (cycles)
+     - Noise (cycles)
+   * - capture, 512 samples at 61.44 Msps (2 of 3 cycles), OBS_DELAY at most 64
+     - 768 + 96
+     - 768
+   * - align or window pass, 512 samples plus fill
+     - 552
+     - 552
+   * - transform, 9 stages of 512 cycles plus a 16-cycle drain each
+     - 4,752
+     - 4,752
+   * - second transform
+     - 4,752
+     -
+   * - accumulate tail and sequencing
+     - 70
+     - 70
+   * - total
+     - 10,990
+     - 6,142
+   * - limit
+     - 12,500
+     - 7,000
+
+The figures count from the trigger edge to the last accumulate write of the capture. The testbench measures them from the ports, from trigger to the rise of done_irq with only the capture-done interrupt enabled, which adds the interrupt's own latency of a few cycles.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Port 0 (1RW)
+     - Port 1 (1R)
+   * - CAP_OBS, CAP_REF (u_cap_obs, u_cap_ref)
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - capture, align and butterfly writes, register window
+     - align and butterfly reads
+   * - SPEC_RES, SPEC_REF, SPEC_NOISE (u_spec_res, u_spec_ref, u_spec_noise)
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - accumulate writes, clear, register window
+     - accumulate and reduce reads
+   * - TWIDDLE, WINDOW (u_twiddle, u_window)
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - register window
+     - transform and window reads
+
+Read data leaves the macro about half a cycle late, after the falling edge, so every read port is captured by a flop at the macro face (inside ``sram_512x32`` and ``sram_256x32``) with no logic in between. The macros have typical views only, so every figure on an SRAM path is an estimate. A write never meets a read of the same address in the same cycle. Port-0 ownership is decided in the core domain in one cycle, as the interface description states.

@@ -1,0 +1,33 @@
+# Synthesis settings for tufa_aclr, read by the ORFS make flow
+export DESIGN_NAME = tufa_aclr
+export DESIGN_NICKNAME = tufa_aclr
+export PLATFORM = sky130hd
+export NUM_CORES = 8
+
+# sources
+PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
+FARROW_ORDER ?= 3
+FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
+MACRO_VIEWS ?= $(PROJECT_ROOT)/build/flow/macros
+RTL_PACKAGES = $(shell grep -l '^[[:space:]]*package[[:space:]]' $(PROJECT_ROOT)/rtl/*.sv)
+RTL_FILES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(wildcard $(PROJECT_ROOT)/rtl/*.sv))
+
+export VERILOG_FILES = $(RTL_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = FARROW_ORDER $(FARROW_ORDER)
+export SDC_FILE = $(FUNC_SDC)
+
+# SRAM views
+export ADDITIONAL_LEFS = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef \
+                         $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+export ADDITIONAL_LIBS = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib \
+                         $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+
+# mapping
+# The area script still maps for delay, and without the adder map or
+# Yosys' own ABC pass the adders come out much faster at the slow corner.
+export SYNTH_HIERARCHICAL = 1
+export ABC_AREA = 1
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 10850

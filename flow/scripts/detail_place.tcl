@@ -1,0 +1,32 @@
+# Detailed placement with repair at both corners
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+open_stage 6_global_place.odb
+
+set_routing_layers -signal met1-met4 -clock met3-met4
+estimate_parasitics -placement
+report_slack "after global placement"
+
+# ports and electrical rules
+buffer_ports
+repair_design -verbose
+
+# conb_1 beside some cells breaks npc.2
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+estimate_parasitics -placement
+report_slack "after repair_design"
+
+# timing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_slack "after repair_timing"
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+report_design_area
+
+save_stage 7_detail_place.odb

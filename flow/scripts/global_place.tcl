@@ -1,0 +1,20 @@
+# Global placement
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+open_stage 5_scan.odb
+
+# ties
+# One tie cell per load keeps tie nets short.
+set tie_library [get_name [get_property [lindex [get_lib_cells */sky130_fd_sc_hd__conb_1] 0] library]]
+repair_tie_fanout $tie_library/sky130_fd_sc_hd__conb_1/LO
+repair_tie_fanout $tie_library/sky130_fd_sc_hd__conb_1/HI
+
+# The placer reads the routing layer adjustments too. Here it gets only the
+# signal layers, and the heavier adjustments wait for global routing.
+set_routing_layers -signal met1-met4 -clock met3-met4
+
+# A density of 0.5 without routability mode spread the logic of a flat
+# block with six SRAMs enough to route.
+global_placement -density 0.5 -timing_driven -pad_left 1 -pad_right 1
+
+report_design_area
+save_stage 6_global_place.odb
