@@ -21,6 +21,7 @@ set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks reg_clk] -hold
 set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks core_clk] -setup 0.55
 set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks core_clk] -hold 0.30
 
+# propagated once the flow has built the tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -29,7 +30,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# drivers and loads
+# drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_transition 1.0 [current_design]
@@ -94,10 +95,10 @@ set_output_delay {*}$core_outside -max 2.17 $scan_outputs
 set_output_delay {*}$core_outside -min 0.0 $scan_outputs
 
 # resets
-# core_rst_n is asynchronous to both clocks and reaches only the first stages
-# of the reset_sync in each domain. Its wire is bounded to half a core_clk
-# period so that both domains see a change within one core_clk cycle of each
-# other.
+# core_rst_n is asynchronous to both clocks and reaches only the first stage
+# of a reset_sync in each domain. The path is bounded to half a core_clk
+# period, so the two first stages see a change less than one core_clk period
+# apart.
 set_max_delay -ignore_clock_latency 5.0 -from [get_ports core_rst_n]
 
 # Hold has no meaning for an asynchronous input whose first stage resolves it.

@@ -18,6 +18,7 @@ set_clock_uncertainty -from [get_clocks core_clk] -to [get_clocks reg_clk] -hold
 set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks core_clk] -setup 0.55
 set_clock_uncertainty -from [get_clocks reg_clk] -to [get_clocks core_clk] -hold 0.30
 
+# propagated once the flow has built the tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
@@ -26,7 +27,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
-# drivers and loads
+# drivers, loads and slew
 set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_max_transition 1.0 [current_design]

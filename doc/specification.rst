@@ -408,3 +408,94 @@ Memories
      - transform and window reads
 
 Read data leaves the macro about half a cycle late, after the falling edge, so every read port is captured by a flop at the macro face (inside ``sram_512x32`` and ``sram_256x32``) with no logic in between. The macros have typical views only, so every figure on an SRAM path is an estimate. A write never meets a read of the same address in the same cycle. Port-0 ownership is decided in the core domain in one cycle, as the interface description states.
+
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization is the standard-cell area (logic, buffers, clock tree, scan and spares, without fill, decap or taps) over the core area less the macros and the keep-out. The target is 45%. The outline is a 1.5:1 rectangle, W = 1.5 H, with a square keep-out of side H/5 in the southeast corner, so
+
+.. code-block:: text
+
+   1.5 H^2 - (H/5)^2 = A_cells / 0.45 + A_macros
+   A_macros = 5 x 683.10 x 416.54 + 2 x 479.78 x 397.50 = 1,804,100 um^2
+
+With the planned 0.52 mm² of cells this gives H = 1,424 um and W = 2,136 um (3.04 mm²), a keep-out of 285 um on a side, and 1.156 mm² for the standard cells. The outline is fixed again from the measured cell area at RTL freeze. The floorplan script takes the cell area as its input and derives the outline by this formula.
+
+Macro placement
+---------------
+
+Every face of both macro types carries signal pins (on the 2 KB macro, 72 on the south face, 35 on the north, 10 on the west and 6 on the east), and the macros block met1 to met4, so each face needs a channel of about 60 um. The seven macros fit only as three unrotated columns, 60 um apart:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Column
+     - Macros, north to south
+     - Orientation
+     - Logic beside it
+   * - west
+     - CAP_REF, CAP_OBS, with a band of about 470 um between them
+     - CAP_REF MX, CAP_OBS R0, so both read ports face the band
+     - capture at the north and south edges, align and transform in the band and the west channel
+   * - middle
+     - SPEC_RES, SPEC_REF, SPEC_NOISE
+     - the end macros turn their 35-pin read face to the die edge
+     - accumulate in the channel west of the column and between the spectra
+   * - east
+     - TWIDDLE, WINDOW, above the keep-out
+     - R0
+     - reduce and the register block in the south strip west of the keep-out
+
+The middle column is 3 x 416.54 + 2 x 60 = 1,370 um tall, which leaves about 27 um at the north and south edges. No other column of three fits, and that column cannot stand beside the keep-out (1,370 + 285 > 1,424). The west column with the band is 2 x 416.54 + 470 = 1,303 um. Across the die the columns take 683.1 + 60 + 683.1 + 60 + 479.8 = 1,966 um of the 2,136 um width.
+
+The align multipliers sit in the west band and the channels around it. Table reads cross the middle column through its channels, so they are requested ahead, as the three-cycle read latency allows.
+
+Keep-out and layers
+-------------------
+
+The keep-out is a hard placement blockage and a routing blockage on met1 to met3, reserved for the chip's process and temperature monitor. Signals route on met1 to met4, and met5 carries only the power grid.
+
+Pins
+----
+
+Observation pins are on the west edge beside CAP_OBS, reference pins on the north edge above CAP_REF. The TDD, AXI4-Lite, interrupt, clock, reset and test pins are on the south edge between the middle column and the keep-out. Each interface has a register stage at its edge.
+
+Power grid and IR drop
+======================
+
+The grid is met1 follow-pins, met4 straps and met5 straps, with met5 straps over the macros joined to their supply pins (vccd1, vssd1). The block is fed at the ends of its met5 straps on the west and east edges, where the chip grid meets it, and these points are the sources of the IR check.
+
+The static IR drop limit is 3% per rail (54 mV at 1.8 V), taking 8 mW for each SRAM (56 mW) and the logic's power from the workload. For about 130 mW in all, a rail carries about 72 mA. A met5 strap of length W fed at both ends, with its current drawn evenly along it, drops I R / 8 at its middle. With 3.2 um straps at a 60 um pitch per rail (about 23 straps a rail), each carries about 3 mA and has R = 0.0285 x 2,136 / 3.2 = 19 ohm, so its middle drops about 7 mV (0.4%). The rest of the budget is left for met4, the vias and the follow-pins.
+
+Clock tree
+==========
+
+core_clk and reg_clk enter on the south edge between the middle column and the keep-out. The tree of core_clk serves about 5,000 flops and the fourteen SRAM clock pins; each SRAM clock pin is balanced with the face flops that capture its read data. Each unit's clock gate sits at the root of its branch, so gated branches are balanced against the free ones. The SDC is sourced again after the tree, so that port budgets count from the real mean arrival at the port registers.
+
+Scan
+====
+
+Full scan with eight chains, stitched by location after global placement: chains 0 to 6 on core_clk and chain 7 on reg_clk, so no chain mixes clocks. No chain ends on a synchronizer's first stage. In shift mode test_mode opens every clock gate and hands each reset to its raw port.
+
+Spare cells
+===========
+
+Spare groups are 2.5 to 3% of the standard-cell area. Each group has NAND, NOR and inverter gates, a multiplexer, a buffer, a delay cell and a scan flop. Groups are placed after global placement on a grid such that no point of the standard-cell area is more than 80 um from a group. A square grid of pitch p leaves at most p / 1.41 to the nearest group, so p is at most 113 um, and the channels between macros need extra groups. About 170 groups of about 85 um² give 2.5 to 2.8% of the cell area. Spare flops near the align unit hang on the align unit's own clock leaf and chain, and those near the registers on reg_clk.
+
+Stepping B
+==========
+
+Rev A ships without the two changes below, and rev B applies them as metal-only scripts on rev A's routed database, using spare cells only.
+
+1. The gain and delay accumulators hold on any sample whose observation I or Q lies within 1/64 of full scale. The compare reads the named observation sample registers at the subtraction stage (``subtract_obs_i``, ``subtract_obs_q``), and its result, through two spare flops, gates the named update enable (``subtract_update_enable``) into the next enable stage. That costs about 25 gates and 2 flops.
+2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero (``clamp_strobe_lower``, ``clamp_strobe_upper``). It costs one spare flop, its set and clear gates and one term in the read data.
+
+Each change has an RTL patch in eco/, a proof against the patched RTL, its own sign-off configuration with a [frozen] table, and an empty XOR of the front-end layers against rev A.
+
+Verification
+============
+
+The testbench (``tb/tufa_aclr_tb.sv``) is self-checking and was written from this specification and the interface description, not from the RTL. It reads test cases that the reference model generates (``model/make_cases.py`` writes ``tests/cases/``) and compares spectra, results and tracking state bit for bit. Its runs cover a sustained workload, which prints the throughput figures and gives the activity for power, tracking, registers and collisions, clock-domain events, resets, overrun and limits. Sign-off is the installed ``signoff`` command with ``signoff/tufa_aclr.toml``.

@@ -1,0 +1,91 @@
+=====================
+Design review results
+=====================
+
+The plan was reviewed twice before design work, by reviewers who had only the requirements and the plan. Each row is a failing case that they showed, with its fix and the test or run that covers it. Bench runs are named by their plusargs (``+test=NAME``) in ``tb/tufa_aclr_tb.sv``.
+
+First review
+============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The core reset is held while reg_clk runs. A window access is answered OKAY while the logic behind port 0 is in reset, a register reset during a TWIDDLE write changes the macro's inputs inside its setup window, and a register reset during a transform changes the running configuration.
+     - high
+     - Each domain sees the other's reset through its own synchronizer. The register block answers SLVERR to every access that needs the core while the core reset is visible, the core takes shadow copies of its configuration at START and ignores register requests during a register reset, and crossing flops reset synchronously.
+     - bench run ``resets``
+   * - R2
+     - reg_clk samples on every other core edge, so a one-cycle done pulse is lost about half the time, and a one-reg-cycle command lasts two core cycles and acts twice.
+     - high
+     - Core events set sticky bits that the register block reads as levels and clears by write-1-to-clear. Commands act on exactly one core edge, found from a phase flag. done_irq is the OR of the enabled sticky bits.
+     - bench run ``events``
+   * - R3
+     - A window access granted while idle meets the first capture write of a trigger on port 0 of a capture buffer, and one of them is corrupted with an OKAY response.
+     - medium
+     - Port-0 ownership is decided in the core domain in one cycle. A granted access owns its slot, capture holds its first samples in a two-entry skid buffer, and an access that is not granted gets SLVERR with no effect.
+     - bench run ``registers``
+   * - R4
+     - A full-scale bin power reaches 2^31, so a 32-bit spectrum word wraps after two captures, silently.
+     - medium
+     - Accumulate shifts the power right by a programmed amount and saturates at 2^32 - 1 with a sticky overflow event. Capture counts are powers of two, and reduce adds the shifts back in the exponent.
+     - bench run ``limits`` (cases fullscale and reset_gain)
+   * - R5
+     - The first stepping-B change needs the observation sample and the update of the same sample, six loop stages apart, and two flops cannot bridge that.
+     - high
+     - Each sample carries an update enable down the loop pipeline, registered at the subtraction stage beside the observation sample register, which is the tap point. Spare flops near align hang on align's own clock leaf.
+     - the trial ECO of change 1 on the first routed database (first full pass), with a bench run that clips one isolated observation sample
+   * - R6
+     - With the integer delay applied at pass start and the fraction held in [0, 1), the integer part can never change, and a 0.2-sample error remains.
+     - medium
+     - One fixed-point delay accumulator. Each pass rounds it to the read offset D and runs the Farrow with mu = delay - D in [-1, 1), saturating without wind-up. The next pass rounds again.
+     - bench run ``tracking`` (delay ramping 12.9 to 13.6 samples)
+   * - R7
+     - The seven macros do not fit the first outline, nor with 60 um channels at every pin face, and that outline was at 42.5% utilization.
+     - high
+     - A 45% outline of about 2,136 x 1,424 um with three unrotated macro columns 60 um apart, the spectra in the middle column, the tables above the keep-out.
+     - floorplan trial, ``runs/floorplan_trial.rst``
+
+Second review
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - With no limit on the integer offset, a large negative offset makes the in-place writes of the aligned reference overtake the reads of reference words that later samples still need, and read and write can meet on one address.
+     - high
+     - The delay accumulator saturates to [-8, 8), so the offset stays within 8 samples, and capture's OBS_DELAY removes the coarse delay. The specification's memory-order section shows the margin.
+     - the align unit's own test at offsets -8 and +8; bench run ``tracking``
+   * - S2
+     - Asynchronously asserted resets are used as data in both domains, so one start command can reach the busy flop but not the shadow registers, and a reset just before an edge can corrupt a table word.
+     - high
+     - Both edges of each reset pass the two-flop synchronizer, and every flop is reset synchronously from it, so a reset takes effect on one edge for the whole domain.
+     - bench run ``resets``
+   * - S3
+     - Noise is subtracted before the transforms' different scaling is corrected, so with nine halvings for the residual and six for noise the noise sum is 64 times too large.
+     - high
+     - Reduce brings the residual and noise sums to a common exponent (twice the halvings plus the power shift, less the log2 capture count) before the subtraction. The specification gives the worked example.
+     - bench run ``limits`` (case clamp, with different schedules)
+   * - S4
+     - Observation and reference are paired by their first samples after the trigger, so the pairing moves by one sample with the trigger's phase against the two valids.
+     - high
+     - Both valids are counted from START, and the reference capture starts at a programmed count difference from the observation, whatever the phase.
+     - bench runs with varied valid phases on the same case files
+   * - S5
+     - Crossings are signed off with no skew between the core_clk and reg_clk ports, so an outside divider's delay can break hold on the crossings.
+     - medium
+     - The integration notes give the largest port skew, and the functional SDC applies it as early and late source latency on reg_clk.
+     - timing sign-off in mode func
