@@ -87,5 +87,5 @@ Second review
    * - S5
      - Crossings are signed off with no skew between the core_clk and reg_clk ports, so an outside divider's delay can break hold on the crossings.
      - medium
-     - The integration notes give the largest port skew, and the functional SDC applies it as early and late source latency on reg_clk.
+     - The integration notes give the largest port skew (0.25 ns either way), and the functional SDC adds it to the setup and hold uncertainty of every path between the two clocks. A source latency on the generated clock was tried first, and sign-off's SDC check refuses it.
      - timing sign-off in mode func

@@ -45,7 +45,7 @@ core_clk is the radio's 368.64 MHz sample-clock PLL divided by four. reg_clk is 
 * A core-to-register event (done, overrun, saturation, overflow, capture done) sets a sticky bit in the core domain. The register block reads the bit as a level and clears it with a write-1-to-clear command.
 * A register-to-core command (start, abort, load, write-1-to-clear, window access) is held as a level for one reg_clk period and acts on exactly one core_clk edge. The core finds that edge from a phase flag, which is the reg_clk-domain toggle bit sampled in the core domain.
 
-The chip must keep the arrival of reg_clk at its port within the window given in the integration notes of the interface description. The functional SDC applies that window as source latency on reg_clk.
+The chip must keep the arrival of reg_clk at its port within 0.25 ns of core_clk's, as the integration notes of the interface description say. The functional SDC adds that window to the uncertainty of every path between the two clocks (0.55 ns setup, 0.30 ns hold). A source latency on reg_clk would state the same window, but it would replace the latency that sign-off measures on the generated clock and charge the window to every reg_clk port as well.
 
 Resets
 ------
