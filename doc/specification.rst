@@ -139,6 +139,8 @@ The gain used in the datapath is ``g = gain_acc >>> 14`` (18-bit, Q2.16). At the
 
 During the pass the fractional delay ``mu = (delay_acc - (D << 24)) >>> 9`` (16-bit, Q1.15) stays within [-1, 1), because every delay update saturates at ``lo`` and ``hi``. The next pass rounds again, so the integer part follows a drifting delay from pass to pass without wind-up. The offset is kept within 8 samples so that the in-place writes never overtake the reference reads (see below); capture's OBS_DELAY removes the coarse delay.
 
+LOAD_TRACK sets ``gain_acc`` to the sign-extended GAIN_INIT shifted left by 14, with the 14 low bits cleared, and ``delay_acc`` to DELAY_INIT. A pass ends only after the updates of all 512 samples are in the accumulators, so the next pass and the tracking registers see every update. TRACK_GAIN_I and TRACK_GAIN_Q read ``g``, that is ``gain_acc >>> 14`` without rounding, and TRACK_DELAY reads ``delay_acc``.
+
 Farrow interpolator
 -------------------
 
@@ -247,6 +249,8 @@ Window pass (noise capture)
 .. code-block:: text
 
    CAP_OBS[n] = { (o_i * w[n]) >>> 16, (o_q * w[n]) >>> 16 }      n = 0 .. 511
+
+A noise capture leaves CAP_REF alone, so after a noise capture it still holds the transformed aligned reference of the last pair capture.
 
 Transform
 =========
