@@ -14,9 +14,9 @@ FLOW_THREADS := 8
 ORFS_WORK := $(FLOW_BUILD)/orfs
 ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/tufa_aclr/base
 
-FARROW_ORDER ?= 3
+FARROW_ORDER ?= 2
 FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
-CELL_AREA ?= 520000
+CELL_AREA ?= 700000
 RTL_FILES ?=
 
 export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS
@@ -45,8 +45,13 @@ $(MACRO_VIEWS)/.done: flow/macro_views.py
 	python3 flow/macro_views.py --pdk-root $(PDK_ROOT) --out $(MACRO_VIEWS)
 	touch $@
 
+# Synthesis reruns when its sources, constraints or parameters change.
+SYNTH_INPUTS := $(FLOW_BUILD)/synth_inputs.txt
+$(shell mkdir -p $(FLOW_BUILD) && echo "$(RTL_FILES) $(FUNC_SDC) $(FARROW_ORDER)" | \
+	cmp -s - $(SYNTH_INPUTS) || echo "$(RTL_FILES) $(FUNC_SDC) $(FARROW_ORDER)" > $(SYNTH_INPUTS))
+
 synth: $(FLOW_BUILD)/1_synth.odb
-$(FLOW_BUILD)/1_synth.odb: $(MACRO_VIEWS)/.done flow/config.mk $(wildcard rtl/*.sv) $(FUNC_SDC)
+$(FLOW_BUILD)/1_synth.odb: $(MACRO_VIEWS)/.done flow/config.mk $(SYNTH_INPUTS) $(wildcard rtl/*.sv) $(RTL_FILES) $(FUNC_SDC)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	SECONDS=0 && $(ORFS_MAKE) clean_synth synth 2>&1 | tee $(FLOW_BUILD)/logs/synth.log && \
 	echo "stage synth took $$SECONDS s" | tee -a $(FLOW_BUILD)/logs/synth.log
@@ -86,7 +91,8 @@ check_floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $<
 
 flow_image: $(FLOW_BUILD)/8_global_route.odb
-	cd $(FLOW_BUILD) && xvfb-run -a openroad -no_init -exit -gui $(FLOW_SCRIPTS)/image.tcl 2>&1 | tee logs/image.log
+	IMAGE_DEF=$(FLOW_BUILD)/8_global_route.def IMAGE_FILE=$(FLOW_BUILD)/reports/layout.png \
+	klayout -zz -r flow/layout_image.py
 
 floorplan_trial: global_route check_floorplan flow_image
 

@@ -7,7 +7,7 @@ estimate_parasitics -placement
 report_slack "after global placement"
 
 # ports and electrical rules
-buffer_ports
+buffer_ports -buffer_cell sky130_fd_sc_hd__buf_4
 repair_design -verbose
 
 # conb_1 beside some cells breaks npc.2
@@ -17,7 +17,7 @@ estimate_parasitics -placement
 report_slack "after repair_design"
 
 # timing
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 0.05 -repair_tns 50 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 optimize_mirroring

@@ -23,9 +23,10 @@ set cell_area $::env(CELL_AREA)
 # multiple of 6.9 um (2.5 and 3.6 overflowed). Every y below snaps to that.
 set macro_pitch_y 6.9
 set macro_offset_y 0.8
-proc snap_macro_y { y height } {
+proc snap_macro_y { y height { rounding round } } {
   set top [expr { $y + $height }]
-  set steps [expr { round(($top - $::macro_offset_y) / $::macro_pitch_y) }]
+  set steps [tcl::mathfunc::$rounding [expr { ($top - $::macro_offset_y) / $::macro_pitch_y }]]
+  set steps [expr { int($steps) }]
   return [expr { $steps * $::macro_pitch_y + $::macro_offset_y - $height }]
 }
 proc snap_grid { value } { return [expr { round($value * 200.0) / 200.0 }] }
@@ -92,20 +93,23 @@ foreach layer {met1 met2 met3} {
 }
 
 # columns
-# East column flush with the core's east edge, the others 60 um apart to
-# the west. The west channel takes what is left.
-set east_x [snap_grid [expr { $core_ux - [width u_twiddle] }]]
+# The east column stands 10 um inside the core's east edge, so that its
+# east pins keep 15 um of routing to the die edge while the rows beside it
+# are too narrow to keep. The others are 60 um apart to the west, and the
+# west channel takes what is left.
+set east_gap 10.0
+set east_x [snap_grid [expr { $core_ux - $east_gap - [width u_twiddle] }]]
 set middle_x [snap_grid [expr { $east_x - $macro_channel - [width u_spec_res] }]]
 set west_x [snap_grid [expr { $middle_x - $macro_channel - [width u_cap_obs] }]]
 
 # middle column, north to south, ends turned so dout1 faces the die edge
-set middle_height [expr { [height u_spec_res] + [height u_spec_ref] + [height u_spec_noise] + 2 * $macro_channel }]
-set middle_gap [expr { ($die_height - $middle_height) / 2 }]
-set place(u_spec_res) [list $middle_x [snap_macro_y [expr { $die_height - $middle_gap - [height u_spec_res] }] [height u_spec_res]] R0]
-set y [expr { [lindex $place(u_spec_res) 1] - $macro_channel - [height u_spec_ref] }]
+# The end macros keep at least 27 um to the die edges and the middle one is
+# centred between them, so the two channels grow with the outline. A gap of
+# 25.9 um under u_spec_noise stopped global routing with GRT-0229.
+set place(u_spec_res) [list $middle_x [snap_macro_y [expr { $die_height - $middle_end_gap - [height u_spec_res] }] [height u_spec_res] floor] R0]
+set place(u_spec_noise) [list $middle_x [snap_macro_y $middle_end_gap [height u_spec_noise] ceil] MX]
+set y [expr { ([lindex $place(u_spec_noise) 1] + [height u_spec_noise] + [lindex $place(u_spec_res) 1] - [height u_spec_ref]) / 2 }]
 set place(u_spec_ref) [list $middle_x [snap_macro_y $y [height u_spec_ref]] R0]
-set y [expr { [lindex $place(u_spec_ref) 1] - $macro_channel - [height u_spec_noise] }]
-set place(u_spec_noise) [list $middle_x [snap_macro_y $y [height u_spec_noise]] MX]
 
 # west column, both read ports facing the band between them
 set west_height [expr { [height u_cap_obs] + $capture_band + [height u_cap_ref] }]
@@ -131,6 +135,35 @@ foreach name $macro_names {
   $inst setPlacementStatus FIRM
   puts [format "%-13s %-40s %9.3f %9.3f %s" $name [$inst getName] $x $y $orientation]
 }
+
+# channels
+# The placer fills the channels between SRAMs with logic, and global
+# routing then overflows at their mouths. Soft blockages keep global
+# placement out while repair buffers may still go there.
+set channels 0
+foreach first $macro_names {
+  foreach second $macro_names {
+    if { [string compare $first $second] >= 0 } {
+      continue
+    }
+    set a [[find_macro $first] getBBox]
+    set b [[find_macro $second] getBBox]
+    set lx [expr { max([$a xMin], [$b xMin]) }]
+    set ux [expr { min([$a xMax], [$b xMax]) }]
+    set ly [expr { max([$a yMin], [$b yMin]) }]
+    set uy [expr { min([$a yMax], [$b yMax]) }]
+    if { $ux > $lx && $ly - $uy > 0 && $ly - $uy <= [um 100] } {
+      set channel [odb::dbBlockage_create $block $lx $uy $ux $ly]
+    } elseif { $uy > $ly && $lx - $ux > 0 && $lx - $ux <= [um 100] } {
+      set channel [odb::dbBlockage_create $block $ux $ly $lx $uy]
+    } else {
+      continue
+    }
+    $channel setSoft
+    incr channels
+  }
+}
+puts "Soft blockages over $channels channels"
 
 # Rows stop 2 um short of each SRAM. Rows narrower than 14 um would get no
 # tap, so they are dropped.

@@ -12,9 +12,11 @@ repair_tie_fanout $tie_library/sky130_fd_sc_hd__conb_1/HI
 # signal layers, and the heavier adjustments wait for global routing.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# A density of 0.5 without routability mode spread the logic of a flat
-# block with six SRAMs enough to route.
-global_placement -density 0.5 -timing_driven -pad_left 1 -pad_right 1
+# No cell padding here. The netlist has many small cells, and one site on
+# each side added almost half the cell area and forced the density to 0.78.
+# Timing-driven mode was still rebuffering after 25 minutes on this
+# netlist, so placement is driven by wirelength and the next stage repairs.
+global_placement -density 0.55
 
 report_design_area
 save_stage 6_global_place.odb

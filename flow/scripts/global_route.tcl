@@ -11,3 +11,4 @@ estimate_parasitics -global_routing
 report_slack "after global route"
 
 save_stage 8_global_route.odb
+write_def $flow_build/8_global_route.def

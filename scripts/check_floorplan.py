@@ -1,0 +1,324 @@
+#!/usr/bin/env python3
+"""Floorplan check for tufa_aclr; run as: openroad -no_init -exit -python scripts/check_floorplan.py DATABASE"""
+import argparse
+import pathlib
+import re
+import sys
+
+import odb
+
+ROOT = pathlib.Path(__file__).resolve().parent.parent
+ROUTING_LAYERS = ["met1", "met2", "met3", "met4", "met5"]
+TOP_SIGNAL_LAYER = "met4"
+KEEPOUT_LAYERS = {"met1", "met2", "met3"}
+
+# column, north-to-south rank and orientation of each SRAM
+MACROS = {
+    "u_cap_ref": ("west", 0, "MX"),
+    "u_cap_obs": ("west", 1, "R0"),
+    "u_spec_res": ("middle", 0, "R0"),
+    "u_spec_ref": ("middle", 1, "R0"),
+    "u_spec_noise": ("middle", 2, "MX"),
+    "u_twiddle": ("east", 0, "R0"),
+    "u_window": ("east", 1, "R0"),
+}
+COLUMNS = ["west", "middle", "east"]
+MACRO_CHANNEL_UM = 60.0
+CAPTURE_BAND_UM = 470.0
+
+failures = []
+
+
+def fail(message):
+    failures.append(message)
+    print(f"FAIL {message}")
+
+
+def overlaps(box, other):
+    return box[0] < other[2] and other[0] < box[2] and box[1] < other[3] and other[1] < box[3]
+
+
+def covers(box, other):
+    return box[0] <= other[0] and box[1] <= other[1] and box[2] >= other[2] and box[3] >= other[3]
+
+
+def corners(rect):
+    return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
+
+
+def is_filler(master):
+    name = master.getName()
+    return master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or re.search(r"__(tap|fill|decap)", name)
+
+
+def find_macros(block):
+    found = {}
+    for inst in block.getInsts():
+        if not inst.getMaster().isBlock():
+            continue
+        for name in MACROS:
+            if re.fullmatch(rf"{name}[./]u_macro", inst.getName()):
+                found.setdefault(name, []).append(inst)
+    macros = {}
+    for name in MACROS:
+        if len(found.get(name, [])) != 1:
+            fail(f"macro {name}: expected one SRAM instance, found {len(found.get(name, []))}")
+        else:
+            macros[name] = found[name][0]
+    return macros
+
+
+def check_macros(block, macros, um, keepout):
+    die = corners(block.getDieArea())
+    grid = block.getDataBase().getTech().getManufacturingGrid()
+    boxes = {name: corners(inst.getBBox()) for name, inst in macros.items()}
+    for name, inst in macros.items():
+        column, _, orientation = MACROS[name]
+        if inst.getOrient() != orientation:
+            fail(f"macro {name}: orientation {inst.getOrient()}, planned {orientation}")
+        x, y = inst.getLocation()
+        if x % grid or y % grid:
+            fail(f"macro {name}: origin ({x / um}, {y / um}) is off the {grid / um} um grid")
+        if not covers(die, boxes[name]):
+            fail(f"macro {name}: outside the die")
+        if overlaps(boxes[name], keepout):
+            fail(f"macro {name}: inside the keep-out")
+
+    placed = [name for name in MACROS if name in boxes]
+    by_column = {column: sorted((MACROS[n][1], n) for n in placed if MACROS[n][0] == column) for column in COLUMNS}
+    spans = {}
+    for column, members in by_column.items():
+        if not members:
+            continue
+        west_edges = {boxes[n][0] for _, n in members}
+        if len(west_edges) != 1:
+            fail(f"{column} column: macros {[n for _, n in members]} are not aligned")
+        spans[column] = (min(boxes[n][0] for _, n in members), max(boxes[n][2] for _, n in members))
+        for (_, upper), (_, lower) in zip(members, members[1:]):
+            if boxes[upper][1] <= boxes[lower][3]:
+                fail(f"{column} column: {upper} is not north of {lower}")
+    for left, right in zip(COLUMNS, COLUMNS[1:]):
+        if left in spans and right in spans:
+            channel = (spans[right][0] - spans[left][1]) / um
+            if abs(channel - MACRO_CHANNEL_UM) > 1.0:
+                fail(f"channel between {left} and {right} columns is {channel:.2f} um, planned {MACRO_CHANNEL_UM}")
+    if "u_cap_ref" in boxes and "u_cap_obs" in boxes:
+        band = (boxes["u_cap_ref"][1] - boxes["u_cap_obs"][3]) / um
+        if abs(band - CAPTURE_BAND_UM) > 10.0:
+            fail(f"capture band is {band:.2f} um, planned about {CAPTURE_BAND_UM}")
+    if "u_window" in boxes and boxes["u_window"][1] < keepout[3]:
+        fail("east column reaches down into the keep-out's rows")
+    print(f"macros: {len(boxes)} placed in {len(spans)} columns")
+    return boxes
+
+
+def check_keepout(block, keepout, um):
+    if not any(not b.isSoft() and covers(corners(b.getBBox()), keepout) for b in block.getBlockages()):
+        fail("keep-out: no hard placement blockage covers it")
+    blocked = {
+        o.getBBox().getTechLayer().getName()
+        for o in block.getObstructions()
+        if o.getInstance() is None and covers(corners(o.getBBox()), keepout)
+    }
+    for layer in sorted(KEEPOUT_LAYERS - blocked):
+        fail(f"keep-out: no routing blockage on {layer}")
+
+    for inst in block.getInsts():
+        if inst.isPlaced() and overlaps(corners(inst.getBBox()), keepout):
+            fail(f"keep-out: instance {inst.getName()} lies inside it")
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia():
+                    layers = {shape.getBlockVia().getBottomLayer().getName(), shape.getBlockVia().getTopLayer().getName()}
+                else:
+                    layers = {shape.getTechLayer().getName()}
+                if layers & KEEPOUT_LAYERS and overlaps(corners(shape), keepout):
+                    fail(f"keep-out: {net.getName()} supply shape on {sorted(layers)} inside it")
+        wire = net.getWire()
+        if wire is not None:
+            for shape in wire.getShapes():
+                layer = shape.getTechLayer().getName() if not shape.isVia() else shape.getTechVia().getBottomLayer().getName()
+                box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                if layer in KEEPOUT_LAYERS and overlaps(box, keepout):
+                    fail(f"keep-out: wire of {net.getName()} on {layer} inside it")
+                    break
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getName() in KEEPOUT_LAYERS and overlaps(corners(box), keepout):
+                    fail(f"keep-out: pin {bterm.getName()} inside it")
+    print(f"keep-out: {(keepout[2] - keepout[0]) / um:.2f} x {(keepout[3] - keepout[1]) / um:.2f} um checked")
+
+
+def edge_of(box, die):
+    distances = {"west": box[0] - die[0], "east": die[2] - box[2], "south": box[1] - die[1], "north": die[3] - box[3]}
+    edge = min(distances, key=distances.get)
+    return edge if distances[edge] == 0 else None
+
+
+def check_pins(block, boxes, keepout, um):
+    die = corners(block.getDieArea())
+    rules = []
+    if "u_cap_obs" in boxes:
+        rules.append(("obs_*", "west", (boxes["u_cap_obs"][1], boxes["u_cap_obs"][3])))
+    if "u_cap_ref" in boxes:
+        rules.append(("ref_*", "north", (boxes["u_cap_ref"][0], boxes["u_cap_ref"][2])))
+    if "u_spec_noise" in boxes:
+        rules.append(("*", "south", (boxes["u_spec_noise"][2], keepout[0])))
+    checked = 0
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        pins = bterm.getBPins()
+        if not pins:
+            fail(f"pin {name}: not placed")
+            continue
+        supply = bterm.getSigType() in ("POWER", "GROUND")
+        for pin in pins:
+            box = corners(pin.getBBox())
+            edge = edge_of(box, die)
+            if supply:
+                if edge not in ("west", "east"):
+                    fail(f"pin {name}: supply pin on the {edge} edge, not at a met5 strap end")
+                continue
+            rule = next((r for r in rules if re.fullmatch(r[0].replace("*", ".*"), name)), None)
+            if rule is None:
+                fail(f"pin {name}: no interface edge could be derived")
+                continue
+            pattern, planned, (low, high) = rule
+            along = (box[1] + box[3]) / 2 if planned in ("west", "east") else (box[0] + box[2]) / 2
+            if edge != planned or not low <= along <= high:
+                centre = f"({(box[0] + box[2]) / 2 / um:.2f}, {(box[1] + box[3]) / 2 / um:.2f}) um"
+                fail(f"pin {name}: on the {edge} edge at {centre}, planned {planned} edge between {low / um:.2f} and {high / um:.2f} um")
+            layer = pin.getBoxes()[0].getTechLayer().getName()
+            if ROUTING_LAYERS.index(layer) > ROUTING_LAYERS.index(TOP_SIGNAL_LAYER):
+                fail(f"pin {name}: on {layer}, above {TOP_SIGNAL_LAYER}")
+            checked += 1
+    print(f"pins: {checked} signal pins checked")
+
+
+def check_utilization(block, keepout, um, target, tolerance):
+    core = corners(block.getCoreArea())
+    core_area = (core[2] - core[0]) * (core[3] - core[1])
+    clipped = (max(keepout[0], core[0]), max(keepout[1], core[1]), min(keepout[2], core[2]), min(keepout[3], core[3]))
+    keepout_area = max(0, clipped[2] - clipped[0]) * max(0, clipped[3] - clipped[1])
+    macro_area = 0
+    cell_area = 0
+    cells = 0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight()
+        if master.isBlock():
+            macro_area += area
+        elif not is_filler(master):
+            cell_area += area
+            cells += 1
+    free = core_area - macro_area - keepout_area
+    utilization = 100.0 * cell_area / free
+    print(f"utilization: {cells} cells, {cell_area / um**2:.0f} um2 over {free / um**2:.0f} um2 = {utilization:.2f}%")
+    if abs(utilization - target) > tolerance:
+        fail(f"utilization {utilization:.2f}% is outside {target} +- {tolerance} points")
+
+
+def check_settings():
+    sources = sorted((ROOT / "flow").rglob("*.tcl")) + sorted((ROOT / "flow").rglob("*.mk"))
+    found = 0
+    for path in sources:
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            for layer in re.findall(r"-(?:signal|clock)\s+\w+-(\w+)", line) + re.findall(r"MAX_ROUTING_LAYER\s*[?:]?=\s*(\w+)", line):
+                found += 1
+                if layer not in ROUTING_LAYERS:
+                    fail(f"{path.relative_to(ROOT)}:{number}: unknown routing layer {layer}")
+                elif ROUTING_LAYERS.index(layer) > ROUTING_LAYERS.index(TOP_SIGNAL_LAYER):
+                    fail(f"{path.relative_to(ROOT)}:{number}: signal routing reaches {layer}")
+    if found == 0:
+        fail("settings: no routing layer setting found under flow/")
+    print(f"settings: {found} routing layer settings read")
+
+
+def clock_root(net, seen=None):
+    # Walk back from a clock pin's net through buffers, inverters and gates to a port.
+    seen = seen or set()
+    if net is None or net.getId() in seen:
+        return None
+    seen.add(net.getId())
+    if net.getBTerms():
+        return net.getBTerms()[0].getName()
+    for iterm in net.getITerms():
+        if iterm.isOutputSignal():
+            inst = iterm.getInst()
+            for term in inst.getITerms():
+                if term.isInputSignal() and term.getMTerm().getName() in ("A", "CLK", "GATE_CLK"):
+                    return clock_root(term.getNet(), seen)
+    return None
+
+
+def check_scan(block):
+    flops = [i for i in block.getInsts() if re.search(r"__s?e?dfx|__sdf", i.getMaster().getName()) and i.findITerm("SCD")]
+    if not flops:
+        print("scan: no scan flops in this database, chains not judged")
+        return
+    mixed = 0
+    for inst in flops:
+        source = inst.findITerm("SCD").getNet()
+        driver = next((t for t in source.getITerms() if t.isOutputSignal()), None) if source else None
+        while driver is not None and re.search(r"__(buf|inv|clkbuf|dlygate)", driver.getInst().getMaster().getName()):
+            net = driver.getInst().findITerm("A").getNet()
+            driver = next((t for t in net.getITerms() if t.isOutputSignal()), None) if net else None
+        if driver is None or driver.getInst().findITerm("CLK") is None:
+            continue
+        here = clock_root(inst.findITerm("CLK").getNet())
+        there = clock_root(driver.getInst().findITerm("CLK").getNet())
+        if here != there:
+            mixed += 1
+            fail(f"scan: {inst.getName()} ({here}) follows {driver.getInst().getName()} ({there}) without a lockup")
+    print(f"scan: {len(flops)} scan flops, {mixed} clock changes")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("database")
+    parser.add_argument("--target", type=float, default=45.0, help="utilization target, percent")
+    parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target, points")
+    parser.add_argument("--move-pin", metavar="PORT", help="move this pin to the far edge first (self-test)")
+    args = parser.parse_args()
+
+    if not pathlib.Path(args.database).is_file():
+        sys.exit(f"FAIL {args.database}: no such database")
+    db = odb.dbDatabase.create()
+    odb.read_db(db, args.database)
+    block = db.getChip().getBlock()
+    um = block.getDbUnitsPerMicron()
+    die = corners(block.getDieArea())
+
+    if args.move_pin:
+        bterm = block.findBTerm(args.move_pin)
+        if bterm is None or not bterm.getBPins():
+            sys.exit(f"FAIL --move-pin: no placed port {args.move_pin}")
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                width = box.xMax() - box.xMin()
+                height = box.yMax() - box.yMin()
+                odb.dbBox_create(pin, box.getTechLayer(), die[2] - width, die[3] // 2, die[2], die[3] // 2 + height)
+                odb.dbBox_destroy(box)
+        print(f"moved {args.move_pin} to the east edge")
+
+    side = round(0.2 * (die[3] - die[1]))
+    keepout = (die[2] - side, die[1], die[2], die[1] + side)
+
+    macros = find_macros(block)
+    boxes = check_macros(block, macros, um, keepout)
+    check_keepout(block, keepout, um)
+    check_pins(block, boxes, keepout, um)
+    check_utilization(block, keepout, um, args.target, args.tolerance)
+    check_settings()
+    check_scan(block)
+
+    if failures:
+        print(f"check_floorplan: {len(failures)} failures")
+        sys.exit(1)
+    print("check_floorplan: passed")
+
+
+if __name__ == "__main__":
+    main()
