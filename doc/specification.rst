@@ -144,7 +144,7 @@ LOAD_TRACK sets ``gain_acc`` to the sign-extended GAIN_INIT shifted left by 14, 
 Farrow interpolator
 -------------------
 
-FARROW_ORDER (N, parameter of the top, 2 to 4, default 3) sets the order. The taps of sample n are ``T[k] = x[n - D - k]`` for k in the tap set below, where x is the reference in CAP_REF and a tap outside 0 to 511 reads as zero. The polynomial through the points (k, T[k]) has the coefficients ``c[j] = sat((sum over k of H[j][k] * T[k]) >>> 14, 18)``, computed separately for I and Q. H is the inverse of the Vandermonde matrix of the tap set, times 2^14, rounded to the nearest integer:
+FARROW_ORDER (N, parameter of the top, 2 to 4) sets the order. The design uses N = 2. The plan had 3, but the first synthesis came out at well over twice the planned cell count, mostly in multipliers, and order 2 removes four of them (see the run record of the first synthesis). The workload case gives ACLR results within 0.1 dB of order 3 with it. The taps of sample n are ``T[k] = x[n - D - k]`` for k in the tap set below, where x is the reference in CAP_REF and a tap outside 0 to 511 reads as zero. The polynomial through the points (k, T[k]) has the coefficients ``c[j] = sat((sum over k of H[j][k] * T[k]) >>> 14, 18)``, computed separately for I and Q. H is the inverse of the Vandermonde matrix of the tap set, times 2^14, rounded to the nearest integer:
 
 .. list-table::
    :header-rows: 1
@@ -213,7 +213,7 @@ The gain update is the complex LMS step e times the conjugate of the regressor y
 Loop latency
 ------------
 
-The update is delayed by the loop pipeline, and the model applies exactly these delays. Sample n enters the Horner evaluation in cycle n of the pass. The update of sample m is in the accumulators from cycle m + L on, where L = 3N + 10 (19 for N = 3).
+The update is delayed by the loop pipeline, and the model applies exactly these delays. Sample n enters the Horner evaluation in cycle n of the pass. The update of sample m is in the accumulators from cycle m + L on, where L = 3N + 10 (16 for N = 2).
 
 * Sample n reads mu at its entry, so it sees the delay updates of samples 0 to n - L.
 * Sample n reads g at the gain multiply, 3N cycles after entry, so it sees the gain updates of samples 0 to n - 10.
@@ -236,12 +236,12 @@ The update is delayed by the loop pipeline, and the model applies exactly these 
    * - total L
      - 19
 
-The architecture limits the loop to 28 cycles. N = 4 gives 22, N = 2 gives 16.
+The architecture limits the loop to 28 cycles. N = 2, as built, gives 16, N = 3 gives 19 and N = 4 gives 22.
 
 Memory order
 ------------
 
-The pass reads reference word n - D + 1 (the newest tap for N = 3; n - D + 2 for N = 4) a few cycles before sample n enters, and writes the aligned reference to word n about L + 4 cycles after. A word is read for the last time as the oldest tap of sample n = word + D + 2 (N = 3), that is, at most 10 cycles after its own sample slot, while its write comes at least 20 cycles after. With |D| at most 8 the write never overtakes a read, and no word is read and written in the same cycle.
+The pass keeps the taps in a shift register, so each reference word is read from the buffer once, as the newest tap. The newest tap of sample n is word n - D + 1 (n - D + 2 for N = 4), and it is read 3 + N cycles before the sample enters. The windowed results of sample n are written to word n 3N + 7 cycles after it enters. Word w is therefore read in cycle w + D - 4 - N at the latest and written in cycle w + 3N + 7, so the write comes later for every offset below 4N + 11. With |D| at most 8 the write never overtakes a read, and no word is read and written in the same cycle.
 
 Window pass (noise capture)
 ===========================

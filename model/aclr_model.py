@@ -76,6 +76,9 @@ EVENT_OVERFLOW = 1 << 3
 EVENT_CAPTURE_DONE = 1 << 4
 
 # Farrow subfilters: tap offsets and rows c0 .. cN, times 2^14
+# The design's setting of the top's FARROW_ORDER parameter
+FARROW_ORDER = 2
+
 FARROW_TAPS = {
     2: (-1, 0, 1),
     3: (-1, 0, 1, 2),
@@ -277,7 +280,7 @@ class Engine:
     stream files); the block's 16-bit counters see them modulo 2^16.
     """
 
-    def __init__(self, farrow_order=3):
+    def __init__(self, farrow_order=FARROW_ORDER):
         if farrow_order not in FARROW_TAPS:
             raise ValueError(f"FARROW_ORDER {farrow_order} is outside 2 to 4")
         self.farrow_order = farrow_order
@@ -647,7 +650,7 @@ def decode_ref(word):
     return signed(word >> 16, 16), signed(word, 16)
 
 
-def run_case(folder, farrow_order=3):
+def run_case(folder, farrow_order=FARROW_ORDER):
     """Run a case folder's configuration, tables, streams and triggers; return the engine."""
     folder = pathlib.Path(folder)
     engine = Engine(farrow_order)
@@ -686,7 +689,7 @@ def expected_files(engine):
 def main(argv=None):
     parser = argparse.ArgumentParser(description="Run a tufa_aclr test case through the reference model.")
     parser.add_argument("case", type=pathlib.Path, help="case folder (config.txt, tables, streams, triggers.txt)")
-    parser.add_argument("--farrow-order", type=int, default=3, choices=(2, 3, 4))
+    parser.add_argument("--farrow-order", type=int, default=FARROW_ORDER, choices=(2, 3, 4))
     parser.add_argument("--out", type=pathlib.Path, help="write the expected files to this folder")
     parser.add_argument("--check", action="store_true", help="compare with the case's expected/ folder")
     parser.add_argument("--history", action="store_true", help="print the tracking state after each align pass")
