@@ -29,6 +29,8 @@ module aclr_accumulate (
   logic               clearing;
   logic [8:0]         clear_address;
   logic               clear_last;
+  logic               clear_tail;
+  logic               accepting;
 
   logic [8:0]         bin;
   logic signed [15:0] square_in_i;
@@ -51,14 +53,19 @@ module aclr_accumulate (
     end
   end
 
+  // After an abort the transform keeps its last outputs while its clock is
+  // off. Results and transform_done are ignored from clear_start to the cycle
+  // after clear_done, so stale outputs cannot reach a cleared spectrum.
+  assign accepting = !(clear_start || clearing || clear_last || clear_done || clear_tail);
+
   // bin read
   always_ff @(posedge clk) begin
     if (!reset_n || clear_start) begin
       spectrum_p1_en <= 1'b0;
       spectrum_p1_addr <= '0;
     end else begin
-      spectrum_p1_en <= result_valid;
-      spectrum_p1_addr <= result_valid ? bin : 9'd0;
+      spectrum_p1_en <= result_valid & accepting;
+      spectrum_p1_addr <= (result_valid && accepting) ? bin : 9'd0;
     end
   end
 
@@ -118,11 +125,13 @@ module aclr_accumulate (
       clear_address <= '0;
       clear_last <= 1'b0;
       clear_done <= 1'b0;
+      clear_tail <= 1'b0;
     end else if (clear_start) begin
       clearing <= 1'b1;
       clear_address <= 9'd1;
       clear_last <= 1'b0;
       clear_done <= 1'b0;
+      clear_tail <= 1'b0;
     end else begin
       if (clearing) begin
         clear_address <= clear_address + 9'd1;
@@ -132,6 +141,7 @@ module aclr_accumulate (
       end
       clear_last <= clearing && clear_address == 9'h1ff;
       clear_done <= clear_last;
+      clear_tail <= clear_done;
     end
   end
 
@@ -169,15 +179,15 @@ module aclr_accumulate (
   end
 
   // Done waits for transform_done and then for the last write to be issued.
-  assign pipeline_busy = result_valid | spectrum_p1_en | (|valid);
+  assign pipeline_busy = (result_valid & accepting) | spectrum_p1_en | (|valid);
 
   always_ff @(posedge clk) begin
     if (!reset_n || clear_start) begin
       done_pending <= 1'b0;
       done <= 1'b0;
     end else begin
-      done <= (done_pending | transform_done) & ~pipeline_busy;
-      if (transform_done) begin
+      done <= (done_pending | (transform_done & accepting)) & ~pipeline_busy;
+      if (transform_done && accepting) begin
         done_pending <= 1'b1;
       end else if (!pipeline_busy) begin
         done_pending <= 1'b0;

@@ -1,10 +1,9 @@
 // Capture registers the sample and TDD ports, counts the valid samples of each
-// stream from START and reports trigger edges to the sequencer. Once the
-// sequencer takes a trigger, we write the next 512 reference samples and the
-// observation samples whose counts follow the first reference count by the
-// observation delay, or for a noise capture the next 512 observation samples.
-// A register window slot on a buffer is announced one cycle ahead, and a
-// sample due in that cycle waits in a two-entry skid buffer.
+// stream from START and reports trigger edges to the sequencer. Once a trigger
+// is taken we write 512 words per stream through port 0, pairing the
+// observation with the reference by count. A window slot on a buffer is
+// announced a cycle ahead, and a sample due in that cycle waits in a
+// two-entry skid buffer.
 module aclr_capture (
   input  logic        clk,
   input  logic        reset_n,

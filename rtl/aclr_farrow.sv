@@ -99,8 +99,11 @@ module aclr_farrow #(
     assign coefficient[c][0] = line[c][tap_position(0, 0)];
 
     // Each row forms the sum of H times the taps exactly, with the constants
-    // split into shifts and adds (1365 = 21 * 65, 10923 = 8 * 1365 + 3, and
-    // 683 from 1366 / 2), then shifts it down by 14.
+    // split into shifts and adds (1365 = 21 * 65, 10923 = 8 * 1365 + 3, 2731 =
+    // 2 * 1365 + 1, and 683 from 1366 / 2, so those rows are formed doubled
+    // and shifted down by 15 instead of 14). No saturation is needed because
+    // every row of H sums to less than 2^16 in magnitude, so a coefficient
+    // stays below 2^17.
     if (ORDER == 2) begin : order_2
       logic signed [17:0] row_1;
       logic signed [17:0] row_2;

@@ -41,7 +41,7 @@ module aclr_farrow_step #(
   end
 
   // value update
-  assign value_sum = (value_product >>> 15) + coefficient;
+  assign value_sum = 20'(value_product >>> 15) + 20'(coefficient);
 
   aclr_align_saturate #(
     .IN_WIDTH(20),
@@ -76,7 +76,7 @@ module aclr_farrow_step #(
       .product(derivative_product)
     );
 
-    assign derivative_sum = (derivative_product >>> 15) + value_delayed[1];
+    assign derivative_sum = 20'(derivative_product >>> 15) + 20'(value_delayed[1]);
 
     aclr_align_saturate #(
       .IN_WIDTH(20),

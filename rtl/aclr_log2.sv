@@ -1,9 +1,9 @@
-// Base-2 logarithm of a 41-bit power in Q6.16, built from shifts and adds.
+// Base-2 logarithm of a 41-bit power in Q6.16, from shifts and adds only.
 // We shift the value left until its leading one reaches bit 40, which gives
-// the position k and the 24-bit mantissa in bits 40:17. The 16 steps then
-// multiply the mantissa toward 2 by (1 + 2^-i), two cycles per step, and add
-// up the matching table constants. A zero value ends with zero asserted and
-// a result that has no meaning.
+// the position k and the 24-bit mantissa Z in bits 40:17 (a zero value sets
+// zero instead). Each of the 16 steps then tries Z + (Z >> i) over two
+// cycles, low half first, keeps it while it stays below 2^24 and takes the
+// step's constant off the fraction.
 module aclr_log2 (
   input  logic               clk,
   input  logic               reset_n,
@@ -23,14 +23,21 @@ module aclr_log2 (
     FINISH
   } phase_t;
 
-  phase_t      phase;
-  logic [40:0] work;
-  logic [5:0]  leading;
-  logic [4:0]  step;
-  logic [23:0] shifted;
-  logic [16:0] fraction;
-  logic [24:0] trial;
-  logic [6:0]  integer_part;
+  phase_t             phase;
+  logic [40:0]        work;
+  logic [5:0]         leading;
+  logic [4:0]         step;
+  logic [23:0]        shifted;
+  logic [11:0]        sum_low;
+  logic               carry_low;
+  logic [11:0]        trial_low;
+  logic               trial_carry_low;
+  logic [11:0]        shifted_high;
+  logic [11:0]        trial_high;
+  logic               overflow;
+  logic signed [17:0] remainder;
+  logic [17:0]        remainder_next;
+  logic [7:0]         integer_part;
 
   // round(2^16 log2(1 + 2^-i))
   function automatic logic [15:0] step_constant(input logic [4:0] index);
@@ -55,8 +62,35 @@ module aclr_log2 (
     endcase
   endfunction
 
-  assign trial = {1'b0, work[40:17]} + {1'b0, shifted};
-  assign integer_part = {1'b0, leading} + 7'd1;
+  // step adders
+  assign shifted = work[40:17] >> step;
+
+  aclr_ripple_adder #(.WIDTH(12)) u_trial_low (
+    .a         (work[28:17]),
+    .b         (shifted[11:0]),
+    .carry_in  (1'b0),
+    .sum       (sum_low),
+    .carry_out (carry_low)
+  );
+
+  aclr_ripple_adder #(.WIDTH(12)) u_trial_high (
+    .a         (work[40:29]),
+    .b         (shifted_high),
+    .carry_in  (trial_carry_low),
+    .sum       (trial_high),
+    .carry_out (overflow)
+  );
+
+  aclr_ripple_adder #(.WIDTH(18)) u_remainder (
+    .a         (remainder),
+    .b         (~{2'd0, step_constant(step)}),
+    .carry_in  (1'b1),
+    .sum       (remainder_next),
+    .carry_out ()
+  );
+
+  // L = (k << 16) + remainder, where the remainder is 1.0 - F
+  assign integer_part = {2'd0, leading} + {{6{remainder[17]}}, remainder[17:16]};
 
   // control
   always_ff @(posedge clk) begin
@@ -104,35 +138,32 @@ module aclr_log2 (
         work <= value;
         leading <= 6'd40;
         step <= 5'd1;
-        fraction <= '0;
+        remainder <= 18'sd65536;
       end
 
       NORMALIZE: begin
         if (!work[40] && leading != 6'd0) begin
-          if (work[40:33] == 8'd0) begin
-            work <= work << 8;
-            leading <= leading - 6'd8;
-          end else begin
-            work <= work << 1;
-            leading <= leading - 6'd1;
-          end
+          work <= work << 1;
+          leading <= leading - 6'd1;
         end
       end
 
       SHIFT: begin
-        shifted <= work[40:17] >> step;
+        trial_low <= sum_low;
+        trial_carry_low <= carry_low;
+        shifted_high <= shifted[23:12];
       end
 
       STEP: begin
-        if (!trial[24]) begin
-          work[40:17] <= trial[23:0];
-          fraction <= fraction + {1'b0, step_constant(step)};
+        if (!overflow) begin
+          work[40:17] <= {trial_high, trial_low};
+          remainder <= remainder_next;
         end
         step <= step + 5'd1;
       end
 
       FINISH: begin
-        result <= signed'({1'b0, integer_part, 16'd0}) - signed'({7'd0, fraction});
+        result <= {integer_part, remainder[15:0]};
         zero <= !work[40];
       end
 

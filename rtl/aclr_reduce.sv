@@ -1,9 +1,8 @@
 // Channel powers and ACLR from the three spectra. Three passes read the
 // main, lower and upper ranges, one bin of all three spectra per cycle, into
 // two 41-bit sums. After a channel pass we bring the residual and noise sums
-// to the coarser scale and subtract them with a clamp at zero. Each power then
-// goes to the log and dB units, which run beside the next pass, and the
-// results are written together at the end.
+// to the coarser scale and subtract them with a clamp at zero. The log and dB
+// units then work on that power beside the next pass.
 module aclr_reduce (
   input  logic        clk,
   input  logic        reset_n,
@@ -40,8 +39,8 @@ module aclr_reduce (
     IDLE,
     READ,
     ALIGN,
-    SUBTRACT_LOW,
-    SUBTRACT_HIGH,
+    SUBTRACT,
+    SETTLE,
     HANDOFF,
     FINISH
   } phase_t;
@@ -68,16 +67,21 @@ module aclr_reduce (
   logic [8:0]         read_address;
   logic [9:0]         read_remaining;
   logic [2:0]         read_pending;
-  logic               data_valid;
   logic [31:0]        data_signal;
   logic [31:0]        data_noise;
 
   logic [40:0]        sum_signal;
   logic [40:0]        sum_noise;
-  logic               carry_signal;
-  logic               carry_noise;
-  logic               borrow;
-  logic [20:0]        difference_high;
+  logic [40:0]        addend_signal;
+  logic [40:0]        total_signal;
+  logic [40:0]        total_noise;
+  logic [2:0]         carry_out_signal;
+  logic [2:0]         carry_out_noise;
+  logic               carry_top_signal;
+  logic [2:0]         carry_signal;
+  logic [2:0]         carry_noise;
+  logic               no_borrow;
+  logic               clamp;
   logic [5:0]         align_remaining;
 
   logic signed [6:0]  exponent_pair;
@@ -96,7 +100,6 @@ module aclr_reduce (
   logic signed [6:0]  level_exponent;
   logic signed [24:0] log_level;
   logic signed [24:0] level_main;
-  logic signed [24:0] level_channel;
   logic               decibel_start;
   logic               decibel_done;
   logic signed [15:0] decibel_value;
@@ -104,7 +107,6 @@ module aclr_reduce (
   logic               lower_is_zero;
   logic               upper_is_zero;
   logic [15:0]        lower_value;
-  logic [15:0]        upper_value;
   logic               results_write;
 
   // 2 * popcount(scale) + pshift - log2 of the capture count
@@ -156,7 +158,6 @@ module aclr_reduce (
   end
 
   assign load_count = load_length[9] ? 10'd512 : load_length;
-  assign drained = !spectra_p1_en && read_pending == 3'd0 && !data_valid && !carry_signal && !carry_noise;
 
   // sequence
   always_ff @(posedge clk) begin
@@ -177,14 +178,16 @@ module aclr_reduce (
         end
         ALIGN: begin
           if (align_remaining == 6'd0) begin
-            phase <= SUBTRACT_LOW;
+            phase <= SUBTRACT;
           end
         end
-        SUBTRACT_LOW: begin
-          phase <= SUBTRACT_HIGH;
+        SUBTRACT: begin
+          phase <= SETTLE;
         end
-        SUBTRACT_HIGH: begin
-          phase <= HANDOFF;
+        SETTLE: begin
+          if (carry_signal == 3'd0) begin
+            phase <= HANDOFF;
+          end
         end
         HANDOFF: begin
           if (post_phase == POST_IDLE) begin
@@ -208,7 +211,6 @@ module aclr_reduce (
     if (!reset_n) begin
       spectra_p1_en <= 1'b0;
       read_pending <= 3'd0;
-      data_valid <= 1'b0;
     end else begin
       if (pass_load) begin
         spectra_p1_en <= load_count != 10'd0;
@@ -216,7 +218,6 @@ module aclr_reduce (
         spectra_p1_en <= read_remaining != 10'd1;
       end
       read_pending <= start ? 3'd0 : {read_pending[1:0], spectra_p1_en};
-      data_valid <= read_pending[2] && !start;
     end
   end
 
@@ -232,46 +233,56 @@ module aclr_reduce (
 
   assign spectra_p1_addr = spectra_p1_en ? read_address : 9'd0;
 
-  // read data
-  always_ff @(posedge clk) begin
-    if (read_pending[2] && !start) begin
-      data_signal <= (channel == CHANNEL_MAIN) ? spec_ref_p1_rdata : spec_res_p1_rdata;
-      data_noise <= spec_noise_p1_rdata;
-    end else begin
-      data_signal <= '0;
-      data_noise <= '0;
-    end
-  end
+  // read data, on rdata three cycles after the request
+  assign data_signal = !read_pending[2] ? 32'd0 : (channel == CHANNEL_MAIN) ? spec_ref_p1_rdata : spec_res_p1_rdata;
+  assign data_noise = read_pending[2] ? spec_noise_p1_rdata : 32'd0;
 
-  // Each sum is added in two halves with the carry between them held for a
-  // cycle, so it keeps the adders short. The pass waits for that carry too.
-  assign difference_high = {1'b0, sum_signal[40:21]} - {1'b0, sum_noise[40:21]} - {20'd0, borrow};
+  // Both sums add through segmented adders with the segment carries held in
+  // registers, so a sum is final only once its carries are clear. The pass
+  // waits for that, and so does the subtraction, which reuses the residual
+  // adder and watches its top carry for the sign.
+  assign addend_signal = (phase == SUBTRACT) ? ~sum_noise : {9'd0, data_signal};
+  assign drained = !spectra_p1_en && read_pending == 3'd0 && carry_signal == 3'd0 && carry_noise == 3'd0;
+  assign clamp = phase == SETTLE && carry_signal == 3'd0 && !no_borrow;
+
+  aclr_segmented_adder u_signal_adder (
+    .a          (sum_signal),
+    .b          (addend_signal),
+    .carry_in   (phase == SUBTRACT),
+    .carry_held (carry_signal),
+    .sum        (total_signal),
+    .carry_out  (carry_out_signal),
+    .carry_top  (carry_top_signal)
+  );
+
+  aclr_segmented_adder u_noise_adder (
+    .a          (sum_noise),
+    .b          ({9'd0, data_noise}),
+    .carry_in   (1'b0),
+    .carry_held (carry_noise),
+    .sum        (total_noise),
+    .carry_out  (carry_out_noise),
+    .carry_top  ()
+  );
 
   always_ff @(posedge clk) begin
     if (pass_load) begin
       sum_signal <= '0;
       sum_noise <= '0;
-      carry_signal <= 1'b0;
-      carry_noise <= 1'b0;
+      carry_signal <= 3'd0;
+      carry_noise <= 3'd0;
     end else begin
       case (phase)
         READ: begin
-          {carry_signal, sum_signal[20:0]} <= {1'b0, sum_signal[20:0]} + {1'b0, data_signal[20:0]};
-          sum_signal[40:21] <= sum_signal[40:21] + {9'd0, data_signal[31:21]} + {19'd0, carry_signal};
-          {carry_noise, sum_noise[20:0]} <= {1'b0, sum_noise[20:0]} + {1'b0, data_noise[20:0]};
-          sum_noise[40:21] <= sum_noise[40:21] + {9'd0, data_noise[31:21]} + {19'd0, carry_noise};
+          sum_signal <= total_signal;
+          sum_noise <= total_noise;
+          carry_signal <= carry_out_signal;
+          carry_noise <= carry_out_noise;
           align_remaining <= exponent_gap;
         end
 
         ALIGN: begin
-          if (align_remaining >= 6'd8) begin
-            if (noise_finer) begin
-              sum_noise <= sum_noise >> 8;
-            end else begin
-              sum_signal <= sum_signal >> 8;
-            end
-            align_remaining <= align_remaining - 6'd8;
-          end else if (align_remaining != 6'd0) begin
+          if (align_remaining != 6'd0) begin
             if (noise_finer) begin
               sum_noise <= sum_noise >> 1;
             end else begin
@@ -281,16 +292,20 @@ module aclr_reduce (
           end
         end
 
-        SUBTRACT_LOW: begin
-          {borrow, sum_signal[20:0]} <= {1'b0, sum_signal[20:0]} - {1'b0, sum_noise[20:0]};
+        SUBTRACT: begin
+          sum_signal <= total_signal;
+          carry_signal <= carry_out_signal;
+          no_borrow <= carry_top_signal;
         end
 
-        SUBTRACT_HIGH: begin
-          if (difference_high[20]) begin
+        SETTLE: begin
+          if (clamp) begin
             sum_signal <= '0;
           end else begin
-            sum_signal[40:21] <= difference_high[19:0];
+            sum_signal <= total_signal;
           end
+          carry_signal <= carry_out_signal;
+          no_borrow <= no_borrow || carry_top_signal;
         end
 
         default: begin
@@ -300,13 +315,15 @@ module aclr_reduce (
   end
 
   // clamp strobes
+  // Keep the names of these two registers. They are the tap points of a
+  // planned metal-only change.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       clamp_strobe_lower <= 1'b0;
       clamp_strobe_upper <= 1'b0;
     end else begin
-      clamp_strobe_lower <= phase == SUBTRACT_HIGH && channel == CHANNEL_LOWER && difference_high[20] && !start;
-      clamp_strobe_upper <= phase == SUBTRACT_HIGH && channel == CHANNEL_UPPER && difference_high[20] && !start;
+      clamp_strobe_lower <= clamp && channel == CHANNEL_LOWER && !start;
+      clamp_strobe_upper <= clamp && channel == CHANNEL_UPPER && !start;
     end
   end
 
@@ -324,25 +341,26 @@ module aclr_reduce (
     .zero    (log_zero)
   );
 
+  assign level_exponent = (post_channel == CHANNEL_MAIN) ? exponent_pair : exponent_max;
+  assign log_level = {{log_result[23], log_result[23:16]} + {{2{level_exponent[6]}}, level_exponent}, log_result[15:0]};
+  assign decibel_start = post_phase == POST_LOG && log_done && post_channel != CHANNEL_MAIN;
+
+  // The log result and level_main stay put while the dB unit reads them.
   aclr_decibel u_decibel (
     .clk        (clk),
     .reset_n    (reset_n),
     .clear      (start),
     .start      (decibel_start),
-    .difference (level_main - level_channel),
+    .minuend    (level_main),
+    .subtrahend (log_level),
     .done       (decibel_done),
     .value      (decibel_value)
   );
 
-  assign level_exponent = (post_channel == CHANNEL_MAIN) ? exponent_pair : exponent_max;
-  assign log_level = 25'(log_result) + signed'({{2{level_exponent[6]}}, level_exponent, 16'd0});
-
   always_ff @(posedge clk) begin
     if (!reset_n || start) begin
       post_phase <= POST_IDLE;
-      decibel_start <= 1'b0;
     end else begin
-      decibel_start <= 1'b0;
       case (post_phase)
         POST_IDLE: begin
           if (log_start) begin
@@ -350,11 +368,10 @@ module aclr_reduce (
           end
         end
         POST_LOG: begin
-          if (log_done && post_channel == CHANNEL_MAIN) begin
-            post_phase <= POST_IDLE;
-          end else if (log_done) begin
+          if (decibel_start) begin
             post_phase <= POST_DECIBEL;
-            decibel_start <= 1'b1;
+          end else if (log_done) begin
+            post_phase <= POST_IDLE;
           end
         end
         POST_DECIBEL: begin
@@ -375,30 +392,28 @@ module aclr_reduce (
     end
 
     if (post_phase == POST_LOG && log_done) begin
-      if (post_channel == CHANNEL_MAIN) begin
-        level_main <= log_level;
-        main_is_zero <= log_zero;
-      end else begin
-        level_channel <= log_level;
-      end
-      if (post_channel == CHANNEL_LOWER) begin
-        lower_is_zero <= log_zero;
-      end
-      if (post_channel == CHANNEL_UPPER) begin
-        upper_is_zero <= log_zero;
-      end
+      case (post_channel)
+        CHANNEL_MAIN: begin
+          level_main <= log_level;
+          main_is_zero <= log_zero;
+        end
+        CHANNEL_LOWER: begin
+          lower_is_zero <= log_zero;
+        end
+        default: begin
+          upper_is_zero <= log_zero;
+        end
+      endcase
     end
 
-    if (post_phase == POST_DECIBEL && decibel_done) begin
-      if (post_channel == CHANNEL_LOWER) begin
-        lower_value <= decibel_value;
-      end else begin
-        upper_value <= decibel_value;
-      end
+    if (post_phase == POST_DECIBEL && decibel_done && post_channel == CHANNEL_LOWER) begin
+      lower_value <= decibel_value;
     end
   end
 
   // results
+  // The upper channel's dB value is the last one formed, so it is taken
+  // straight from the dB unit, which holds it until its next start.
   assign results_write = phase == FINISH && post_phase == POST_IDLE && !start;
 
   always_ff @(posedge clk) begin
@@ -422,7 +437,7 @@ module aclr_reduce (
           aclr_upper <= 16'h8000;
         end else begin
           aclr_lower <= lower_is_zero ? 16'h7fff : lower_value;
-          aclr_upper <= upper_is_zero ? 16'h7fff : upper_value;
+          aclr_upper <= upper_is_zero ? 16'h7fff : decibel_value;
         end
       end
     end

@@ -1,9 +1,8 @@
-// The sequencer runs a measurement: it clears the spectra, waits armed for
-// triggers, and for each accepted trigger runs capture, the align or window
-// pass and one or two transforms with their accumulation, then reduce once
-// both capture counts are complete. It keeps an active flag per unit for the
-// clock gates and the memory ports, counts dropped triggers and captures, and
-// raises the event pulses that the core interface turns into sticky bits.
+// The sequencer runs a measurement from START to the done event. It clears the
+// spectra and waits armed, and for each accepted trigger it runs capture, the
+// align or window pass and one or two transforms with their accumulation,
+// then reduce once both capture counts are complete. It also keeps the active
+// flag of every unit for the clock gates and the memory ports.
 module aclr_sequencer (
   input  logic        clk,
   input  logic        reset_n,

@@ -1,8 +1,9 @@
 // In-place 512-point radix-2 decimation-in-frequency transform of the selected
-// capture buffer. Each stage takes 528 cycles: butterfly n reads its two words
-// through port 1 in cycles 2n and 2n + 1, and the butterfly pipeline writes the
-// sum and the twiddled difference back through port 0 on opposite cycle
-// parities, so every write of a stage is issued before the next stage reads.
+// capture buffer, in nine stages of 528 cycles. Butterfly n of a stage reads
+// its two words through port 1 in cycles 2n and 2n + 1, and the butterfly
+// pipeline writes the sum and the twiddled difference back through port 0 on
+// opposite cycle parities. The last write of a stage is issued 11 cycles after
+// its last read, well inside the 16-cycle drain before the next stage reads.
 module aclr_transform (
   input  logic        clk,
   input  logic        reset_n,
@@ -41,6 +42,8 @@ module aclr_transform (
   logic [7:0]  sum_count;
   logic [7:0]  product_count;
   logic        last_write;
+  logic        result_write;
+  logic        done_pulse;
 
   logic [7:0]  low_mask;
   logic [8:0]  half;
@@ -166,7 +169,7 @@ module aclr_transform (
       buffer_p0_we <= 1'b0;
       buffer_p0_addr <= '0;
       buffer_p0_wdata <= '0;
-      result_valid <= 1'b0;
+      result_write <= 1'b0;
       sum_count <= '0;
       product_count <= '0;
       last_write <= 1'b0;
@@ -175,7 +178,7 @@ module aclr_transform (
       buffer_p0_we <= 1'b1;
       buffer_p0_addr <= sum_index;
       buffer_p0_wdata <= sum_word;
-      result_valid <= last_stage;
+      result_write <= last_stage;
       sum_count <= sum_count + 8'd1;
       last_write <= 1'b0;
     end else if (product_valid) begin
@@ -183,7 +186,7 @@ module aclr_transform (
       buffer_p0_we <= 1'b1;
       buffer_p0_addr <= product_index;
       buffer_p0_wdata <= product_word;
-      result_valid <= last_stage;
+      result_write <= last_stage;
       product_count <= product_count + 8'd1;
       last_write <= last_stage && product_count == 8'hff;
     end else begin
@@ -191,22 +194,26 @@ module aclr_transform (
       buffer_p0_we <= 1'b0;
       buffer_p0_addr <= '0;
       buffer_p0_wdata <= '0;
-      result_valid <= 1'b0;
+      result_write <= 1'b0;
       last_write <= 1'b0;
     end
   end
 
+  // After an abort the unit keeps its last outputs until the first edge of
+  // the next transform, so the stage-8 result and done are masked by start.
+  assign result_valid = result_write & ~start;
   assign result_address = buffer_p0_addr;
   assign result_data = buffer_p0_wdata;
+  assign done = done_pulse & ~start;
 
   // events
   always_ff @(posedge clk) begin
     if (!reset_n || start) begin
       saturation <= 1'b0;
-      done <= 1'b0;
+      done_pulse <= 1'b0;
     end else begin
       saturation <= sum_clipped | product_clipped;
-      done <= last_write;
+      done_pulse <= last_write;
     end
   end
 
