@@ -16,7 +16,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/tufa_aclr/base
 
 FARROW_ORDER ?= 2
 FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
-CELL_AREA ?= 700000
+CELL_AREA ?= 683000
 RTL_FILES ?=
 
 export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS

@@ -1,20 +1,54 @@
 {
   "top": "tufa_aclr",
   "files": [
+    "rtl/aclr_accumulate.sv",
+    "rtl/aclr_align.sv",
+    "rtl/aclr_align_saturate.sv",
+    "rtl/aclr_capture.sv",
+    "rtl/aclr_core_interface.sv",
+    "rtl/aclr_decibel.sv",
+    "rtl/aclr_farrow.sv",
+    "rtl/aclr_farrow_step.sv",
+    "rtl/aclr_log2.sv",
+    "rtl/aclr_memory_ports.sv",
+    "rtl/aclr_reduce.sv",
+    "rtl/aclr_registers.sv",
+    "rtl/aclr_ripple_adder.sv",
+    "rtl/aclr_segmented_adder.sv",
+    "rtl/aclr_sequencer.sv",
+    "rtl/aclr_transform.sv",
+    "rtl/aclr_transform_butterfly.sv",
     "rtl/clock_gate.sv",
     "rtl/pipelined_multiplier.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_256x32.sv",
-    "rtl/sram_512x32.sv"
+    "rtl/sram_512x32.sv",
+    "rtl/tufa_aclr.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 10.85, "target_ns": 10.85},
-    {"port": "reg_clk", "period_ns": 21.7, "target_ns": 21.7}
+    {
+      "port": "core_clk",
+      "period_ns": 10.85,
+      "target_ns": 10.85
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 21.7,
+      "target_ns": 21.7
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "reg_rst_n", "active": "low", "sync": false}
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tufa_aclr_tb",
@@ -24,17 +58,21 @@
       "tb/tufa_aclr_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 15,
     "plusargs": [
-      "+test=workload",
-      "+test=tracking",
-      "+test=registers",
-      "+test=collisions",
-      "+test=core_reset",
-      "+test=reg_reset",
-      "+test=both_resets",
-      "+test=overrun",
-      "+test=limits"
+      "+test=workload +seed=1",
+      "+test=tracking +seed=2",
+      "+test=limits +seed=3",
+      "+test=registers +seed=4",
+      "+test=collisions +seed=5",
+      "+test=events +seed=6",
+      "+test=overrun +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=reg_reset +seed=9",
+      "+test=both_resets +seed=10"
     ]
   },
   "spec": "doc/specification.rst",
@@ -44,7 +82,15 @@
     "sky130_sram_1kbyte_1rw1r_32x256_8"
   ],
   "platform": "sky130hd",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
   "goal": null,
-  "lineage": {"kind": "own", "documents": []}
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -323,6 +323,8 @@ A window access works only while the engine is not processing, that is, with no 
 * Granted: the access owns port 0 of its memory for one core cycle and gets OKAY. A read returns the word, a write changes the bytes whose strobe is set.
 * Refused (engine processing, core in reset, or the register reset visible in the core): SLVERR, and the memory is not changed.
 
+A window write is answered only after the macro has taken it, so a write answered OKAY has always taken effect.
+
 A trigger that arrives on the same edge as a granted access, or in the cycles after it, starts its capture normally. Capture's first samples wait in the skid buffer until the access's slot ends, so both the access and every captured sample are exact. After that trigger the engine is processing, so later window accesses are refused until the capture's processing ends.
 
 Resets
@@ -336,7 +338,7 @@ Resets
    * - access that needs the core, accepted while core_rst_n was low at the reg_clk edge two edges earlier
      - SLVERR, no effect
    * - access that needs the core, in flight when the core reset becomes visible in reg_clk
-     - SLVERR; a write that had already reached the core in the two reg_clk edges before may have taken effect
+     - SLVERR; a write that the macro had already taken may have taken effect
    * - access that needs the core, accepted at the third reg_clk edge after core_rst_n rises or later
      - normal
    * - any access while the register reset is visible in reg_clk

@@ -6,7 +6,7 @@ export NUM_CORES = 8
 
 # sources
 PROJECT_ROOT ?= $(abspath $(dir $(DESIGN_CONFIG))/..)
-FARROW_ORDER ?= 3
+FARROW_ORDER ?= 2
 FUNC_SDC ?= $(PROJECT_ROOT)/constraints/func.sdc
 MACRO_VIEWS ?= $(PROJECT_ROOT)/build/flow/macros
 RTL_PACKAGES = $(shell grep -l '^[[:space:]]*package[[:space:]]' $(PROJECT_ROOT)/rtl/*.sv)
@@ -24,10 +24,11 @@ export ADDITIONAL_LIBS = $(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8
                          $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 
 # mapping
-# The area script still maps for delay, and without the adder map or
-# Yosys' own ABC pass the adders come out much faster at the slow corner.
+# Yosys' own ABC pass stays on and adders are Kogge-Stone without the full-adder
+# map. The full-adder map turned the multipliers' sums into ripple chains
+# (-6.5 ns after repair), and -noabc gave 175,000 cells against 105,000 here.
 export SYNTH_HIERARCHICAL = 1
 export ABC_AREA = 1
 export ADDER_MAP_FILE :=
-export SYNTH_ARGS = -noabc
+export SYNTH_ARGS :=
 export ABC_CLOCK_PERIOD_IN_PS = 10850

@@ -141,8 +141,9 @@ module aclr_core_interface (
   logic [8:0]  notice_address;
   logic [31:0] notice_write_data;
   logic [3:0]  read_pending;
-  logic        window_reading;
-  logic        read_ready;
+  logic [3:0]  write_pending;
+  logic        window_answer_pending;
+  logic        answer_ready;
 
   logic [4:0]  events;
   logic [4:0]  event_set;
@@ -247,7 +248,7 @@ module aclr_core_interface (
   // A new request is judged at the reg_clk edge after it rises. It is granted
   // unless the engine is processing, and the grant is announced to capture
   // in the cycle before the slot.
-  assign window_new = command_edge && window_request && !window_acknowledge && !window_reading;
+  assign window_new = command_edge && window_request && !window_acknowledge && !window_answer_pending;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -290,13 +291,18 @@ module aclr_core_interface (
   end
 
   // window answer
-  // Read data is on slot_read_data three cycles after the slot. The
-  // acknowledge is raised at a reg_clk edge and held until the request falls.
+  // Read data is on slot_read_data three cycles after the slot. A granted
+  // write is answered only after the macro has taken it, so a core reset
+  // that cancels the slot also cancels the answer and the access ends in
+  // SLVERR. The acknowledge is raised at a reg_clk edge and held until the
+  // request falls.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       read_pending <= '0;
+      write_pending <= '0;
     end else begin
       read_pending <= {read_pending[2:0], notice_valid && !notice_write};
+      write_pending <= {write_pending[2:0], notice_valid && notice_write};
     end
   end
 
@@ -312,23 +318,23 @@ module aclr_core_interface (
     if (!reset_n || !register_reset_n) begin
       window_acknowledge <= 1'b0;
       window_granted <= 1'b0;
-      window_reading <= 1'b0;
-      read_ready <= 1'b0;
+      window_answer_pending <= 1'b0;
+      answer_ready <= 1'b0;
     end else begin
-      if (read_pending[3]) begin
-        read_ready <= 1'b1;
-      end else if (register_edge && read_ready) begin
-        read_ready <= 1'b0;
+      if (read_pending[3] || write_pending[3]) begin
+        answer_ready <= 1'b1;
+      end else if (register_edge && answer_ready) begin
+        answer_ready <= 1'b0;
       end
-      if (window_new && !processing && !window_write) begin
-        window_reading <= 1'b1;
-      end else if (register_edge && read_ready) begin
-        window_reading <= 1'b0;
+      if (window_new && !processing) begin
+        window_answer_pending <= 1'b1;
+      end else if (register_edge && answer_ready) begin
+        window_answer_pending <= 1'b0;
       end
       if (window_new) begin
-        window_acknowledge <= processing || window_write;
+        window_acknowledge <= processing;
         window_granted <= !processing;
-      end else if (register_edge && read_ready) begin
+      end else if (register_edge && answer_ready) begin
         window_acknowledge <= 1'b1;
       end else if (command_edge && !window_request) begin
         window_acknowledge <= 1'b0;
