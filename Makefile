@@ -100,3 +100,30 @@ clean_flow:
 	rm -rf $(FLOW_BUILD)/[0-9]_* $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(ORFS_WORK)
 
 # ==============================================================================
+
+# ==============================================================================
+# Model, cases and checks
+# ==============================================================================
+
+.PHONY: model cases model_check signoff_function signoff_early ci
+
+# The cases are committed; this rewrites them from the model and fails if
+# they differ from what is checked in.
+cases:
+	python3 model/make_cases.py
+	git diff --exit-code --stat -- tests/cases
+
+model: cases
+
+model_check:
+	python3 model/test_aclr_model.py
+
+signoff_function:
+	signoff run signoff/tufa_aclr.toml --only lock,design,bench,mutants --out build/signoff/function
+
+signoff_early: $(FLOW_BUILD)/6_global_place.odb
+	signoff run signoff/tufa_aclr.toml --early $< --out build/signoff/early
+
+# Continuous integration: function checks, then the flow to global placement
+# with its constraint and floorplan checks.
+ci: model_check signoff_function signoff_early check_floorplan

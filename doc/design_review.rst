@@ -20,7 +20,7 @@ First review
      - The core reset is held while reg_clk runs. A window access is answered OKAY while the logic behind port 0 is in reset, a register reset during a TWIDDLE write changes the macro's inputs inside its setup window, and a register reset during a transform changes the running configuration.
      - high
      - Each domain sees the other's reset through its own synchronizer. The register block answers SLVERR to every access that needs the core while the core reset is visible, the core takes shadow copies of its configuration at START and ignores register requests during a register reset, and crossing flops reset synchronously.
-     - bench run ``resets``
+     - bench runs ``core_reset``, ``reg_reset`` and ``both_resets``
    * - R2
      - reg_clk samples on every other core edge, so a one-cycle done pulse is lost about half the time, and a one-reg-cycle command lasts two core cycles and acts twice.
      - high
@@ -30,7 +30,7 @@ First review
      - A window access granted while idle meets the first capture write of a trigger on port 0 of a capture buffer, and one of them is corrupted with an OKAY response.
      - medium
      - Port-0 ownership is decided in the core domain in one cycle. A granted access owns its slot, capture holds its first samples in a two-entry skid buffer, and an access that is not granted gets SLVERR with no effect.
-     - bench run ``registers``
+     - bench runs ``collisions`` and ``registers``
    * - R4
      - A full-scale bin power reaches 2^31, so a 32-bit spectrum word wraps after two captures, silently.
      - medium
@@ -68,24 +68,24 @@ Second review
      - With no limit on the integer offset, a large negative offset makes the in-place writes of the aligned reference overtake the reads of reference words that later samples still need, and read and write can meet on one address.
      - high
      - The delay accumulator saturates to [-8, 8), so the offset stays within 8 samples, and capture's OBS_DELAY removes the coarse delay. The specification's memory-order section shows the margin.
-     - the align unit's own test at offsets -8 and +8; bench run ``tracking``
+     - port assertions in ``aclr_memory_ports`` (one owner of each capture buffer's port 0, never a read and a write of one word in one cycle), active in every bench run; bench runs ``tracking`` and ``limits`` (the fullscale case drives the delay to its pass limits)
    * - S2
      - Asynchronously asserted resets are used as data in both domains, so one start command can reach the busy flop but not the shadow registers, and a reset just before an edge can corrupt a table word.
      - high
      - Both edges of each reset pass the two-flop synchronizer, and every flop is reset synchronously from it, so a reset takes effect on one edge for the whole domain.
-     - bench run ``resets``
+     - bench runs ``core_reset``, ``reg_reset`` and ``both_resets``
    * - S3
      - Noise is subtracted before the transforms' different scaling is corrected, so with nine halvings for the residual and six for noise the noise sum is 64 times too large.
      - high
      - Reduce brings the residual and noise sums to a common exponent (twice the halvings plus the power shift, less the log2 capture count) before the subtraction. The specification gives the worked example.
-     - bench run ``limits`` (case clamp, with different schedules)
+     - bench run ``limits`` (case clamp: six halvings for pair captures, three for noise)
    * - S4
      - Observation and reference are paired by their first samples after the trigger, so the pairing moves by one sample with the trigger's phase against the two valids.
      - high
      - Both valids are counted from START, and the reference capture starts at a programmed count difference from the observation, whatever the phase.
-     - bench runs with varied valid phases on the same case files
+     - every case run: the bench draws the valid phases of the two streams from the run's seed, and the expected files do not depend on them
    * - S5
      - Crossings are signed off with no skew between the core_clk and reg_clk ports, so an outside divider's delay can break hold on the crossings.
      - medium
      - The integration notes give the largest port skew (0.25 ns either way), and the functional SDC adds it to the setup and hold uncertainty of every path between the two clocks. A source latency on the generated clock was tried first, and sign-off's SDC check refuses it.
-     - timing sign-off in mode func
+     - timing sign-off in mode func (not run yet; the first full pass runs it)

@@ -274,4 +274,20 @@ module aclr_memory_ports (
     endcase
   end
 
+  // port ownership checks
+  // Each capture buffer's port 0 has one owner a cycle, and no macro sees a
+  // read and a write of one word in one cycle.
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert ($onehot0({slot_enable[CAP_OBS], capture_obs, align_obs_write, transform_obs_write}))
+        else $error("CAP_OBS port 0 has more than one owner");
+      assert ($onehot0({slot_enable[CAP_REF], capture_ref, align_ref_write, transform_ref_write}))
+        else $error("CAP_REF port 0 has more than one owner");
+      for (int m = 0; m < 7; m++) begin
+        assert (!(port0_enable[m] && port0_write[m] && port1_enable[m] && port0_address[m] == port1_address[m]))
+          else $error("memory %0d: read and write of word %0d in one cycle", m, port0_address[m]);
+      end
+    end
+  end
+
 endmodule
