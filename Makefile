@@ -127,3 +127,16 @@ signoff_early: $(FLOW_BUILD)/6_global_place.odb
 # Continuous integration: function checks, then the flow to global placement
 # with its constraint and floorplan checks.
 ci: model_check signoff_function signoff_early check_floorplan
+
+# Four-state simulation of the synthesized netlist in Icarus: no control
+# output may be unknown after the resets.
+CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+four_state: $(FLOW_BUILD)/1_synth.odb
+	@mkdir -p build/four_state
+	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o build/four_state/sim.vvp -s four_state_tb \
+		tests/four_state/four_state_tb.v $(FLOW_BUILD)/1_synth.v tb/models/*.v \
+		$(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
+	vvp -n build/four_state/sim.vvp | tee build/four_state/sim.log
+	grep -q "^four_state: 1 passed, 0 failed" build/four_state/sim.log
+
+.PHONY: four_state

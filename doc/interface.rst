@@ -284,7 +284,7 @@ Commands
 --------
 
 * START is accepted only while no measurement runs. It clears the events done, overrun, saturation, overflow and capture_done, the drop and capture counts and REDUCE_STATUS, then runs the measurement. While a measurement runs it is ignored.
-* ABORT ends a running measurement at once and returns the engine to idle. No done event is set and the spectra are undefined. ABORT and START in one write: ABORT acts and START is ignored.
+* ABORT ends a running measurement at once and returns the engine to idle. No done event is set and the spectra are undefined. An ABORT that acts after reduce has written the results, but before the done event, leaves the results in place. ABORT and START in one write: ABORT acts and START is ignored.
 * LOAD_TRACK loads the gain and delay accumulators from the INIT registers. It is accepted while the engine is not processing and ignored otherwise.
 
 Each command acts exactly once, on one core_clk edge, however long the write takes.

@@ -57,11 +57,13 @@ module tufa_aclr_tb;
   localparam logic [31:0] ID_VALUE = 32'h4143_4C52;
   localparam logic [31:0] GAIN_ONE = 32'h0001_0000;
 
-  localparam int  STREAM_DEPTH     = 131072;
-  localparam int  CONFIG_REGISTERS = 12;
-  localparam int  RESET_MINIMUM    = 16;
-  localparam int  PAIR_LIMIT       = 12500;
-  localparam int  NOISE_LIMIT      = 7000;
+  localparam int  STREAM_DEPTH       = 131072;
+  localparam int  CONFIG_REGISTERS   = 12;
+  localparam int  RESET_MINIMUM      = 16;
+  localparam int  PAIR_LIMIT         = 12500;
+  localparam int  NOISE_LIMIT        = 7000;
+  localparam int  ABORT_WINDOW_FIRST = 20;
+  localparam int  ABORT_WINDOW_LAST  = 10;
 
   typedef struct {
     bit          write;
@@ -1233,21 +1235,25 @@ module tufa_aclr_tb;
   endtask
 
   // Capture timed by the case's count, as early as the sample allows.
-  task automatic auto_capture(input int index, output longint trigger_at);
+  task automatic capture_at_count(input bit idle, input int count, output longint trigger_at);
     int fired;
     int waited;
     fired = triggers_fired;
     @(negedge core_clk);
-    auto_trigger_idle = case_trigger_idle[index];
-    auto_trigger_count = case_trigger_count[index];
+    auto_trigger_idle = idle;
+    auto_trigger_count = count;
     auto_trigger_pending = 1'b1;
     waited = 0;
     while (auto_trigger_pending && waited < 200000) begin
       @(negedge core_clk);
       waited++;
     end
-    if (triggers_fired == fired) fail($sformatf("capture %0d was never triggered", index));
+    if (triggers_fired == fired) fail($sformatf("%s capture at sample %0d was never triggered", idle ? "noise" : "pair", count));
     trigger_at = trigger_edge;
+  endtask
+
+  task automatic auto_capture(input int index, output longint trigger_at);
+    capture_at_count(case_trigger_idle[index], case_trigger_count[index], trigger_at);
   endtask
 
   // Streams stop at the capture's first sample, the trigger comes at the
@@ -2348,6 +2354,147 @@ module tufa_aclr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: end of a measurement
+
+  // The streams start a set number of core cycles after a drive point, so a
+  // capture and its processing fall on the same cycles against reg_clk.
+  task automatic locked_start(input int phase);
+    stop_streams();
+    reg_write(ADDR_COMMAND, COMMAND_START);
+    wait_status(STATUS_BUSY, STATUS_BUSY, 20, "after START");
+    to_drive();
+    core_wait(phase);
+    obs_count = 0;
+    ref_count = 0;
+    obs_pattern = 0;
+    ref_pattern = 0;
+    streams_on = 1'b1;
+  endtask
+
+  task automatic expect_results_cleared(input string what);
+    reg_expect(ADDR_ACLR_LOWER, 32'h0, {what, ": ACLR_LOWER"});
+    reg_expect(ADDR_ACLR_UPPER, 32'h0, {what, ": ACLR_UPPER"});
+    reg_expect(ADDR_REDUCE_STATUS, 32'h0, {what, ": REDUCE_STATUS"});
+  endtask
+
+  task automatic expect_case_results(input string what);
+    reg_expect(ADDR_ACLR_LOWER, expected_result["ACLR_LOWER"], {what, ": ACLR_LOWER"});
+    reg_expect(ADDR_ACLR_UPPER, expected_result["ACLR_UPPER"], {what, ": ACLR_UPPER"});
+    reg_expect(ADDR_REDUCE_STATUS, expected_result["REDUCE_STATUS"], {what, ": REDUCE_STATUS"});
+  endtask
+
+  // One run of the small case, whose tables are already written. With a
+  // delay of 0 or more, ABORT is written at the first drive point that many
+  // core cycles after the noise trigger. done_after counts from that trigger
+  // to the done_irq rise (-1 for none). The outcome is 0 for an abort with
+  // the results cleared, 1 for done, and 2 for an abort that came after the
+  // results were written but before done.
+  task automatic small_case_locked(input int phase, input int abort_delay, output longint done_after,
+                                   output int outcome);
+    longint trigger_at;
+    int rises;
+    logic [31:0] events;
+    logic [31:0] status;
+    string what;
+
+    what = abort_delay < 0 ? "small case" : $sformatf("ABORT %0d cycles after the noise trigger", abort_delay);
+    for (int i = 0; i < case_config_lines; i++) reg_write(case_config_addr[i], case_config_data[i]);
+    reg_write(ADDR_IRQ_ENABLE, EVENT_DONE);
+    locked_start(phase);
+    wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+    auto_capture(0, trigger_at);
+    expect_results_cleared("results after START");
+    rises = irq_rises;
+    auto_capture(1, trigger_at);
+    if (abort_delay >= 0) begin
+      wait_until_cycle(trigger_at + abort_delay);
+      align_drive();
+      reg_write(ADDR_COMMAND, COMMAND_ABORT);
+    end
+    wait_status(STATUS_BUSY, 32'h0, 2000, {what, ", idle"});
+    stop_streams();
+    done_after = irq_rises != rises ? irq_rise_cycle - trigger_at : -1;
+    reg_read(ADDR_EVENTS, events);
+    reg_read(ADDR_REDUCE_STATUS, status);
+    if (done_irq !== events[0]) fail($sformatf("%s: done_irq %b with EVENTS %h", what, done_irq, events));
+    outcome = events[0] ? 1 : status != 0 ? 2 : 0;
+    if (outcome == 0) expect_results_cleared(what);
+    else expect_case_results(what);
+    check_tracking(expected_result["TRACK_GAIN_I"], expected_result["TRACK_GAIN_Q"], expected_result["TRACK_DELAY"], what);
+  endtask
+
+  task automatic test_completion();
+    bit ok;
+    int outcome;
+    longint done_after [2];
+    longint unused;
+    longint trigger_at;
+    int rises;
+    bit seen;
+    int outcomes [3];
+    logic [31:0] events;
+
+    section = "small case on both phases";
+    prepare_case("small", ok);
+    if (!ok) return;
+    for (int phase = 0; phase < 2; phase++) begin
+      small_case_locked(phase, -1, done_after[phase], outcome);
+      if (outcome != 1) fail("the small case did not complete");
+      $display("phase %0d: done_irq %0d cycles after the noise trigger", phase, done_after[phase]);
+    end
+
+    // ABORT racing the end of reduce, at each drive point of a window before
+    // the done_irq rise, on both phases. A measurement ends either with done
+    // and the model's results or without done, and the next one is normal.
+    section = "ABORT against the done event";
+    outcomes = '{0, 0, 0};
+    for (int phase = 0; phase < 2; phase++)
+      for (int k = ABORT_WINDOW_FIRST; k >= ABORT_WINDOW_LAST; k -= 2) begin
+        small_case_locked(phase, int'(done_after[phase]) - k, unused, outcome);
+        outcomes[outcome]++;
+      end
+    $display("ABORT against the done event: %0d aborted, %0d aborted with the results written, %0d completed",
+             outcomes[0], outcomes[2], outcomes[1]);
+    if (outcomes[0] == 0 || outcomes[1] == 0) fail("the ABORT window did not cross the done event");
+    section = "small case after the ABORT window";
+    for (int i = 0; i < case_config_lines; i++) reg_write(case_config_addr[i], case_config_data[i]);
+    run_case_measurement(0, 1'b0);
+    compare_case(1'b0);
+
+    // all pair captures first, then two noise captures
+    section = "noise captures after the pairs";
+    for (int i = 0; i < case_config_lines; i++) reg_write(case_config_addr[i], case_config_data[i]);
+    reg_write(ADDR_CAPTURES, 32'h0000_0100);
+    reg_write(ADDR_IRQ_ENABLE, EVENT_CAPTURE_DONE);
+    start_measurement();
+    wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+    for (int i = 0; i < 3; i++) begin
+      rises = irq_rises;
+      if (i < 2) auto_capture(i, trigger_at);
+      else capture_at_count(1'b1, case_trigger_count[1] + 4800, trigger_at);
+      wait_irq_rise(rises, 40000, $sformatf("capture %0d", i), seen);
+      if (!seen) return;
+      clear_capture_done();
+      if (i == 1) begin
+        reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_ARMED, "STATUS after the first of two noise captures");
+        reg_expect(ADDR_CAPTURE_COUNT, 32'h0000_0101, "CAPTURE_COUNT after the first of two noise captures");
+        reg_read(ADDR_EVENTS, events);
+        if (events[0]) fail("done after the first of two noise captures");
+        expect_results_cleared("results before the last capture");
+      end
+    end
+    wait_status(STATUS_BUSY, 32'h0, 2000, "done");
+    stop_streams();
+    reg_expect(ADDR_CAPTURE_COUNT, 32'h0000_0201, "CAPTURE_COUNT after two noise captures");
+    reg_read(ADDR_EVENTS, events);
+    if (!events[0]) fail($sformatf("EVENTS %h without done after the last noise capture", events));
+    reg_read(ADDR_REDUCE_STATUS, events);
+    if (!events[0]) fail($sformatf("REDUCE_STATUS %h without valid after the last noise capture", events));
+    reg_write(ADDR_CAPTURES, 32'h0);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs: resets
 
   // Writes a burst of window words while a reset lands in it, then checks
@@ -2776,9 +2923,15 @@ module tufa_aclr_tb;
     test_finished = 1'b1;
   end
 
+  initial begin : completion_run
+    wait (selected_test == 10);
+    test_completion();
+    test_finished = 1'b1;
+  end
+
   initial begin : main
-    string run_names [10] = '{"workload", "tracking", "limits", "registers", "collisions", "events", "overrun",
-                              "core_reset", "reg_reset", "both_resets"};
+    string run_names [11] = '{"workload", "tracking", "limits", "registers", "collisions", "events", "overrun",
+                              "core_reset", "reg_reset", "both_resets", "completion"};
     string test_name;
     int seed;
     logic [31:0] name_hash;
@@ -2801,7 +2954,7 @@ module tufa_aclr_tb;
     section = "power-on reset";
     power_on_reset();
 
-    for (int i = 0; i < 10; i++) if (test_name == run_names[i]) selected_test = i;
+    for (int i = 0; i < 11; i++) if (test_name == run_names[i]) selected_test = i;
     if (selected_test < 0) fail({"unknown test ", test_name});
     else wait (test_finished);
     reg_wait(4);

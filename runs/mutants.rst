@@ -1,0 +1,70 @@
+Mutants against the testbench
+=============================
+
+``signoff run signoff/tufa_aclr.toml --only mutants`` passed both bars with the ten runs of the first bench, but ten mutants survived. We added an eleventh run, ``+test=completion +seed=11``, that looks at the end of a measurement, and the mutant check now catches three of them. The other seven change nothing that the ports can show in a simulation of the RTL, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Before
+     - After
+   * - all (bar 85%)
+     - 26 of 30 caught, 86.7%
+     - 27 of 30 caught, 90%
+   * - control (bar 70%)
+     - 14 of 20 caught, 70%
+     - 16 of 20 caught, 80%
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 165 s
+   all pass 90 % (at least 85), 27 of 30 caught (1 others proved equivalent)
+   control pass 80 % (at least 70), 16 of 20 caught (2 others proved equivalent)
+
+With the new run, ``--only design,bench`` passes 15 of 15 items, and the eleven runs take 14.5 s of simulation in all (the new one takes 2.6 s and 351,497 core cycles).
+
+The completion run
+------------------
+
+The run writes the small case's tables once and then repeats the case from START. The streams start a fixed number of core cycles after a reg_clk edge, so the noise capture and reduce fall on the same cycles each time. There are two phases, one core cycle apart. It checks three rules of the interface description:
+
+* After START, while the pair capture is processed, ACLR_LOWER, ACLR_UPPER and REDUCE_STATUS read 0, even though the previous measurement left valid results.
+* ABORT is written at every drive point from 20 to 10 core cycles before the done_irq rise of an unaborted run, on both phases (12 measurements). Each measurement must end in one of two ways: with done, the model's results and done_irq, or with no done, no done_irq and the results cleared. The next measurement must then be normal. The window must contain both outcomes, and it was seen to fail when it was moved 200 cycles early.
+* With NOISE_LOG2 = 1, the one pair capture comes first and is followed by two noise captures. After the first noise capture the block must still be armed, with CAPTURE_COUNT 0x101 and no done. Only the second noise capture may give done, with CAPTURE_COUNT 0x201 and REDUCE_STATUS valid.
+
+An ABORT that acts in the one cycle between the results load and the done event leaves the results in place (REDUCE_STATUS valid, model values) and sets no done event. The interface description does not cover this case. The bench accepts it as a third outcome and requires the exact model values, and it happened once in the twelve measurements.
+
+Survivors
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Now
+   * - 28, results_load inverted
+     - Caught by the completion run: after START the results registers show the previous measurement's values.
+   * - 96, reduce done not cleared by reset or start
+     - Caught by the completion run: an ABORT one core cycle before the results write leaves done set inside reduce with its clock stopped, and the next measurement jumps from REDUCE to done with REDUCE_STATUS 0.
+   * - 98, noise_last stuck at 1
+     - Caught by the completion run: the first of two noise captures starts reduce, and STATUS reads processing instead of armed.
+   * - 14, Q value clip of the first Horner step stuck off
+     - Not reachable. The first step forms c2 mu + c1 with 16-bit taps and a 16-bit mu, and that value is never larger than 65,535 in magnitude. The clip only acts outside plus or minus 131,071, so it never clips whatever the reference and delay are. The same holds for I. Full-scale taps that give the largest curvature reach half of the range.
+   * - 21, accumulate clock gate test pin stuck at 0
+     - Not observable. In functional mode test_mode and scan_en are 0, so the pin is already 0. We also ran the tracking run with test_mode held at 1 (gates open) on the unmutated design and on mutants 21, 92 and 109, and all passed with the same results. The scan chains do not exist in the RTL. The [[inserted]] entry already holds both inputs at 0, but the analysis that would set the mutant aside did not finish.
+   * - 26, reference reads not masked in a noise pass
+     - Not observable. The only effect is CAP_REF port-1 reads during the window pass. No update is made in a noise pass, the residual ignores the aligned reference, and the CAP_REF writes are still masked. The Farrow tap line is left as it is after a pair pass with the same offset, and every tap of the next pass is read fresh.
+   * - 91, lower dB value load condition inverted
+     - Not observable. In the cycle after the lower channel's dB step ends, post_channel is still the lower channel and the dB value is held, so lower_value is loaded again with the final value before anything reads it.
+   * - 92, transform clock gate always on
+     - Power only. Every transform register that feeds another unit is reset by start or qualified by a valid, and the memory ports and events are gated by the sequencer's own transform_active.
+   * - 108, pair_count_level loaded on every core edge
+     - Not observable in an RTL simulation. The level then changes between reg_clk edges, which breaks the crossing rule of the specification, but with no delays the register block only sees the count one reg_clk cycle early in one of the two phases. In the unmutated design the count already leads the capture_done event and done_irq by up to one reg_clk cycle, so no documented order of registers can tell the two apart. A structural crossing check or a timed netlist could find it.
+   * - 109, reduce clock gate '!core_reset_n' inverted
+     - Power only. Reduce is clocked on the first edge of a core reset while reduce_active is still high, so it is reset whenever it was running. An idle reduce is already in its reset state, its spectrum reads are gated by reduce_active, and start reloads all of its state.
+
+Not checked
+-----------
+
+The reasons for 14, 26, 91, 92, 108 and 109 come from reading the RTL and from the passing runs, not from a proof. The mutant check's own proofs of these mutants ran out of time (their proof logs are empty).
