@@ -119,7 +119,7 @@ model_check:
 	python3 model/test_aclr_model.py
 
 signoff_function:
-	signoff run signoff/tufa_aclr.toml --only lock,design,bench,mutants --out build/signoff/function
+	signoff run signoff/tufa_aclr.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
 
 signoff_early: $(FLOW_BUILD)/6_global_place.odb
 	signoff run signoff/tufa_aclr.toml --early $< --out build/signoff/early

@@ -12,6 +12,8 @@ Figures come from commit `aa1cd1e` unless a row says otherwise.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
+| RTL coverage over all bench runs | 90% of lines and branches | 98.5% lines, 97.8% branches | `signoff --only coverage` |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | `signoff --only mutants`, `runs/mutants.rst` |
 | Pair capture, trigger to accumulated | at most 12,500 cycles | 10,838 cycles | bench `+test=workload`, `signoff --only design,bench` |
 | Noise capture | at most 7,000 cycles | 6,066 cycles | same |
 | Tracking loop latency | at most 28 cycles | 16 cycles (FARROW_ORDER 2) | specification, align unit test |
@@ -29,7 +31,7 @@ The cell count misses the requirements by a factor of about 2.8. The 30 two-stag
 
 Closed: the specification with bit-exact number formats (`doc/specification.rst`), the port and register description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the full RTL, the self-checking testbench (ten runs, all passing bit-exact against the model), constraints for both modes, and the flow through detailed placement with timing repair at both corners.
 
-Open: global routing without overflow (DR-7), mutants and coverage in sign-off, scan insertion and the scan shift simulation, spare cells, the clock tree, routing, GDS, the whole sign-off run, and stepping B. Open sign-off items stand in `signoff/pending`.
+Open: global routing without overflow (DR-7), scan insertion and the scan shift simulation, spare cells, the clock tree, routing, GDS, the whole sign-off run, and stepping B. Open sign-off items stand in `signoff/pending`.
 
 ## Tools
 
@@ -39,7 +41,7 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,mutants`, the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants,goals`, the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
 | `make cases` | rewrites `tests/cases` from the model and fails if they change |
 | `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `detail_place`, `global_route` | the flow stages, each saving a database in `build/flow` |
 | `make check_floorplan` | utilization, keep-out, pin sides, macro orientation and routing-layer settings on the placed database |
