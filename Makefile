@@ -140,3 +140,10 @@ four_state: $(FLOW_BUILD)/1_synth.odb
 	grep -q "^four_state: 1 passed, 0 failed" build/four_state/sim.log
 
 .PHONY: four_state
+
+# The feed points of the IR check follow the grid: regenerate them after
+# the grid stage and commit the file when the outline changes.
+power_sources: $(FLOW_BUILD)/3_grid.odb
+	openroad -no_init -exit -python flow/power_sources.py $< signoff/tufa_aclr_power.toml
+
+.PHONY: power_sources

@@ -1,55 +1,13 @@
 Floorplan trial (DR-7)
 ======================
 
-The block is laid out as three unrotated SRAM columns 60 um apart. The west
-column holds ``u_cap_ref`` (MX) above ``u_cap_obs`` (R0) with a band of about
-470 um between them, so both read ports face the band. The middle column
-holds ``u_spec_res``, ``u_spec_ref`` and ``u_spec_noise``, with the end macros
-about 27 um from the die edges and their dout1 faces turned outward
-(``u_spec_noise`` is MX). The east column holds ``u_twiddle`` and ``u_window``
-above a square keep-out of a fifth of the die height in the southeast corner.
-Every macro top edge sits 0.8 um above a multiple of 6.9 um, the global-route
-tile.
-
-The outline is computed in ``flow/scripts/floorplan.tcl`` from a cell-area
-figure (``CELL_AREA``) so that cells fill 45% of the core less the SRAMs and
-the keep-out, at an aspect ratio of 1.5. The trial was run on the real
-netlist with ``CELL_AREA=970000``, which is the synthesized cell area plus
-5% for repair.
-
-Synthesis
----------
-
-Synthesis used the mapping that the sky130 notes recommend for speed
-(``ABC_AREA = 1``, no adder map, ``SYNTH_ARGS = -noabc``) and kept the module
-hierarchy. It gave far more cells than the plan expected:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Mapping
-     - Cells
-     - Cell area (um2)
-   * - ABC_AREA = 1, no adder map, -noabc (used)
-     - 174,963
-     - 924,490
-   * - stock ORFS mapping (for comparison only)
-     - 63,741
-     - 664,655
-   * - plan
-     -
-     - 520,000
-
-The 32 instances of ``pipelined_multiplier`` take about 600,000 um2 and
-130,000 cells of the first row. The cell count is over the 76,000 that the
-sign-off limits name, with either mapping, so the datapath or the mapping has
-to change before the plan's outline can hold. The outline grew to
-2484.92 x 1656.48 um (4.12 mm2) to keep 45%.
-
-Floorplan and grid
-------------------
-
-The macro positions the floorplan stage chose on this outline:
+The block is laid out as three unrotated SRAM columns 60 um apart on a die
+of 2277.0 x 1517.76 um, sized by ``flow/scripts/floorplan.tcl`` from
+``CELL_AREA=683000``. The west column holds ``u_cap_ref`` (MX) above
+``u_cap_obs`` (R0) with the capture band between them, the middle column
+holds the three spectra with the end macros about 27 um from the core
+edges, and the east column holds ``u_twiddle`` and ``u_window`` above the
+keep-out. Macro positions are unchanged from the previous trial:
 
 .. list-table::
    :header-rows: 1
@@ -59,125 +17,191 @@ The macro positions the floorplan stage chose on this outline:
      - y (um)
      - Orientation
    * - u_cap_obs
-     - 503.420
-     - 177.660
+     - 295.500
+     - 108.660
      - R0
    * - u_cap_ref
-     - 503.420
-     - 1060.860
+     - 295.500
+     - 991.860
      - MX
    * - u_spec_res
-     - 1246.520
-     - 1212.660
+     - 1038.600
+     - 1067.760
      - R0
    * - u_spec_ref
-     - 1246.520
-     - 626.160
+     - 1038.600
+     - 550.260
      - R0
    * - u_spec_noise
-     - 1246.520
+     - 1038.600
      - 32.760
      - MX
    * - u_twiddle
-     - 1989.620
-     - 1231.700
+     - 1781.700
+     - 1086.800
      - R0
    * - u_window
-     - 1989.620
-     - 776.300
+     - 1781.700
+     - 631.400
      - R0
 
-The east column stands 10 um inside the core edge. Flush against it, its east
-pins had only the 5.5 um core margin to the die edge, and the router reported
-them hard to reach. The rows beside it are narrower than 14 um and are
-removed. The middle column first sat 25.9 um above the south edge (the 6.9 um
-snap rounded down), and global routing stopped with ``GRT-0229`` (an edge usage
-of 65535 inside ``u_spec_noise``). The end macros now round away from the
-edges. The five channels of 100 um or less between SRAMs carry soft placement
-blockages. On the stand-in netlist used while the RTL was written, global
-routing overflowed by 2752 without them and by 394 with them, most of it where
-nets cross the channel mouths.
+The netlist was synthesized again for this run, because the memory-port
+RTL had changed since the previous one (104,797 cells after synthesis).
 
-Placement and repair
+Global route failure
 --------------------
 
-Placement ran on the real netlist with ``constraints/func.sdc`` and ideal
-clocks, with both corners loaded (slow ss_100C_1v60, fast ff_n40C_1v95, the
-SRAMs' typical view in both).
+The previous run placed and repaired cleanly, but global routing stopped in
+its third congestion iteration::
+
+    [INFO GRT-0102] Start extra iteration 3/100
+    [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (42, 20) usage=65535 limit=2200
+
+The message gives the gcell as (x, y), which is 289.8 to 296.7 um by 138.0
+to 144.9 um at the west face of ``u_cap_obs``, next to its ``csb0`` and
+``clk0`` pins. A usage of 65535 is a negative count wrapping in the
+router, not real usage. The same database stopped at the same place on a
+second run in 31 s. The crash is a router fault, but it is reached only
+because the first pass left a large overflow for the iterations to repair.
+The first pass, run alone with ``-allow_congestion``, gave::
+
+    met1    239364   184604   77.12%   14 /  2 / 24659
+    met2    247058   172534   69.84%    1 /  8 / 40342
+    met3    271098   133507   49.25%    8 /  1 / 10040
+    met4    179774    48528   26.99%    1 /  5 /  6709
+    Total   937294   539173   57.52%   24 / 16 / 81750
+
+Most of that overflow lies over the SRAMs. They block met1 to met4, so it
+marks routes that have no legal path. The worst case is the middle column. It spans the core
+height except for two channels of 101 um and two end gaps of 27 um, and
+every route between the west and east halves has to pass through them. We
+counted the nets whose pins lie on both sides of a vertical line (the
+demand) against the horizontal tracks left open on that line after the
+layer adjustments (about 2.4 per um on met1 and met3):
 
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Line
+     - Nets across, before
+     - Nets across, after
+     - Tracks
+   * - x = 1200 um (middle column)
+     - 851
+     - 753
+     - about 680
+   * - x = 1380 um (middle column)
+     - 892
+     - 604
+     - about 680
+   * - x = 1600 um (middle column)
+     - 912
+     - 634
+     - about 680
+   * - x = 900 um (west column)
+     - 1076
+     - 1117
+     - about 1740
+
+Before the fix, 552 of the 892 nets at x = 1380 um ran between cells in the
+middle column's own channels. The soft blockages covered channels of up to
+100 um only. The die grew beyond the plan's, so the middle channels became
+101 um and filled with logic at the same density as the rest (92,000 um2).
+
+Fix
+---
+
+``floorplan.tcl`` now puts soft blockages over every channel between two
+SRAMs of up to twice the macro channel (120 um), and over the two end gaps
+of the middle column. The middle column then carries only routes. The
+capture strips at the ends of the west column keep their logic. The free
+rows shrink, so the cells need 61% of what is left (``GPL-1004``), and
+``global_place.tcl`` now places at a density of 0.65 instead of 0.55.
+
+On the new placement the first pass gave::
+
+    met1    239360   174723   73.00%    7 /  2 / 14499
+    met2    247058   158644   64.21%    1 / 10 / 26218
+    met3    271098   144766   53.40%    7 /  1 /  6109
+    met4    179774    60077   33.42%    0 /  6 /  8563
+    Total   937290   538210   57.42%   15 / 19 / 55389
+
+That is 32% less overflow than before. The congestion iterations now run
+past the third one without the crash, but the overflow has not yet been
+cleared. The routing demand across the middle column still comes close to
+its tracks. At x = 1200 um, 159 nets run from the west half to the east
+half (65 of them in the align unit, whose gradient multipliers and tracking
+accumulators are placed east of the column, beside the register block).
+Another 368 run from the west into the column, to the spectra's pins and to
+repair buffers, which the soft blockages still let into the channels. A
+global placement at a density of 0.72 did not pull the align logic west. Region adjustments over the channels
+(``set_global_routing_region_adjustment``) gave nonsense resources in this
+OpenROAD version and were dropped.
+
+Placement and repair
+--------------------
+
+Both runs used ``constraints/func.sdc`` with ideal clocks at both corners
+(slow ss_100C_1v60, fast ff_n40C_1v95).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
      - Slow WNS (ns)
      - Slow TNS (ns)
      - Slow hold (ns)
      - Fast hold (ns)
-   * - after global placement
-     - -27.747
-     - -14543.934
-     - 0.041
-     - -0.062
-   * - after repair_design
-     - -2.258
-     - -16.355
-     - 0.200
-     - -0.059
-   * - after repair_timing
-     - 0.065
-     - 0.000
-     - 0.381
-     - 0.043
+     - First-pass overflow
+   * - before (density 0.55, five soft blockages)
+     - -0.107
+     - -0.315
+     - 0.259
+     - 0.047
+     - 81,750
+   * - after (density 0.65, nine soft blockages)
+     - -0.114
+     - -0.299
+     - 0.283
+     - 0.045
+     - 55,389
 
-Global placement ran without timing-driven mode. With it, the placer's
-rebuffering was still running after 25 minutes, while the plain placement took
-69 s and the repair stage 338 s.
+The stages took 152 s (synthesis), 12 s (floorplan), 7 s (grid), 3 s (taps),
+2 s (scan), 52 s (global placement) and 249 s (detailed placement with
+repair). The first global-route pass takes about 10 s, and each congestion
+iteration 10 to 30 s on four threads.
 
 ``scripts/check_floorplan.py`` on the placed database gave::
 
     macros: 7 placed in 3 columns
-    keep-out: 331.30 x 331.30 um checked
+    keep-out: 303.55 x 303.55 um checked
     pins: 197 signal pins checked
-    utilization: 178677 cells, 994347 um2 over 2160743 um2 = 46.02%
-    FAIL utilization 46.02% is outside 45.0 +- 1.0 points
+    utilization: 108350 cells, 689332 um2 over 1521565 um2 = 45.30%
+    check_floorplan: passed
 
-The repaired cell area is 2.5% above the figure the outline was sized for. An
-earlier run of the same flow, before the middle column moved, measured 45.97%
-and passed. ``CELL_AREA=994000`` should bring the next run to 45%. To see the
-check fail on a bad pin, it was run with ``--move-pin 'ref_i[0]'``, which
-moves the pin to the east edge in memory::
-
-    FAIL pin ref_i[0]: on the east edge at (2484.85, 828.48) um, planned north edge between 503.42 and 1186.52 um
-    check_floorplan: 1 failures
-
-Global route
-------------
-
-Global routing of the placed real netlist used met1 to met4 with adjustments
-of 0.45, 0.35, 0.1 and 0.1. The first pass left overflow, and the run was
-stopped after 14 of its 100 congestion iterations (about 35 s each) at the end
-of the time set for this trial. The overflow figure and its location are not
-known yet, so the requirement of a global route without overflow is not met.
-The next step is to let the stage finish, read ``build/flow/reports/congestion.rpt``
-and, if the overflow sits at the channel mouths again, widen the soft
-blockages or lower the met1 and met2 adjustments.
-
-The picture shows the placed block (cell outlines, SRAM obstructions and the
-hatched keep-out).
+The picture shows the placed block (cell outlines, SRAM obstructions, the
+soft blockages and the hatched keep-out).
 
 .. image:: floorplan_trial.png
 
+Open items
+----------
+
+Global routing without overflow is not reached, so the requirement is not
+met. A run with lighter layer adjustments (0.3, 0.2, 0.05 and 0.05) was
+still in its congestion iterations at the end of the time set, and
+its result is not known. The next step is to let the iterations finish and read the
+final congestion report. If the middle column is still short of tracks,
+the remaining choices change the plan: move the register block's tracking
+interface west, or give the middle column more open height. Detailed
+routing, the clock tree and timing after routing have not been run.
 
 Power grid
 ----------
 
 The grid has met1 rails, met4 straps (1.6 um at 27.14 um) and met5 straps
-(1.6 um at 27.2 um) that run over the SRAMs and drop onto the met4 sides of
-their supply rings. The block is fed only at the west and east ends of the
-met5 straps. For a total current I spread evenly, a strap of sheet resistance
-Rs, width w and pitch p across a die W wide and H high drops about
-I x Rs x (p/w) x (W/H) / 8 at its middle. With 200 mW at 1.8 V (seven SRAMs at
-8 mW and the logic), 0.0285 ohm/sq on met5 and p/w = 17, this is about 10 mV,
-against the 54 mV that 3% allows. The met4 straps and met1 rails span only
-27 um between feeds and add microvolts. The drop has not been run in
-sign-off yet.
+(1.6 um at 27.2 um) that cross the die and drop onto the SRAM rings. The
+block is fed at the west and east ends of its 55 VDD and 55 VSS met5
+straps, at x = 0.8 and 2276.2 um. A short VDD strap of the macro grid at
+y = 11.9 um does not reach the edges and has no feed. The drop has not
+been run in sign-off yet.

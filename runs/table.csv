@@ -1,3 +1,6 @@
 run,date,stage,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,cells,note
 floorplan_trial,2026-12-25,detail_place,0.065,0.000,0.043,,,994347,178677,"real netlist; CELL_AREA=970000; outline 2484.92 x 1656.48 um; utilization 46.02% (limit 45 +- 1); wns/tns at slow, hold worst of slow and fast, ideal clocks"
 floorplan_trial,2026-12-25,global_route,,,,not converged,,994347,178677,"stopped after 14 of 100 congestion iterations; overflow from the first pass not cleared"
+floorplan_trial,2026-12-25,global_route,,,,81750,,,,"previous placement (density 0.55, five soft blockages); first pass alone; iterations stopped at 3 with GRT-0229 (usage 65535 at gcell 42 20, west face of u_cap_obs)"
+floorplan_trial,2026-12-25,detail_place,-0.114,-0.299,0.045,,,689332,108350,"resynthesized netlist (104797 cells); soft blockages over the middle column's channels and end gaps; density 0.65; utilization 45.30%; wns/tns at slow, hold worst of slow and fast, ideal clocks"
+floorplan_trial,2026-12-25,global_route,,,,55389,,689332,108350,"first pass alone; congestion iterations past the third without GRT-0229 but not converged in the time set"

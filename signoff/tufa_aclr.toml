@@ -1,4 +1,4 @@
-include = "signoff/tufa_aclr.limits.toml"
+include = ["signoff/tufa_aclr.limits.toml", "signoff/tufa_aclr_power.toml"]
 design = "design.json"
 patience = 2
 
@@ -55,9 +55,3 @@ scheme = "synchroniser"
 from = ["core_rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each taken into both clock domains through the two flops of its own reset_sync"
-
-# [power]
-# The block is fed at the west and east ends of its met5 straps. The feed
-# points come from the floorplan's grid and are still to be entered here:
-# sources.VDD = [["met5", WEST_X, STRAP_Y], ["met5", EAST_X, STRAP_Y], ...]
-# sources.VSS = [["met5", WEST_X, STRAP_Y], ["met5", EAST_X, STRAP_Y], ...]

@@ -139,8 +139,12 @@ foreach name $macro_names {
 # channels
 # The placer fills the channels between SRAMs with logic, and global
 # routing then overflows at their mouths. Soft blockages keep global
-# placement out while repair buffers may still go there.
-set channels 0
+# placement out while repair buffers may still go there. The middle column
+# spans all but about 270 um of the core height, so its two channels and
+# its end gaps carry every route that crosses it, and they get no logic.
+# The capture strips at the ends of the west column keep theirs.
+set channel_limit [expr { 2 * $macro_channel }]
+set soft_boxes {}
 foreach first $macro_names {
   foreach second $macro_names {
     if { [string compare $first $second] >= 0 } {
@@ -152,17 +156,22 @@ foreach first $macro_names {
     set ux [expr { min([$a xMax], [$b xMax]) }]
     set ly [expr { max([$a yMin], [$b yMin]) }]
     set uy [expr { min([$a yMax], [$b yMax]) }]
-    if { $ux > $lx && $ly - $uy > 0 && $ly - $uy <= [um 100] } {
-      set channel [odb::dbBlockage_create $block $lx $uy $ux $ly]
-    } elseif { $uy > $ly && $lx - $ux > 0 && $lx - $ux <= [um 100] } {
-      set channel [odb::dbBlockage_create $block $ux $ly $lx $uy]
-    } else {
-      continue
+    if { $ux > $lx && $ly - $uy > 0 && $ly - $uy <= [um $channel_limit] } {
+      lappend soft_boxes [list $lx $uy $ux $ly]
+    } elseif { $uy > $ly && $lx - $ux > 0 && $lx - $ux <= [um $channel_limit] } {
+      lappend soft_boxes [list $ux $ly $lx $uy]
     }
-    $channel setSoft
-    incr channels
   }
 }
+set south [[find_macro u_spec_noise] getBBox]
+set north [[find_macro u_spec_res] getBBox]
+lappend soft_boxes [list [$south xMin] [um $core_ly] [$south xMax] [$south yMin]]
+lappend soft_boxes [list [$north xMin] [$north yMax] [$north xMax] [um $core_uy]]
+foreach box $soft_boxes {
+  set channel [odb::dbBlockage_create $block {*}$box]
+  $channel setSoft
+}
+set channels [llength $soft_boxes]
 puts "Soft blockages over $channels channels"
 
 # Rows stop 2 um short of each SRAM. Rows narrower than 14 um would get no

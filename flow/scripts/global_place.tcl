@@ -16,7 +16,9 @@ set_routing_layers -signal met1-met4 -clock met3-met4
 # each side added almost half the cell area and forced the density to 0.78.
 # Timing-driven mode was still rebuffering after 25 minutes on this
 # netlist, so placement is driven by wirelength and the next stage repairs.
-global_placement -density 0.55
+# With the middle column's channels closed to logic the cells need 62% of
+# the free rows, and 0.65 leaves the placer some room to cluster.
+global_placement -density 0.65
 
 report_design_area
 save_stage 6_global_place.odb
