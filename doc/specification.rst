@@ -241,7 +241,7 @@ The architecture limits the loop to 28 cycles. N = 2, as built, gives 16, N = 3 
 Memory order
 ------------
 
-The pass keeps the taps in a shift register, so each reference word is read from the buffer once, as the newest tap. The newest tap of sample n is word n - D + 1 (n - D + 2 for N = 4), and it is read 3 + N cycles before the sample enters. The windowed results of sample n are written to word n 3N + 7 cycles after it enters. Word w is therefore read in cycle w + D - 4 - N at the latest and written in cycle w + 3N + 7, so the write comes later for every offset below 4N + 11. With |D| at most 8 the write never overtakes a read, and no word is read and written in the same cycle.
+The pass keeps the taps in a shift register, so each reference word is read from the buffer once, as the newest tap. The newest tap of sample n is word n - D + 1 (n - D + 2 for N = 4), and it is read 3 + N cycles before the sample enters. The windowed results of sample n are written to word n 3N + 7 cycles after it enters. Word w is therefore read in cycle w + D - 4 - N at the latest and written in cycle w + 3N + 7, so the write comes later for every offset below 4N + 11. With an offset of at most 8 either way the write never overtakes a read, and no word is read and written in the same cycle.
 
 Window pass (noise capture)
 ===========================

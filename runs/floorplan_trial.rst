@@ -184,14 +184,33 @@ soft blockages and the hatched keep-out).
 
 .. image:: floorplan_trial.png
 
+Global route run to its end
+---------------------------
+
+The placed database of the second row (density 0.65, nine soft blockages) was routed once more with the congestion iterations capped at 40 and ``-allow_congestion``, so that the router ends and reports (``build/gr_full``, 7 threads, 18 minutes). It ended with overflow on every layer, most of it on met1 and met2:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   met1            239360        212484           88.77%             9 /  2 / 19678
+   met2            247058        220103           89.09%             2 / 10 / 18380
+   met3            271098        177080           65.32%             7 /  1 / 4457
+   met4            179774         70926           39.45%             1 /  5 / 1556
+   Total           937290        680593           72.61%            19 / 18 / 44071
+
+   after global route
+   slow: setup wns -3.346 ns, tns -641.448 ns, hold wns 0.306 ns
+   fast: setup wns 3.405 ns, tns 0.000 ns, hold wns 0.054 ns
+
+The demand on met1 and met2 is close to their derated capacity over the whole block, not only at the middle column, so the middle column's channels are one cause and the density of the multiplier logic is another. The soft blockages leave the cells 61% of the free rows, where the target of 45% assumed the whole free area, and the layer adjustments of 0.45 and 0.35 take away a third or more of met1 and met2. The next run has to trade these against each other (lighter adjustments with met3 and met4 carrying more, blockages only at the channel mouths), and if the overflow stays, the plan's channel widths or the multiplier count must change. The design review of the plan is then repeated for the change.
+
 Open items
 ----------
 
 Global routing without overflow is not reached, so the requirement is not
 met. A run with lighter layer adjustments (0.3, 0.2, 0.05 and 0.05) was
 still in its congestion iterations at the end of the time set, and
-its result is not known. The next step is to let the iterations finish and read the
-final congestion report. If the middle column is still short of tracks,
+its result is not known. The run to the end above gives the overflow with the current adjustments. If the middle column is still short of tracks,
 the remaining choices change the plan: move the register block's tracking
 interface west, or give the middle column more open height. Detailed
 routing, the clock tree and timing after routing have not been run.

@@ -4,3 +4,5 @@ floorplan_trial,2026-12-25,global_route,,,,not converged,,994347,178677,"stopped
 floorplan_trial,2026-12-25,global_route,,,,81750,,,,"previous placement (density 0.55, five soft blockages); first pass alone; iterations stopped at 3 with GRT-0229 (usage 65535 at gcell 42 20, west face of u_cap_obs)"
 floorplan_trial,2026-12-25,detail_place,-0.114,-0.299,0.045,,,689332,108350,"resynthesized netlist (104797 cells); soft blockages over the middle column's channels and end gaps; density 0.65; utilization 45.30%; wns/tns at slow, hold worst of slow and fast, ideal clocks"
 floorplan_trial,2026-12-25,global_route,,,,55389,,689332,108350,"first pass alone; congestion iterations past the third without GRT-0229 but not converged in the time set"
+floorplan_trial,2026-12-25,global_route,-3.346,-641.448,0.054,44071,,689332,108350,"same placement; 40 congestion iterations with -allow_congestion, ended with overflow (met1 19678, met2 18380, met3 4457, met4 1556); wns/tns at slow after global route, hold worst of slow and fast"
+first_synthesis,2026-12-25,detail_place,0.033,0.000,0.038,,,683434,107781,"FARROW_ORDER 2, mapping with Yosys ABC pass and Kogge-Stone adders (build/flow_c); runs/first_synthesis.rst"
