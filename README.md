@@ -22,7 +22,9 @@ Figures come from commit `aa1cd1e` unless a row says otherwise.
 | Hold at ss and ff, placed | no violation | +0.259 ns (ss), +0.047 ns (ff) | same |
 | Utilization | 45% | 44.98% | `make check_floorplan` |
 | Outline | 1.5:1 at 45% | 2,277.0 x 1,517.8 um, keep-out 303.6 um square | same |
-| Global route | no overflow | not yet converged | `runs/floorplan_trial.rst` |
+| Global route | no overflow | 44,071 overflow after 40 iterations (met1 19,678, met2 18,380) | `runs/floorplan_trial.rst` |
+| Bench on the synthesized netlist, random starts | every run passes | all eleven runs pass (final netlist not built yet) | `signoff --only gatesim` |
+| Control outputs known after reset, four-state | none unknown | none unknown | `make four_state`, `runs/four_state.rst` |
 | Setup and hold with OCV, routed; IR drop; DRC; LVS | sign-off | not run yet | |
 
 The cell count misses the requirements by a factor of about 2.8. The 30 two-stage multipliers take 2,000 to 3,200 cells each on sky130hd, where the plan allowed about 600, and FARROW_ORDER is already at 2, the setting nearest the target. `runs/first_synthesis.rst` has the figures by unit and the mappings that were tried. The size check of sign-off (at most 1.5 times the planned 76,000 cells of the locked limits) passes.
