@@ -147,3 +147,6 @@ power_sources: $(FLOW_BUILD)/3_grid.odb
 	openroad -no_init -exit -python flow/power_sources.py $< signoff/tufa_aclr_power.toml
 
 .PHONY: power_sources
+
+# Scan chains: stitching, the stitched placement and the shift test
+include flow/scan.mk
