@@ -179,10 +179,12 @@ iteration 10 to 30 s on four threads.
     utilization: 108350 cells, 689332 um2 over 1521565 um2 = 45.30%
     check_floorplan: passed
 
-The picture shows the placed block (cell outlines, SRAM obstructions, the
-soft blockages and the hatched keep-out).
-
-.. image:: floorplan_trial.png
+The picture is drawn by ``flow/scripts/floorplan_image.py`` from the placed
+database and the congestion report of the 60-iteration global route below. Grey is
+the standard-cell density in 8 um tiles, blue the SRAMs, orange hatching the
+soft blockages over the channels, red hatching the keep-out, and solid red
+the gcells that the router reported with overflow. The report lists at most
+10,000 gcells in each direction, so the red is a sample.
 
 Global route run to its end
 ---------------------------
@@ -202,18 +204,187 @@ The placed database of the second row (density 0.65, nine soft blockages) was ro
    slow: setup wns -3.346 ns, tns -641.448 ns, hold wns 0.306 ns
    fast: setup wns 3.405 ns, tns 0.000 ns, hold wns 0.054 ns
 
-The demand on met1 and met2 is close to their derated capacity over the whole block, not only at the middle column, so the middle column's channels are one cause and the density of the multiplier logic is another. The soft blockages leave the cells 61% of the free rows, where the target of 45% assumed the whole free area, and the layer adjustments of 0.45 and 0.35 take away a third or more of met1 and met2. The next run has to trade these against each other (lighter adjustments with met3 and met4 carrying more, blockages only at the channel mouths), and if the overflow stays, the plan's channel widths or the multiplier count must change. The design review of the plan is then repeated for the change.
+The demand on met1 and met2 was close to their derated capacity over the whole block, and the layer adjustments of 0.45 and 0.35 took away a third or more of both layers.
+
+Routes over the SRAMs
+---------------------
+
+The congestion report of that run shows where the overflow sits. Of the
+28,632 overflow it lists, 25,212 lie in gcells whose capacity is 0, which
+are the gcells over the SRAMs. The report names 888 nets there, half of
+them over more than 19 gcells. They kept a route across a macro because
+the channels and strips around it had no track left for a detour. The rest
+sits in those detours: the strips under ``u_cap_obs`` and ``u_spec_noise`` and above ``u_cap_ref``, the
+60 um channels beside the middle column, the channel between ``u_spec_ref``
+and ``u_spec_noise``, and the 10 um strip east of the east column. The band
+and the west channel, where the align multipliers are densest, show almost
+none, so the pin density of the multipliers is not what fails.
+
+The crossing nets come from modules that the placer split across a macro.
+It weighs wirelength only and does not see that an SRAM blocks met1 to met4.
+In the first pass, 71 of the 141 nets routed more than 40 um inside
+``u_cap_ref`` belong to ``u_transform``, whose cells lie partly in the north
+strip and partly in the band. Over ``u_cap_obs`` they belong to the memory
+ports and the align unit, and across the middle column to the reduce unit,
+the memory ports and the align unit.
+
+Layer adjustments
+-----------------
+
+A first pass on the placed database at several adjustments (met1 to met4)
+showed how much of the overflow is capacity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - First-pass overflow
+     - met1
+     - met2
+   * - 0.45, 0.35, 0.1, 0.1
+     - 55,389
+     - 14,499
+     - 26,218
+   * - 0.2, 0.2, 0.1, 0.1
+     - 39,725
+     - 8,518
+     - 24,147
+   * - 0.1, 0.1, 0.05, 0.05
+     - 35,752
+     - 6,759
+     - 23,640
+   * - 0, 0, 0, 0
+     - 29,244
+     - 4,491
+     - 21,623
+
+Even without any adjustment, 20,211 of the 22,302 overflow listed lies over
+the SRAMs, which the first pass routes as straight patterns. The first pass
+measures those crossings, and the congestion iterations show whether they
+find a detour. ``route_layers.tcl`` now sets 0.2 on met1 and met2 and 0.05
+on met3 and met4, which is the platform's own 0.2 for the two lower layers
+and leaves met3 and met4 almost whole, because they were the least used
+(65% and 39% at the end of the run above, against 89% on met1 and met2). The placement is unchanged, so the timing after detailed
+placement in the table above still holds (slow WNS -0.114 ns).
+
+Full global routes of the same placed database, with ``-allow_congestion``
+and the iterations capped (3 to 7 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Adjustments
+     - Iterations
+     - Overflow
+     - met1
+     - met2
+     - met3
+     - met4
+   * - 0.45, 0.35, 0.1, 0.1
+     - 40
+     - 44,071
+     - 19,678
+     - 18,380
+     - 4,457
+     - 1,556
+   * - 0.2, 0.2, 0.05, 0.05
+     - 20
+     - 58,970
+     - 25,593
+     - 26,171
+     - 4,613
+     - 2,593
+   * - 0.2, 0.2, 0.05, 0.05
+     - 30
+     - 24,110
+     - 10,533
+     - 11,514
+     - 1,477
+     - 586
+   * - 0.2, 0.2, 0.05, 0.05
+     - 60
+     - 23,404
+     - 9,913
+     - 11,398
+     - 1,554
+     - 539
+   * - 0.1, 0.1, 0, 0
+     - 30
+     - 16,372
+     - 6,837
+     - 8,334
+     - 875
+     - 326
+
+The run at the adopted adjustments ended with::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    met1            361331        285289           78.96%             9 /  1 / 9913
+    met2            308719        247690           80.23%             2 / 19 / 11398
+    met3            273654        136961           50.05%             6 /  1 / 1554
+    met4            179774         46731           25.99%             1 /  5 / 539
+    Total          1123478        716671           63.79%            18 / 26 / 23404
+    [WARNING GRT-0115] Global routing finished with congestion.
+
+Overflow halved, but from the 30th iteration to the 60th it stayed near
+24,000, and most of it (21,969 of the 24,102 listed) still lies over the
+SRAMs. Taking the adjustments down to 0.1 and 0 lowered it to 16,372, still
+far from zero. We kept 0.2 and 0.05, because so little margin on met1 and
+met2 would leave the crowding to detailed routing, and the lighter
+adjustments alone will not clear the overflow.
+
+Placement probes
+----------------
+
+Three changes were tried on global placement alone and judged by the first
+pass at the new adjustments. They started from the scan stage's database as
+it stood then, which has scan flops, so they compare only with each other:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global placement
+     - First-pass overflow
+   * - density 0.65 as before
+     - 59,986
+   * - ``-routability_driven`` (cells inflated by 28%)
+     - 74,679
+   * - partial blockages (30%) over the north and south strips of the west column
+     - 73,292
+   * - the align unit kept in a region over the west half
+     - 177,723
+
+None helped. Routability-driven mode inflates cells where the estimate is
+crowded, but the crowding here is over the SRAMs, where there are no cells.
+The partial blockages pushed logic from the strips into the band, which
+probably raised the crossings elsewhere. The placer treats a region as a fence, so the other
+cells were packed at 0.88 into the rest of the die. CUGR (``-use_cugr``) on
+the placed database raised its count of nets with overflow in each of its
+three stages and was dropped.
+
+.. image:: floorplan_trial.png
 
 Open items
 ----------
 
 Global routing without overflow is not reached, so the requirement is not
-met. A run with lighter layer adjustments (0.3, 0.2, 0.05 and 0.05) was
-still in its congestion iterations at the end of the time set, and
-its result is not known. The run to the end above gives the overflow with the current adjustments. If the middle column is still short of tracks,
-the remaining choices change the plan: move the register block's tracking
-interface west, or give the middle column more open height. Detailed
-routing, the clock tree and timing after routing have not been run.
+met. The best run ends at 23,404, most of it in routes over the SRAMs.
+Clearing it needs a placement that keeps each module's connected cells on
+one side of every SRAM, for example regions for the transform and reduce
+units and the memory ports sized to the free rows around them. The align
+unit alone has 437,800 um2 of cells (64% of the cell area), more than the
+band between the west SRAMs holds, so it cannot be kept in one place. If no
+such placement fits, the channels of the plan or the position of the
+register block change, and the design review of the plan is repeated.
+
+The flow's ``global_route`` stage still runs up to 100 iterations without
+``-allow_congestion``, so it fails while overflow remains. Detailed routing
+with the lighter adjustments has not been run, so its run time and DRC are
+unknown. The clock tree has not been built, and timing after global routing
+was not read for the new runs. ``scripts/check_floorplan.py`` was run
+directly on the placed database and passed. ``make check_floorplan`` was
+not, because it would first place the block again: the global-placement
+database in the build folder is newer than the placed one.
 
 Power grid
 ----------
