@@ -2,13 +2,13 @@
 
 tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observation processor. It captures 512-sample segments of the observation receiver and of the predistortion reference, aligns the reference with a Farrow fractional delay and a complex gain tracked by a delayed-LMS loop, subtracts it, transforms the residual and the aligned reference with an in-place 512-point FFT, accumulates bin powers with noise captures for the floor, and reports the lower and upper ACLR in fixed-point dB over AXI4-Lite. It is one flat block, `tufa_aclr`, on sky130hd with seven SRAM macros, at 92.16 MHz (core_clk) and 46.08 MHz (reg_clk).
 
-![Placed tufa_aclr: three SRAM columns, the keep-out in the southeast corner](runs/floorplan_trial.png)
+![Placed tufa_aclr: cell density in grey, SRAMs in blue, soft blockages hatched, the keep-out in the southeast corner, overflowed global-route cells in red](runs/floorplan_trial.png)
 
-The design is **not signed off**. The RTL, the testbench and the flow through detailed placement are in; scan, clock tree, routing, GDS and the first whole sign-off run are the next pass.
+The design is **not signed off**. The RTL, the testbench, scan chains with their shift test, and the flow through detailed placement are in. Global routing does not converge yet, and the clock tree, detailed routing, GDS and the first whole sign-off run are the next pass.
 
 ## Targets and results
 
-Figures come from commit `aa1cd1e` unless a row says otherwise.
+Figures come from commit `74a821e` and the run records it holds; each row names its run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -22,7 +22,7 @@ Figures come from commit `aa1cd1e` unless a row says otherwise.
 | Hold at ss and ff, placed | no violation | +0.259 ns (ss), +0.047 ns (ff) | same |
 | Utilization | 45% | 44.98% | `make check_floorplan` |
 | Outline | 1.5:1 at 45% | 2,277.0 x 1,517.8 um, keep-out 303.6 um square | same |
-| Global route | no overflow | 44,071 overflow after 40 iterations (met1 19,678, met2 18,380) | `runs/floorplan_trial.rst` |
+| Global route | no overflow | 23,404 overflow after 60 iterations, almost all over the SRAMs | `runs/floorplan_trial.rst` |
 | Bench on the synthesized netlist, random starts | every run passes | all eleven runs pass (final netlist not built yet) | `signoff --only gatesim` |
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four_state`, `runs/four_state.rst` |
 | Setup and hold with OCV, routed; IR drop; DRC; LVS | sign-off | not run yet | |
@@ -33,7 +33,7 @@ The cell count misses the requirements by a factor of about 2.8. The 30 two-stag
 
 Closed: the specification with bit-exact number formats (`doc/specification.rst`), the port and register description (`doc/interface.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the full RTL, the self-checking testbench (ten runs, all passing bit-exact against the model), constraints for both modes, and the flow through detailed placement with timing repair at both corners.
 
-Open: global routing without overflow (DR-7), scan insertion and the scan shift simulation, spare cells, the clock tree, routing, GDS, the whole sign-off run, and stepping B. Open sign-off items stand in `signoff/pending`.
+Open: global routing without overflow (DR-7), the main flow's detailed placement on the stitched scan database (the scan build misses setup by 0.16 ns), spare cells, the clock tree, routing, GDS, the whole sign-off run, and stepping B. Open sign-off items stand in `signoff/pending`.
 
 ## Tools
 
@@ -47,6 +47,8 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 | `make cases` | rewrites `tests/cases` from the model and fails if they change |
 | `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `detail_place`, `global_route` | the flow stages, each saving a database in `build/flow` |
 | `make check_floorplan` | utilization, keep-out, pin sides, macro orientation and routing-layer settings on the placed database |
+| `make four_state` | four-state simulation of the synthesized netlist: no unknown control output after reset |
+| `make scan_stitch scan_shift` | stitches the eight chains and simulates a shift through every chain (`scan_shift_broken` shows it failing on a broken chain) |
 | `make floorplan_trial` | the flow to global route with the check and a layout picture |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). `.ci/run` installs what CI needs and runs `make ci`.
