@@ -16,7 +16,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/tufa_aclr/base
 
 FARROW_ORDER ?= 2
 FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
-CELL_AREA ?= 683000
+CELL_AREA ?= 741000
 RTL_FILES ?=
 
 export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS
@@ -59,8 +59,13 @@ $(FLOW_BUILD)/1_synth.odb: $(MACRO_VIEWS)/.done flow/config.mk $(SYNTH_INPUTS) $
 	cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_BUILD)/1_synth.v
 	cp $(ORFS_WORK)/reports/sky130hd/tufa_aclr/base/synth_stat.txt $(FLOW_BUILD)/reports/synth_stat.txt
 
+# The outline follows CELL_AREA, so the floorplan reruns when it changes.
+FLOORPLAN_INPUTS := $(FLOW_BUILD)/floorplan_inputs.txt
+$(shell mkdir -p $(FLOW_BUILD) && echo "$(CELL_AREA)" | \
+	cmp -s - $(FLOORPLAN_INPUTS) || echo "$(CELL_AREA)" > $(FLOORPLAN_INPUTS))
+
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/load.tcl
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/load.tcl $(FLOORPLAN_INPUTS)
 	$(call openroad_stage,floorplan)
 
 grid: $(FLOW_BUILD)/3_grid.odb

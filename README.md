@@ -18,10 +18,10 @@ Figures come from commit `74a821e` and the run records it holds; each row names 
 | Noise capture | at most 7,000 cycles | 6,066 cycles | same |
 | Tracking loop latency | at most 28 cycles | 16 cycles (FARROW_ORDER 2) | specification, align unit test |
 | Cells with scan and spares | 36,000 to 40,000 | 104,787 after synthesis, 107,888 placed (no scan, tree or spares yet) | `runs/first_synthesis.rst` (missed, see below) |
-| Setup at ss_100C_1v60, placed, ideal clocks | within 5% of 10.85 ns (WNS no worse than -0.54 ns) | WNS -0.107 ns, TNS -0.315 ns | `make detail_place`, build/flow |
-| Hold at ss and ff, placed | no violation | +0.259 ns (ss), +0.047 ns (ff) | same |
-| Utilization | 45% | 44.98% | `make check_floorplan` |
-| Outline | 1.5:1 at 45% | 2,277.0 x 1,517.8 um, keep-out 303.6 um square | same |
+| Setup at ss_100C_1v60, placed with scan flops, ideal clocks | within 5% of 10.85 ns (WNS no worse than -0.54 ns) | WNS -0.047 ns, TNS -0.081 ns (chains not stitched in this build; stitched: -0.162 ns) | `make detail_place`, build/flow; `runs/scan.rst` |
+| Hold at ss and ff, placed | no violation | +0.570 ns (ss), +0.041 ns (ff) | same |
+| Utilization | 45% | 44.16% (with scan flops) | `make check_floorplan` |
+| Outline | 1.5:1 at 45% | 2,321.6 x 1,547.7 um from CELL_AREA 741,000 um², keep-out 309.5 um square | same |
 | Global route | no overflow | 23,404 overflow after 60 iterations, almost all over the SRAMs | `runs/floorplan_trial.rst` |
 | Bench on the synthesized netlist, random starts | every run passes | all eleven runs pass (final netlist not built yet) | `signoff --only gatesim` |
 | Control outputs known after reset, four-state | none unknown | none unknown | `make four_state`, `runs/four_state.rst` |
