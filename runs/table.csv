@@ -10,3 +10,4 @@ floorplan_trial,2026-12-25,global_route,,,,58970,,689332,108350,"same placement;
 floorplan_trial,2026-12-25,global_route,,,,24110,,689332,108350,"same placement; layer adjustments 0.2 0.2 0.05 0.05; 30 congestion iterations with -allow_congestion (met1 10533, met2 11514, met3 1477, met4 586); timing after global route not read"
 floorplan_trial,2026-12-25,global_route,,,,23404,,689332,108350,"same placement; layer adjustments 0.2 0.2 0.05 0.05; 60 congestion iterations with -allow_congestion (met1 9913, met2 11398, met3 1554, met4 539); most of the overflow over the SRAMs; timing after global route not read"
 floorplan_trial,2026-12-25,global_route,,,,16372,,689332,108350,"same placement; layer adjustments 0.1 0.1 0 0 as a probe, not adopted; 30 congestion iterations with -allow_congestion (met1 6837, met2 8334, met3 875, met4 326); timing after global route not read"
+main_scan_outline,2026-12-25,detail_place,-0.047,-0.081,0.041,,,730576,108289,"scan flops in (chains not stitched in this build); CELL_AREA 741000, die 2321.62 x 1547.68 um; utilization 44.16%; wns/tns at slow, hold worst of slow and fast, ideal clocks"

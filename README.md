@@ -8,7 +8,7 @@ The design is **not signed off**. The RTL, the testbench, scan chains with their
 
 ## Targets and results
 
-Figures come from commit `74a821e` and the run records it holds; each row names its run.
+Figures come from commit `0e29353` and the run records it holds; each row names its run.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -17,7 +17,7 @@ Figures come from commit `74a821e` and the run records it holds; each row names 
 | Pair capture, trigger to accumulated | at most 12,500 cycles | 10,838 cycles | bench `+test=workload`, `signoff --only design,bench` |
 | Noise capture | at most 7,000 cycles | 6,066 cycles | same |
 | Tracking loop latency | at most 28 cycles | 16 cycles (FARROW_ORDER 2) | specification, align unit test |
-| Cells with scan and spares | 36,000 to 40,000 | 104,787 after synthesis, 107,888 placed (no scan, tree or spares yet) | `runs/first_synthesis.rst` (missed, see below) |
+| Cells with scan and spares | 36,000 to 40,000 | 104,787 after synthesis, 108,289 placed with scan flops (no tree or spares yet) | `runs/first_synthesis.rst` (missed, see below) |
 | Setup at ss_100C_1v60, placed with scan flops, ideal clocks | within 5% of 10.85 ns (WNS no worse than -0.54 ns) | WNS -0.047 ns, TNS -0.081 ns (chains not stitched in this build; stitched: -0.162 ns) | `make detail_place`, build/flow; `runs/scan.rst` |
 | Hold at ss and ff, placed | no violation | +0.570 ns (ss), +0.041 ns (ff) | same |
 | Utilization | 45% | 44.16% (with scan flops) | `make check_floorplan` |
