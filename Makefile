@@ -19,7 +19,12 @@ FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
 CELL_AREA ?= 741000
 RTL_FILES ?=
 
-export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS
+# Detailed routing stops after this many passes. The global route keeps its
+# overflow on this floorplan, so the router's default of 64 would run for
+# most of a day and still end with violations.
+DETAIL_ROUTE_ITERATIONS ?= 8
+
+export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS DETAIL_ROUTE_ITERATIONS
 export FLOW_ROOT := $(CURDIR)
 export MACRO_VIEWS := $(FLOW_BUILD)/macros
 
@@ -28,17 +33,27 @@ ORFS_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PROJECT_ROOT=$(CURDIR) FARROW_ORDER=$(FARROW_ORDER) \
 	$(if $(strip $(RTL_FILES)),RTL_FILES="$(abspath $(RTL_FILES))")
 
+# The flow's SDC is the functional one with scan_en left free. Held at 0,
+# the scan-enable tree counts as a constant net that repair_design never
+# buffers, and the shift paths from Q to SCD get no hold repair. Sign-off
+# still holds scan_en in each mode.
+FLOW_SDC := $(FLOW_BUILD)/func_flow.sdc
+$(FLOW_SDC): $(FUNC_SDC)
+	@mkdir -p $(FLOW_BUILD)
+	grep -q '^set_case_analysis 0 \[get_ports scan_en\]$$' $<
+	grep -v '^set_case_analysis 0 \[get_ports scan_en\]$$' $< > $@
+
 # Each stage reads the previous database and writes its own.
 define openroad_stage
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "stage $(1): $$(date -u +%FT%TZ)"
-	cd $(FLOW_BUILD) && SECONDS=0 && \
+	cd $(FLOW_BUILD) && SECONDS=0 && FUNC_SDC=$(FLOW_SDC) \
 	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/$(1).tcl 2>&1 | tee logs/$(1).log && \
 	echo "stage $(1) took $$SECONDS s" | tee -a logs/$(1).log
 endef
 
-.PHONY: macro_views synth floorplan grid taps scan global_place detail_place \
-	global_route floorplan_trial check_floorplan flow_image clean_flow
+.PHONY: macro_views synth floorplan grid taps scan global_place spares detail_place \
+	clock_tree global_route floorplan_trial check_floorplan check_spares flow_image clean_flow
 
 macro_views: $(MACRO_VIEWS)/.done
 $(MACRO_VIEWS)/.done: flow/macro_views.py
@@ -65,7 +80,7 @@ $(shell mkdir -p $(FLOW_BUILD) && echo "$(CELL_AREA)" | \
 	cmp -s - $(FLOORPLAN_INPUTS) || echo "$(CELL_AREA)" > $(FLOORPLAN_INPUTS))
 
 floorplan: $(FLOW_BUILD)/2_floorplan.odb
-$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/load.tcl $(FLOORPLAN_INPUTS)
+$(FLOW_BUILD)/2_floorplan.odb: $(FLOW_BUILD)/1_synth.odb flow/scripts/floorplan.tcl flow/scripts/load.tcl $(FLOORPLAN_INPUTS) $(FLOW_SDC)
 	$(call openroad_stage,floorplan)
 
 grid: $(FLOW_BUILD)/3_grid.odb
@@ -84,25 +99,42 @@ global_place: $(FLOW_BUILD)/6_global_place.odb
 $(FLOW_BUILD)/6_global_place.odb: $(FLOW_BUILD)/5_scan.odb flow/scripts/global_place.tcl
 	$(call openroad_stage,global_place)
 
+# Spare groups go in after global placement, so the stitcher puts their
+# flops in the chains.
+spares: $(FLOW_BUILD)/6a_spares.odb
+$(FLOW_BUILD)/6a_spares.odb: $(FLOW_BUILD)/6_global_place.odb flow/scripts/spares.tcl
+	$(call openroad_stage,spares)
+
 detail_place: $(FLOW_BUILD)/7_detail_place.odb
-$(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/6_global_place.odb flow/scripts/detail_place.tcl
+$(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/6b_scan_stitch.odb flow/scripts/detail_place.tcl
 	$(call openroad_stage,detail_place)
 
-global_route: $(FLOW_BUILD)/8_global_route.odb
-$(FLOW_BUILD)/8_global_route.odb: $(FLOW_BUILD)/7_detail_place.odb flow/scripts/global_route.tcl flow/scripts/route_layers.tcl
+clock_tree: $(FLOW_BUILD)/8_clock_tree.odb
+$(FLOW_BUILD)/8_clock_tree.odb: $(FLOW_BUILD)/7_detail_place.odb flow/scripts/clock_tree.tcl
+	$(call openroad_stage,clock_tree)
+
+global_route: $(FLOW_BUILD)/9_global_route.odb
+$(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_clock_tree.odb flow/scripts/global_route.tcl flow/scripts/route_layers.tcl
 	$(call openroad_stage,global_route)
 
 check_floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $<
 
-flow_image: $(FLOW_BUILD)/8_global_route.odb
-	IMAGE_DEF=$(FLOW_BUILD)/8_global_route.def IMAGE_FILE=$(FLOW_BUILD)/reports/layout.png \
+# The check must also fail with one group taken out.
+check_spares: $(FLOW_BUILD)/7_detail_place.odb
+	openroad -no_init -exit -python scripts/check_spares.py $< | tee $(FLOW_BUILD)/reports/check_spares.txt
+	! openroad -no_init -exit -python scripts/check_spares.py $< --remove-group g100 > $(FLOW_BUILD)/reports/check_spares_broken.txt
+	grep -q "^FAIL row point .* over 80.0 um" $(FLOW_BUILD)/reports/check_spares_broken.txt
+
+flow_image: $(FLOW_BUILD)/9_global_route.odb
+	IMAGE_DEF=$(FLOW_BUILD)/9_global_route.def IMAGE_FILE=$(FLOW_BUILD)/reports/layout.png \
 	klayout -zz -r flow/layout_image.py
 
 floorplan_trial: global_route check_floorplan flow_image
 
 clean_flow:
-	rm -rf $(FLOW_BUILD)/[0-9]_* $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(ORFS_WORK)
+	rm -rf $(FLOW_BUILD)/[0-9]_* $(FLOW_BUILD)/[0-9][a-z]_* $(FLOW_BUILD)/1[0-9]_* $(FLOW_BUILD)/final.* \
+		$(FLOW_BUILD)/views $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports $(ORFS_WORK)
 
 # ==============================================================================
 
@@ -153,5 +185,11 @@ power_sources: $(FLOW_BUILD)/3_grid.odb
 
 .PHONY: power_sources
 
-# Scan chains: stitching, the stitched placement and the shift test
+# Scan chains: stitching and the shift test
 include flow/scan.mk
+
+# Detailed route, fill, GDS and the hand-off views
+include flow/finish.mk
+
+# Stepping B patches and their bench runs
+include eco/eco.mk

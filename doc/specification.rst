@@ -487,14 +487,40 @@ Full scan with eight chains, stitched by location after global placement: chains
 Spare cells
 ===========
 
-Spare groups are 2.5 to 3% of the standard-cell area. Each group has NAND, NOR and inverter gates, a multiplexer, a buffer, a delay cell and a scan flop. Groups are placed after global placement on a grid such that no point of the standard-cell area is more than 80 um from a group. A square grid of pitch p leaves at most p / 1.41 to the nearest group, so p is at most 113 um, and the channels between macros need extra groups. About 170 groups of about 85 um² give 2.5 to 2.8% of the cell area. Spare flops near the align unit hang on the align unit's own clock leaf and chain, and those near the registers on reg_clk.
+Spare groups are 2.5 to 3% of the standard-cell area, and no point of the standard-cell area may lie more than 80 um from a group. They are placed after global placement (``flow/scripts/spares.tcl``) on a staggered grid: points 125 um apart along a line and lines 108 um apart, which leaves at most 72 um to the nearest point and 8 um for legalization. Points on an SRAM or the keep-out are dropped, and the channels between the SRAMs and the strips at their ends get groups of their own until every row lies within 72 um of one. That gives 197 groups.
+
+Every group contains the cells below (101.3 um²). Gate inputs and the flop's D are tied to the group's own conb_1 (LO), and every cell except the flop is dont_touch, so an ECO clears dont_touch before it connects a spare. The flop's SCE is on scan_en and the stitcher puts it in a chain of its clock's domain. It takes the clock that most flops within 60 um use, which is align's gated clock over most of the align area and reg_clk at the register block. Instances are named ``spare_gNNN_ROLE`` (for example ``spare_g092_xor2a``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Count
+   * - sdfxtp_1
+     - 1
+   * - mux2_2
+     - 1
+   * - dlygate4sd3_1
+     - 1
+   * - buf_4
+     - 1
+   * - nand2_2, nor2_2, inv_2
+     - 2 each
+   * - nand3_1, nor3_1
+     - 1 each
+   * - conb_1 (tie)
+     - 1
+
+Stepping B is built from spares only, so the groups nearest each tap point are larger. The five groups at align's subtraction stage (``subtract_obs_i``, ``subtract_obs_q``, ``subtract_update_enable``) add two xor2_1, two xnor2_1, a nand3_1, a nor3_1 and a second flop, with both flops on align's gated clock (172.7 um²). Together they hold 20 XOR gates, 20 two-input and 20 three-input NAND and NOR gates and 10 flops, against the 25 gates and 2 flops of the first change. The five groups at reduce and the register block (``clamp_strobe_lower``, ``clamp_strobe_upper``, the reduce status and the read data) add two nand2_2, two nor2_2, an inv_2 and a second flop (156.4 um²), with one flop on reg_clk and one on core_clk.
+
+In all there are 2,626 spare cells with 207 flops and 20,597 um². ``scripts/check_spares.py`` measures the share and the largest distance on a database and fails past the limits (``make check_spares``).
 
 Stepping B
 ==========
 
 Rev A ships without the two changes below, and rev B applies them as metal-only scripts on rev A's routed database, using spare cells only.
 
-1. The gain and delay accumulators hold on any sample whose observation I or Q lies within 1/64 of full scale. The compare reads the named observation sample registers at the subtraction stage (``subtract_obs_i``, ``subtract_obs_q``), and its result, through two spare flops, gates the named update enable (``subtract_update_enable``) into the next enable stage. That costs about 25 gates and 2 flops.
+1. The gain and delay accumulators hold on any sample whose observation I or Q lies within 1/64 of full scale, which for the 16-bit sample at the subtraction stage means the top or bottom 512 codes (x >= 32256 or x <= -32257, so bits 14 to 9 all differ from the sign bit). The compare reads the named observation sample registers (``subtract_obs_i``, ``subtract_obs_q``), which hold the same sample as ``subtract_update_enable`` in the same cycle. Its result passes two spare flops and then lines up with ``product_update_enable[1]``, so it gates the enable into ``product_update_enable[2]``. That costs about 25 gates and 2 flops.
 2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero (``clamp_strobe_lower``, ``clamp_strobe_upper``). It costs one spare flop, its set and clear gates and one term in the read data.
 
 Each change has an RTL patch in eco/, a proof against the patched RTL, its own sign-off configuration with a [frozen] table, and an empty XOR of the front-end layers against rev A.

@@ -46,6 +46,26 @@ def corners(rect):
     return (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax())
 
 
+def shape_layers(shape):
+    # A via touches the layers below and above its cut.
+    if not shape.isVia():
+        return {shape.getTechLayer().getName()}
+    via = shape.getTechVia()
+    if via is None:
+        via = shape.getVia() if isinstance(shape, odb.dbShape) else shape.getBlockVia()
+    return {via.getBottomLayer().getName(), via.getTopLayer().getName()}
+
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    item = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(item):
+            yield item.shape
+
+
 def is_filler(master):
     name = master.getName()
     return master.getType() in ("CORE_WELLTAP", "CORE_SPACER") or re.search(r"__(tap|fill|decap)", name)
@@ -129,26 +149,73 @@ def check_keepout(block, keepout, um):
     for net in block.getNets():
         for swire in net.getSWires():
             for shape in swire.getWires():
-                if shape.isVia():
-                    layers = {shape.getBlockVia().getBottomLayer().getName(), shape.getBlockVia().getTopLayer().getName()}
-                else:
-                    layers = {shape.getTechLayer().getName()}
+                layers = shape_layers(shape)
                 if layers & KEEPOUT_LAYERS and overlaps(corners(shape), keepout):
                     fail(f"keep-out: {net.getName()} supply shape on {sorted(layers)} inside it")
-        wire = net.getWire()
-        if wire is not None:
-            for shape in wire.getShapes():
-                layer = shape.getTechLayer().getName() if not shape.isVia() else shape.getTechVia().getBottomLayer().getName()
-                box = (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
-                if layer in KEEPOUT_LAYERS and overlaps(box, keepout):
-                    fail(f"keep-out: wire of {net.getName()} on {layer} inside it")
-                    break
     for bterm in block.getBTerms():
         for pin in bterm.getBPins():
             for box in pin.getBoxes():
                 if box.getTechLayer().getName() in KEEPOUT_LAYERS and overlaps(corners(box), keepout):
                     fail(f"keep-out: pin {bterm.getName()} inside it")
     print(f"keep-out: {(keepout[2] - keepout[0]) / um:.2f} x {(keepout[3] - keepout[1]) / um:.2f} um checked")
+
+
+def check_routing(block, keepout, routed):
+    # Signal wiring stays on met1 to met4, and no wire of any net enters the
+    # keep-out on met1 to met3.
+    top = ROUTING_LAYERS.index(TOP_SIGNAL_LAYER)
+    nets = 0
+    shapes = 0
+    for net in block.getNets():
+        wire = net.getWire()
+        if wire is None:
+            continue
+        signal = net.getSigType() not in ("POWER", "GROUND")
+        nets += signal
+        above = inside = False
+        for shape in wire_shapes(wire):
+            shapes += 1
+            layers = shape_layers(shape)
+            if signal and not above and any(layer in ROUTING_LAYERS and ROUTING_LAYERS.index(layer) > top for layer in layers):
+                above = True
+                fail(f"routing: {net.getName()} has a wire or via on {sorted(layers)}, above {TOP_SIGNAL_LAYER}")
+            if not inside and layers & KEEPOUT_LAYERS and overlaps(corners(shape), keepout):
+                inside = True
+                fail(f"keep-out: wire of {net.getName()} on {sorted(layers & KEEPOUT_LAYERS)} inside it")
+        for swire in net.getSWires() if signal else []:
+            for box in swire.getWires():
+                layers = shape_layers(box)
+                if any(layer in ROUTING_LAYERS and ROUTING_LAYERS.index(layer) > top for layer in layers):
+                    fail(f"routing: {net.getName()} has a special wire on {sorted(layers)}, above {TOP_SIGNAL_LAYER}")
+                    break
+    if routed and nets == 0:
+        fail("routing: no signal net is routed")
+    print(f"routing: {nets} routed signal nets, {shapes} wire shapes checked")
+
+
+def add_stray_wire(block, name, keepout):
+    # Self-test: a via up to met5 with a segment there, and a met2 segment
+    # in the keep-out.
+    net = block.findNet(name)
+    if net is None:
+        sys.exit(f"FAIL --stray-wire: no net {name}")
+    tech = block.getDataBase().getTech()
+    encoder = odb.dbWireEncoder()
+    if net.getWire() is None:
+        encoder.begin(odb.dbWire_create(net))
+    else:
+        encoder.append(net.getWire())
+    middle_x = (keepout[0] + keepout[2]) // 2
+    middle_y = (keepout[1] + keepout[3]) // 2
+    encoder.newPath(tech.findLayer("met4"), "ROUTED")
+    encoder.addPoint(keepout[0] - 20000, keepout[3] + 20000)
+    encoder.addTechVia(tech.findVia("M4M5_PR"))
+    encoder.addPoint(keepout[0] - 10000, keepout[3] + 20000)
+    encoder.newPath(tech.findLayer("met2"), "ROUTED")
+    encoder.addPoint(middle_x, middle_y)
+    encoder.addPoint(middle_x, middle_y + 10000)
+    encoder.end()
+    print(f"added stray wires to {name}")
 
 
 def edge_of(box, die):
@@ -225,7 +292,7 @@ def check_settings():
     found = 0
     for path in sources:
         for number, line in enumerate(path.read_text().splitlines(), 1):
-            for layer in re.findall(r"-(?:signal|clock)\s+\w+-(\w+)", line) + re.findall(r"MAX_ROUTING_LAYER\s*[?:]?=\s*(\w+)", line):
+            for layer in re.findall(r"-(?:signal|clock)\s+\w+-(\w+)", line) + re.findall(r"-top_routing_layer\s+(\w+)", line) + re.findall(r"MAX_ROUTING_LAYER\s*[?:]?=\s*(\w+)", line):
                 found += 1
                 if layer not in ROUTING_LAYERS:
                     fail(f"{path.relative_to(ROOT)}:{number}: unknown routing layer {layer}")
@@ -281,6 +348,8 @@ def main():
     parser.add_argument("--target", type=float, default=45.0, help="utilization target, percent")
     parser.add_argument("--tolerance", type=float, default=1.0, help="allowed distance from the target, points")
     parser.add_argument("--move-pin", metavar="PORT", help="move this pin to the far edge first (self-test)")
+    parser.add_argument("--stray-wire", metavar="NET", help="give this net wires on met5 and in the keep-out first (self-test)")
+    parser.add_argument("--routed", action="store_true", help="the database must hold routed signal nets")
     args = parser.parse_args()
 
     if not pathlib.Path(args.database).is_file():
@@ -306,9 +375,13 @@ def main():
     side = round(0.2 * (die[3] - die[1]))
     keepout = (die[2] - side, die[1], die[2], die[1] + side)
 
+    if args.stray_wire:
+        add_stray_wire(block, args.stray_wire, keepout)
+
     macros = find_macros(block)
     boxes = check_macros(block, macros, um, keepout)
     check_keepout(block, keepout, um)
+    check_routing(block, keepout, args.routed)
     check_pins(block, boxes, keepout, um)
     check_utilization(block, keepout, um, args.target, args.tolerance)
     check_settings()

@@ -1,6 +1,6 @@
 # Detailed placement with repair at both corners
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-open_stage 6_global_place.odb
+open_stage 6b_scan_stitch.odb
 
 set_routing_layers -signal met1-met4 -clock met3-met4
 estimate_parasitics -placement

@@ -1,6 +1,6 @@
 # Scan stitching by location after global placement
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-open_stage 6_global_place.odb
+open_stage 6a_spares.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -1,0 +1,74 @@
+# Detailed route, fill, GDS and the hand-off views
+
+.PHONY: detail_route finish gds views check_route
+
+detail_route: $(FLOW_BUILD)/10_detail_route.odb
+$(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb flow/scripts/detail_route.tcl
+	$(call openroad_stage,detail_route)
+
+# final.def, final.v and final.sdc come from the same session.
+finish: $(FLOW_BUILD)/final.odb
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_detail_route.odb flow/scripts/finish.tcl
+	$(call openroad_stage,finish)
+
+check_route: $(FLOW_BUILD)/final.odb
+	openroad -no_init -exit -python scripts/check_floorplan.py --routed $<
+
+# GDS
+# The technology file's LEF paths count from the DEF's folder, so it is
+# written there. With paths from elsewhere the signal vias go missing with
+# only a warning, and check_gds.py compares them with the DEF.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+KIT_LIBS := $(PDK_ROOT)/sky130A/libs.ref
+STREAM_LEFS := $(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef $(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef \
+	$(MACRO_VIEWS)/sky130_sram_2kbyte_1rw1r_32x512_8.lef $(MACRO_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef
+STREAM_GDS := $(KIT_LIBS)/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+	$(KIT_LIBS)/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds \
+	$(KIT_LIBS)/sky130_sram_macros/gds/sky130_sram_1kbyte_1rw1r_32x256_8.gds
+
+gds: $(FLOW_BUILD)/final.gds
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb flow/check_gds.py
+	@mkdir -p $(FLOW_BUILD)/logs
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+		--output $(FLOW_BUILD)/klayout.lyt --reference-dir $(FLOW_BUILD) --lef-files $(STREAM_LEFS)
+	cd $(FLOW_BUILD) && SECONDS=0 && \
+	klayout -zz -rd design_name=tufa_aclr -rd in_def=final.def -rd in_files="$(STREAM_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=final_stream.gds \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee logs/gds.log && \
+	echo "stage gds took $$SECONDS s" | tee -a logs/gds.log
+	$(PYTHON_EXE) flow/check_gds.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final_stream.gds $(STREAM_LEFS) | \
+		tee $(FLOW_BUILD)/reports/gds_check.txt
+	mv $(FLOW_BUILD)/final_stream.gds $@
+
+# Hand-off views
+# The timing models come from a copy of the functional SDC without its
+# driving cell. write_timing_model would count that cell into every arc of
+# the clock port, and the top would read hold better than it is.
+VIEWS := $(FLOW_BUILD)/views
+VIEW_CORNERS := slow typical fast
+VIEW_SDC := $(FLOW_BUILD)/views_func.sdc
+
+views: $(addprefix $(VIEWS)/tufa_aclr,.gds .lef .v .sdc $(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+$(VIEWS)/tufa_aclr.gds: $(FLOW_BUILD)/final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/tufa_aclr.v $(VIEWS)/tufa_aclr.sdc: $(VIEWS)/tufa_aclr.%: $(FLOW_BUILD)/final.odb
+	@mkdir -p $(VIEWS)
+	cp $(FLOW_BUILD)/final.$* $@
+
+$(VIEWS)/tufa_aclr.lef: $(FLOW_BUILD)/final.odb flow/scripts/abstract.tcl
+	@mkdir -p $(VIEWS)
+	$(call openroad_stage,abstract)
+
+$(VIEW_SDC): $(FUNC_SDC)
+	grep -q '^set_driving_cell ' $<
+	grep -v '^set_driving_cell ' $< > $@
+
+# Each corner's Liberty and SPEF come from a session of its own.
+$(VIEWS)/tufa_aclr_%.lib: $(FLOW_BUILD)/final.odb $(VIEW_SDC) flow/scripts/views.tcl
+	@mkdir -p $(VIEWS) $(FLOW_BUILD)/logs
+	cd $(FLOW_BUILD) && SECONDS=0 && VIEW_CORNER=$* VIEW_SDC=$(VIEW_SDC) \
+	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/views.tcl 2>&1 | tee logs/views_$*.log && \
+	echo "views $* took $$SECONDS s" | tee -a logs/views_$*.log

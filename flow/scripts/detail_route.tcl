@@ -1,0 +1,94 @@
+# Decaps, detailed route and antenna repair
+set ::clock_tree_built 1
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+open_stage 9_global_route.odb
+set block [ord::get_db_block]
+
+# decaps
+# Decaps go in ahead of routing, because decap cells added after routing can
+# break spacing to the router's wires. Every gap is filled first, then each
+# decap that abuts a cell and every fill cell of this pass is taken out again,
+# so that antenna repair still finds free sites beside each cell.
+filler_placement -prefix DECAP_ {
+  sky130_fd_sc_hd__decap_12 sky130_fd_sc_hd__decap_8 sky130_fd_sc_hd__decap_6
+  sky130_fd_sc_hd__decap_4 sky130_fd_sc_hd__decap_3
+  sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_1
+}
+
+set cell_edges {}
+foreach inst [$block getInsts] {
+  if { [string match DECAP_* [$inst getName]] } continue
+  set box [$inst getBBox]
+  dict set cell_edges [$box yMin],[$box xMin] 1
+  dict set cell_edges [$box yMin],[$box xMax] 1
+}
+set decaps 0
+set decap_area 0
+foreach inst [$block getInsts] {
+  if { ![string match DECAP_* [$inst getName]] } continue
+  set box [$inst getBBox]
+  if { [string match *__fill_* [[$inst getMaster] getName]]
+       || [dict exists $cell_edges [$box yMin],[$box xMin]]
+       || [dict exists $cell_edges [$box yMin],[$box xMax]] } {
+    odb::dbInst_destroy $inst
+  } else {
+    incr decaps
+    set decap_area [expr { $decap_area + [$box getDX] * [$box getDY] }]
+  }
+}
+unset cell_edges
+global_connect
+set um [$block getDbUnitsPerMicron]
+puts [format "decaps: %d cells, %.0f um2" $decaps [expr { $decap_area / $um / $um }]]
+
+# route
+# A run that cannot converge ends after DETAIL_ROUTE_ITERATIONS passes with
+# its violations in the report, rather than after the router's 64.
+set route_iterations 30
+if { [info exists ::env(DETAIL_ROUTE_ITERATIONS)] } {
+  set route_iterations $::env(DETAIL_ROUTE_ITERATIONS)
+}
+set drc_report $flow_build/reports/route_drc.rpt
+set route_arguments [list \
+  -bottom_routing_layer met1 -top_routing_layer met4 \
+  -droute_end_iter $route_iterations \
+  -output_drc $drc_report -verbose 1]
+detailed_route {*}$route_arguments
+
+# antennas
+# Each repair round places diodes on the routed nets and routes again. It
+# places diodes only, since a jumper now would reroute finished wiring.
+set antenna_rounds 3
+if { [info exists ::env(ANTENNA_ROUNDS)] } {
+  set antenna_rounds $::env(ANTENNA_ROUNDS)
+}
+set round 0
+while { [check_antennas] > 0 && $round < $antenna_rounds } {
+  incr round
+  puts "antenna repair round $round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -diode_only
+  global_connect
+  detailed_route {*}$route_arguments
+}
+set antenna_nets [check_antennas -report_file $flow_build/reports/route_antennas.rpt]
+
+# results
+set violations [detailed_route_num_drvs]
+set unrouted 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } continue
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } continue
+  if { [$net getWire] eq "NULL" } {
+    incr unrouted
+  }
+}
+puts "detailed route: $violations violations, $antenna_nets antenna nets,\
+  $unrouted unrouted nets, $round antenna rounds"
+report_design_area
+
+# A database with open nets is kept under another name for debugging.
+if { $unrouted > 0 } {
+  save_stage 10_detail_route_open.odb
+  utl::error FLW 64 "$unrouted nets have no wiring"
+}
+save_stage 10_detail_route.odb
