@@ -66,6 +66,8 @@ $(shell mkdir -p $(FLOW_BUILD) && echo "$(RTL_FILES) $(FUNC_SDC) $(FARROW_ORDER)
 	cmp -s - $(SYNTH_INPUTS) || echo "$(RTL_FILES) $(FUNC_SDC) $(FARROW_ORDER)" > $(SYNTH_INPUTS))
 
 synth: $(FLOW_BUILD)/1_synth.odb
+$(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.odb
+
 $(FLOW_BUILD)/1_synth.odb: $(MACRO_VIEWS)/.done flow/config.mk $(SYNTH_INPUTS) $(wildcard rtl/*.sv) $(RTL_FILES) $(FUNC_SDC)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	SECONDS=0 && $(ORFS_MAKE) clean_synth synth 2>&1 | tee $(FLOW_BUILD)/logs/synth.log && \
@@ -110,8 +112,26 @@ $(FLOW_BUILD)/7_detail_place.odb: $(FLOW_BUILD)/6b_scan_stitch.odb flow/scripts/
 	$(call openroad_stage,detail_place)
 
 clock_tree: $(FLOW_BUILD)/8_clock_tree.odb
-$(FLOW_BUILD)/8_clock_tree.odb: $(FLOW_BUILD)/7_detail_place.odb flow/scripts/clock_tree.tcl
+$(FLOW_BUILD)/8_clock_tree.odb: $(FLOW_BUILD)/7_detail_place.odb flow/scripts/clock_tree.tcl flow/scripts/load.tcl $(FLOW_SDC)
 	$(call openroad_stage,clock_tree)
+
+.PHONY: clock_report clock_report_ideal
+
+# Clock report at each corner, one corner a session
+clock_report: $(FLOW_BUILD)/8_clock_tree.odb scripts/clock_report.tcl $(FLOW_SDC)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	for corner in slow fast; do \
+	  CLOCK_DATABASE=$< CLOCK_CORNER=$$corner FUNC_SDC=$(FLOW_SDC) \
+	  CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_$$corner.rpt \
+	  openroad -no_init -exit scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_$$corner.log 2>&1 || exit 1; \
+	done
+
+# The report must fail on a database without a tree.
+clock_report_ideal: $(FLOW_BUILD)/7_detail_place.odb scripts/clock_report.tcl $(FLOW_SDC)
+	@mkdir -p $(FLOW_BUILD)/logs
+	! CLOCK_DATABASE=$< CLOCK_CORNER=slow FUNC_SDC=$(FLOW_SDC) CLOCK_REPORT=$(FLOW_BUILD)/reports/clock_ideal.rpt \
+	  openroad -no_init -exit scripts/clock_report.tcl > $(FLOW_BUILD)/logs/clock_report_ideal.log 2>&1
+	grep -q 'FLW-0023' $(FLOW_BUILD)/logs/clock_report_ideal.log
 
 global_route: $(FLOW_BUILD)/9_global_route.odb
 $(FLOW_BUILD)/9_global_route.odb: $(FLOW_BUILD)/8_clock_tree.odb flow/scripts/global_route.tcl flow/scripts/route_layers.tcl
@@ -168,10 +188,11 @@ ci: model_check signoff_function signoff_early check_floorplan
 # Four-state simulation of the synthesized netlist in Icarus: no control
 # output may be unknown after the resets.
 CELL_VERILOG := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
-four_state: $(FLOW_BUILD)/1_synth.odb
+FOUR_STATE_NETLIST ?= $(FLOW_BUILD)/1_synth.v
+four_state: $(FOUR_STATE_NETLIST)
 	@mkdir -p build/four_state
 	iverilog -g2012 -DFUNCTIONAL -DUNIT_DELAY= -o build/four_state/sim.vvp -s four_state_tb \
-		tests/four_state/four_state_tb.v $(FLOW_BUILD)/1_synth.v tb/models/*.v \
+		tests/four_state/four_state_tb.v $(FOUR_STATE_NETLIST) tb/models/*.v \
 		$(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v
 	vvp -n build/four_state/sim.vvp | tee build/four_state/sim.log
 	grep -q "^four_state: 1 passed, 0 failed" build/four_state/sim.log
@@ -193,3 +214,22 @@ include flow/finish.mk
 
 # Stepping B patches and their bench runs
 include eco/eco.mk
+
+# ==============================================================================
+# Sign-off: every level from a clean checkout to GDS, the command and the
+# project's own checks
+# ==============================================================================
+
+.PHONY: signoff signoff_run signoff_own
+
+signoff: signoff_own signoff_run
+
+signoff_run: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
+	signoff run signoff/tufa_aclr.toml --out build/signoff/tufa_aclr
+
+signoff_own: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds views
+	$(MAKE) check_route
+	openroad -no_init -exit -python scripts/check_spares.py $(FLOW_BUILD)/final.odb | tee $(FLOW_BUILD)/reports/check_spares_final.txt
+	$(MAKE) clock_report clock_report_ideal
+	$(MAKE) scan_shift scan_shift_broken SCAN_DATABASE=$(FLOW_BUILD)/final.odb
+	$(MAKE) four_state FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v

@@ -477,7 +477,48 @@ The static IR drop limit is 3% per rail (54 mV at 1.8 V), taking 8 mW for each S
 Clock tree
 ==========
 
-core_clk and reg_clk enter on the south edge between the middle column and the keep-out. The tree of core_clk serves about 5,000 flops and the fourteen SRAM clock pins; each SRAM clock pin is balanced with the face flops that capture its read data. Each unit's clock gate sits at the root of its branch, so gated branches are balanced against the free ones. The SDC is sourced again after the tree, so that port budgets count from the real mean arrival at the port registers.
+core_clk and reg_clk enter on the south edge between the middle column and the keep-out, and each port drives a clkbuf_16 next to its pin. The tree of core_clk serves about 7,300 flops, the five unit clock gates and the fourteen SRAM clock pins. reg_clk has a tree of its own for the 354 flops of the register block and the register-side synchronizers. Both trees use clkbuf_4, clkbuf_8 and clkbuf_16 on met3 and met4, without non-default rules, because repair after a tree with them can stop on ODB-0445 or GRT-0183 (``flow/scripts/clock_tree.tcl``).
+
+Each unit's clock gate sits at the root of its branch. The tree of core_clk reaches the five gates and the free flops, and each gate drives a tree of its own. The tree builder balances these branches only in whole buffers, so we take its delay buffers out and bring every branch to the same mean arrival at the slow corner with a chain of clkbuf cells in front of each gate, or in front of the root of the free flops' tree. reg_clk is brought to the same arrival, because paths between the two clocks are timed with one core_clk period.
+
+SRAM read data leaves the macro after the falling edge, so an SRAM that is clocked early or late against its face flops loses setup on the read path or hold at its inputs. The SRAM clock pins are therefore kept out of the tree builder, which would clock them early on a macro tree of their own. Each pin is then connected to a leaf of the free tree whose flops arrive with that pin's face flops, searched within 300 um first and farther where the face flops sit on gated branches only (``u_spec_noise`` clk1 takes a leaf 498 um away).
+
+After the tree the functional SDC is read again with the tree marked as built. The clocks are then propagated, the port budgets count from the real mean arrival, and setup and hold are repaired at both corners.
+
+The figures below come from ``make clock_tree clock_report`` on the main flow's database (placement parasitics, late arrivals of the rising edge).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ss_100C_1v60
+     - ff_n40C_1v95
+   * - core_clk insertion delay at the flops (min, mean, max)
+     - 4.61, 5.10, 5.34 ns
+     - 1.80, 2.01, 2.13 ns
+   * - core_clk skew at the flops
+     - 737 ps
+     - 328 ps
+   * - Mean arrival of each branch against the clock's mean
+     - -11 to +26 ps
+     - -26 ps and above
+   * - SRAM clock pin minus the mean of its face flops
+     - -3 to +270 ps
+     - within 141 ps (SRAM pin spread)
+   * - reg_clk insertion delay (mean) and skew
+     - 5.08 ns, 534 ps
+     - 1.90 ns, 206 ps
+   * - Port registers, largest distance from their clock's mean
+     - 249 ps (ref)
+     - 135 ps (ref)
+   * - Setup WNS and TNS after repair
+     - -0.048 ns, -0.059 ns
+     - +3.569 ns, 0
+   * - Hold WNS after repair (444 hold buffers)
+     - +0.214 ns
+     - +0.045 ns
+
+Within a branch the arrivals spread by up to 0.7 ns at the slow corner, which is the tree builder's own leaf spread.
 
 Scan
 ====

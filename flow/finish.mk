@@ -11,6 +11,8 @@ finish: $(FLOW_BUILD)/final.odb
 $(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_detail_route.odb flow/scripts/finish.tcl
 	$(call openroad_stage,finish)
 
+$(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc: $(FLOW_BUILD)/final.odb ;
+
 check_route: $(FLOW_BUILD)/final.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py --routed $<
 

@@ -189,18 +189,23 @@ dict for {macro_name ports} $sram_faces {
     set face_mean [mean_arrival $face_pins]
     set pin [$macro findITerm clk$port]
     lassign [$pin getAvgXY] found pin_x pin_y
+    # Where the face flops sit on gated branches only, the nearest free leaf
+    # can lie farther away, so the search widens in steps.
     set best {}
-    dict for {name leaf} $leaves {
-      lassign $leaf x y arrival
-      set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
-      if {$distance > 300.0} continue
-      set cost [expr {abs($arrival + 0.0002 * $distance - $face_mean)}]
-      if {![llength $best] || $cost < [lindex $best 0]} {
-        set best [list $cost $name $distance $arrival]
+    foreach radius {300.0 600.0 1000.0} {
+      dict for {name leaf} $leaves {
+        lassign $leaf x y arrival
+        set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($micron)}]
+        if {$distance > $radius} continue
+        set cost [expr {abs($arrival + 0.0002 * $distance - $face_mean)}]
+        if {![llength $best] || $cost < [lindex $best 0]} {
+          set best [list $cost $name $distance $arrival]
+        }
       }
+      if {[llength $best]} break
     }
     if {![llength $best]} {
-      utl::error FLW 44 "no leaf of $clock_net within 300 um of $macro_name/clk$port"
+      utl::error FLW 44 "no leaf of $clock_net within 1000 um of $macro_name/clk$port"
     }
     lassign $best cost name distance arrival
     $pin connect [$block findNet $name]
@@ -261,6 +266,7 @@ proc branch_mean { label } {
 # Each new buffer goes 8 um from the cell it drives towards its own
 # driver, so that legalizing a long chain does not scatter it.
 set ::delay_count 0
+set ::chain {}
 proc add_delay { label cell } {
   set added {}
   set micron [$::block getDbUnitsPerMicron]
@@ -273,7 +279,9 @@ proc add_delay { label cell } {
     insert_buffer -load_pins [get_pins [[$head getInst] getName]/[[$head getMTerm] getName]] \
       -buffer_cell $cell -buffer_name clock_delay -location [list $x $y]
     dict set ::below [[$head getNet] getName] [list $label]
-    lappend added [[[$head getNet] getFirstOutput] getInst]
+    set buffer [[[$head getNet] getFirstOutput] getInst]
+    dict lappend ::chain $label [$buffer getName]
+    lappend added $buffer
   }
   incr ::delay_count [llength $added]
   return $added
@@ -290,7 +298,7 @@ report_branches "branches after the tree"
 
 # balance
 # Every branch, reg_clk's too, is brought to the latest branch's mean
-# arrival at the slow corner, in whole clkbuf_2 steps and then with one
+# arrival at the slow corner, in whole clkbuf_8 steps and then with one
 # buffer of the size that comes nearest. The sizes' delays are measured on
 # the first branch that needs one. The timer follows an inserted buffer on
 # its own, but a swapped cell needs the parasitics estimated again.
@@ -302,7 +310,7 @@ proc balance_branch { label target } {
   set count 1
   while {$target - $mean > max($step, 0.1)} {
     for {set i 0} {$i < $count} {incr i} {
-      add_delay $label sky130_fd_sc_hd__clkbuf_2
+      add_delay $label sky130_fd_sc_hd__clkbuf_8
     }
     set before $mean
     set mean [branch_mean $label]
@@ -348,6 +356,40 @@ proc nearest_delay { remaining } {
   return [lindex $best 1]
 }
 
+# Swapping the size of a chain buffer moves its branch by 0.03 to 0.06 ns
+# either way, finer than a whole buffer.
+proc trim_branch { label target } {
+  if {![dict exists $::chain $label]} {
+    return
+  }
+  set start [branch_mean $label]
+  for {set round 0} {$round < 2} {incr round} {
+    set remaining [expr {$target - [branch_mean $label]}]
+    if {abs($remaining) < 0.02} break
+    set changed 0
+    foreach name [dict get $::chain $label] {
+      set current [[[$::block findInst $name] getMaster] getName]
+      set best [list [expr {abs($remaining)}] $current]
+      dict for {cell delay} $::delay_table {
+        set left [expr {$remaining - $delay + [dict get $::delay_table $current]}]
+        if {abs($left) < [lindex $best 0]} {
+          set best [list [expr {abs($left)}] $cell]
+        }
+      }
+      set cell [lindex $best 1]
+      if {$cell ne $current} {
+        set remaining [expr {$remaining - [dict get $::delay_table $cell] + [dict get $::delay_table $current]}]
+        replace_cell [get_cells $name] $cell
+        set changed 1
+      }
+      if {abs($remaining) < 0.015} break
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+  }
+  puts [format "  %-30s %.3f to %.3f ns" $label $start [branch_mean $label]]
+}
+
 proc latest_branch {} {
   set latest 0.0
   dict for {label pins} $::branch_pins {
@@ -368,6 +410,23 @@ report_branches "branches after the first pass"
 set target [latest_branch]
 dict for {label pins} $branch_pins {
   balance_branch $label $target
+}
+detailed_placement
+estimate_parasitics -placement
+report_branches "branches after the second pass"
+
+# The branches without a chain, the deepest ones, set the final target.
+set fixed {}
+dict for {label pins} $branch_pins {
+  if {![dict exists $::chain $label]} {
+    lappend fixed [branch_mean $label]
+  }
+}
+if {[llength $fixed]} {
+  set target [tcl::mathfunc::max {*}$fixed]
+}
+dict for {label pins} $branch_pins {
+  trim_branch $label $target
 }
 detailed_placement
 estimate_parasitics -placement
@@ -413,12 +472,23 @@ detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 
-# Legalizing and mirroring after hold repair once left -0.03 ns at the
-# fast corner, so a second round runs while hold still fails.
+# Legalizing and mirroring move what repair placed (hold once fell to
+# -0.03 ns at the fast corner here), so each repair runs once more where
+# its slack is still negative.
+set again 0
+if {[sta::worst_slack -max] < 0.0} {
+  set cells [llength [$block getInsts]]
+  repair_timing -setup -setup_margin 0.05 -repair_tns 50 -verbose
+  puts "second setup repair added [expr {[llength [$block getInsts]] - $cells}] cells"
+  set again 1
+}
 if {[sta::worst_slack -min] < 0.0} {
   set cells [llength [$block getInsts]]
   repair_timing -hold -hold_margin 0.05 -verbose
   puts "second hold repair added [expr {[llength [$block getInsts]] - $cells}] cells"
+  set again 1
+}
+if {$again} {
   detailed_placement
   estimate_parasitics -placement
 }
