@@ -23,8 +23,9 @@ RTL_FILES ?=
 # overflow on this floorplan, so the router's default of 64 would run for
 # most of a day and still end with violations.
 DETAIL_ROUTE_ITERATIONS ?= 8
+ANTENNA_ROUNDS ?= 1
 
-export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS DETAIL_ROUTE_ITERATIONS
+export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS DETAIL_ROUTE_ITERATIONS ANTENNA_ROUNDS
 export FLOW_ROOT := $(CURDIR)
 export MACRO_VIEWS := $(FLOW_BUILD)/macros
 

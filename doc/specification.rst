@@ -501,10 +501,10 @@ The figures below come from ``make clock_tree clock_report`` on the main flow's 
      - 328 ps
    * - Mean arrival of each branch against the clock's mean
      - -11 to +26 ps
-     - -26 ps and above
+     - -36 to +26 ps
    * - SRAM clock pin minus the mean of its face flops
      - -3 to +270 ps
-     - within 141 ps (SRAM pin spread)
+     - -2 to +117 ps
    * - reg_clk insertion delay (mean) and skew
      - 5.08 ns, 534 ps
      - 1.90 ns, 206 ps

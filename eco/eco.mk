@@ -55,3 +55,54 @@ eco_change1_faults: eco_change1_rtl
 		grep -q 'fail run/test=clip_hold.*with held samples' $$copy/signoff.log || \
 			{ echo "clip_hold did not fail on the tracking of $$name"; exit 1; }; \
 	done
+
+# ------------------------------------------------------------------------------
+# Change 1 on rev A's layout: spare cells, pins and metal only
+
+ECO_INPUT ?= $(FLOW_BUILD)/final.odb
+ECO_CHANGE1_LAYOUT := $(ECO_BUILD)/change1_layout
+ECO_CHANGE1_SYNTH := $(ECO_BUILD)/change1_synth
+ECO_CHANGE1_WRONG := $(ECO_BUILD)/change1_layout_wrong_bit
+ECO_CHANGE1_PROOF := $(ECO_SIGNOFF_OUT)/change1_proof
+ECO_CHANGE1_VARS = -D synth=$(ECO_CHANGE1_SYNTH) -D start=$(ECO_INPUT)
+
+.PHONY: eco_change1_layout eco_change1_synth eco_change1_proof
+
+# Reconnects spares and reroutes the touched nets. The script fails if any
+# instance was added, moved or resized.
+eco_change1_layout: $(ECO_CHANGE1_LAYOUT)/final.odb
+$(ECO_CHANGE1_LAYOUT)/final.odb: eco/change1/layout.tcl $(wildcard $(ECO_INPUT))
+	@test -f $(ECO_INPUT) || { echo "no ECO input $(ECO_INPUT)"; exit 1; }
+	rm -rf $(ECO_CHANGE1_LAYOUT)
+	mkdir -p $(ECO_CHANGE1_LAYOUT)
+	cd $(ECO_CHANGE1_LAYOUT) && SECONDS=0 && ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=. \
+	openroad -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/change1/layout.tcl 2>&1 | tee layout.log && \
+	echo "layout took $$SECONDS s" | tee -a layout.log
+
+# The patched RTL through the flow's own synthesis, so that register names
+# follow the same rules as in rev A's netlist.
+eco_change1_synth: eco_change1_rtl
+	rm -rf $(ECO_CHANGE1_SYNTH)
+	mkdir -p $(ECO_CHANGE1_SYNTH)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(abspath $(ECO_CHANGE1_SYNTH)) PROJECT_ROOT=$(CURDIR) FARROW_ORDER=$(FARROW_ORDER) \
+		RTL_FILES="$(abspath $(patsubst rtl/%,$(ECO_CHANGE1)/rtl/%,$(wildcard rtl/*.sv)))" \
+		NUM_CORES=$(ECO_THREADS) synth > $(ECO_CHANGE1_SYNTH)/synth.log 2>&1
+	cp $(ECO_CHANGE1_SYNTH)/results/sky130hd/tufa_aclr/base/1_2_yosys.v $(ECO_CHANGE1_SYNTH)/1_synth.v
+
+# equiv proves the ECO's layout netlist against the patched RTL's synthesis,
+# and frozen finds every cell of the input where it was. A copy of the
+# script with bit 8 in place of bit 9 must fail equiv.
+eco_change1_proof: eco_change1_synth $(ECO_CHANGE1_LAYOUT)/final.odb
+	signoff run eco/change1/tufa_aclr_change1_layout.toml $(ECO_CHANGE1_VARS) -D layout=$(ECO_CHANGE1_LAYOUT) \
+		--only equiv,frozen -j $(ECO_THREADS) --out $(ECO_CHANGE1_PROOF) | tee $(ECO_CHANGE1_LAYOUT)/proof.log
+	rm -rf $(ECO_CHANGE1_WRONG)
+	mkdir -p $(ECO_CHANGE1_WRONG)
+	sed 's/^set low_bits {9 10 11}$$/set low_bits {8 10 11}/' eco/change1/layout.tcl > $(ECO_CHANGE1_WRONG)/layout.tcl
+	grep -q '^set low_bits {8 10 11}$$' $(ECO_CHANGE1_WRONG)/layout.tcl
+	cd $(ECO_CHANGE1_WRONG) && ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=. ECO_ROUTE=0 \
+	openroad -no_init -exit -threads $(ECO_THREADS) layout.tcl > layout.log 2>&1
+	! signoff run eco/change1/tufa_aclr_change1_layout.toml $(ECO_CHANGE1_VARS) -D layout=$(ECO_CHANGE1_WRONG) \
+		--only equiv -j $(ECO_THREADS) --out $(ECO_CHANGE1_PROOF)_wrong_bit > $(ECO_CHANGE1_WRONG)/proof.log
+	grep -E '^(PASS|FAIL) ' $(ECO_CHANGE1_WRONG)/proof.log
+	grep -q '^FAIL  equiv' $(ECO_CHANGE1_WRONG)/proof.log

@@ -49,11 +49,14 @@ if { [info exists ::env(DETAIL_ROUTE_ITERATIONS)] } {
   set route_iterations $::env(DETAIL_ROUTE_ITERATIONS)
 }
 set drc_report $flow_build/reports/route_drc.rpt
+# The layers come from set_routing_layers; the router's own layer flags
+# stop with DRT-0509 in a session that has set them.
+source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
 set route_arguments [list \
-  -bottom_routing_layer met1 -top_routing_layer met4 \
   -droute_end_iter $route_iterations \
   -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_arguments
+save_stage 10_detail_route_before_antennas.odb
 
 # antennas
 # Each repair round places diodes on the routed nets and routes again. It

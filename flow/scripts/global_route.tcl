@@ -8,15 +8,13 @@ open_stage 8_clock_tree.odb
 # every class of violation; the overflow stands in signoff/pending and the
 # DRC check judges the wiring.
 source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
-global_route -congestion_iterations 40 -allow_congestion -verbose \
+global_route -congestion_iterations 30 -allow_congestion -verbose \
   -guide_file $flow_build/9_global_route.guide \
   -congestion_report_file $flow_build/reports/congestion.rpt
 
-# antennas
-repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -ratio_margin 30
-global_connect
-check_placement -verbose
-check_antennas -report_file $flow_build/reports/global_route_antennas.rpt
+# Antennas are repaired after detailed routing. On this congested route the
+# incremental reroute after the first 3,700 diodes ran for over 15 minutes
+# without finishing.
 
 estimate_parasitics -global_routing
 report_slack "after global route"

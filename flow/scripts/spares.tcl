@@ -239,7 +239,7 @@ for { set g 0 } { $g < $group_count } { incr g } {
     set flop_clocks(flop2) $core_clock
   }
 
-  set tie_net [odb::dbNet_create $block ${prefix}_tie]
+  set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
   set line_index 0
   set line_offsets {0 1 -1 2 -2 3 -3 4 -4 5 -5}
   set base_index [expr { int(floor(($gy * $dbu - $core_ly) / $row_step)) }]
