@@ -19,11 +19,14 @@ FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
 CELL_AREA ?= 741000
 RTL_FILES ?=
 
-# Detailed routing stops after this many passes. The global route keeps its
-# overflow on this floorplan, so the router's default of 64 would run for
-# most of a day and still end with violations.
-DETAIL_ROUTE_ITERATIONS ?= 8
-ANTENNA_ROUNDS ?= 1
+# Detailed routing stops early. The global route keeps its overflow on this
+# floorplan, the router's first pass left 292,666 violations, and its
+# second pass had not reached a fifth of its regions after 20 minutes. With
+# an end iteration of 1 the router runs passes 0 and 1. Antenna repair waits
+# for a route that converges, because each round runs the router again over
+# the whole design; sign-off's antenna check reports the nets meanwhile.
+DETAIL_ROUTE_ITERATIONS ?= 1
+ANTENNA_ROUNDS ?= 0
 
 export FLOW_BUILD FUNC_SDC CELL_AREA FLOW_THREADS DETAIL_ROUTE_ITERATIONS ANTENNA_ROUNDS
 export FLOW_ROOT := $(CURDIR)
@@ -228,9 +231,13 @@ signoff: signoff_own signoff_run
 signoff_run: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	signoff run signoff/tufa_aclr.toml --out build/signoff/tufa_aclr
 
+# Every check runs, and the target fails at the end if any of them failed.
 signoff_own: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds views
-	$(MAKE) check_route
-	openroad -no_init -exit -python scripts/check_spares.py $(FLOW_BUILD)/final.odb | tee $(FLOW_BUILD)/reports/check_spares_final.txt
-	$(MAKE) clock_report clock_report_ideal
-	$(MAKE) scan_shift scan_shift_broken SCAN_DATABASE=$(FLOW_BUILD)/final.odb
-	$(MAKE) four_state FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v
+	status=0; \
+	$(MAKE) check_route || status=1; \
+	openroad -no_init -exit -python scripts/check_spares.py $(FLOW_BUILD)/final.odb | \
+		tee $(FLOW_BUILD)/reports/check_spares_final.txt || status=1; \
+	$(MAKE) clock_report clock_report_ideal || status=1; \
+	$(MAKE) scan_shift scan_shift_broken SCAN_DATABASE=$(FLOW_BUILD)/final.odb || status=1; \
+	$(MAKE) four_state FOUR_STATE_NETLIST=$(FLOW_BUILD)/final.v || status=1; \
+	exit $$status

@@ -11,3 +11,12 @@ floorplan_trial,2026-12-25,global_route,,,,24110,,689332,108350,"same placement;
 floorplan_trial,2026-12-25,global_route,,,,23404,,689332,108350,"same placement; layer adjustments 0.2 0.2 0.05 0.05; 60 congestion iterations with -allow_congestion (met1 9913, met2 11398, met3 1554, met4 539); most of the overflow over the SRAMs; timing after global route not read"
 floorplan_trial,2026-12-25,global_route,,,,16372,,689332,108350,"same placement; layer adjustments 0.1 0.1 0 0 as a probe, not adopted; 30 congestion iterations with -allow_congestion (met1 6837, met2 8334, met3 875, met4 326); timing after global route not read"
 main_scan_outline,2026-12-25,detail_place,-0.047,-0.081,0.041,,,730576,108289,"scan flops in (chains not stitched in this build); CELL_AREA 741000, die 2321.62 x 1547.68 um; utilization 44.16%; wns/tns at slow, hold worst of slow and fast, ideal clocks"
+routability,2026-12-25,global_route,,,,37274,,,,"three columns as committed; detail-placed with spares and stitched chains; 30 iterations with -allow_congestion; runs/routability.rst"
+routability,2026-12-25,global_route,,,,24916,,,,"two rows along the north and south edges (probe, not adopted); same netlist and stages; 30 iterations; slow WNS -0.218 ns after detailed placement; runs/routability.rst"
+routability,2026-12-25,global_route,,,,127427,,,,"three columns with fences for align, transform and capture in the west; global placement only; 30 iterations; runs/routability.rst"
+routability,2026-12-25,synth,-10.872,-6300.383,,,,559000,65106,"Booth with the full-adder map (probe, not adopted); slow wns/tns after repair_design on the placed netlist; accumulators became carry chains; runs/routability.rst"
+first_pass,2026-12-25,detail_place,-0.026,-0.030,0.032,,,780992,,"spares (197 groups, 2.74%) and stitched chains in the main flow; wns/tns at slow, hold worst of slow and fast, ideal clocks; cell area from the design area less the SRAMs"
+first_pass,2026-12-25,clock_tree,-0.048,-0.059,0.045,,,809931,,"both trees built and balanced, propagated clocks, placement parasitics; 444 hold buffers; core_clk skew 737 ps at ss; cell area from the design area less the SRAMs, taps included"
+first_pass,2026-12-25,global_route,-9.827,-2695.307,-1.171,40683,,,,"30 iterations with -allow_congestion; wns/tns at slow and hold worst of slow and fast on global-route parasitics; runs/first_pass.rst"
+first_pass,2026-12-25,detail_route,,,,,276077,,,"router passes 0 and 1 (292,666 violations after pass 0), 6 threads, no antenna round; runs/first_pass.rst"
+first_pass,2026-12-25,signoff,-16.603,,-2.971,,,782454,112472,"whole sign-off run in both modes and three corners on the dirty route; slack, electrical, clocks, antenna, routing, rtl and lvs fail; cells and area from check_route; runs/first_pass.rst"
