@@ -82,3 +82,21 @@ names the nets ``spare_gNNN_tie_lo``.
 Not run on the placed trial: timing of the new paths (the longest hop, g070
 to g092, is about 200 um), a gate-level simulation of the ECO netlist, and
 the front-end XOR against rev A.
+
+On the routed database
+----------------------
+
+``ECO_ROUTE=0 make eco_change1_proof`` ran the same script on
+``build/flow/final.odb`` of the first full pass (``runs/first_pass.rst``)::
+
+    check: 278700 instances, every master, location and orientation as before
+    PASS  equiv        6 of 6 items passed, 66 s
+    PASS  frozen       6 of 6 items passed, 126 s
+    FAIL  equiv        5 of 6 items passed, 80 s      (the wrong-bit copy)
+
+The pin changes and the proof hold on the routed database, fill and decaps
+included. The metal part (incremental global route, wires of the touched
+nets destroyed, detailed route) was not run there: that database still has
+276,077 router violations, and one router pass over it takes 45 minutes, so
+the ECO's own routing result would say nothing until the base route is
+clean.

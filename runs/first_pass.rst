@@ -146,6 +146,21 @@ likely but not confirmed. The four-state test checks scan_out with the
 control outputs; scan_out now follows the last flop of each chain, which
 reset does not clear.
 
+The deck run took 30 minutes and failed too::
+
+    FAIL  drc          3 of 24 items passed, 1810 s
+            fail rule/m1.2: 30306 of 'm1.2 : min. m1 spacing : 0.14um' ...
+            fail rule/m2.2: 17273 of 'm2.2 : min. m2 spacing : 0.14um' ...
+
+66,517 violations in all, nearly every one a spacing or hole rule on met1 to
+met4 where the router left shorts. Power from the workload was 125.6 mW
+(88.7 mW of it in the SRAMs, an estimate from their typical views) and the
+static IR drop 0.35% (6.3 mV), which passes. The verdict line::
+
+    SIGNOFF FAIL tufa_aclr (not signed off): 21 passed; failed: rtl, routing, antenna, drc, lvs, slack, clocks, electrical, record
+
+The record check failed because ``runs/signoff.csv`` did not exist yet; a
+second whole run with ``--record`` writes it.
+
 Not run: detailed routing to convergence, antenna repair after routing, and
-timing closure on the routed database. The DRC result is added below when
-the deck has finished.
+timing closure on the routed database.

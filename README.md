@@ -26,11 +26,11 @@ Figures come from the first full pass (`runs/first_pass.rst`), made with `make g
 | Global route | no overflow | 40,683 after 30 iterations | `make global_route` (missed) |
 | Detailed route | no violation | 276,077 router violations after two passes | `make detail_route` (missed) |
 | Setup and hold, extracted, both modes and three corners | no violation | setup -16.6 ns, hold -2.97 ns at ss on the dirty route | `signoff` slack (missed) |
-| Static IR drop | within 3% per rail | passes | `signoff` ir |
+| Static IR drop | within 3% per rail | 0.35% (6.3 mV) at 125.6 mW from the workload, 88.7 mW of it the SRAMs (estimate, typical-only SRAM views) | `signoff` ir, power |
 | Equivalence, netlist against synthesis | proved | proved (scan held off) | `signoff` equiv |
 | Equivalence, netlist against RTL | proved | 1,242 registers unmatched, from the renumbered `bin_delay` array | `signoff` rtl (missed) |
 | Clock-domain crossings | every crossing synchronized | passes | `signoff` crossings |
-| LVS, DRC, antennas | clean | 4,010 shorts; 949 antenna nets; DRC see `signoff/pending` | `signoff` lvs, drc, antenna (missed) |
+| LVS, DRC, antennas | clean | 4,010 shorts; 66,517 DRC violations; 949 antenna nets | `signoff` lvs, drc, antenna (missed) |
 | Scan shift through every chain | all chains | stitched netlist: all eight pass; final netlist: chain 7 passes, chains 0 to 6 fail | `make scan_shift` (missed on the final netlist) |
 | Control outputs known after reset, four-state | none unknown | synthesized netlist: none unknown; final netlist: scan_out unknown | `make four_state` (missed on the final netlist) |
 
