@@ -159,8 +159,12 @@ static IR drop 0.35% (6.3 mV), which passes. The verdict line::
 
     SIGNOFF FAIL tufa_aclr (not signed off): 21 passed; failed: rtl, routing, antenna, drc, lvs, slack, clocks, electrical, record
 
-The record check failed because ``runs/signoff.csv`` did not exist yet; a
-second whole run with ``--record`` writes it.
+The record check failed because ``runs/signoff.csv`` did not exist yet. A
+second whole run with ``--record`` wrote it, with the same results; by then
+every failure but drc was listed in ``signoff/pending``, and drc was added
+while it ran::
+
+    SIGNOFF FAIL tufa_aclr (not signed off): 21 passed; failed: drc; open: rtl, routing, antenna, lvs, slack, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 Not run: detailed routing to convergence, antenna repair after routing, and
 timing closure on the routed database.
