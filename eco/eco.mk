@@ -57,6 +57,111 @@ eco_change1_faults: eco_change1_rtl
 	done
 
 # ------------------------------------------------------------------------------
+# Change 2: sticky clamp_seen bit in REDUCE_STATUS
+
+ECO_CHANGE2 := $(ECO_BUILD)/change2
+ECO_CHANGE2_PATCHES := rtl tb model
+ECO_CHANGE2_FAULTS := rev_a start_clears write_zero_clears not_sticky
+ECO_CHANGE2_CLAMPED := clamp overflow steps_both steps_delay steps_gain
+
+.PHONY: eco_change2_rtl eco_change2_bench eco_change2_faults eco_change2_same_edge
+
+# The patched model rewrites the cases. Only the cases that clamp a channel
+# may change, and there only REDUCE_STATUS, which gains bit 4.
+eco_change2_rtl:
+	rm -rf $(ECO_CHANGE2)
+	mkdir -p $(ECO_CHANGE2)
+	cp -r rtl tb model tests design.json $(ECO_CHANGE2)/
+	for name in $(ECO_CHANGE2_PATCHES); do \
+		patch -d $(ECO_CHANGE2) -p1 --no-backup-if-mismatch < eco/change2/$$name.patch || exit 1; \
+	done
+	python3 $(ECO_CHANGE2)/model/make_cases.py --out $(ECO_CHANGE2)/tests/cases
+	diff -r -q $(addprefix -x ,$(ECO_CHANGE2_CLAMPED)) tests/cases $(ECO_CHANGE2)/tests/cases
+	diff -r -q -x results.txt tests/cases $(ECO_CHANGE2)/tests/cases
+	for name in $(ECO_CHANGE2_CLAMPED); do \
+		old=tests/cases/$$name/expected/results.txt; \
+		new=$(ECO_CHANGE2)/tests/cases/$$name/expected/results.txt; \
+		diff <(grep -v '^REDUCE_STATUS ' $$old) <(grep -v '^REDUCE_STATUS ' $$new) || exit 1; \
+		old_status=$$(sed -n 's/^REDUCE_STATUS //p' $$old); \
+		new_status=$$(sed -n 's/^REDUCE_STATUS //p' $$new); \
+		echo "$$name: REDUCE_STATUS $$old_status becomes $$new_status"; \
+		[ $$((16#$$old_status & 16)) -eq 0 ] && [ $$((16#$$new_status)) -eq $$((16#$$old_status | 16)) ] || exit 1; \
+	done
+	python3 $(ECO_CHANGE2)/model/test_aclr_model.py
+	python3 eco/place_design.py $(ECO_CHANGE2)
+
+eco_change2_bench: eco_change2_rtl
+	signoff run eco/change2/tufa_aclr_change2.toml --only design,bench -j $(ECO_THREADS) \
+		--out $(ECO_SIGNOFF_OUT)/change2_bench
+
+# The limits run must fail on REDUCE_STATUS with rev A's RTL and with each
+# deliberately wrong patch, given the patched bench and cases. With rev A's
+# RTL the tracking run fails too (its steps cases clamp), and is reported only.
+eco_change2_faults: eco_change2_rtl
+	for name in $(ECO_CHANGE2_FAULTS); do \
+		copy=$(ECO_BUILD)/change2_$$name; \
+		rm -rf $$copy && mkdir -p $$copy || exit 1; \
+		cp -r rtl tb model design.json $$copy/ || exit 1; \
+		cp -r $(ECO_CHANGE2)/tests $$copy/ || exit 1; \
+		for patch_name in tb model; do \
+			patch -d $$copy -p1 --no-backup-if-mismatch < eco/change2/$$patch_name.patch || exit 1; \
+		done; \
+		if [ $$name != rev_a ]; then \
+			patch -d $$copy -p1 --no-backup-if-mismatch < eco/change2/$$name.patch || exit 1; \
+		fi; \
+		python3 eco/place_design.py $$copy || exit 1; \
+		signoff run eco/change2/tufa_aclr_change2.toml -D copy=change2_$$name --only bench -j $(ECO_THREADS) \
+			--out $(ECO_SIGNOFF_OUT)/change2_$$name > $$copy/signoff.log; \
+		grep -E '^(PASS|FAIL) |run/test=limits' $$copy/signoff.log; \
+		grep -q 'fail run/test=limits,.*REDUCE_STATUS' $$copy/signoff.log || \
+			{ echo "limits did not fail on REDUCE_STATUS with $$name"; exit 1; }; \
+	done
+
+# The bench can't see which core edge a clear acts on, so the set-wins rule
+# is checked on the core interface alone. The unit bench must pass on the
+# patch and fail on the copy where the clear wins.
+ECO_CHANGE2_UNIT := $(ECO_BUILD)/change2_unit
+
+eco_change2_same_edge: eco_change2_rtl
+	rm -rf $(ECO_CHANGE2_UNIT) && mkdir -p $(ECO_CHANGE2_UNIT)/clear_wins
+	cp -r rtl $(ECO_CHANGE2_UNIT)/clear_wins/
+	patch -d $(ECO_CHANGE2_UNIT)/clear_wins -p1 --no-backup-if-mismatch < eco/change2/clear_wins.patch
+	for name in change2 clear_wins; do \
+		source=$(ECO_CHANGE2)/rtl/aclr_core_interface.sv; \
+		[ $$name = change2 ] || source=$(ECO_CHANGE2_UNIT)/$$name/rtl/aclr_core_interface.sv; \
+		mkdir -p $(ECO_CHANGE2_UNIT)/$$name/obj; \
+		verilator --binary --timing -Wno-fatal -Wno-PINMISSING -j $(ECO_THREADS) --top-module clamp_seen_tb \
+			--Mdir $(ECO_CHANGE2_UNIT)/$$name/obj eco/change2/clamp_seen_tb.sv $$source \
+			> $(ECO_CHANGE2_UNIT)/$$name.build.log 2>&1 || { echo "$$name: build failed"; exit 1; }; \
+		$(ECO_CHANGE2_UNIT)/$$name/obj/Vclamp_seen_tb > $(ECO_CHANGE2_UNIT)/$$name.log 2>&1; \
+		grep -E '^(PASS|FAIL|ERROR)' $(ECO_CHANGE2_UNIT)/$$name.log | sed "s/^/$$name: /"; \
+	done
+	grep -qx PASS $(ECO_CHANGE2_UNIT)/change2.log
+	grep -q '^FAIL' $(ECO_CHANGE2_UNIT)/clear_wins.log
+
+# ------------------------------------------------------------------------------
+# Rev B's front end: change 1 and then change 2 on one copy
+
+ECO_REVB := $(ECO_BUILD)/revb
+ECO_REVB_PATCHES := change1/rtl change1/tb change1/model change1/design change2/rtl change2/tb change2/model
+
+.PHONY: eco_revb_rtl eco_revb_bench
+
+eco_revb_rtl:
+	rm -rf $(ECO_REVB)
+	mkdir -p $(ECO_REVB)
+	cp -r rtl tb model tests design.json $(ECO_REVB)/
+	for name in $(ECO_REVB_PATCHES); do \
+		patch -d $(ECO_REVB) -p1 --no-backup-if-mismatch < eco/$$name.patch || exit 1; \
+	done
+	python3 $(ECO_REVB)/model/make_cases.py --out $(ECO_REVB)/tests/cases
+	python3 $(ECO_REVB)/model/test_aclr_model.py
+	python3 eco/place_design.py $(ECO_REVB)
+
+eco_revb_bench: eco_revb_rtl
+	signoff run eco/tufa_aclr_revb.toml --only design,bench -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT)/revb_bench
+
+# ------------------------------------------------------------------------------
 # Change 1 on rev A's layout: spare cells, pins and metal only
 
 ECO_INPUT ?= $(FLOW_BUILD)/final.odb
