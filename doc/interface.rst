@@ -280,6 +280,31 @@ Every register is 32 bits wide at a word-aligned byte address. Bits not listed r
 
 Other addresses answer DECERR with no effect (reads return 0). Configuration registers are copied into shadow registers by START; a write to them during a measurement takes effect at the next START. The tracking registers show the gain and delay as they stood at the end of the last align pass or LOAD_TRACK, and do not change during a pass. ACLR_LOWER, ACLR_UPPER and REDUCE_STATUS are cleared by START and written once by reduce, just before the done event.
 
+Stepping B: REDUCE_STATUS bit 4
+-------------------------------
+
+Rev B adds a sticky bit to REDUCE_STATUS. Bits 3:0 work as in rev A, and the rest of this section applies to rev B only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 4
+     - clamp_seen
+     - R/W1C
+     - 0
+     - a measurement has clamped the noise-corrected power of a channel at zero since the bit was last cleared
+
+clamp_seen is set on the core_clk edge on which reduce writes its results (the same edge that loads bits 3:0) when the noise sum of the lower or the upper channel exceeded its residual sum in that measurement. That is the clamp of the specification's reduce section. The main channel has no noise correction, so it never sets the bit. Note that the bit is not the OR of bits 1 to 3: an empty channel range reads lower_zero or upper_zero without a clamp, and main_zero hides the channel bits while clamp_seen still follows the clamp.
+
+START does not clear clamp_seen, nor does ABORT or a later measurement without a clamp. Writing 1 to bit 4 of REDUCE_STATUS clears it. A write with bit 4 at 0, or without the strobe of byte 0, leaves it, and bits 3:0 stay read-only. The core reset clears clamp_seen. The register reset does not reach it, as it does not reach the rest of REDUCE_STATUS.
+
+For example, a measurement whose lower channel clamps and whose upper range is empty reads 0x1D (valid, lower_zero, upper_zero, clamp_seen). After the next START it reads 0x10, and after a following measurement without a clamp it reads 0x11 until 0x10 is written to it.
+
 Commands
 --------
 
@@ -289,10 +314,14 @@ Commands
 
 Each command acts exactly once, on one core_clk edge, however long the write takes.
 
+Stepping B: START leaves REDUCE_STATUS bit 4 (clamp_seen) as it is.
+
 Events and interrupt
 --------------------
 
 Each EVENTS bit is set by its event in the core domain and cleared by writing 1 to it. If an event and a clear of the same bit land on the same core edge, the event wins and the bit stays set. done_irq is the OR of EVENTS AND IRQ_ENABLE, registered in the reg_clk domain, so it rises two or three reg_clk cycles after the event at most.
+
+Stepping B: the clear of REDUCE_STATUS bit 4 (clamp_seen) follows the same rules. A write to REDUCE_STATUS is carried to the core like a write to EVENTS and acts on one core_clk edge, and it is answered only after the core has acted on it. If the results edge that sets clamp_seen and its clear land on the same core_clk edge, the set wins and the bit stays set. clamp_seen is not an event: it has no IRQ_ENABLE bit and does not drive done_irq.
 
 .. list-table::
    :header-rows: 1

@@ -1153,9 +1153,63 @@ Stepping B
 Rev A ships without the two changes below, and rev B applies them as metal-only scripts on rev A's routed database, using spare cells only.
 
 1. The gain and delay accumulators hold on any sample whose observation I or Q lies within 1/64 of full scale, which for the 16-bit sample at the subtraction stage means the top or bottom 512 codes (x >= 32256 or x <= -32257, so bits 14 to 9 all differ from the sign bit). The compare reads the named observation sample registers (``subtract_obs_i``, ``subtract_obs_q``), which hold the same sample as ``subtract_update_enable`` in the same cycle. Its result passes two spare flops and then lines up with ``product_update_enable[1]``, so it gates the enable into ``product_update_enable[2]``. That costs about 25 gates and 2 flops.
-2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero (``clamp_strobe_lower``, ``clamp_strobe_upper``). It costs one spare flop, its set and clear gates and one term in the read data.
+2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero (``clamp_strobe_lower``, ``clamp_strobe_upper``). It costs three spare flops on the free core_clk and one on reg_clk, their set and clear gates and one term in the read data (see change 2 below).
 
 Each change has an RTL patch in eco/, a proof against the patched RTL, its own sign-off configuration with a [frozen] table, and an empty XOR of the front-end layers against rev A.
+
+Change 2: clamp_seen
+--------------------
+
+Change 2 adds bit 4 of REDUCE_STATUS, clamp_seen. It is set on the edge on which reduce writes its results when the lower or the upper channel clamped (``clamp[c]`` in the reduce section, B > A), and it stays set over START until it is cleared by writing 1 to it. The interface description gives the register rules and an example.
+
+Rev A already registers each clamp in reduce as ``clamp_strobe_lower`` and ``clamp_strobe_upper``, one cycle after the subtraction finds B > A, and leaves them unread. The strobes come from behind reduce's clock gate and end long before the results, so the change notes them in ``clamp_pending`` in ``u_core_interface``, which START clears. The sticky ``reduce_status_clamp_seen`` sets on the edge where ``results_load`` loads the other REDUCE_STATUS registers and ``clamp_pending`` is set, and it reaches the read data through ``reduce_status_level[4]``, which rev A ties low. A write to REDUCE_STATUS now goes to the core as a command, as an EVENTS write does. The register block holds ``reduce_status_clear`` (bit 4 of the write, with byte 0 strobed) for one reg_clk period, and the core clears the bit on the command edge unless the set lands on the same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - New register
+     - Clock
+     - Spare flop
+   * - ``u_core_interface/reduce_status_clamp_seen``
+     - core_clk, free
+     - on the status leaf (``spare_g048_flop2`` or ``spare_g056_flop2``)
+   * - ``u_core_interface/clamp_pending``
+     - core_clk, free
+     - on the status leaf (the other one)
+   * - ``u_core_interface/reduce_status_level[4]``
+     - core_clk, free
+     - a core_clk flop of the register-block groups
+   * - ``u_registers/reduce_status_clear``
+     - reg_clk
+     - a reg_clk flop of the register-block groups
+
+START and the clear reach ``clamp_pending`` and the sticky bit while every unit gate is closed, so neither may take a flop behind a gate.
+
+The front end of the change was run as below. The layout script, the proof against the patched RTL, the [frozen] check and the XOR have not been made for change 2 yet.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Copy
+     - Outcome
+   * - ``make eco_change2_rtl``
+     - rev A with rtl, tb and model patches
+     - the patched model rewrites the cases, and only REDUCE_STATUS of clamp, overflow and the three steps cases changes, by bit 4. The model checks pass.
+   * - ``make eco_change2_bench``
+     - as above
+     - design and bench pass, all 11 runs
+   * - ``make eco_change2_faults``
+     - rev A's RTL, then each wrong patch, with the patched bench and cases
+     - limits fails on REDUCE_STATUS in each (rev A also fails tracking, whose steps cases clamp)
+   * - ``make eco_change2_same_edge``
+     - ``u_core_interface`` alone, in a unit bench
+     - passes, and fails on the copy in which the clear wins
+   * - ``make eco_revb_bench``
+     - rev A with changes 1 and 2
+     - design and bench pass, all 12 runs with change 1's clip_hold
+
+The bench has no new run for change 2, because the design check allows twelve and change 1 takes the twelfth. The limits run carries it instead. The clamp and overflow cases set the bit, and after each the run expects it to survive writes of 0, of bits 3:0 and without the byte strobe, then START and ABORT, and clears it while idle. After the clamp case it sets the bit again and checks that a register reset and the whole small case leave it and that a core reset clears it. The tracking run checks the bit through its steps cases, whose upper channel clamps. The wrong patches clear the bit at START (``start_clears``), clear it on any write to REDUCE_STATUS (``write_zero_clears``) and reload it at each results edge (``not_sticky``). The bench cannot tell on which core edge a clear acts, so it does not test a set and a clear on the same edge. The unit bench (``eco/change2/clamp_seen_tb.sv``) does, with the results edge at every offset from 4 cycles before to 4 cycles after the clear's command edge, and it fails on a wrong patch in which the clear wins (``clear_wins``). The limits run writes no clear near a results edge, so that patch was not run through the bench.
 
 Verification
 ============
