@@ -918,6 +918,19 @@ Each group of pins is held to a stretch at the end where its channel turns, as l
 
 The central block is 685.9 x 480.5 um at 0.43 mm². Between SPEC_RES and SPEC_REF the blockage leaves out the one whole row that the channel does not need, next to SPEC_REF's read face. The spare group whose point lies in that channel could otherwise find no room in the two face rows and failed detailed placement.
 
+Ring with face rows
+-------------------
+
+Candidate g keeps the ring and the pin edges of f and changes three things, each from what f's probe showed.
+
+* The read faces of the five row macros turn to the die edge and their write faces to the block or to a column channel: CAP_REF (MY), TWIDDLE (R0) and SPEC_REF (R0) in the north row, CAP_OBS (R180) and SPEC_NOISE (MX) in the south row. WINDOW (MY) and SPEC_RES (R0) keep their read faces up. A read face has 35 pins and a write face 72, so only 35 nets of each row macro now run round its end. In f those nets, from write faces at the edge, were most of the overflow over the macros.
+* The dout capture flops stand in rows along their faces (global placement holds them there and legalization only nudges them), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. A read face at the die edge gets rows for 35% fill, since its row is the only one within 80 um of its points and takes their spare groups too (one such row was 87% full and failed legalization). The other faces get rows for 70% fill. So every row macro has two rows at its read face and one at its write face, and WINDOW and SPEC_RES one at each face. A soft blockage over the rows keeps other cells out in global placement.
+* Every other gap is a routing channel, with a hard blockage and no rows. Its width is its pins over the tracks per um, times CHANNEL_MARGIN, and at least two gcells (13.8 um), so that a whole gcell lies in it wherever the grid falls. At full use (f) the router spilled the rest over the macros. The margin is the largest at which the west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros in a 1,370.9 um core) still fits on the 6.9 um macro grid: 1.05 at CELL_AREA 425,000.
+
+The widths were derived with the router's adjustments of 0.2 on met1 and met2 (3.75 and 2.77 tracks per um). Global routing now runs with 0.1 on met1 and met2, because g's channels hold wires only: on g's first probe with face rows the overflow was 1,017 at 0.2 and 680 at 0.1, after 100 iterations. Keeping 0.2 over the rows by region adjustments wrapped the macros' zero capacity (GRT-0114) and was dropped.
+
+CELL_AREA is 425,000 um² for g, because its placement holds fewer repair buffers than the comb's. At 430,000 the placed utilization was 43.37%, under the floorplan check's 44%. The outline is 2,072.76 x 1,381.76 um.
+
 Choice
 ------
 

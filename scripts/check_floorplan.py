@@ -19,8 +19,9 @@ MACROS = ["u_cap_obs", "u_cap_ref", "u_spec_res", "u_spec_ref", "u_spec_noise", 
 HORIZONTAL_TRACKS = 0.8 / 0.34 + 0.95 / 0.68
 VERTICAL_TRACKS = 0.8 / 0.46 + 0.95 / 0.92
 
-# A read face must look into logic, never at the die edge across a channel.
-READ_DEPTH_UM = 150.0
+# Every dout pin drives the D pin of its capture flop alone, within reach
+# of the pin's 27.6 fF limit (about 100 um of wire, less the flop's pin).
+CAPTURE_REACH_UM = 60.0
 SIDES = ("west", "south", "east", "north")
 OPPOSITE = {"west": "east", "east": "west", "south": "north", "north": "south"}
 
@@ -152,11 +153,33 @@ def check_macros(block, macros, um, keepout):
             channels.append(f"{side} {gap / um:.1f}/{need:.1f} to {other or 'edge'}")
             if gap / um < need - 1e-6:
                 fail(f"macro {name}: {side} channel to {other or 'the die edge'} is {gap / um:.2f} um, its pins need {need:.2f} um")
-            if side == read and edge_gap[side] / um < READ_DEPTH_UM:
-                fail(f"macro {name}: read face looks at the {side} die edge {edge_gap[side] / um:.2f} um away")
         print(f"macro {name}: {inst.getOrient()}, read face {read}; channels (um, got/need): {'; '.join(channels)}")
     print(f"macros: {len(boxes)} placed")
     return boxes
+
+
+def check_capture(macros, um):
+    worst = 0.0
+    pins = 0
+    for name, inst in macros.items():
+        for iterm in inst.getITerms():
+            if not iterm.getMTerm().getName().startswith("dout"):
+                continue
+            pins += 1
+            pin = corners(iterm.getBBox())
+            net = iterm.getNet()
+            loads = [] if net is None else [term for term in net.getITerms() if term.getInst() != inst]
+            flops = [term for term in loads if term.getMTerm().getName() == "D" and term.getInst().getMaster().isSequential()]
+            if len(loads) != 1 or len(flops) != 1:
+                fail(f"macro {name}: {iterm.getMTerm().getName()} drives {len(loads)} pins, not one flop's D")
+                continue
+            flop = corners(flops[0].getInst().getBBox())
+            distance = (abs((flop[0] + flop[2]) / 2 - (pin[0] + pin[2]) / 2)
+                        + abs((flop[1] + flop[3]) / 2 - (pin[1] + pin[3]) / 2)) / um
+            worst = max(worst, distance)
+            if distance > CAPTURE_REACH_UM:
+                fail(f"macro {name}: {iterm.getMTerm().getName()} captured {distance:.1f} um away, over {CAPTURE_REACH_UM}")
+    print(f"capture: {pins} dout pins, farthest flop {worst:.1f} um")
 
 
 def check_keepout(block, keepout, um):
@@ -454,6 +477,7 @@ def main():
 
     macros = find_macros(block)
     boxes = check_macros(block, macros, um, keepout)
+    check_capture(macros, um)
     check_keepout(block, keepout, um)
     check_blockages(block, um)
     check_routing(block, keepout, args.routed)

@@ -6,22 +6,22 @@ write_abstract_lef -bloat_occupied_layers $abstract
 # keep-out
 # The abstract covers every occupied layer with one rectangle. The keep-out
 # is opened again below met4, so that the chip can place its monitor there.
+# It is the one hard blockage in the die's southeast corner; the others
+# cover routing channels.
 set block [ord::get_db_block]
+set die [$block getDieArea]
+set um [expr { double([$block getDbUnitsPerMicron]) }]
 set keepout {}
 foreach blockage [$block getBlockages] {
-  if { ![$blockage isSoft] } {
-    lappend keepout [$blockage getBBox]
+  set box [$blockage getBBox]
+  if { ![$blockage isSoft] && [$box xMax] == [$die xMax] && [$box yMin] == [$die yMin] } {
+    lappend keepout $box
   }
 }
 if { [llength $keepout] != 1 } {
-  utl::error FLW 61 "expected one hard blockage as the keep-out, found [llength $keepout]"
+  utl::error FLW 61 "expected one hard blockage in the southeast corner as the keep-out, found [llength $keepout]"
 }
 set keepout [lindex $keepout 0]
-set die [$block getDieArea]
-set um [expr { double([$block getDbUnitsPerMicron]) }]
-if { [$keepout xMax] != [$die xMax] || [$keepout yMin] != [$die yMin] } {
-  utl::error FLW 62 "the keep-out is not in the southeast corner"
-}
 set open_rects [format "RECT 0 0 %.3f %.3f ;\n     RECT %.3f %.3f %.3f %.3f ;" \
   [expr { [$keepout xMin] / $um }] [expr { [$die yMax] / $um }] \
   [expr { [$keepout xMin] / $um }] [expr { [$keepout yMax] / $um }] \

@@ -340,7 +340,9 @@ foreach inst [$block getInsts] {
       [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
   }
 }
+# Soft blockages cover rows that take buffers, so only hard ones count.
 foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} continue
   set box [$blockage getBBox]
   lappend obstacles [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
     [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]

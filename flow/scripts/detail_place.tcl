@@ -12,7 +12,11 @@ repair_design -verbose
 
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-detailed_placement
+
+# Where the pins sit over a routing channel (the reference pins in g), the
+# nearest rows are up to 420 um down the channel, so the port buffers may
+# move that far.
+detailed_placement -max_displacement {600 500}
 estimate_parasitics -placement
 report_slack "after repair_design"
 

@@ -8,8 +8,8 @@ proc um { value } { return [expr { round($value * $::dbu) }] }
 
 # plan
 set candidate $::env(FLOORPLAN_CANDIDATE)
-if { $candidate ni {a b c d e f} } {
-  utl::error FLW 4 "FLOORPLAN_CANDIDATE is $candidate, not a, b, c, d, e or f"
+if { $candidate ni {a b c d e f g} } {
+  utl::error FLW 4 "FLOORPLAN_CANDIDATE is $candidate, not a, b, c, d, e, f or g"
 }
 set utilization 0.45
 set aspect_ratio 1.5
@@ -389,7 +389,7 @@ if { $candidate in {a b c} } {
   }
   set place(u_spec_res) [list $x $y R0]
 } else {
-  # Ring with routing channels (e and f): the arrangement of d, but wherever a macro
+  # Ring with routing channels (e, f and g): the arrangement of d, but wherever a macro
   # face looks at the die edge it gets a channel to the core edge, and that
   # channel runs to an end of the macro and on to the logic through a
   # channel of its own. Channels carry pins only. A hard blockage covers
@@ -397,6 +397,22 @@ if { $candidate in {a b c} } {
   # flops. The rows stay under the blockages, because the spare groups
   # need four rows around their points and are legalized out.
   set halo 2.0
+
+  # Candidate g is f with every gap a routing channel. In f the channels
+  # were exactly as wide as their pins and the router spilled the rest
+  # over the macros, so g sizes each for 1/CHANNEL_MARGIN of its tracks and
+  # at least two gcells, which keeps a whole gcell in it wherever it falls
+  # on the grid. Each long face keeps rows, under a soft blockage, for the
+  # flops that capture its dout pins: the pins drive at most 27.6 fF, about
+  # 100 um of wire, and with the rows gone (first g probe) read paths
+  # missed by 4.4 ns at global route. Global placement puts the flops there.
+  if { $candidate eq "g" } {
+    set channel_margin $::env(CHANNEL_MARGIN)
+    set gcell 6.9
+    proc across { pins tracks } {
+      return [expr { max(2 * $::gcell, $::channel_margin * $pins / $tracks) }]
+    }
+  }
   set controls_large [dict get $large west]
   set addresses_large [dict get $large east]
   set controls_small [dict get $small west]
@@ -411,6 +427,10 @@ if { $candidate in {a b c} } {
   set flop_width [expr { [[[ord::get_db] findMaster sky130_fd_sc_hd__sdfxtp_1] getWidth] / double($dbu) }]
   proc strip_rows { name port } {
     set patterns [expr { $port == 1 ? {dout1*} : {din0* dout0* wmask0* addr0* csb0 web0} }]
+    # In g the face rows hold only the dout capture flops.
+    if { $::candidate eq "g" } {
+      set patterns [expr { $port == 1 ? {dout1*} : {dout0*} }]
+    }
     set flops 0
     foreach mterm [[[find_macro $name] getMaster] getMTerms] {
       foreach pattern $patterns {
@@ -418,6 +438,13 @@ if { $candidate in {a b c} } {
           incr flops
         }
       }
+    }
+    if { $::candidate eq "g" } {
+      # A read face at the die edge is the only row within 80 um of its
+      # points, so its spare groups share it and it is filled to 35%.
+      set fill [expr { $port == 1 && $name ni {u_window u_spec_res} ? 0.35 : 0.7 }]
+      set row [expr { $fill * ([length $name] - 2 * $::halo) }]
+      return [expr { int(ceil($flops * $::flop_width / $row)) }]
     }
     set row [expr { 0.5 * ([length $name] - 2 * $::halo) }]
     return [expr { int(ceil($flops * $::flop_width / $row)) }]
@@ -442,7 +469,7 @@ if { $candidate in {a b c} } {
   # under WINDOW and the quadrature bits south to the channel under CAP_OBS.
   # Neither channel alone has room for all 29 once CAP_REF has moved down.
   # In e every sample pin is in the register slot.
-  if { $candidate eq "f" } {
+  if { $candidate in {f g} } {
     set observation_north [port_names {obs_valid obs_i*}]
     set observation_south [port_names {obs_q*}]
     set reference_pins [llength $reference_ports]
@@ -515,6 +542,52 @@ if { $candidate in {a b c} } {
     + $corner_addresses }] $horizontal_tracks]
   set res_ref_lane [across [expr { 2 * $read_large + 2 * $addresses_large }] $horizontal_tracks]
 
+  # faces of g
+  # In g each macro of the north and south rows turns its read face, which
+  # has half the write face's pins, to the die edge, and its write face to
+  # the block or the column channel. Only the read face's nets then go
+  # round the macro's end. The lanes are counted again from the faces that
+  # the turns give.
+  if { $candidate eq "g" } {
+    array set turn {u_cap_ref MY u_twiddle R0 u_spec_ref R0 u_cap_obs R180 u_spec_noise MX
+      u_window MY u_spec_res R0}
+    proc toward { name side } {
+      set mirror [dict create R0 {} MY {west east east west} MX {north south south north} \
+        R180 {west east east west north south south north}]
+      set map [dict get $mirror $::turn($name)]
+      if { [dict exists $map $side] } {
+        set side [dict get $map $side]
+      }
+      set counts [expr { $name in {u_twiddle u_window} ? $::small : $::large }]
+      return [dict get $counts $side]
+    }
+    set twiddle_face [face_span u_twiddle north]
+    set twiddle_west [expr { ([llength $twiddle_face] + 1) / 2 }]
+    set twiddle_east [expr { [llength $twiddle_face] - $twiddle_west }]
+    set lane(u_cap_ref) [across [expr { [toward u_cap_ref north] + $reference_pins }] $horizontal_tracks]
+    set lane(u_twiddle) [across [expr { max($twiddle_west, $twiddle_east) }] $horizontal_tracks]
+    set lane(u_spec_ref) [across [toward u_spec_ref north] $horizontal_tracks]
+    set first_gap [across [expr { [toward u_cap_ref north] + [toward u_cap_ref east] + $twiddle_west \
+      + [toward u_twiddle west] + $reference_pins }] $vertical_tracks]
+    set twiddle_gap_lane [across [expr { $twiddle_east + [toward u_twiddle east] }] $vertical_tracks]
+    set spec_ref_gap_lane [across [expr { [toward u_spec_ref north] + [toward u_spec_ref west] }] $vertical_tracks]
+    set lane(u_cap_obs) [across [expr { [toward u_cap_obs south] + [llength $observation_south] }] \
+      $horizontal_tracks]
+    set lane(u_spec_noise) [across [expr { [toward u_spec_noise south] + [toward u_spec_noise east] }] \
+      $horizontal_tracks]
+    set keepout_gap [across [toward u_spec_noise east] $vertical_tracks]
+    set west_channel [across [expr { [toward u_cap_obs west] + [toward u_window west] + [toward u_cap_ref west] }] \
+      $vertical_tracks]
+    set observation_channel [across [expr { [toward u_cap_obs west] + [llength $observation_north] \
+      + [llength $observation_south] }] $vertical_tracks]
+    set obs_window_lane [across [expr { [toward u_cap_obs north] + [toward u_window south] \
+      + [toward u_cap_obs west] + [llength $observation_north] }] $horizontal_tracks]
+    set window_ref_lane [across [expr { [toward u_window north] + [toward u_cap_ref south] \
+      + [toward u_window west] + [toward u_cap_ref west] }] $horizontal_tracks]
+    set res_ref_lane [across [expr { [toward u_spec_res north] + [toward u_spec_ref south] \
+      + [toward u_spec_res east] + [toward u_spec_ref east] }] $horizontal_tracks]
+  }
+
   # fit across
   set west_x [snap_site [expr { $core_lx + $west_channel }]]
   set macro_x(u_cap_ref) $west_x
@@ -543,9 +616,13 @@ if { $candidate in {a b c} } {
   # takes the whole write face of SPEC_RES, which runs west to the block,
   # and the read pins of SPEC_NOISE within the overlap.
   set overlap [expr { $macro_x(u_spec_noise) + [length u_spec_noise] - $macro_x(u_spec_res) }]
-  set overlap_pins [pins_within [face_span u_spec_noise north] [expr { [length u_spec_noise] - $overlap }] \
+  set noise_face [expr { $candidate eq "g" ? "south" : "north" }]
+  set overlap_pins [pins_within [face_span u_spec_noise $noise_face] [expr { [length u_spec_noise] - $overlap }] \
     [length u_spec_noise]]
   set noise_res_lane [across [expr { $write_large + $overlap_pins }] $horizontal_tracks]
+  if { $candidate eq "g" } {
+    set noise_res_lane [across [expr { [toward u_spec_res south] + $overlap_pins }] $horizontal_tracks]
+  }
 
   # fit down
   # A face keeps its strip rows for cells, and the rest of the gap in front
@@ -558,9 +635,12 @@ if { $candidate in {a b c} } {
   # middle one of the grid positions that leave both of its channels wide
   # enough. Where none does, the shortfall is the least total by which the
   # two channels miss at any position.
+  # In g the row macros turn their read faces out and their write faces in.
+  set outer_port [expr { $candidate eq "g" ? 1 : 0 }]
+  set inner_port [expr { 1 - $outer_port }]
   proc outer { name lane side } {
     set depth [depth $name]
-    set clearance [expr { $lane + [strip_rows $name 0] * $::row_height }]
+    set clearance [expr { $lane + [strip_rows $name $::outer_port] * $::row_height }]
     if { $side eq "south" } {
       return [snap_macro_y $clearance $depth]
     }
@@ -594,10 +674,10 @@ if { $candidate in {a b c} } {
   foreach name {u_cap_ref u_twiddle u_spec_ref} {
     set macro_y($name) [outer $name $lane($name) north]
   }
-  lassign [middle u_window [expr { $macro_y(u_cap_obs) + [depth u_cap_obs] }] [strip_rows u_cap_obs 1] \
-    $obs_window_lane $macro_y(u_cap_ref) [strip_rows u_cap_ref 1] $window_ref_lane] macro_y(u_window) west_short
-  lassign [middle u_spec_res [expr { $macro_y(u_spec_noise) + [depth u_spec_noise] }] [strip_rows u_spec_noise 1] \
-    $noise_res_lane $macro_y(u_spec_ref) [strip_rows u_spec_ref 1] $res_ref_lane] macro_y(u_spec_res) east_short
+  lassign [middle u_window [expr { $macro_y(u_cap_obs) + [depth u_cap_obs] }] [strip_rows u_cap_obs $inner_port] \
+    $obs_window_lane $macro_y(u_cap_ref) [strip_rows u_cap_ref $inner_port] $window_ref_lane] macro_y(u_window) west_short
+  lassign [middle u_spec_res [expr { $macro_y(u_spec_noise) + [depth u_spec_noise] }] [strip_rows u_spec_noise $inner_port] \
+    $noise_res_lane $macro_y(u_spec_ref) [strip_rows u_spec_ref $inner_port] $res_ref_lane] macro_y(u_spec_res) east_short
   puts [format "Fit: SPEC_RES covers %.1f um of SPEC_NOISE (%d read pins), west column short by %.1f um, east column by %.1f um" \
     $overlap $overlap_pins $west_short $east_short]
   foreach { part short } [list "west column" $west_short "east column" $east_short] {
@@ -606,13 +686,15 @@ if { $candidate in {a b c} } {
     }
   }
 
-  set turn(u_cap_ref) R180
-  set turn(u_twiddle) MX
-  set turn(u_spec_ref) MX
-  set turn(u_cap_obs) MY
-  set turn(u_spec_noise) R0
-  set turn(u_window) MY
-  set turn(u_spec_res) R0
+  if { $candidate ne "g" } {
+    set turn(u_cap_ref) R180
+    set turn(u_twiddle) MX
+    set turn(u_spec_ref) MX
+    set turn(u_cap_obs) MY
+    set turn(u_spec_noise) R0
+    set turn(u_window) MY
+    set turn(u_spec_res) R0
+  }
   foreach name $macro_names {
     set place($name) [list $macro_x($name) $macro_y($name) $turn($name)]
   }
@@ -803,6 +885,7 @@ if { $candidate in {a b c} } {
       [face_strip u_spec_ref south] [clear {u_spec_res north} {u_spec_ref south}] $res_ref_lane]
 
   set shared_channels {"SPEC_RES to SPEC_REF"}
+  set channel_boxes {}
   foreach { channel lx ly ux uy width need } $channels {
     puts [format "Channel %-27s %8.2f %8.2f %8.2f %8.2f  width %6.1f, needs %6.1f" $channel $lx $ly $ux $uy \
       $width $need]
@@ -817,6 +900,19 @@ if { $candidate in {a b c} } {
       set uy [expr { $uy - floor(($width - $need) / $row_height) * $row_height }]
     }
     odb::dbBlockage_create $block [um $lx] [um $ly] [um $ux] [um $uy]
+    lappend channel_boxes [list [um $lx] [um $ly] [um $ux] [um $uy]]
+  }
+
+  # In g the face rows take only repair buffers, so global placement
+  # keeps out of them.
+  set soft_boxes {}
+  if { $candidate eq "g" } {
+    foreach name $macro_names {
+      lappend soft_boxes [list [um [edge $name west]] [um [edge $name north]] [um [edge $name east]] \
+        [um [face_strip $name north]]]
+      lappend soft_boxes [list [um [edge $name west]] [um [face_strip $name south]] [um [edge $name east]] \
+        [um [edge $name south]]]
+    }
   }
 
   set block_lx [expr { max([edge u_cap_obs east], [edge u_cap_ref east]) }]
@@ -829,7 +925,6 @@ if { $candidate in {a b c} } {
   if { $block_height < 400.0 } {
     utl::error FLW 6 [format "the centre block is %.1f um high, under 400 um" $block_height]
   }
-  set soft_boxes {}
 }
 
 # soft blockages
@@ -844,6 +939,40 @@ puts "Soft blockages over [llength $soft_boxes] channels"
 # west edge too, because its lower rail straddles the keep-out's met1
 # blockage and is cut there, which leaves its taps unpowered.
 cut_rows -halo_width_x 2 -halo_width_y 2 -row_min_width 14
+
+# In g the rows under the channels go too, so that taps, spare groups and
+# the met1 rails stay out of them.
+proc split_row { row lx ux } {
+  set box [$row getBBox]
+  set name [$row getName]
+  set site [$row getSite]
+  lassign [$row getOrigin] x y
+  set orientation [$row getOrient]
+  set spacing [$row getSpacing]
+  set end [$box xMax]
+  odb::dbRow_destroy $row
+  set left [expr { ($lx - $x) / $spacing }]
+  if { $left * $spacing >= [um 14] } {
+    odb::dbRow_create $::block ${name}_w $site $x $y $orientation HORIZONTAL $left $spacing
+  }
+  set start [expr { $x + (($ux - $x + $spacing - 1) / $spacing) * $spacing }]
+  set right [expr { ($end - $start) / $spacing }]
+  if { $right * $spacing >= [um 14] } {
+    odb::dbRow_create $::block ${name}_e $site $start $y $orientation HORIZONTAL $right $spacing
+  }
+}
+if { $candidate eq "g" } {
+  foreach channel $channel_boxes {
+    lassign $channel lx ly ux uy
+    foreach row [$block getRows] {
+      set row_box [$row getBBox]
+      if { [$row_box yMax] <= $ly || [$row_box yMin] >= $uy || [$row_box xMax] <= $lx || [$row_box xMin] >= $ux } {
+        continue
+      }
+      split_row $row $lx $ux
+    }
+  }
+}
 
 foreach row [$block getRows] {
   set row_box [$row getBBox]
@@ -874,7 +1003,7 @@ proc pin_span { pins layers } {
 }
 if { $candidate eq "e" } {
   set south_ports [concat $observation_ports $reference_ports $south_ports]
-} elseif { $candidate eq "f" } {
+} elseif { $candidate in {f g} } {
   # Each group keeps to the end of its macro where its channel turns.
   set low [expr { [$box(u_cap_obs) yMin] / double($dbu) + 1 }]
   set high [expr { [$box(u_cap_obs) yMax] / double($dbu) - 1 }]

@@ -29,9 +29,12 @@ if { $::env(GLOBAL_PLACE_TIMING) } {
 # through global placement. A dbRegion fence per face was tried first, but
 # global placement diverged (GPL-0304) because it counted the fixed area of
 # the whole core against each region. Scan insertion recreates every flop,
-# so the cells are found here. Only probes set FACE_REGISTERS so far.
+# so the cells are found here. Floorplan g holds the capture flops alone,
+# in the face rows that it keeps for them; other floorplans only in probes
+# that set FACE_REGISTERS.
 set face_cells {}
-if { [info exists ::env(FACE_REGISTERS)] && $::env(FACE_REGISTERS) } {
+set face_inputs [expr { $::env(FLOORPLAN_CANDIDATE) ne "g" }]
+if { $::env(FLOORPLAN_CANDIDATE) eq "g" || ([info exists ::env(FACE_REGISTERS)] && $::env(FACE_REGISTERS)) } {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set halo [expr { round(2.0 * $dbu) }]
@@ -210,9 +213,12 @@ if { [info exists ::env(FACE_REGISTERS)] && $::env(FACE_REGISTERS) } {
       continue
     }
     set name [lindex [split [$macro getName] "./"] 0]
+    set write_cells [capture_flops $macro {dout0*}]
+    if { $face_inputs } {
+      lappend write_cells {*}[input_registers $macro {din0* wmask0* addr0* csb0 web0}]
+    }
     set groups [list read [face_side $macro {dout1[0]}] [capture_flops $macro {dout1*}] \
-      write [face_side $macro {din0[0]}] [concat [capture_flops $macro {dout0*}] \
-        [input_registers $macro {din0* wmask0* addr0* csb0 web0}]]]
+      write [face_side $macro {din0[0]}] $write_cells]
     foreach { port face cells } $groups {
       lassign [face_region $macro $face $cells] region_box rows fill
       if { $fill > 0.8 } {

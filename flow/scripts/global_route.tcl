@@ -4,7 +4,7 @@ source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 open_stage 8_clock_tree.odb
 
 source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
-set route_arguments [list -congestion_iterations 30 -verbose \
+set route_arguments [list -congestion_iterations 100 -verbose \
   -guide_file $flow_build/9_global_route.guide \
   -congestion_report_file $flow_build/reports/congestion.rpt]
 if { $::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {

@@ -6,7 +6,7 @@ estimate_parasitics -placement
 report_slack "placed, ideal clocks"
 
 source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
-global_route -congestion_iterations 30 -allow_congestion -verbose \
+global_route -congestion_iterations 100 -allow_congestion -verbose \
   -congestion_report_file $flow_build/reports/probe_congestion.rpt
 
 estimate_parasitics -global_routing

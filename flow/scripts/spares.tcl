@@ -244,7 +244,10 @@ for { set g 0 } { $g < $group_count } { incr g } {
 
   set tie_net [odb::dbNet_create $block ${prefix}_tie_lo]
   set line_index 0
-  set line_offsets {0 1 -1 2 -2 3 -3 4 -4 5 -5}
+  # Lines go on the rows above and below first. A group in a single row,
+  # such as the face rows of floorplan g, goes on along its own row.
+  set line_offsets {0 1 -1 2 -2 3 -3 4 -4 5 -5 0 0 0 0 0 0}
+  set line_shifts {0 0 0 0 0 0 0 0 0 0 0 16 -16 32 -32 48 -48}
   set base_index [expr { int(floor(($gy * $dbu - $core_ly) / $row_step)) }]
   set cursor {}
   foreach { role cell } $contents {
@@ -281,13 +284,14 @@ for { set g 0 } { $g < $group_count } { incr g } {
         utl::error FLW 42 "$prefix does not fit in the rows around ($gx, $gy)"
       }
       if { $cursor eq "" } {
-        set span [row_span [expr { $base_index + [lindex $line_offsets $line_index] }] [expr { round($gx * $dbu) }]]
+        set line_x [expr { round(($gx + [lindex $line_shifts $line_index]) * $dbu) }]
+        set span [row_span [expr { $base_index + [lindex $line_offsets $line_index] }] $line_x]
         if { $span eq "" } {
           incr line_index
           continue
         }
         lassign $span span_lx span_ux orient
-        set start [expr { max($span_lx, min(round($gx * $dbu) - $line_width / 2, $span_ux - $line_width)) }]
+        set start [expr { max($span_lx, min($line_x - $line_width / 2, $span_ux - $line_width)) }]
         set start [expr { $span_lx + (($start - $span_lx) / $gap) * $gap }]
         set cursor $start
         set line_end [expr { min($start + $line_width, $span_ux) }]
