@@ -89,7 +89,7 @@ synth: $(FLOW_BUILD)/1_synth.odb
 $(FLOW_BUILD)/1_synth.v: $(FLOW_BUILD)/1_synth.odb
 
 $(FLOW_BUILD)/1_synth.odb: $(MACRO_VIEWS)/.done $(SYNTH_INPUTS) \
-		$(call content_stamp,synth,flow/config.mk $(sort $(wildcard rtl/*.sv) $(RTL_FILES)) $(FUNC_SDC))
+		$(call content_stamp,synth,flow/config.mk flow/scripts/synth_registers.tcl $(sort $(wildcard rtl/*.sv) $(RTL_FILES)) $(FUNC_SDC))
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	SECONDS=0 && $(ORFS_MAKE) clean_synth synth 2>&1 | tee $(FLOW_BUILD)/logs/synth.log && \
 	echo "stage synth took $$SECONDS s" | tee -a $(FLOW_BUILD)/logs/synth.log

@@ -38,3 +38,7 @@ export ABC_AREA = 1
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS :=
 export ABC_CLOCK_PERIOD_IN_PS = 10850
+
+# registers as in the RTL, for sign-off's rtl check
+export SYNTH_SLANG_ARGS = --no-proc
+export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/scripts/synth_registers.tcl

@@ -95,16 +95,24 @@ module aclr_farrow #(
   // row of H sums to less than 2^16 in magnitude, so a coefficient stays
   // below 2^17.
   if (ORDER == 2) begin : order_2
-    logic signed [17:0] row_1;
-    logic signed [17:0] row_2;
+    logic signed [17:0] row_1_difference;
+    logic signed [17:0] row_2_sum;
+    logic signed [15:0] row_1;
+    logic signed [16:0] row_2;
+
+    // Row 1 fits in 16 bits and row 2 in 17, so we store only those and
+    // extend the sign behind the registers. Stored at 18 bits, the top bits
+    // would be copies of the sign, which synthesis removes.
+    assign row_1_difference = line[tap_position(1, 1)] - line[tap_position(1, -1)];
+    assign row_2_sum = line[tap_position(2, -1)] + line[tap_position(2, 1)] - 2 * line[tap_position(2, 0)];
 
     always_ff @(posedge clk) begin
-      row_1 <= (line[tap_position(1, 1)] - line[tap_position(1, -1)]) >>> 1;
-      row_2 <= (line[tap_position(2, -1)] + line[tap_position(2, 1)] - 2 * line[tap_position(2, 0)]) >>> 1;
+      row_1 <= row_1_difference[16:1];
+      row_2 <= row_2_sum[17:1];
     end
 
-    assign coefficient[1] = row_1;
-    assign coefficient[2] = row_2;
+    assign coefficient[1] = {{2{row_1[15]}}, row_1};
+    assign coefficient[2] = {row_2[16], row_2};
   end else if (ORDER == 3) begin : order_3
     logic signed [19:0] row_1_multiple;
     logic signed [31:0] row_1_rest;

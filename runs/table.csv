@@ -55,3 +55,4 @@ rtl_placed_bd53d93,2026-12-25,detail_place,,,,,,,,"signoff rtl, equiv, structure
 signoff_whole_bd53d93,2026-12-25,signoff,,,,,,,,"whole signoff run with no routed database: size, design, bench, coverage, mutants pass (36,651 synthesized cells); every check that needs final.odb fails and stands in signoff/pending"
 eco_change1_bench,2026-12-25,rtl,,,,,,,,"make eco_change1_bench on the patched shared-datapath RTL: 16 of 16 bench runs pass, clip_hold included"
 ci_ab399f8,2026-12-25,detail_place,,,,,,427286,41491,".ci/run in a fresh clone with an empty HOME: 9 min 51 s, make ci passes; coverage 98.71% / 98.17%, mutants 96.7% / 85.0%, utilization 44.51%"
+rtl_placed_synthfix,2026-12-25,detail_place,0.014,0.000,0.050,,,,41486,"signoff rtl on the placed netlist (scratch configuration) passes 6 of 6 with FSM coding, registers and case tables kept in synthesis and the Farrow rows narrowed; size (36,627 cells), structure, equiv, crossings, design and bench pass; wns/tns at slow, hold at fast; runs/rtl_check.rst"
