@@ -537,7 +537,7 @@ Every face of both macro types carries signal pins, and the macros block met1 to
      - 9: addr0[7:1], csb0, web0
      - 4: addr1[3:1], csb1
 
-We call the north face the read face and the south face the write face. A port-1 reader needs the read face, the east face and two to four pins of the write face, so the write face of every macro is busy on every read, the tables included. The capture buffers and spectra are read and written in the same pass. Read data arrives half a cycle late, so each read face must look into the logic that captures it and never at the die edge.
+We call the north face the read face and the south face the write face. A port-1 reader needs the read face, the east face and two to four pins of the write face, so the write face of every macro is busy on every read, the tables included. The capture buffers and spectra are read and written in the same pass. Read data arrives half a cycle late, so each dout pin must reach its capture flop within a few microns. Candidates a to f do this by turning each read face into the logic. Candidate g holds the capture flops in rows at the face, whatever the face looks at.
 
 Channel widths
 --------------
@@ -934,7 +934,7 @@ CELL_AREA is 425,000 um² for g, because its placement holds fewer repair buffer
 Choice
 ------
 
-Each candidate was judged by the same probe, a global route with ideal clocks after detailed placement with spares and stitched chains (``make probe``, run record ``runs/floorplan_probe.rst``). None routes without overflow yet. The flow uses the comb (b) by default, the best of the candidates that keep every pin on its edge: 26,907 overflow at CELL_AREA 430,000, almost all of it over the macros, where the LEF leaves no capacity. Channels at every face (e) cut the overflow to 4,911 but moved the sample pins to the south edge. With the pins back on their edges (f) the overflow is 6,553, still almost all inside the macros, on nets from the write faces to face registers that sit in the block. Holding those registers at their faces is the next step; both ways tried so far failed in placement (``FACE_REGISTERS``, off by default). f fits only at 43.6% utilization of the placed area at CELL_AREA 430,000, so the default stays b until f routes.
+Each candidate was judged by the same probe, a global route with ideal clocks after detailed placement with spares and stitched chains (``make probe``, run record ``runs/floorplan_probe.rst``). The comb (b) overflowed by 26,907 at CELL_AREA 430,000, almost all of it over the macros, where the LEF leaves no capacity. Channels at every face (e) cut that to 4,911 but moved the sample pins to the south edge, and with the pins back on their edges (f) it was 6,553, on nets from write faces at the die edge. Candidate g brought it to 187 on the same netlist and is the flow's default (``FLOORPLAN_CANDIDATE = g``, ``CHANNEL_MARGIN = 1.05``, ``CELL_AREA = 425000``). What is left lies on met2 where the face rows meet their channels.
 
 Keep-out and layers
 -------------------

@@ -144,3 +144,58 @@ Comb b at density 0.65 stays the flow's default (``FLOORPLAN_CANDIDATE = b``): f
 The next attempt is f with its face registers held: the registers fixed in their rows with repair_design kept from buffering inside them, buffering that detours around the macros, and CELL_AREA set so that the placed area meets 45%. Splitting u_memory_ports by macro would put each port-0 multiplexer at its macro.
 
 Pictures: ``runs/floorplan_probe_b.png``, ``runs/floorplan_probe_d.png``, ``runs/floorplan_probe_e.png`` and ``runs/floorplan_probe_f.png`` (cell density in grey, overflow in red, keep-out hatched).
+
+Candidate g
+-----------
+
+Probe f left two causes in view: its channels were exactly as wide as their pins, and every write face at the die edge sent 72 nets round the macro's ends. Candidate g (specification, Floorplan, Ring with face rows) answers both and was built up over eight probes at 4 or 8 threads, each a global route with ideal clocks after detailed placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Probe
+     - Change
+     - WNS at global route (ns)
+     - Overflow (met1 / met2 / met3 / met4)
+     - Total
+   * - g, first form
+     - every gap a channel at 1.3 of its pins, no rows at the faces
+     - -4.359
+     - 689 / 825 / 177 / 50
+     - 1,741
+   * - g, face rows
+     - one row a face for dout buffers, f's turns, margin 1.2
+     - -1.858
+     - 1,362 / 2,669 / 129 / 34
+     - 4,194
+   * - g, aprons
+     - soft blockages in front of each channel mouth
+     - -2.109
+     - 1,297 / 2,601 / 84 / 76
+     - 4,058
+   * - g, turned
+     - read faces to the die edge, margin 1.15
+     - -1.740
+     - 409 / 760 / 92 / 16
+     - 1,277
+   * - g, turned
+     - same placement, 100 iterations
+     - -1.740
+     - 316 / 635 / 53 / 13
+     - 1,017
+   * - g, turned
+     - same placement, 0.1 on met1 and met2, 100 iterations
+     - -1.738
+     - 178 / 444 / 28 / 30
+     - 680
+   * - g, adopted
+     - capture flops held in the face rows, two rows at edge read faces, margin 1.05, CELL_AREA 425,000
+     - -1.341
+     - 9 / 166 / 5 / 7
+     - 187
+
+The first form lost the read paths: a dout pin may drive 27.6 fF, there were no rows within reach of the faces, and window and capture read data missed by 3 to 4.4 ns. Rows at the faces brought the read paths back but, with f's turns, TWIDDLE's write face at the die edge overflowed by 1,453 units in its 17.5 um channel. Turning the read faces out cut the nets round the macro ends by half and the overflow to 1,277. A try to keep 0.2 over the rows and 0 in the channels with region adjustments wrapped the macros' zero capacities (GRT-0114) and was dropped. In the adopted form one spare group could not be legalized in a one-row read face at the die edge (87% full, spare_g132), so those faces got two rows, and the margin fell from 1.15 to 1.05, the largest at which the west column fits on the 6.9 um macro grid.
+
+What is left after the adopted probe is 187 units, 166 of them on met2 where the face rows meet their channels, one or two units a gcell along the channels at y = 400, 900 and 1,350 um. The placed slow corner is +0.004 ns and the global route's estimate -1.341 ns on the align gain accumulators, with ideal clocks and no repair on the routed estimate. The global-route stage now repairs design rules and timing on the routed parasitics and reroutes incrementally, and stops when overflow remains. The floorplan check replaces the rule that a read face never looks at the die edge by a check that every dout pin drives one flop within 60 um. It fails on the turned placement without held flops (27 dout pins).
+
+Pictures: ``runs/floorplan_probe_g.png``.

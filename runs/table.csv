@@ -56,3 +56,11 @@ signoff_whole_bd53d93,2026-12-25,signoff,,,,,,,,"whole signoff run with no route
 eco_change1_bench,2026-12-25,rtl,,,,,,,,"make eco_change1_bench on the patched shared-datapath RTL: 16 of 16 bench runs pass, clip_hold included"
 ci_ab399f8,2026-12-25,detail_place,,,,,,427286,41491,".ci/run in a fresh clone with an empty HOME: 9 min 51 s, make ci passes; coverage 98.71% / 98.17%, mutants 96.7% / 85.0%, utilization 44.51%"
 rtl_placed_synthfix,2026-12-25,detail_place,0.014,0.000,0.050,,,,41486,"signoff rtl on the placed netlist (scratch configuration) passes 6 of 6 with FSM coding, registers and case tables kept in synthesis and the Farrow rows narrowed; size (36,627 cells), structure, equiv, crossings, design and bench pass; wns/tns at slow, hold at fast; runs/rtl_check.rst"
+probe_g_noface,2026-12-25,global_route,-4.359,-125.714,0.399,1741,,,,"floorplan g first form: channels at 1.3 of their pins, no face rows, CELL_AREA 430000; read paths miss because dout pins have no rows for buffers; ideal clocks"
+probe_g_oldturns,2026-12-25,global_route,-1.858,-115.280,0.403,4194,,,,"g with one face row a face for dout buffers, f's turns, margin 1.2; TWIDDLE's write face at the die edge overflows"
+probe_g_aprons,2026-12-25,global_route,-2.109,-117.048,0.403,4058,,,,"as probe_g_oldturns with soft blockages in front of each channel mouth; dropped"
+probe_g_turned,2026-12-25,global_route,-1.740,-106.178,0.577,1277,,,,"g with read faces to the die edge, margin 1.15, 30 iterations"
+probe_g_turned_iter,2026-12-25,global_route,-1.740,-105.772,0.577,1017,,,,"same placement, 100 congestion iterations"
+probe_g_turned_region,2026-12-25,global_route,-5.604,-260.139,0.577,,,,,"same placement, adjustments 0 with 0.2 kept over rows by region adjustments: capacities wrapped (GRT-0114), result void"
+probe_g_turned_low,2026-12-25,global_route,-1.738,-105.353,0.577,680,,,,"same placement, 0.1 on met1 and met2, 100 iterations"
+probe_g,2026-12-25,global_route,-1.341,-99.313,0.575,187,,,,"g as adopted: dout capture flops held in face rows, two rows at read faces on the die edge, margin 1.05, CELL_AREA 425000, 0.1 on met1 and met2, 100 iterations; 166 of 187 on met2 at face rows; previous netlist (before the rtl-check synthesis change)"
