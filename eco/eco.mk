@@ -211,3 +211,92 @@ eco_change1_proof: eco_change1_synth $(ECO_CHANGE1_LAYOUT)/final.odb
 		--only equiv -j $(ECO_THREADS) --out $(ECO_CHANGE1_PROOF)_wrong_bit > $(ECO_CHANGE1_WRONG)/proof.log
 	grep -E '^(PASS|FAIL) ' $(ECO_CHANGE1_WRONG)/proof.log
 	grep -q '^FAIL  equiv' $(ECO_CHANGE1_WRONG)/proof.log
+
+# ------------------------------------------------------------------------------
+# Change 2 on rev A's layout: spare cells, pins and metal only
+
+ECO_CHANGE2_LAYOUT := $(ECO_BUILD)/change2_layout
+ECO_CHANGE2_TRIAL := $(ECO_BUILD)/change2_trial
+ECO_TRIAL_INPUT ?= $(FLOW_BUILD)/8_clock_tree.odb
+
+.PHONY: eco_change2_layout eco_change2_trial
+
+# Reconnects spares and reroutes the touched nets, as change 1 does.
+eco_change2_layout: $(ECO_CHANGE2_LAYOUT)/final.odb
+$(ECO_CHANGE2_LAYOUT)/final.odb: eco/change2/layout.tcl $(wildcard $(ECO_INPUT))
+	@test -f $(ECO_INPUT) || { echo "no ECO input $(ECO_INPUT)"; exit 1; }
+	rm -rf $(ECO_CHANGE2_LAYOUT)
+	mkdir -p $(ECO_CHANGE2_LAYOUT)
+	cd $(ECO_CHANGE2_LAYOUT) && SECONDS=0 && ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=. \
+	openroad -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/change2/layout.tcl 2>&1 | tee layout.log && \
+	echo "layout took $$SECONDS s" | tee -a layout.log
+
+# Until rev A is routed, the script runs without its routing steps on the
+# placed database with the clock tree. A second run on its own output must
+# stop, because the status leaf has no free spare flop left.
+eco_change2_trial:
+	@test -f $(ECO_TRIAL_INPUT) || { echo "no trial input $(ECO_TRIAL_INPUT)"; exit 1; }
+	rm -rf $(ECO_CHANGE2_TRIAL)
+	mkdir -p $(ECO_CHANGE2_TRIAL)/again
+	cd $(ECO_CHANGE2_TRIAL) && SECONDS=0 && ECO_INPUT=$(abspath $(ECO_TRIAL_INPUT)) ECO_OUTPUT=. ECO_ROUTE=0 \
+	openroad -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/change2/layout.tcl 2>&1 | tee layout.log && \
+	echo "layout took $$SECONDS s" | tee -a layout.log
+	cd $(ECO_CHANGE2_TRIAL)/again && ! ECO_INPUT=../final.odb ECO_OUTPUT=. ECO_ROUTE=0 \
+	openroad -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/change2/layout.tcl > layout.log 2>&1
+	grep 'FLW-0101' $(ECO_CHANGE2_TRIAL)/again/layout.log
+
+# ------------------------------------------------------------------------------
+# Rev B's layout: change 1 and then change 2 on rev A's routed database
+
+ECO_REVB_LAYOUT := $(ECO_BUILD)/revb_layout
+
+.PHONY: eco_revb_layout eco_revb_gds
+
+eco_revb_layout: $(ECO_REVB_LAYOUT)/final.odb
+$(ECO_REVB_LAYOUT)/final.odb: $(ECO_CHANGE1_LAYOUT)/final.odb eco/change2/layout.tcl
+	rm -rf $(ECO_REVB_LAYOUT)
+	mkdir -p $(ECO_REVB_LAYOUT)
+	cd $(ECO_REVB_LAYOUT) && SECONDS=0 && ECO_INPUT=$(abspath $<) ECO_OUTPUT=. \
+	openroad -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/change2/layout.tcl 2>&1 | tee layout.log && \
+	echo "layout took $$SECONDS s" | tee -a layout.log
+
+eco_revb_gds: $(ECO_REVB_LAYOUT)/final.gds
+
+# Every ECO output streams out as rev A's GDS does, from its own DEF.
+$(ECO_BUILD)/%/final.gds: $(ECO_BUILD)/%/final.odb
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sky130hd.lyt \
+		--output $(@D)/klayout.lyt --reference-dir $(abspath $(@D)) --lef-files $(STREAM_LEFS)
+	cd $(@D) && klayout -zz -rd design_name=tufa_aclr -rd in_def=final.def -rd in_files="$(STREAM_GDS)" \
+		-rd seal_file= -rd layer_map= -rd tech_file=klayout.lyt -rd out_file=final_stream.gds \
+		-r $(FLOW_HOME)/util/def2stream.py > gds.log 2>&1
+	$(PYTHON_EXE) flow/check_gds.py $(@D)/final.def $(@D)/final_stream.gds $(STREAM_LEFS) | tee $(@D)/gds_check.txt
+	mv $(@D)/final_stream.gds $@
+
+# ------------------------------------------------------------------------------
+# Front-end XOR of rev B against rev A
+
+REV_A_GDS ?= $(FLOW_BUILD)/final.gds
+REV_B_GDS ?= $(ECO_REVB_LAYOUT)/final.gds
+ECO_XOR_TEST := $(ECO_BUILD)/xor_selftest
+
+.PHONY: revb_xor revb_xor_selftest
+
+revb_xor:
+	@mkdir -p $(ECO_BUILD)
+	SECONDS=0 && $(PYTHON_EXE) eco/xor_front_end.py --threads $(ECO_THREADS) $(REV_A_GDS) $(REV_B_GDS) | \
+		tee $(ECO_BUILD)/revb_xor.txt && echo "XOR took $$SECONDS s" | tee -a $(ECO_BUILD)/revb_xor.txt
+
+# The XOR must pass on rev A against itself, and fail on a copy with one
+# cell moved by three sites and on a file that cannot be read.
+revb_xor_selftest:
+	rm -rf $(ECO_XOR_TEST)
+	mkdir -p $(ECO_XOR_TEST)
+	$(PYTHON_EXE) eco/xor_front_end.py --threads $(ECO_THREADS) $(REV_A_GDS) $(REV_A_GDS) > $(ECO_XOR_TEST)/same.txt
+	tail -2 $(ECO_XOR_TEST)/same.txt
+	$(PYTHON_EXE) eco/move_cell.py $(REV_A_GDS) $(ECO_XOR_TEST)/moved.gds
+	! $(PYTHON_EXE) eco/xor_front_end.py --threads $(ECO_THREADS) $(REV_A_GDS) $(ECO_XOR_TEST)/moved.gds \
+		> $(ECO_XOR_TEST)/moved.txt
+	grep -A1 '^FAIL poly ' $(ECO_XOR_TEST)/moved.txt
+	tail -1 $(ECO_XOR_TEST)/moved.txt
+	! $(PYTHON_EXE) eco/xor_front_end.py $(REV_A_GDS) $(ECO_XOR_TEST)/missing.gds > $(ECO_XOR_TEST)/missing.txt
+	grep '^FAIL cannot read ' $(ECO_XOR_TEST)/missing.txt

@@ -1,0 +1,630 @@
+# Stepping B, change 2, from spare cells by pin and metal changes only
+
+set eco_input $::env(ECO_INPUT)
+set eco_output $::env(ECO_OUTPUT)
+file mkdir $eco_output
+read_liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+read_db $eco_input
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Spares farther than this from the point a gate or flop is wanted at are
+# not taken, so the script stops rather than wire across the block.
+set spare_range 150.0
+if { [info exists ::env(ECO_SPARE_RANGE)] } {
+  set spare_range $::env(ECO_SPARE_RANGE)
+}
+
+proc plain { name } {
+  return [string map {\\ {}} $name]
+}
+
+proc centre { inst } {
+  set box [$inst getBBox]
+  return [list [expr { ([$box xMin] + [$box xMax]) / 2.0 / $::dbu }] \
+    [expr { ([$box yMin] + [$box yMax]) / 2.0 / $::dbu }]]
+}
+
+proc midpoint { insts } {
+  set sx 0.0
+  set sy 0.0
+  foreach inst $insts {
+    lassign [centre $inst] x y
+    set sx [expr { $sx + $x }]
+    set sy [expr { $sy + $y }]
+  }
+  return [list [expr { $sx / [llength $insts] }] [expr { $sy / [llength $insts] }]]
+}
+
+proc driver { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# start state
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getOrient] [$inst getPlacementStatus]]
+}
+puts "start: [dict size $start_cells] instances"
+
+# routed or placed
+# ECO_ROUTE=0 stops before every routing step, for a trial on a placed
+# database or a netlist-only run on a routed one.
+set routed 0
+foreach net [$block getNets] {
+  if { ![$net isSpecial] && [$net getWire] ne "NULL" } {
+    set routed 1
+    break
+  }
+}
+if { [info exists ::env(ECO_ROUTE)] && $::env(ECO_ROUTE) == 0 } {
+  set routed 0
+}
+if { $routed } {
+  source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
+  global_route -start_incremental
+}
+
+# registers
+# A register is found by its RTL name, whatever suffix synthesis gave it.
+set registers [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst findITerm CLK] eq "NULL" || [$inst findITerm Q] eq "NULL" } continue
+  set name [plain [$inst getName]]
+  if { [regexp {^((u_core_interface|u_registers|u_reduce|u_sequencer)/[a-z_0-9]+(\[\d+\])?)(\$.*)?$} $name -> rtl_name] } {
+    dict lappend registers $rtl_name $inst
+  }
+}
+proc register { name } {
+  if { ![dict exists $::registers $name] || [llength [dict get $::registers $name]] != 1 } {
+    utl::error FLW 90 "expected one register $name"
+  }
+  return [dict get $::registers $name]
+}
+proc output { name } {
+  return [[[register $name] findITerm Q] getNet]
+}
+proc named_net { name } {
+  set net [$::block findNet $name]
+  if { $net eq "NULL" || [driver $net] eq "NULL" } {
+    utl::error FLW 91 "no driven net $name"
+  }
+  return $net
+}
+
+# clocks
+# A clock pin's net is walked up through the tree's buffers to a port. The
+# walk notes any clock gate on the way.
+set core_clock [[$block findBTerm core_clk] getNet]
+set register_clock [[$block findBTerm reg_clk] getNet]
+proc clock_root { net } {
+  set gated 0
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    if { [llength [$net getBTerms]] > 0 } {
+      return [list $net $gated]
+    }
+    set source [driver $net]
+    if { $source eq "NULL" } {
+      return [list NULL $gated]
+    }
+    set cell [$source getInst]
+    set master [[$cell getMaster] getName]
+    if { [string match sky130_fd_sc_hd__sdlclkp_* $master] } {
+      set gated 1
+      set net [[$cell findITerm CLK] getNet]
+    } elseif { [regexp {__(clk)?(buf|dlybuf)} $master] } {
+      set net [[$cell findITerm A] getNet]
+    } else {
+      return [list NULL $gated]
+    }
+  }
+  return [list NULL $gated]
+}
+
+# status leaf
+# clamp_pending and clamp_seen must hang on the leaf of the REDUCE_STATUS
+# registers, which the clock tree keeps below no gate.
+set status_leaf [[[register u_core_interface/reduce_status_valid] findITerm CLK] getNet]
+foreach name {reduce_status_main_zero reduce_status_lower_zero reduce_status_upper_zero start_command_pulse} {
+  if { [[[register u_core_interface/$name] findITerm CLK] getNet] ne $status_leaf } {
+    utl::error FLW 92 "$name is not on the status leaf [$status_leaf getName]"
+  }
+}
+if { [clock_root $status_leaf] ne [list $core_clock 0] } {
+  utl::error FLW 93 "status leaf [$status_leaf getName] does not reach core_clk below no gate"
+}
+
+# spares
+# A spare is free while every input sits on its group's tie net.
+set spares [dict create]
+foreach inst [$block getInsts] {
+  if { [regexp {^spare_(g\d+)_} [$inst getName]] } {
+    regexp {__([a-z0-9]+)_\d+$} [[$inst getMaster] getName] -> kind
+    dict lappend spares $kind $inst
+  }
+}
+proc free { inst } {
+  set flop [expr { [$inst findITerm CLK] ne "NULL" }]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { [$iterm isOutputSignal] && !$flop && $net ne "NULL" } {
+      return 0
+    }
+    if { ![$iterm isInputSignal] || [[$iterm getMTerm] getName] in {CLK SCD SCE} } continue
+    if { $net eq "NULL" || ![regexp {^spare_g\d+_tie} [$net getName]] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# A spare flop's clock is one of: the status leaf, free core_clk, reg_clk.
+proc flop_clock { inst } {
+  set leaf [[$inst findITerm CLK] getNet]
+  if { $leaf eq $::status_leaf } {
+    return status
+  }
+  lassign [clock_root $leaf] root gated
+  if { $gated } {
+    return gated
+  }
+  if { $root eq $::core_clock } {
+    return core
+  }
+  if { $root eq $::register_clock } {
+    return register
+  }
+  return unknown
+}
+set flop_clocks [dict create]
+foreach inst [dict get $spares sdfxtp] {
+  if { [free $inst] } {
+    dict lappend flop_clocks [flop_clock $inst] $inst
+  }
+}
+
+# The status leaf itself keeps its flops near the status registers, so
+# they are taken whatever their distance.
+set used {}
+set spare_report {}
+proc take_spare { kind point purpose {clocks {}} } {
+  lassign $point px py
+  set best NULL
+  set best_distance 1e9
+  set candidates {}
+  if { [dict exists $::spares $kind] } {
+    set candidates [dict get $::spares $kind]
+  }
+  foreach inst $candidates {
+    if { [lsearch -exact $::used $inst] >= 0 || ![free $inst] } continue
+    if { [llength $clocks] > 0 && [flop_clock $inst] ni $clocks } continue
+    lassign [centre $inst] x y
+    set distance [expr { hypot($x - $px, $y - $py) }]
+    if { $distance < $best_distance } {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set where [format "(%.1f, %.1f)" $px $py]
+  if { $best eq "NULL" } {
+    utl::error FLW 94 "no free spare $kind [join $clocks /] left for $purpose"
+  }
+  if { $best_distance > $::spare_range && $clocks ne "status" } {
+    utl::error FLW 95 [format "nearest free spare %s %s for %s is %s, %.1f um from %s, over %.0f um" \
+      $kind [join $clocks /] $purpose [$best getName] $best_distance $where $::spare_range]
+  }
+  lappend ::used $best
+  lassign [centre $best] x y
+  lappend ::spare_report [format "%-20s %-26s %6.1f %6.1f %7.1f  %s" [$best getName] \
+    [[$best getMaster] getName] $x $y $best_distance $purpose]
+  return $best
+}
+
+# reconnection
+set pin_changes 0
+set touched [dict create]
+proc attach { inst pin net } {
+  set iterm [$inst findITerm $pin]
+  set old [$iterm getNet]
+  if { $old eq $net } return
+  if { $old ne "NULL" } {
+    dict set ::touched [$old getName] $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+  dict set ::touched [$net getName] $net
+  incr ::pin_changes
+}
+proc new_net { name } {
+  if { [$::block findNet $name] ne "NULL" } {
+    utl::error FLW 96 "net $name exists already"
+  }
+  return [odb::dbNet_create $::block $name]
+}
+proc output_pin { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [[$iterm getMTerm] getName]
+    }
+  }
+}
+
+# A gate takes its pins and nets as pairs, and is placed nearest the middle
+# of the cells that drive its inputs and the cells it is meant to feed. The
+# reset nets come from the far synchronizers and do not count.
+set distant {}
+proc gate { kind connections name purpose {toward {}} } {
+  set cells $toward
+  foreach { pin net } $connections {
+    set source [driver $net]
+    if { $source ne "NULL" && $net ni $::distant } {
+      lappend cells [$source getInst]
+    }
+  }
+  if { [llength $cells] == 0 } {
+    utl::error FLW 104 "no point for the gate of $name"
+  }
+  set inst [take_spare $kind [midpoint $cells] $purpose]
+  set output [new_net $name]
+  $inst setDoNotTouch 0
+  foreach { pin net } $connections {
+    attach $inst $pin $net
+  }
+  attach $inst [output_pin $inst] $output
+  $inst setDoNotTouch 1
+  return $output
+}
+proc inv { net name purpose args } {
+  gate inv [list A $net] $name $purpose {*}$args
+}
+proc nand2 { a b name purpose args } {
+  gate nand2 [list A $a B $b] $name $purpose {*}$args
+}
+proc nor2 { a b name purpose args } {
+  gate nor2 [list A $a B $b] $name $purpose {*}$args
+}
+proc nand3 { a b c name purpose args } {
+  gate nand3 [list A $a B $b C $c] $name $purpose {*}$args
+}
+proc nor3 { a b c name purpose args } {
+  gate nor3 [list A $a B $b C $c] $name $purpose {*}$args
+}
+proc mux2 { low high select name purpose args } {
+  gate mux2 [list A0 $low A1 $high S $select] $name $purpose {*}$args
+}
+
+# A register's next state is replaced, and the old one stays as an input
+# of the new logic. Its D must carry the whole next state (no DE pin).
+proc next_state { name } {
+  set inst [register $name]
+  if { [$inst findITerm DE] ne "NULL" } {
+    utl::error FLW 97 "$name has an enable pin, so its D is not its next state"
+  }
+  return [[$inst findITerm D] getNet]
+}
+proc load_next { name net } {
+  attach [register $name] D $net
+}
+
+# netlist values
+# Register state decides which one-hot bit is which state. The functions
+# come from the Liberty file. Register outputs and ports not named read 0.
+set functions [dict create]
+proc cell_function { master pin } {
+  set key $master/$pin
+  if { ![dict exists $::functions $key] } {
+    set port [get_lib_pins */$master/$pin]
+    if { [llength $port] != 1 || [$port function] eq "" } {
+      utl::error FLW 98 "no Liberty function for $key"
+    }
+    dict set ::functions $key [string map {* && + ||} [$port function]]
+  }
+  return [dict get $::functions $key]
+}
+proc value { net } {
+  set name [$net getName]
+  if { [dict exists $::values $name] } {
+    return [dict get $::values $name]
+  }
+  set source [driver $net]
+  set result 0
+  if { $source ne "NULL" } {
+    set inst [$source getInst]
+    if { [$inst findITerm CLK] eq "NULL" && ![[$inst getMaster] isBlock] } {
+      set text [cell_function [[$inst getMaster] getName] [[$source getMTerm] getName]]
+      set result [expr [subst [regsub -all {[A-Za-z_][A-Za-z0-9_]*} $text {[pin_value $inst &]}]]]
+    }
+  }
+  dict set ::values $name $result
+  return $result
+}
+proc pin_value { inst pin } {
+  return [value [[$inst findITerm $pin] getNet]]
+}
+proc port_net { name } {
+  return [[$::block findBTerm $name] getNet]
+}
+
+# state register
+set state_bits {}
+for { set bit 0 } { [dict exists $registers "u_registers/state\[$bit\]"] } { incr bit } {
+  lappend state_bits "u_registers/state\[$bit\]"
+}
+if { [llength $state_bits] < 5 } {
+  utl::error FLW 99 "u_registers/state has [llength $state_bits] bits, not a one-hot state"
+}
+set register_reset [named_net reg_reset_n]
+set register_core_reset [named_net reg_core_reset_n]
+lappend distant $register_reset $register_core_reset
+proc successor { from settings } {
+  set ::values [dict create]
+  dict set ::values [$::register_reset getName] 1
+  dict set ::values [$::register_core_reset getName] 1
+  foreach { net level } $settings {
+    dict set ::values [$net getName] $level
+  }
+  for { set bit 0 } { $bit < [llength $::state_bits] } { incr bit } {
+    dict set ::values [[output [lindex $::state_bits $bit]] getName] [expr { $bit == $from }]
+  }
+  set found {}
+  for { set bit 0 } { $bit < [llength $::state_bits] } { incr bit } {
+    if { [value [[[register [lindex $::state_bits $bit]] findITerm D] getNet]] } {
+      lappend found $bit
+    }
+  }
+  return $found
+}
+proc one_state { found what } {
+  if { [llength $found] != 1 } {
+    utl::error FLW 100 "the state register's next state $what is {$found}, not one bit"
+  }
+  return $found
+}
+set idle [one_state [successor -1 [list $register_reset 0]] "in reset"]
+set write_accept [one_state [successor $idle [list [port_net s_axil_awvalid] 1 [port_net s_axil_wvalid] 1]] \
+  "after a write address and data"]
+set read_accept [one_state [successor $idle [list [port_net s_axil_arvalid] 1]] "after a read address"]
+set write_response [one_state [successor $write_accept {}] "after a write to address 0"]
+if { [successor $write_response [list [port_net s_axil_bready] 1]] != $idle } {
+  utl::error FLW 100 "state bit $write_response does not return to idle on bready"
+}
+set command {}
+set waiting [output u_registers/command_wait]
+for { set bit 0 } { $bit < [llength $state_bits] } { incr bit } {
+  if { $bit in [list $idle $write_accept $read_accept $write_response] } continue
+  if { [successor $bit [list $waiting 1]] == $bit && [successor $bit [list $waiting 0]] == $write_response } {
+    lappend command $bit
+  }
+}
+one_state $command "of the command state"
+foreach state {idle write_accept read_accept write_response command} {
+  set state_register($state) [lindex $state_bits [set $state]]
+  puts "state: $state is $state_register($state)"
+}
+
+# spare flops
+# Both new core_clk registers of the status must sit on the status leaf,
+# reduce_status_level[4] on any free core_clk leaf, and reduce_status_clear
+# on reg_clk.
+set level_point [midpoint [list [register {u_core_interface/reduce_status_level[0]}] \
+  [register {u_core_interface/reduce_status_level[3]}]]]
+set command_point [midpoint [list [register $state_register(command)] [register u_registers/command_wait]]]
+set seen_point [midpoint [list [register u_core_interface/reduce_status_valid] [register u_sequencer/results_load]]]
+set pending_point [midpoint [list [register u_reduce/clamp_strobe_lower] [register u_reduce/clamp_strobe_upper] \
+  [register u_core_interface/start_command_pulse]]]
+foreach { clock point } [list status $seen_point core $level_point register $command_point] {
+  set near {}
+  if { [dict exists $flop_clocks $clock] } {
+    foreach inst [dict get $flop_clocks $clock] {
+      lassign [centre $inst] x y
+      if { $clock eq "status" || hypot($x - [lindex $point 0], $y - [lindex $point 1]) <= $spare_range } {
+        lappend near [$inst getName]
+      }
+    }
+  }
+  puts "free spare flops, $clock: [llength $near] ([join $near {, }])"
+}
+if { ![dict exists $flop_clocks status] || [llength [dict get $flop_clocks status]] < 2 } {
+  set count [expr { [dict exists $flop_clocks status] ? [llength [dict get $flop_clocks status]] : 0 }]
+  utl::error FLW 101 "$count free spare flops on the status leaf [$status_leaf getName], 2 needed"
+}
+set seen_flop [take_spare sdfxtp $seen_point "reduce_status_clamp_seen" status]
+set pending_flop [take_spare sdfxtp $pending_point "clamp_pending" status]
+set level_flop [take_spare sdfxtp $level_point "reduce_status_level\[4\]" {core status}]
+set clear_flop [take_spare sdfxtp $command_point "reduce_status_clear" register]
+set seen [[$seen_flop findITerm Q] getNet]
+set pending [[$pending_flop findITerm Q] getNet]
+set level [[$level_flop findITerm Q] getNet]
+set clear [[$clear_flop findITerm Q] getNet]
+
+# register edge
+# The phase samples differ in the core cycle that ends on a reg_clk edge.
+# The spares near the interface have no XOR, so it is four NAND gates.
+set core_reset [named_net core_reset_n]
+set core_register_reset [named_net core_register_reset_n]
+lappend distant $core_reset $core_register_reset
+set sample [output u_core_interface/phase_sample]
+set previous [output u_core_interface/phase_previous]
+set primed [output {u_core_interface/phase_primed[1]}]
+set phase_both_n [nand2 $sample $previous u_core_interface/phase_both_n "phase samples both high"]
+set phase_first_n [nand2 $sample $phase_both_n u_core_interface/phase_first_n "phase_sample alone"]
+set phase_second_n [nand2 $previous $phase_both_n u_core_interface/phase_second_n "phase_previous alone"]
+set phase_change [nand2 $phase_first_n $phase_second_n u_core_interface/phase_change "phase samples differ"]
+set register_edge_n [nand2 $primed $phase_change u_core_interface/register_edge_n "register_edge inverted"]
+set register_edge [inv $register_edge_n u_core_interface/register_edge "register_edge"]
+
+# clamp_pending
+set reset_asserted [inv $core_reset u_core_interface/core_reset "core reset asserted" [list $pending_flop]]
+set clamp_none [nor3 [output u_reduce/clamp_strobe_lower] [output u_reduce/clamp_strobe_upper] $pending \
+  u_core_interface/clamp_none "no clamp strobe and none pending"]
+set pending_next [nor3 $reset_asserted [output u_core_interface/start_command_pulse] $clamp_none \
+  u_core_interface/clamp_pending_next "clamp_pending next state" [list $pending_flop]]
+attach $pending_flop D $pending_next
+
+# clamp_seen
+# The bit keeps its value unless a clear arrives on the command edge, and
+# sets on the results edge when a clamp is pending. A set wins.
+set clear_now_n [nand3 $register_edge $core_register_reset $clear u_core_interface/clamp_seen_clear_n \
+  "clamp_seen_clear inverted"]
+set seen_keep_n [nand3 $core_reset $seen $clear_now_n u_core_interface/clamp_seen_keep_n "clamp_seen kept"]
+set seen_set_n [nand3 $core_reset [output u_sequencer/results_load] $pending u_core_interface/clamp_seen_set_n \
+  "clamp_seen set on results_load"]
+set seen_next [nand2 $seen_keep_n $seen_set_n u_core_interface/clamp_seen_next "reduce_status_clamp_seen next state" \
+  [list $seen_flop]]
+attach $seen_flop D $seen_next
+
+# reduce_status_level[4]
+set level_load_n [nand3 $core_reset $register_edge $seen u_core_interface/status_level_4_load_n \
+  "reduce_status_level\[4\] loads clamp_seen"]
+set level_keep_n [nand3 $core_reset $register_edge_n $level u_core_interface/status_level_4_keep_n \
+  "reduce_status_level\[4\] kept"]
+set level_next [nand2 $level_load_n $level_keep_n u_core_interface/status_level_4_next \
+  "reduce_status_level\[4\] next state" [list $level_flop]]
+attach $level_flop D $level_next
+
+# REDUCE_STATUS address
+# Byte address 0x058 with both resets released, the condition under which
+# the write and read branches of the state machine reach REDUCE_STATUS.
+for { set bit 0 } { $bit < 14 } { incr bit } {
+  set address($bit) [output "u_registers/address\[$bit\]"]
+}
+set low_a [nor3 $address(0) $address(1) $address(2) u_registers/status_address_low_a "address bits 2:0 low"]
+set low_b [nor3 $address(5) $address(7) $address(8) u_registers/status_address_low_b "address bits 5, 7, 8 low"]
+set low_c [nor3 $address(9) $address(10) $address(11) u_registers/status_address_low_c "address bits 11:9 low"]
+set low_d [nor2 $address(12) $address(13) u_registers/status_address_low_d "address bits 13:12 low"]
+set match_a_n [nand3 $low_a $low_b $low_c u_registers/status_address_a_n "low address bits"]
+set match_b_n [nand3 $low_d $address(3) $address(4) u_registers/status_address_b_n "address bits 13:12 low, 4:3 high"]
+set match_c_n [nand3 $address(6) $register_reset $register_core_reset u_registers/status_address_c_n \
+  "address bit 6 high, resets released"]
+set status_access [nor3 $match_a_n $match_b_n $match_c_n u_registers/status_access "REDUCE_STATUS addressed"]
+
+# write to REDUCE_STATUS
+# It now goes to COMMAND with command_wait set, as an EVENTS write does,
+# and the response registers hold until COMMAND sets them.
+set status_write_n [nand2 $status_access [output $state_register(write_accept)] u_registers/status_write_n \
+  "REDUCE_STATUS write accepted, inverted"]
+set status_write [inv $status_write_n u_registers/status_write "REDUCE_STATUS write accepted"]
+foreach { name label } [list $state_register(command) command_state u_registers/command_wait command_wait] {
+  set old [next_state $name]
+  set old_n [inv $old u_registers/${label}_old_n "$name old next state inverted"]
+  load_next $name [nand2 $old_n $status_write_n u_registers/${label}_next "$name set on a REDUCE_STATUS write" \
+    [list [register $name]]]
+}
+set old [next_state $state_register(write_response)]
+set response_kept_n [nand2 $old $status_write_n u_registers/write_response_next_n \
+  "$state_register(write_response) cleared on a REDUCE_STATUS write"]
+load_next $state_register(write_response) [inv $response_kept_n u_registers/write_response_next \
+  "$state_register(write_response) next state" [list [register $state_register(write_response)]]]
+foreach { name label } {u_registers/s_axil_bvalid bvalid {u_registers/s_axil_bresp[0]} bresp_0 \
+    {u_registers/s_axil_bresp[1]} bresp_1} {
+  load_next $name [mux2 [next_state $name] [output $name] $status_write u_registers/${label}_next \
+    "$name held on a REDUCE_STATUS write" [list [register $name]]]
+}
+
+# reduce_status_clear
+# Loaded with bit 4 of the write when byte 0 is strobed, cleared in
+# COMMAND and by the register reset, held otherwise.
+set clear_load_n [nand3 $status_write [output {u_registers/write_strobe[0]}] [output {u_registers/write_data[4]}] \
+  u_registers/status_clear_load_n "reduce_status_clear loads write_data\[4\]"]
+set clear_held_n [nand2 $clear $register_reset u_registers/status_clear_held_n "reduce_status_clear out of reset"]
+set clear_keep [nor3 $status_write $clear_held_n [output $state_register(command)] u_registers/status_clear_keep \
+  "reduce_status_clear kept"]
+set clear_keep_n [inv $clear_keep u_registers/status_clear_keep_n "reduce_status_clear kept, inverted"]
+set clear_next [nand2 $clear_load_n $clear_keep_n u_registers/status_clear_next "reduce_status_clear next state" \
+  [list $clear_flop]]
+attach $clear_flop D $clear_next
+
+# read data bit 4
+set old [next_state {u_registers/s_axil_rdata[4]}]
+set status_read_n [nand3 $status_access [output $state_register(read_accept)] $level u_registers/status_read_n \
+  "REDUCE_STATUS read with bit 4 set"]
+set old_n [inv $old u_registers/rdata_4_old_n "s_axil_rdata\[4\] old next state inverted"]
+load_next {u_registers/s_axil_rdata[4]} [nand2 $old_n $status_read_n u_registers/rdata_4_next \
+  "s_axil_rdata\[4\] next state" [list [register {u_registers/s_axil_rdata[4]}]]]
+
+# check
+# No instance may be added, removed, moved, flipped or resized.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] [$inst getPlacementStatus]]
+  if { ![dict exists $start_cells $name] } {
+    lappend moved "$name added"
+  } elseif { [dict get $start_cells $name] ne $now } {
+    lappend moved "$name was [dict get $start_cells $name], is $now"
+  }
+}
+set end_count [llength [$block getInsts]]
+if { $end_count != [dict size $start_cells] } {
+  lappend moved "[dict size $start_cells] instances before, $end_count after"
+}
+if { [llength $moved] > 0 } {
+  foreach line [lrange $moved 0 19] {
+    puts "changed: $line"
+  }
+  utl::error FLW 102 "[llength $moved] instances differ from the start database"
+}
+puts "check: $end_count instances, every master, location and orientation as before"
+puts [format "spares: %d cells, %d pin changes, %d nets touched" [llength $used] $pin_changes [dict size $touched]]
+set report [open $eco_output/spares_used.txt w]
+puts $report [format "%-20s %-26s %6s %6s %7s  %s" spare master x_um y_um from_um purpose]
+puts $report [join $spare_report \n]
+close $report
+puts [join $spare_report \n]
+
+# route
+# As in change 1: only the touched nets lose their wires, and antennas are
+# only reported.
+if { $routed } {
+  foreach net [dict values $touched] {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set route_iterations 30
+  if { [info exists ::env(DETAIL_ROUTE_ITERATIONS)] } {
+    set route_iterations $::env(DETAIL_ROUTE_ITERATIONS)
+  }
+  detailed_route -droute_end_iter $route_iterations -output_drc $eco_output/route_drc.rpt -verbose 1
+  set antenna_nets [check_antennas -report_file $eco_output/antennas.rpt]
+  set open_nets {}
+  foreach net [dict values $touched] {
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [$net getWire] eq "NULL" } {
+      lappend open_nets [$net getName]
+    }
+  }
+  puts "route: [detailed_route_num_drvs] violations, $antenna_nets antenna nets, [llength $open_nets] touched nets open"
+  if { [llength $open_nets] > 0 } {
+    write_db $eco_output/final_open.odb
+    utl::error FLW 103 "touched nets without wiring: [lrange $open_nets 0 9]"
+  }
+} else {
+  puts "route: not routed"
+}
+
+# results
+write_db $eco_output/final.odb
+write_def $eco_output/final.def
+set physical_only {}
+foreach lib [[ord::get_db] getLibs] {
+  foreach master [$lib getMasters] {
+    if { [$master isBlock] } continue
+    set signals 0
+    foreach mterm [$master getMTerms] {
+      if { [$mterm getSigType] ni {POWER GROUND} } {
+        incr signals
+      }
+    }
+    if { $signals == 0 } {
+      lappend physical_only [$master getName]
+    }
+  }
+}
+write_verilog -remove_cells $physical_only $eco_output/final.v
