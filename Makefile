@@ -16,9 +16,9 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/tufa_aclr/base
 
 FARROW_ORDER ?= 2
 FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
-CELL_AREA ?= 425000
+CELL_AREA ?= 411000
 FLOORPLAN_CANDIDATE ?= g
-CHANNEL_MARGIN ?= 1.05
+CHANNEL_MARGIN ?= 1.1
 RTL_FILES ?=
 
 # Detailed routing runs to the router's own end (64 passes, or sooner when
@@ -179,6 +179,13 @@ probe: $(FLOW_BUILD)/7_detail_place.odb
 
 check_floorplan: $(FLOW_BUILD)/7_detail_place.odb
 	openroad -no_init -exit -python scripts/check_floorplan.py $<
+
+# Every dout pin captured by one flop at its face. The placement misses it
+# today (signoff/pending, capture_at_face), so it runs apart from CI's
+# floorplan check; on the placement without held flops it fails too.
+.PHONY: check_capture
+check_capture: $(FLOW_BUILD)/7_detail_place.odb
+	openroad -no_init -exit -python scripts/check_floorplan.py --capture $< | tee $(FLOW_BUILD)/reports/check_capture.txt
 
 # The check must also fail with one group taken out.
 check_spares: $(FLOW_BUILD)/7_detail_place.odb

@@ -124,3 +124,44 @@ The plan was revised after the first full pass (sharing in align and transform, 
      - medium
      - Each sample takes mu and the gain once, at entry, and carries them down the pipeline beside its data and update enable. The loop grows by one cycle.
      - an assertion in align that every stage of a sample uses the mu and gain taken at its entry (seen to fire on copies that read the live mu or gain), and bench run ``tracking`` with the cases steps_both, steps_gain and steps_delay, where the gain or mu changes on every sample, bit-exact against the model
+
+Floorplan g
+===========
+
+Floorplan g changes the plan's floorplan: the row macros turn their read faces to the die edge, and the dout capture flops stand in rows at each face instead (specification, Floorplan, Ring with face rows). A separate review of that change, given the requirements, the plan and the specification's floorplan section, worked cases on the probe's placed database and found the rows below. The figures in the first column are the review's, on the placement with CELL_AREA 425,000 and margin 1.05.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-12
+     - One-row face rows also hold the spare groups that cover them, so SPEC_RES's, WINDOW's and SPEC_REF's inner rows filled to 91 to 96%. Legalization, allowed 600 um, pushed capture flops out: 120 of 448 dout pins were captured more than 60 um away (CAP_OBS dout0[29] at 358.8 um), and 27 dout pins were over their 27.6 fF limit.
+     - high
+     - Read faces at the die edge get two rows (35% flop fill). Two rows at every face do not fit the west column at 45% utilization (short by 0.8 um at margin 1.0). Not fixed: the inner rows stay at one row.
+     - ``make check_capture`` (``scripts/check_floorplan.py --capture``), listed in signoff/pending as capture_at_face. It fails on the adopted placement (112 dout pins) and on the probe placement without held flops (27).
+   * - DR-13
+     - The clock-tree stage moves each port register to 10 um inside its pin edge, which in g lies in a routing channel, and legalization failed on 15 observation and 3 reference registers (DPL-0036).
+     - high
+     - A port register moves only where rows lie, and the tree's legalization may move cells as far as after repair.
+     - the clock-tree stage on the adopted placement (62 of 159 port registers moved; setup +0.013 ns, hold +0.013 ns at ff with placement parasitics)
+   * - DR-14
+     - Placed utilization was 43.26% at CELL_AREA 425,000, under the floorplan check's 44%, and 45% needs about 411,000, where the west column did not fit.
+     - medium
+     - The reference pins stand over the gap east of CAP_REF, the columns' middle macros step by rows, and CELL_AREA is 411,000 with margin 1.1.
+     - the floorplan check on the adopted placement: 44.74% (410,100 um2 over 916,641 um2)
+   * - DR-15
+     - The spare share is 3.38% of the placed cell area, over the requirements' 3%, because the coverage adds groups every 80 to 90 um along the face rows at the die edge.
+     - medium
+     - Not fixed yet. Groups along an edge row need a pitch of about 144 um, and one group can serve both faces of a column channel.
+     - listed in signoff/pending as spare_share
+   * - DR-16
+     - Global routing at 0.1 on met1 and met2 lowers the overflow by counting more tracks over the rows too, while the channel widths are derived at 0.2. Of the 187 units left, 145 lie in the gcell rows at the faces.
+     - low
+     - Kept at 0.1, because the remaining overflow is at the faces' pin access and the channels hold wires only. Detailed routing decides it. If the face rows fail there, 0.2 returns.
+     - the detailed route of the adopted floorplan
+

@@ -925,11 +925,13 @@ Candidate g keeps the ring and the pin edges of f and changes three things, each
 
 * The read faces of the five row macros turn to the die edge and their write faces to the block or to a column channel: CAP_REF (MY), TWIDDLE (R0) and SPEC_REF (R0) in the north row, CAP_OBS (R180) and SPEC_NOISE (MX) in the south row. WINDOW (MY) and SPEC_RES (R0) keep their read faces up. A read face has 35 pins and a write face 72, so only 35 nets of each row macro now run round its end. In f those nets, from write faces at the edge, were most of the overflow over the macros.
 * The dout capture flops stand in rows along their faces (global placement holds them there and legalization only nudges them), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. A read face at the die edge gets rows for 35% fill, since its row is the only one within 80 um of its points and takes their spare groups too (one such row was 87% full and failed legalization). The other faces get rows for 70% fill. So every row macro has two rows at its read face and one at its write face, and WINDOW and SPEC_RES one at each face. A soft blockage over the rows keeps other cells out in global placement.
-* Every other gap is a routing channel, with a hard blockage and no rows. Its width is its pins over the tracks per um, times CHANNEL_MARGIN, and at least two gcells (13.8 um), so that a whole gcell lies in it wherever the grid falls. At full use (f) the router spilled the rest over the macros. The margin is the largest at which the west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros in a 1,370.9 um core) still fits on the 6.9 um macro grid: 1.05 at CELL_AREA 425,000.
+* Every other gap is a routing channel, with a hard blockage and no rows. Its width is its pins over the tracks per um, times CHANNEL_MARGIN, and at least two gcells (13.8 um), so that a whole gcell lies in it wherever the grid falls. At full use (f) the router spilled the rest over the macros.
 
-The widths were derived with the router's adjustments of 0.2 on met1 and met2 (3.75 and 2.77 tracks per um). Global routing now runs with 0.1 on met1 and met2, because g's channels hold wires only: on g's first probe with face rows the overflow was 1,017 at 0.2 and 680 at 0.1, after 100 iterations. Keeping 0.2 over the rows by region adjustments wrapped the macros' zero capacity (GRT-0114) and was dropped.
+The west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros) is the tightest part of the ring, so two more choices save its height. The 33 reference pins stand on the north edge over the gap east of CAP_REF, where they run straight down, instead of over CAP_REF, whose edge channel then carries the read face alone. The middle macro of each column steps by rows, its lower edge a halo above a row boundary, instead of by the 6.9 um macro grid, which lost up to 4.5 um. The margin is the largest at which the west column then fits: 1.1.
 
-CELL_AREA is 425,000 um² for g, because its placement holds fewer repair buffers than the comb's. At 430,000 the placed utilization was 43.37%, under the floorplan check's 44%. The outline is 2,072.76 x 1,381.76 um.
+The widths were derived with the router's adjustments of 0.2 on met1 and met2 (3.75 and 2.77 tracks per um). Global routing runs with 0.1 on met1 and met2, because g's channels hold wires only: on g's first probe with face rows the overflow was 1,017 at 0.2 and 680 at 0.1, after 100 iterations. Keeping 0.2 over the rows by region adjustments wrapped the macros' zero capacity (GRT-0114) and was dropped.
+
+CELL_AREA is 411,000 um² for g, because its placement holds fewer repair buffers than the comb's. At 430,000 and 425,000 the placed utilization was 43.4% and 43.3%, under the floorplan check's 44%. The outline is 2,060.80 x 1,373.60 um.
 
 Choice
 ------
@@ -1010,7 +1012,7 @@ Special sinks
 
 Each SRAM clock pin hangs on a leaf of its own at the pin, fed from the driver of a free core_clk region whose arrival, with the leaf, comes nearest the mean of the pin's face flops (the flops that capture its read data). The SRAMs stay on the free clock, so AXI window accesses work while the units are idle.
 
-The registers that register commands write, and the spare flops for stepping-B change 2, share one leaf of the free core_clk below no gate. The registers are ``events``, ``events_clear_pulse``, the ``*_command_pulse`` registers and ``reduce_status_*`` (but not the ``*_level`` copies) in ``u_core_interface``. The spare groups at the register block are the ones that hold one spare flop on each clock, and their core_clk flops within 150 um of the reduce status registers are the flops for change 2 (``spare_g048_flop2`` and ``spare_g056_flop2`` here). A write-1-to-clear or a start command therefore reaches the new sticky bit while every unit gate is closed. The other core_clk flops of those groups hang on free leaves like any spare, because with all five on it the leaf spanned 440 um and had 197 ps of slew at the typical corner. The script stops if the status pins end on more than one leaf or below a gate.
+The registers that register commands write, and the spare flops for stepping-B change 2, share one leaf of the free core_clk below no gate. The registers are ``events``, ``events_clear_pulse``, the ``*_command_pulse`` registers and ``reduce_status_*`` (but not the ``*_level`` copies) in ``u_core_interface``. The spare groups at the register block are the ones that hold one spare flop on each clock, and their core_clk flops within 150 um of the reduce status registers are the flops for change 2. The change-2 script finds them by query. A write-1-to-clear or a start command therefore reaches the new sticky bit while every unit gate is closed. The other core_clk flops of those groups hang on free leaves like any spare, because with all five on it the leaf spanned 440 um and had 197 ps of slew at the typical corner. The script stops if the status pins end on more than one leaf or below a gate.
 
 Spare flops take the nearest leaf of their own family (their unit's gate, the free core_clk or reg_clk). A spare with no such leaf within 100 um takes the nearest leaf of its clock, and one with none within 150 um gets a leaf of its own, fed like an SRAM leaf.
 
@@ -1166,7 +1168,7 @@ Stepping B
 Rev A ships without the two changes below, and rev B applies them as metal-only scripts on rev A's routed database, using spare cells only.
 
 1. The gain and delay accumulators hold on any sample whose observation I or Q lies within 1/64 of full scale, which for the 16-bit sample at the subtraction stage means the top or bottom 512 codes (x >= 32256 or x <= -32257, so bits 14 to 9 all differ from the sign bit). The compare reads the named observation sample registers (``subtract_obs_i``, ``subtract_obs_q``), which hold the same sample as ``subtract_update_enable`` in the same cycle. Its result passes two spare flops and then lines up with ``product_update_enable[1]``, so it gates the enable into ``product_update_enable[2]``. That costs about 25 gates and 2 flops.
-2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero (``clamp_strobe_lower``, ``clamp_strobe_upper``). It costs three spare flops on the free core_clk and one on reg_clk, their set and clear gates and one term in the read data (see change 2 below).
+2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero (``clamp_strobe_lower``, ``clamp_strobe_upper``). It costs three spare flops on the free core_clk and one on reg_clk, and 43 spare gates, most of them for the write path, because a write to REDUCE_STATUS now goes to the core as a command (see change 2 below).
 
 Each change has an RTL patch in eco/, a proof against the patched RTL, its own sign-off configuration with a [frozen] table, and an empty XOR of the front-end layers against rev A.
 
@@ -1185,7 +1187,7 @@ Rev A already registers each clamp in reduce as ``clamp_strobe_lower`` and ``cla
      - Spare flop
    * - ``u_core_interface/reduce_status_clamp_seen``
      - core_clk, free
-     - on the status leaf (``spare_g048_flop2`` or ``spare_g056_flop2``)
+     - on the status leaf (found by query)
    * - ``u_core_interface/clamp_pending``
      - core_clk, free
      - on the status leaf (the other one)
@@ -1198,7 +1200,7 @@ Rev A already registers each clamp in reduce as ``clamp_strobe_lower`` and ``cla
 
 START and the clear reach ``clamp_pending`` and the sticky bit while every unit gate is closed, so neither may take a flop behind a gate.
 
-The front end of the change was run as below. The layout script, the proof against the patched RTL, the [frozen] check and the XOR have not been made for change 2 yet.
+The front end of the change was run as below. The layout script (``eco/change2/layout.tcl``) has run only without routing, on a database with a clock tree, where it found the two flops on the status leaf and the gates it needs. The proof against the patched RTL, the [frozen] check and the XOR on rev A's and rev B's GDS have not run, since there is no routed rev A database of this netlist.
 
 .. list-table::
    :header-rows: 1

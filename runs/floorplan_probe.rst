@@ -199,3 +199,27 @@ The first form lost the read paths: a dout pin may drive 27.6 fF, there were no 
 What is left after the adopted probe is 187 units, 166 of them on met2 where the face rows meet their channels, one or two units a gcell along the channels at y = 400, 900 and 1,350 um. The placed slow corner is +0.004 ns and the global route's estimate -1.341 ns on the align gain accumulators, with ideal clocks and no repair on the routed estimate. The global-route stage now repairs design rules and timing on the routed parasitics and reroutes incrementally, and stops when overflow remains. The floorplan check replaces the rule that a read face never looks at the die edge by a check that every dout pin drives one flop within 60 um. It fails on the turned placement without held flops (27 dout pins).
 
 Pictures: ``runs/floorplan_probe_g.png``.
+
+After the review of g
+---------------------
+
+A review of the adopted g (doc/design_review.rst, DR-12 to DR-16) found its face rows overfilled, the clock-tree stage stopped on port registers moved into channels, placed utilization at 43.26%, and the spare share at 3.38%. Three changes followed. The reference pins stand over the gap east of CAP_REF, so the channel above CAP_REF carries the read face alone. The middle macro of each column steps by rows instead of the 6.9 um grid. CELL_AREA is 411,000 with margin 1.1, which the west column just holds. Port registers move only where rows lie, and legalization after the tree and after repair on the routed estimate may move cells up to 600 um across and 500 um up or down, as after placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Overflow
+     - Note
+   * - probe, ideal clocks
+     - 442 (met2 311)
+     - utilization 44.74% placed; 112 of 448 dout pins captured over 60 um away (``make check_capture``)
+   * - global route after the tree, before repair
+     - 1,042
+     - setup -3.89 ns and hold -0.25 ns at ss on the routed estimate; repair stopped in legalization (36 cells), since fixed
+   * - same, with a soft blockage down the block's east edge
+     - 1,631
+     - meant to carry the lane west of SPEC_REF down to SPEC_NOISE; the overflow moved over SPEC_RES and SPEC_NOISE, so it was dropped
+
+About 600 of the 1,042 units lie where the channels on either side of SPEC_RES open into the block and over the west ends of SPEC_RES and SPEC_REF, the east column's junction with the lane that comes down west of SPEC_REF. The east column holds three 2 KB macros (1,249.6 um) in 1,362.7 um of core, with no height to spare at margin 1.1.
+

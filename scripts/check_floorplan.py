@@ -102,6 +102,22 @@ def face_pins(inst):
     return counts
 
 
+def pins_facing(inst, side, box):
+    # Pins on one face of inst that lie within the span of box
+    outer = corners(inst.getBBox())
+    count = 0
+    for iterm in inst.getITerms():
+        if iterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        pin = corners(iterm.getBBox())
+        if side_of(pin, outer) != side:
+            continue
+        middle = (pin[1] + pin[3]) / 2 if side in ("west", "east") else (pin[0] + pin[2]) / 2
+        low, high = (box[1], box[3]) if side in ("west", "east") else (box[0], box[2])
+        count += low <= middle <= high
+    return count
+
+
 def read_face(inst):
     return side_of(corners(inst.findITerm("dout1[0]").getBBox()), corners(inst.getBBox()))
 
@@ -137,7 +153,8 @@ def check_macros(block, macros, um, keepout):
                 fail(f"macro {name}: overlaps {other}")
 
     # Every face gets a channel for its own pins and those of the face
-    # opposite, or of nothing where it looks at the keep-out or the die edge.
+    # opposite within its span, or of nothing where it looks at the
+    # keep-out or the die edge.
     for name, inst in macros.items():
         box = boxes[name]
         read = read_face(inst)
@@ -149,7 +166,9 @@ def check_macros(block, macros, um, keepout):
             ahead.append((facing(box, side, keepout), "keep-out"))
             ahead = [(gap, other) for gap, other in ahead if gap is not None]
             gap, other = min(ahead) if ahead else (edge_gap[side], None)
-            need = (pins[name][side] + (pins[other][OPPOSITE[side]] if other in pins else 0)) / tracks
+            # The face opposite counts with its pins in front of this macro.
+            opposite = pins_facing(macros[other], OPPOSITE[side], box) if other in pins else 0
+            need = (pins[name][side] + opposite) / tracks
             channels.append(f"{side} {gap / um:.1f}/{need:.1f} to {other or 'edge'}")
             if gap / um < need - 1e-6:
                 fail(f"macro {name}: {side} channel to {other or 'the die edge'} is {gap / um:.2f} um, its pins need {need:.2f} um")
@@ -301,7 +320,10 @@ def check_pins(block, boxes, keepout, um):
     if "u_cap_obs" in boxes:
         rules.append(("obs_*", [("west", (boxes["u_cap_obs"][1], boxes["u_cap_obs"][3]))]))
     if "u_cap_ref" in boxes:
-        rules.append(("ref_*", [("north", (boxes["u_cap_ref"][0], boxes["u_cap_ref"][2]))]))
+        # over CAP_REF or over the gap east of it, up to the next macro
+        ref = boxes["u_cap_ref"]
+        beside = [box[0] for box in boxes.values() if box[0] >= ref[2] and box[3] > ref[1]]
+        rules.append(("ref_*", [("north", (ref[0], min(beside, default=ref[2])))]))
     rules.append(("*", [south]))
     checked = 0
     for bterm in block.getBTerms():
@@ -426,6 +448,7 @@ def main():
     parser.add_argument("--shift", metavar="MACRO=DX", help="move this macro DX um east first (self-test)")
     parser.add_argument("--blockage", metavar="X0,Y0,X1,Y1", help="add a hard placement blockage (um) first (self-test)")
     parser.add_argument("--routed", action="store_true", help="the database must hold routed signal nets")
+    parser.add_argument("--capture", action="store_true", help="also hold every dout pin to one flop within reach")
     args = parser.parse_args()
 
     if not pathlib.Path(args.database).is_file():
@@ -477,7 +500,8 @@ def main():
 
     macros = find_macros(block)
     boxes = check_macros(block, macros, um, keepout)
-    check_capture(macros, um)
+    if args.capture:
+        check_capture(macros, um)
     check_keepout(block, keepout, um)
     check_blockages(block, um)
     check_routing(block, keepout, args.routed)

@@ -309,7 +309,24 @@ puts "off the tree: [llength $sram_pins] SRAM pins, [llength $loose_spares] spar
 
 # port registers by their pins
 # A register more than 100 um from the centre of its pins moves to a point
-# 10 um inside the edge there.
+# 10 um inside the edge there, if rows lie there. In floorplan g that
+# point is in a routing channel, and the register stays where placement
+# put it.
+set row_boxes {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend row_boxes [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}] \
+    [expr {[$box xMax] / $micron}] [expr {[$box yMax] / $micron}]]
+}
+proc in_rows { x y } {
+  foreach box $::row_boxes {
+    lassign $box low_x low_y high_x high_y
+    if {$x >= $low_x && $x <= $high_x && $y >= $low_y && $y <= $high_y} {
+      return 1
+    }
+  }
+  return 0
+}
 set core [$block getCoreArea]
 set core_box [list [expr {[$core xMin] / $micron}] [expr {[$core yMin] / $micron}] \
   [expr {[$core xMax] / $micron}] [expr {[$core yMax] / $micron}]]
@@ -320,14 +337,16 @@ dict for {name pins} $port_pins {
   lassign $core_box low_x low_y high_x high_y
   set x [expr {min(max($x, $low_x + 10.0), $high_x - 10.0)}]
   set y [expr {min(max($y, $low_y + 10.0), $high_y - 10.0)}]
-  if {[distance [location [$inst findITerm CLK]] [list $x $y]] > 100.0} {
+  if {[distance [location [$inst findITerm CLK]] [list $x $y]] > 100.0 && [in_rows $x $y]} {
     $inst setLocation [expr {round($x * $micron)}] [expr {round($y * $micron)}]
     $inst setPlacementStatus PLACED
     incr moved
   }
 }
 puts "port registers: [dict size $port_group], $moved moved to their pins"
-detailed_placement
+# Face rows in floorplan g are the only rows near their faces and fill up
+# with tree cells, so legalization may move cells as far as after repair.
+detailed_placement -max_displacement {600 500}
 
 # obstacles
 # Clock cells go on the nearest point outside the SRAMs and the keep-out,
@@ -385,8 +404,10 @@ proc put_cell { inst spot } {
   $inst setPlacementStatus PLACED
 }
 
+# A net takes its driver's name with _net, because a Verilog netlist with
+# a net and a cell of one name is refused by Yosys.
 proc new_net { name } {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   return $net
 }
@@ -726,7 +747,7 @@ foreach hanger $hangers {
   lappend hanger_leaves [list {*}$leaf $hanger]
 }
 
-detailed_placement
+detailed_placement -max_displacement {600 500}
 elapsed "tree built, $cell_count clock cells"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -1008,7 +1029,7 @@ for {set index 0} {$index < $line} {incr index} {
   [$cell findITerm A] connect $net
 }
 puts [format "reg_clk: %.3f ns behind core_clk, %d buffers in its line" $shortfall $line]
-detailed_placement
+detailed_placement -max_displacement {600 500}
 estimate_parasitics -placement
 set names [dict get $level_cells leaf,reg_clk]
 foreach entry $hanger_leaves {
@@ -1054,7 +1075,7 @@ foreach {interface patterns} $interfaces {
 }
 puts "status leaf [lindex $status_nets 0]: [llength $status_pins] pins, below no gate"
 
-detailed_placement
+detailed_placement -max_displacement {600 500}
 estimate_parasitics -placement
 set clock_cells 0
 foreach inst [$block getInsts] {
@@ -1086,7 +1107,7 @@ repair_timing -hold -hold_margin 0.05 -verbose
 elapsed "hold repair"
 puts "hold repair added [expr {[llength [$block getInsts]] - $cells}] cells"
 
-detailed_placement
+detailed_placement -max_displacement {600 500}
 optimize_mirroring
 estimate_parasitics -placement
 
@@ -1106,7 +1127,7 @@ if {[sta::worst_slack -min] < 0.0} {
   set again 1
 }
 if {$again} {
-  detailed_placement
+  detailed_placement -max_displacement {600 500}
   estimate_parasitics -placement
 }
 check_placement -verbose

@@ -564,7 +564,10 @@ if { $candidate in {a b c} } {
     set twiddle_face [face_span u_twiddle north]
     set twiddle_west [expr { ([llength $twiddle_face] + 1) / 2 }]
     set twiddle_east [expr { [llength $twiddle_face] - $twiddle_west }]
-    set lane(u_cap_ref) [across [expr { [toward u_cap_ref north] + $reference_pins }] $horizontal_tracks]
+    # The reference pins stand over the first gap, beside CAP_REF, and go
+    # straight down it, so the channel above CAP_REF carries the read face
+    # alone. Over CAP_REF they cost the west column 9 um.
+    set lane(u_cap_ref) [across [toward u_cap_ref north] $horizontal_tracks]
     set lane(u_twiddle) [across [expr { max($twiddle_west, $twiddle_east) }] $horizontal_tracks]
     set lane(u_spec_ref) [across [toward u_spec_ref north] $horizontal_tracks]
     set first_gap [across [expr { [toward u_cap_ref north] + [toward u_cap_ref east] + $twiddle_west \
@@ -651,20 +654,37 @@ if { $candidate in {a b c} } {
     set write_rows [strip_rows $name 0]
     set read_rows [strip_rows $name 1]
     set fits {}
+    set shares {}
     set shortfall 1e9
     set y [snap_macro_y $low $depth]
+    set step $::macro_pitch_y
+    # In g a column's middle macro steps by rows instead, its lower edge a
+    # halo above a row boundary. On the 6.9 um grid the west column missed
+    # by up to 4.5 um.
+    if { $::candidate eq "g" } {
+      set y [expr { $::core_ly + ceil(($low - $::core_ly) / $::row_height) * $::row_height + $::halo }]
+      set step $::row_height
+    }
     while { $y + $depth <= $high + 1e-6 } {
       set below [expr { $y - $low - ($low_rows + $write_rows) * $::row_height }]
       set above [expr { $high - $y - $depth - ($read_rows + $high_rows) * $::row_height }]
       set miss [expr { max(0.0, $low_lane - $below) + max(0.0, $high_lane - $above) }]
       if { $miss < 1e-6 } {
         lappend fits $y
+        set share [expr { min($below / max($low_lane, 1e-6), $above / max($high_lane, 1e-6)) }]
+        lappend shares [list $share $y]
       }
       set shortfall [expr { min($shortfall, $miss) }]
-      set y [expr { $y + $::macro_pitch_y }]
+      set y [expr { $y + $step }]
     }
     if { [llength $fits] == 0 } {
       return [list {} $shortfall]
+    }
+    # In g the spare height goes to both channels in proportion to their
+    # pins; the east column's busier channel overflowed at its mouth when
+    # the middle position gave the spare to the other.
+    if { $::candidate eq "g" } {
+      return [list [lindex [lsort -real -decreasing -index 0 $shares] 0 1] 0.0]
     }
     return [list [lindex $fits [expr { [llength $fits] / 2 }]] 0.0]
   }
@@ -1012,8 +1032,15 @@ if { $candidate eq "e" } {
   set_io_pin_constraint -pin_names $observation_south \
     -region left:$low-[expr { $low + [pin_span [llength $observation_south] 1] }]
   set high [expr { [$box(u_cap_ref) xMax] / double($dbu) - 1 }]
-  set_io_pin_constraint -pin_names $reference_ports \
-    -region top:[expr { $high - [pin_span [llength $reference_ports] 2] }]-$high
+  set low [expr { $high - [pin_span [llength $reference_ports] 2] }]
+  if { $candidate eq "g" } {
+    set low [expr { [$box(u_cap_ref) xMax] / double($dbu) + 1 }]
+    set high [expr { $low + [pin_span [llength $reference_ports] 2] }]
+    if { $high > [$box(u_twiddle) xMin] / double($dbu) - 1 } {
+      utl::error FLW 8 "the first gap has no room for the reference pins"
+    }
+  }
+  set_io_pin_constraint -pin_names $reference_ports -region top:$low-$high
 } else {
   set_io_pin_constraint -pin_names $observation_ports \
     -region left:[expr { [$box(u_cap_obs) yMin] / double($dbu) + 5 }]-[expr { [$box(u_cap_obs) yMax] / double($dbu) - 5 }]

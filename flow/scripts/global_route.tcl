@@ -4,13 +4,58 @@ source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 open_stage 8_clock_tree.odb
 
 source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
-set route_arguments [list -congestion_iterations 100 -verbose \
-  -guide_file $flow_build/9_global_route.guide \
-  -congestion_report_file $flow_build/reports/congestion.rpt]
-if { $::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
-  lappend route_arguments -allow_congestion
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $flow_build/reports/congestion_first.rpt
+
+# repair on the routed estimate
+# Nets that detour round the macros are longer than placement estimated
+# them, so design rules and timing are repaired again on the global
+# route's parasitics, and the moved cells are rerouted incrementally.
+# The face rows of floorplan g fill up, so legalization may move the
+# repair buffers as far as in the placement stage.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+estimate_parasitics -global_routing
+report_slack "global route, before repair"
+repair_design -verbose
+global_route -start_incremental
+detailed_placement -max_displacement {600 500}
+global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 50 -verbose
+repair_timing -hold -hold_margin 0.05 -verbose
+file delete -force $flow_build/reports/congestion.rpt
+global_route -start_incremental
+detailed_placement -max_displacement {600 500}
+global_route -end_incremental -congestion_report_file $flow_build/reports/congestion.rpt
+
+# Detailed routing starts only from a route without overflow, unless a
+# probe asks to keep a congested one. The router writes the report only
+# where it congests, so an empty or absent report means no overflow.
+proc overflow { report } {
+  if { ![file exists $report] || [file size $report] == 0 } {
+    return 0
+  }
+  set total 0
+  set entries 0
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if { [regexp {overflow:(\d+)} $line -> count] } {
+      incr total $count
+      incr entries
+    }
+  }
+  close $file
+  if { $entries == 0 } {
+    utl::error FLW 71 "no overflow entry in the non-empty report $report"
+  }
+  return $total
 }
-global_route {*}$route_arguments
+set overflow [overflow $flow_build/reports/congestion.rpt]
+puts "global route overflow: $overflow"
+if { $overflow > 0 && !$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
+  utl::error FLW 70 "global route overflows by $overflow after repair"
+}
 
 # antennas
 # Diodes go in on the global route, so that detailed routing wires them in
