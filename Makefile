@@ -18,7 +18,7 @@ FARROW_ORDER ?= 2
 FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
 CELL_AREA ?= 411000
 FLOORPLAN_CANDIDATE ?= g
-CHANNEL_MARGIN ?= 1.1
+CHANNEL_MARGIN ?= 0.93
 RTL_FILES ?=
 
 # Detailed routing runs to the router's own end (64 passes, or sooner when

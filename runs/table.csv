@@ -64,3 +64,7 @@ probe_g_turned_iter,2026-12-25,global_route,-1.740,-105.772,0.577,1017,,,,"same 
 probe_g_turned_region,2026-12-25,global_route,-5.604,-260.139,0.577,,,,,"same placement, adjustments 0 with 0.2 kept over rows by region adjustments: capacities wrapped (GRT-0114), result void"
 probe_g_turned_low,2026-12-25,global_route,-1.738,-105.353,0.577,680,,,,"same placement, 0.1 on met1 and met2, 100 iterations"
 probe_g,2026-12-25,global_route,-1.341,-99.313,0.575,187,,,,"g as adopted: dout capture flops held in face rows, two rows at read faces on the die edge, margin 1.05, CELL_AREA 425000, 0.1 on met1 and met2, 100 iterations; 166 of 187 on met2 at face rows; previous netlist (before the rtl-check synthesis change)"
+probe_g_review,2026-12-25,global_route,-1.482,-121.082,0.397,442,,410100,39915,"g after its review: reference pins over the first gap, column macros on rows, CELL_AREA 411000, margin 1.1; utilization 44.74%; 112 of 448 dout pins captured over 60 um away"
+gr_g_review,2026-12-25,global_route,-3.892,-136.848,-0.248,1042,,,,"same after the clock tree, global route before repair; repair stopped in legalization on one spare flop in a full face row"
+gr_g_eastlane,2026-12-25,global_route,-3.716,-119.396,-3.367,1631,,,,"with a soft blockage down the block's east edge; overflow moved over SPEC_RES and SPEC_NOISE; dropped"
+probe_g_rows,2026-12-25,global_route,-1.434,-129.302,0.577,9,,410486,39930,"g with every face row at 35% flop fill (two rows), east faces two gcells from the die edge, margin 0.93; utilization 44.78%; 2 of 448 dout pins over 60 um (76.3 um)"

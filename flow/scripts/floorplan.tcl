@@ -440,9 +440,12 @@ if { $candidate in {a b c} } {
       }
     }
     if { $::candidate eq "g" } {
-      # A read face at the die edge is the only row within 80 um of its
-      # points, so its spare groups share it and it is filled to 35%.
-      set fill [expr { $port == 1 && $name ni {u_window u_spec_res} ? 0.35 : 0.7 }]
+      # A face row is the only row within 80 um of most of its points, so
+      # the spare groups, tree leaves and repair buffers there share it
+      # with the flops, which fill it to 35%. With 70% at the inner faces
+      # (design review DR-12) the rows overfilled and legalization pushed
+      # flops and spares out.
+      set fill 0.35
       set row [expr { $fill * ([length $name] - 2 * $::halo) }]
       return [expr { int(ceil($flops * $::flop_width / $row)) }]
     }
@@ -595,14 +598,21 @@ if { $candidate in {a b c} } {
   set west_x [snap_site [expr { $core_lx + $west_channel }]]
   set macro_x(u_cap_ref) $west_x
   set macro_x(u_twiddle) [snap_site [expr { $west_x + [length u_cap_ref] + $first_gap }]]
-  set macro_x(u_spec_ref) [snap_site [expr { $core_ux - [length u_spec_ref] }] floor]
+  # In g the east faces of SPEC_REF and SPEC_RES keep two gcells to the die
+  # edge for their addr1 pins, like every other channel. In the core margin
+  # alone (5.5 um) the probe overflowed there.
+  set east_edge $core_ux
+  if { $candidate eq "g" } {
+    set east_edge [expr { $die_width - 2 * $gcell }]
+  }
+  set macro_x(u_spec_ref) [snap_site [expr { $east_edge - [length u_spec_ref] }] floor]
   set second_gap [expr { $macro_x(u_spec_ref) - $macro_x(u_twiddle) - [length u_twiddle] }]
   set macro_x(u_cap_obs) [snap_site [expr { $core_lx + max($west_channel, $observation_channel) }]]
   set macro_x(u_spec_noise) [snap_site [expr { $keepout_lx - $keepout_gap - [length u_spec_noise] }] floor]
   set pin_slot_lx [expr { $macro_x(u_cap_obs) + [length u_cap_obs] }]
   set pin_slot_ux $macro_x(u_spec_noise)
   set macro_x(u_window) $west_x
-  set macro_x(u_spec_res) [snap_site [expr { $core_ux - [length u_spec_res] }] floor]
+  set macro_x(u_spec_res) [snap_site [expr { $east_edge - [length u_spec_res] }] floor]
   puts [format "Fit: first gap %.1f um, second gap %.1f of %.1f um, register slot %.1f of %.1f um" \
     $first_gap $second_gap [expr { $twiddle_gap_lane + $spec_ref_gap_lane }] \
     [expr { $pin_slot_ux - $pin_slot_lx }] $slot_need]
