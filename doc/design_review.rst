@@ -142,8 +142,8 @@ Floorplan g changes the plan's floorplan: the row macros turn their read faces t
    * - DR-12
      - One-row face rows also hold the spare groups that cover them, so SPEC_RES's, WINDOW's and SPEC_REF's inner rows filled to 91 to 96%. Legalization, allowed 600 um, pushed capture flops out: 120 of 448 dout pins were captured more than 60 um away (CAP_OBS dout0[29] at 358.8 um), and 27 dout pins were over their 27.6 fF limit.
      - high
-     - Read faces at the die edge get two rows (35% flop fill). Two rows at every face do not fit the west column at 45% utilization (short by 0.8 um at margin 1.0). Not fixed: the inner rows stay at one row.
-     - ``make check_capture`` (``scripts/check_floorplan.py --capture``), listed in signoff/pending as capture_at_face. It fails on the adopted placement (112 dout pins) and on the probe placement without held flops (27).
+     - Every face gets rows for 35% flop fill, two rows in all, and the east column stands two gcells from the die edge. The columns then fit at margin 0.93, the largest that fits.
+     - ``make check_capture`` (``scripts/check_floorplan.py --capture``): 2 of 448 dout pins over 60 um (76.3 um) at ``31fb3af``, against 112 with one row at the inner faces and 27 on the probe placement without held flops. Listed in signoff/pending as capture_at_face until it passes.
    * - DR-13
      - The clock-tree stage moves each port register to 10 um inside its pin edge, which in g lies in a routing channel, and legalization failed on 15 observation and 3 reference registers (DPL-0036).
      - high
@@ -152,13 +152,13 @@ Floorplan g changes the plan's floorplan: the row macros turn their read faces t
    * - DR-14
      - Placed utilization was 43.26% at CELL_AREA 425,000, under the floorplan check's 44%, and 45% needs about 411,000, where the west column did not fit.
      - medium
-     - The reference pins stand over the gap east of CAP_REF, the columns' middle macros step by rows, and CELL_AREA is 411,000 with margin 1.1.
-     - the floorplan check on the adopted placement: 44.74% (410,100 um2 over 916,641 um2)
+     - The reference pins stand over the gap east of CAP_REF, the columns' middle macros step by rows, and CELL_AREA is 411,000 (margin 1.1 then, 0.93 once every face had two rows).
+     - the floorplan check: 44.74% (410,100 um2 over 916,641 um2) at ``2405bb4`` and 44.78% at ``31fb3af``
    * - DR-15
      - The spare share is 3.38% of the placed cell area, over the requirements' 3%, because the coverage adds groups every 80 to 90 um along the face rows at the die edge.
      - medium
      - Not fixed yet. Groups along an edge row need a pitch of about 144 um, and one group can serve both faces of a column channel.
-     - listed in signoff/pending as spare_share
+     - ``make check_spares``: 3.31% and one row point 95.3 um from a group at ``31fb3af``; listed in signoff/pending as spare_share
    * - DR-16
      - Global routing at 0.1 on met1 and met2 lowers the overflow by counting more tracks over the rows too, while the channel widths are derived at 0.2. Of the 187 units left, 145 lie in the gcell rows at the faces.
      - low

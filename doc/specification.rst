@@ -924,10 +924,10 @@ Ring with face rows
 Candidate g keeps the ring and the pin edges of f and changes three things, each from what f's probe showed.
 
 * The read faces of the five row macros turn to the die edge and their write faces to the block or to a column channel: CAP_REF (MY), TWIDDLE (R0) and SPEC_REF (R0) in the north row, CAP_OBS (R180) and SPEC_NOISE (MX) in the south row. WINDOW (MY) and SPEC_RES (R0) keep their read faces up. A read face has 35 pins and a write face 72, so only 35 nets of each row macro now run round its end. In f those nets, from write faces at the edge, were most of the overflow over the macros.
-* The dout capture flops stand in rows along their faces (global placement holds them there and legalization only nudges them), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. A read face at the die edge gets rows for 35% fill, since its row is the only one within 80 um of its points and takes their spare groups too (one such row was 87% full and failed legalization). The other faces get rows for 70% fill. So every row macro has two rows at its read face and one at its write face, and WINDOW and SPEC_RES one at each face. A soft blockage over the rows keeps other cells out in global placement.
+* The dout capture flops stand in rows along their faces (global placement holds them there and legalization only nudges them), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. Every face gets rows for 35% flop fill, two rows in all, because a face row is the only row within 80 um of most of its points and takes their spare groups, the tree's leaves and repair buffers too. With one row at the inner faces (70% flop fill) those rows overfilled, and legalization moved 112 capture flops more than 60 um from their pins. A soft blockage over the rows keeps other cells out in global placement.
 * Every other gap is a routing channel, with a hard blockage and no rows. Its width is its pins over the tracks per um, times CHANNEL_MARGIN, and at least two gcells (13.8 um), so that a whole gcell lies in it wherever the grid falls. At full use (f) the router spilled the rest over the macros.
 
-The west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros) is the tightest part of the ring, so two more choices save its height. The 33 reference pins stand on the north edge over the gap east of CAP_REF, where they run straight down, instead of over CAP_REF, whose edge channel then carries the read face alone. The middle macro of each column steps by rows, its lower edge a halo above a row boundary, instead of by the 6.9 um macro grid, which lost up to 4.5 um. The margin is the largest at which the west column then fits: 1.1.
+The west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros) is the tightest part of the ring, so two more choices save its height. The 33 reference pins stand on the north edge over the gap east of CAP_REF, where they run straight down, instead of over CAP_REF, whose edge channel then carries the read face alone. The middle macro of each column steps by rows, its lower edge a halo above a row boundary, instead of by the 6.9 um macro grid, which lost up to 4.5 um. SPEC_RES and SPEC_REF stand two gcells from the east die edge, like every other channel, for their addr1 pins. The margin is the largest at which both columns then fit: 0.93. At the router's 0.1 adjustments that is still the full track count that the pins need.
 
 The widths were derived with the router's adjustments of 0.2 on met1 and met2 (3.75 and 2.77 tracks per um). Global routing runs with 0.1 on met1 and met2, because g's channels hold wires only: on g's first probe with face rows the overflow was 1,017 at 0.2 and 680 at 0.1, after 100 iterations. Keeping 0.2 over the rows by region adjustments wrapped the macros' zero capacity (GRT-0114) and was dropped.
 
@@ -936,7 +936,7 @@ CELL_AREA is 411,000 um² for g, because its placement holds fewer repair buffer
 Choice
 ------
 
-Each candidate was judged by the same probe, a global route with ideal clocks after detailed placement with spares and stitched chains (``make probe``, run record ``runs/floorplan_probe.rst``). The comb (b) overflowed by 26,907 at CELL_AREA 430,000, almost all of it over the macros, where the LEF leaves no capacity. Channels at every face (e) cut that to 4,911 but moved the sample pins to the south edge, and with the pins back on their edges (f) it was 6,553, on nets from write faces at the die edge. Candidate g brought it to 187 on the same netlist and is the flow's default (``FLOORPLAN_CANDIDATE = g``, ``CHANNEL_MARGIN = 1.05``, ``CELL_AREA = 425000``). What is left lies on met2 where the face rows meet their channels.
+Each candidate was judged by the same probe, a global route with ideal clocks after detailed placement with spares and stitched chains (``make probe``, run record ``runs/floorplan_probe.rst``). The comb (b) overflowed by 26,907 at CELL_AREA 430,000, almost all of it over the macros, where the LEF leaves no capacity. Channels at every face (e) cut that to 4,911 but moved the sample pins to the south edge, and with the pins back on their edges (f) it was 6,553, on nets from write faces at the die edge. Candidate g brought it to 187 on the same netlist, and in its final form to 9 on the current one, and it is the flow's default (``FLOORPLAN_CANDIDATE = g``, ``CHANNEL_MARGIN = 0.93``, ``CELL_AREA = 411000``). What was left at 187 lay on met2 where the face rows meet their channels.
 
 Keep-out and layers
 -------------------

@@ -221,5 +221,14 @@ A review of the adopted g (doc/design_review.rst, DR-12 to DR-16) found its face
      - 1,631
      - meant to carry the lane west of SPEC_REF down to SPEC_NOISE; the overflow moved over SPEC_RES and SPEC_NOISE, so it was dropped
 
+   * - every face at two rows, east faces two gcells off the die edge, margin 0.93; probe
+     - 9 (met2 7)
+     - utilization 44.78%; 2 of 448 dout pins over 60 um (76.3 um); placed setup +0.088 ns; ``runs/floorplan_probe_g3.png``
+   * - same, after the clock tree, before repair
+     - 183
+     - setup -2.87 ns and hold -0.15 ns at ss on the routed estimate
+
 About 600 of the 1,042 units lie where the channels on either side of SPEC_RES open into the block and over the west ends of SPEC_RES and SPEC_REF, the east column's junction with the lane that comes down west of SPEC_REF. The east column holds three 2 KB macros (1,249.6 um) in 1,362.7 um of core, with no height to spare at margin 1.1.
+
+The one-row face rows were the common cause of the overfilled rows, the pushed-out capture flops and the failed legalization after repair, and the overflow at the east column's junction came with them. Two rows at every face and the east column moved two gcells off the die edge, at the smaller margin of 0.93 that then fits, took the probe from 442 to 9 overflow units.
 

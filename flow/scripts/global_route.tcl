@@ -10,24 +10,23 @@ global_route -congestion_iterations 100 -allow_congestion -verbose \
 # repair on the routed estimate
 # Nets that detour round the macros are longer than placement estimated
 # them, so design rules and timing are repaired again on the global
-# route's parasitics, and the moved cells are rerouted incrementally.
+# route's parasitics, and the design is routed again. The router's
+# incremental mode after repair ran for over 18 minutes without an end
+# on this design, so the second route is a whole one.
 # The face rows of floorplan g fill up, so legalization may move the
 # repair buffers as far as in the placement stage.
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 estimate_parasitics -global_routing
 report_slack "global route, before repair"
 repair_design -verbose
-global_route -start_incremental
-detailed_placement -max_displacement {600 500}
-global_route -end_incremental -congestion_report_file $flow_build/reports/congestion_design.rpt
-
-estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 50 -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-file delete -force $flow_build/reports/congestion.rpt
-global_route -start_incremental
 detailed_placement -max_displacement {600 500}
-global_route -end_incremental -congestion_report_file $flow_build/reports/congestion.rpt
+report_slack "global route, after repair on its estimate"
+
+file delete -force $flow_build/reports/congestion.rpt
+global_route -congestion_iterations 100 -allow_congestion -verbose \
+  -congestion_report_file $flow_build/reports/congestion.rpt
 
 # Detailed routing starts only from a route without overflow, unless a
 # probe asks to keep a congested one. The router writes the report only
