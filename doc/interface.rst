@@ -387,5 +387,5 @@ Integration notes
 =================
 
 * reg_clk must be core_clk divided by 2 with its rising edges on rising edges of core_clk. reg_clk must reach its port within 0.25 ns either side of the core_clk rising edge that it coincides with at the core_clk port, at every corner. The block is signed off over that window. A divider flop of this kit (dfxtp_2, light load) has a clock-to-output delay of 0.63, 0.30 and 0.19 ns at the slow, typical and fast corners, so a divider balanced at the middle of that spread stays inside the window.
-* Inputs are timed against the budgets in the plan: observation 4.3 ns, reference 5.9 ns, TDD 5.4 ns, AXI 9.8 ns in and out, done_irq 4.9 ns, each counted from the mean clock arrival at the port registers, with a sky130_fd_sc_hd__buf_4 driver and a 20 fF load.
+* Inputs are timed against these budgets, which the specification's limits give: observation 4.3 ns, reference 5.9 ns, TDD 5.4 ns, AXI 9.8 ns in and out, done_irq 4.9 ns, each counted from the mean clock arrival at the port registers, with a sky130_fd_sc_hd__buf_4 driver and a 20 fF load.
 * Power is fed at the ends of the met5 straps on the west and east edges.

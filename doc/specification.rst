@@ -958,7 +958,7 @@ Power grid and IR drop
 
 The grid is met1 follow-pins, met4 straps and met5 straps, with met5 straps over the macros joined to their supply pins (vccd1, vssd1). The block is fed at the ends of its met5 straps on the west and east edges, where the chip grid meets it, and these points are the sources of the IR check.
 
-The static IR drop limit is 3% per rail (54 mV at 1.8 V), taking 8 mW for each SRAM (56 mW) and the logic's power from the workload. For about 130 mW in all, a rail carries about 72 mA. A met5 strap of length W fed at both ends, with its current drawn evenly along it, drops I R / 8 at its middle. With 3.2 um straps at a 60 um pitch per rail (about 23 straps a rail), each carries about 3 mA and has R = 0.0285 x 2,136 / 3.2 = 19 ohm, so its middle drops about 7 mV (0.4%). The rest of the budget is left for met4, the vias and the follow-pins.
+The static IR drop limit is 3% per rail (54 mV at 1.8 V), taking 8 mW for each SRAM (56 mW) and the logic's power from the workload. We size the grid for 200 mW, which at 1.8 V is 111 mA a rail. A met5 strap of length W fed at both ends, with its current drawn evenly along it, drops I R / 8 at its middle, so a grid of straps of width w at pitch p per net across a die W wide and H high drops about I Rs (p / w) (W / H) / 8. The grid lays 1.6 um met5 straps every 27.2 um for each net (p / w = 17), which with Rs = 0.0285 ohm/sq gives about 10 mV (0.6%), a fifth of the limit. The met4 straps (1.6 um every 27.14 um) and the met1 rails span only 27 um between met5 straps and add microvolts.
 
 Clock tree
 ==========
