@@ -4,7 +4,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 ![tufa_aclr, floorplan g after a global route with ideal clocks: cell density in grey, SRAMs in blue, routing channels and the keep-out hatched, overflowed global-route cells in red](runs/floorplan_probe_g3.png)
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, brought the global route of this netlist from 26,907 overflow (comb b) to 9 on the probe with ideal clocks and to 252 after the clock tree and repair on the routed estimate (setup -0.188 ns, hold -0.726 ns at ss). Detailed routing, timing with extracted parasitics and every layout and deck check are still open on this netlist. The last whole sign-off run is the first full pass on the previous netlist (`runs/first_pass.rst`). `signoff/pending` lists each miss with its figure.
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, brought the global route of this netlist from 26,907 overflow (comb b) to 9 on the probe with ideal clocks and to 252 after the clock tree and repair on the routed estimate (setup -0.188 ns, hold -0.726 ns at ss). A detailed-route trial on that global route, outside the flow, came down from 54,653 violations to 357 in 13 iterations before it was stopped (`runs/detail_route_trial.rst`). Detailed routing in the flow, timing with extracted parasitics and every layout and deck check are still open on this netlist. The last whole sign-off run is the first full pass on the previous netlist (`runs/first_pass.rst`). `signoff/pending` lists each miss with its figure.
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with th
 | Setup at ss_100C_1v60, placed, ideal clocks | no violation | +0.088 ns on floorplan g | `make probe` at `31fb3af`, `runs/floorplan_probe.rst` |
 | Setup and hold after the clock tree, placement parasitics | no violation | floorplan g: setup +0.104 ns at ss, hold +0.110 ns (ss) and +0.032 ns (ff) | `make clock_tree` at `2405bb4` (run gr_g_review); `runs/clock_tree.rst` for the tree's targets |
 | Global route | no overflow | 9 on the probe of floorplan g with ideal clocks (was 26,907 on comb b); 252 after the clock tree and repair, setup -0.188 ns and hold -0.726 ns (ss) on the routed estimate | `make probe`, `make global_route` at `31fb3af`, `runs/floorplan_probe.rst` |
-| Detailed route, timing with extracted parasitics, antennas, DRC, LVS | clean | not run on this netlist | (open) |
+| Detailed route, timing with extracted parasitics, antennas, DRC, LVS | clean | not run in the flow on this netlist; a trial outside it reached 357 router violations after 13 iterations and was stopped | `runs/detail_route_trial.rst` on the global route of `56fcf6e` (open) |
 | Register pairing, netlist against RTL | all registers paired | passes 6 of 6 on a placed netlist of the current RTL (scratch configuration); no final netlist | `signoff` rtl at `0ca7b89`, `runs/rtl_check.rst` |
 | Scan shift through every chain, timed | all chains at ss and ff | first-pass final netlist: chain 7 passes, chains 0 to 6 fail at both corners (298 flops at ff, 290 at ss, each a hold miss that sign-off's STA also finds); no final netlist of this design | `make scan_shift_timed` at `83c618f`, `runs/scan.rst` (missed) |
 | Control outputs known after reset, four-state | none unknown | stitched netlist with scan_out gated by test_mode: none unknown; no final netlist of this design | `make four_state` at `83c618f`, `runs/scan.rst` |
