@@ -27,7 +27,7 @@ The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with th
 | Scan shift through every chain, timed | all chains at ss and ff | first-pass final netlist: chain 7 passes, chains 0 to 6 fail at both corners (298 flops at ff, 290 at ss, each a hold miss that sign-off's STA also finds); no final netlist of this design | `make scan_shift_timed` at `83c618f`, `runs/scan.rst` (missed) |
 | Control outputs known after reset, four-state | none unknown | stitched netlist with scan_out gated by test_mode: none unknown; no final netlist of this design | `make four_state` at `83c618f`, `runs/scan.rst` |
 
-The size figures and the unit breakdown are in the specification's Size section. The synthesized count is within the requirements' estimate; the placed count is 4% above its top because scan replacement, repair buffers and 197 spare groups add about 5,000 cells.
+The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count of floorplan g (39,930 with scan, repair buffers and 128 spare groups) are within the requirements' estimate; the clock tree and its repair add about 1,200 cells.
 
 ## RTL freeze
 
