@@ -70,3 +70,4 @@ gr_g_eastlane,2026-12-25,global_route,-3.716,-119.396,-3.367,1631,,,,"with a sof
 probe_g_rows,2026-12-25,global_route,-1.434,-129.302,0.577,9,,410486,39930,"g with every face row at 35% flop fill (two rows), east faces two gcells from the die edge, margin 0.93; utilization 44.78%; 2 of 448 dout pins over 60 um (76.3 um)"
 gr_g_rows,2026-12-25,global_route,-0.188,-3.094,-0.726,252,,,41249,"floorplan g at 31fb3af after the clock tree: 183 overflow and -2.868 ns setup before repair; repair on the routed estimate gave -0.130 ns setup and +0.107 / +0.011 ns hold (ss / ff), and the whole second route 252 overflow (224 in the congestion report), setup -0.188 ns, hold -0.726 ns (ss) and -0.284 ns (ff); 711 s at 8 threads"
 dr_trial_g,2026-12-25,detail_route,,,,252,357,,41249,"detailed-route trial outside the flow on gr_g_rows' global route, 12 threads: 54,653 violations after iteration 0, 1,772 after 8, 357 after 13 (met1 shorts 171, met1 spacing 90), stopped at 2 h 23 min to land; runs/detail_route_trial.rst"
+ci_2bf1c1e,2026-12-25,detail_place,,,,,,410486,39930,".ci/run in a fresh clone with an empty HOME: 525 s, make ci passes on floorplan g (check_floorplan passed); coverage 98.71% / 98.17%, mutants 96.7% / 85.0%; also passed at ed77ce5 (600 s) and 2405bb4 (515 s)"
