@@ -71,3 +71,9 @@ probe_g_rows,2026-12-25,global_route,-1.434,-129.302,0.577,9,,410486,39930,"g wi
 gr_g_rows,2026-12-25,global_route,-0.188,-3.094,-0.726,252,,,41249,"floorplan g at 31fb3af after the clock tree: 183 overflow and -2.868 ns setup before repair; repair on the routed estimate gave -0.130 ns setup and +0.107 / +0.011 ns hold (ss / ff), and the whole second route 252 overflow (224 in the congestion report), setup -0.188 ns, hold -0.726 ns (ss) and -0.284 ns (ff); 711 s at 8 threads"
 dr_trial_g,2026-12-25,detail_route,,,,252,357,,41249,"detailed-route trial outside the flow on gr_g_rows' global route, 12 threads: 54,653 violations after iteration 0, 1,772 after 8, 357 after 13 (met1 shorts 171, met1 spacing 90), stopped at 2 h 23 min to land; runs/detail_route_trial.rst"
 ci_2bf1c1e,2026-12-25,detail_place,,,,,,410486,39930,".ci/run in a fresh clone with an empty HOME: 525 s, make ci passes on floorplan g (check_floorplan passed); coverage 98.71% / 98.17%, mutants 96.7% / 85.0%; also passed at ed77ce5 (600 s) and 2405bb4 (515 s)"
+eco_change2_bench,2026-12-25,rtl,,,,,,,,"make eco_change2_bench: design 14 of 14, bench 15 of 15 on the change-2 copy; runs/eco_change2.rst"
+eco_change2_faults,2026-12-25,rtl,,,,,,,,"make eco_change2_faults: the limits run fails on REDUCE_STATUS with rev A's RTL (bench 13 of 15) and with start_clears, write_zero_clears and not_sticky (14 of 15 each)"
+eco_change2_same_edge,2026-12-25,rtl,,,,,,,,"make eco_change2_same_edge: unit bench of u_core_interface, set and clear on every edge from -4 to +4 cycles; passes on the patch, fails on clear_wins"
+eco_revb_bench,2026-12-25,rtl,,,,,,,,"make eco_revb_bench: both changes on one copy, design 14 of 14, bench 16 of 16"
+eco_change2_trial,2026-12-25,clock_tree,,,,,,,,"eco/change2/layout.tcl with ECO_ROUTE=0 on a placed database with a clock tree (floorplan b): 4 flops and 43 gates from spares, 2 free flops on the status leaf; proof against the patched synthesis fails on 7 write-path registers"
+revb_xor_selftest,2026-12-25,gds,,,,,,,,"eco/xor_front_end.py on the first pass's GDS: against itself passes (23 s), against a copy with one nand2_1 moved fails on 8 of 10 layers (31 s), a missing file fails"
