@@ -167,9 +167,6 @@ eco_revb_bench: eco_revb_rtl
 ECO_INPUT ?= $(FLOW_BUILD)/final.odb
 ECO_CHANGE1_LAYOUT := $(ECO_BUILD)/change1_layout
 ECO_CHANGE1_SYNTH := $(ECO_BUILD)/change1_synth
-ECO_CHANGE1_WRONG := $(ECO_BUILD)/change1_layout_wrong_bit
-ECO_CHANGE1_PROOF := $(ECO_SIGNOFF_OUT)/change1_proof
-ECO_CHANGE1_VARS = -D synth=$(ECO_CHANGE1_SYNTH) -D start=$(ECO_INPUT)
 
 .PHONY: eco_change1_layout eco_change1_synth eco_change1_proof
 
@@ -195,31 +192,67 @@ eco_change1_synth: eco_change1_rtl
 		NUM_CORES=$(ECO_THREADS) synth > $(ECO_CHANGE1_SYNTH)/synth.log 2>&1
 	cp $(ECO_CHANGE1_SYNTH)/results/sky130hd/tufa_aclr/base/1_2_yosys.v $(ECO_CHANGE1_SYNTH)/1_synth.v
 
-# equiv proves the ECO's layout netlist against the patched RTL's synthesis,
+# equiv proves an ECO's layout netlist against the patched RTL's synthesis,
 # and frozen finds every cell of the input where it was. A copy of the
-# script with bit 8 in place of bit 9 must fail equiv.
+# script with one line made wrong must then fail equiv. Arguments: change,
+# layout folder, input database, sed expression, the wrong line.
+define eco_proof
+signoff run eco/$(1)/tufa_aclr_$(1)_layout.toml -D synth=$(ECO_BUILD)/$(1)_synth -D start=$(3) -D layout=$(2) \
+	--only equiv,frozen -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT)/$(notdir $(2))_proof | tee $(2)/proof.log
+rm -rf $(2)_wrong
+mkdir -p $(2)_wrong
+sed '$(4)' eco/$(1)/layout.tcl > $(2)_wrong/layout.tcl
+grep -qx '$(5)' $(2)_wrong/layout.tcl
+cd $(2)_wrong && ECO_INPUT=$(abspath $(3)) ECO_OUTPUT=. ECO_ROUTE=0 \
+openroad -no_init -exit -threads $(ECO_THREADS) layout.tcl > layout.log 2>&1
+! signoff run eco/$(1)/tufa_aclr_$(1)_layout.toml -D synth=$(ECO_BUILD)/$(1)_synth -D start=$(3) -D layout=$(2)_wrong \
+	--only equiv -j $(ECO_THREADS) --out $(ECO_SIGNOFF_OUT)/$(notdir $(2))_wrong_proof > $(2)_wrong/proof.log
+grep -E '^(PASS|FAIL) |^ *fail ' $(2)_wrong/proof.log
+grep -q '^FAIL  equiv' $(2)_wrong/proof.log
+endef
+
+# The wrong copy compares bit 8 in place of bit 9.
+ECO_CHANGE1_FAULT := s/^set low_bits {9 10 11}$$/set low_bits {8 10 11}/
+ECO_CHANGE1_FAULT_LINE := set low_bits {8 10 11}
+
 eco_change1_proof: eco_change1_synth $(ECO_CHANGE1_LAYOUT)/final.odb
-	signoff run eco/change1/tufa_aclr_change1_layout.toml $(ECO_CHANGE1_VARS) -D layout=$(ECO_CHANGE1_LAYOUT) \
-		--only equiv,frozen -j $(ECO_THREADS) --out $(ECO_CHANGE1_PROOF) | tee $(ECO_CHANGE1_LAYOUT)/proof.log
-	rm -rf $(ECO_CHANGE1_WRONG)
-	mkdir -p $(ECO_CHANGE1_WRONG)
-	sed 's/^set low_bits {9 10 11}$$/set low_bits {8 10 11}/' eco/change1/layout.tcl > $(ECO_CHANGE1_WRONG)/layout.tcl
-	grep -q '^set low_bits {8 10 11}$$' $(ECO_CHANGE1_WRONG)/layout.tcl
-	cd $(ECO_CHANGE1_WRONG) && ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=. ECO_ROUTE=0 \
-	openroad -no_init -exit -threads $(ECO_THREADS) layout.tcl > layout.log 2>&1
-	! signoff run eco/change1/tufa_aclr_change1_layout.toml $(ECO_CHANGE1_VARS) -D layout=$(ECO_CHANGE1_WRONG) \
-		--only equiv -j $(ECO_THREADS) --out $(ECO_CHANGE1_PROOF)_wrong_bit > $(ECO_CHANGE1_WRONG)/proof.log
-	grep -E '^(PASS|FAIL) ' $(ECO_CHANGE1_WRONG)/proof.log
-	grep -q '^FAIL  equiv' $(ECO_CHANGE1_WRONG)/proof.log
+	$(call eco_proof,change1,$(ECO_CHANGE1_LAYOUT),$(ECO_INPUT),$(ECO_CHANGE1_FAULT),$(ECO_CHANGE1_FAULT_LINE))
+
+# Until rev A is routed, the script runs without its routing steps on the
+# placed database with the clock tree, and the proof follows on that.
+ECO_TRIAL_INPUT ?= $(FLOW_BUILD)/8_clock_tree.odb
+ECO_CHANGE1_TRIAL := $(ECO_BUILD)/change1_trial
+
+.PHONY: eco_change1_trial eco_change1_trial_proof
+
+eco_change1_trial:
+	@test -f $(ECO_TRIAL_INPUT) || { echo "no trial input $(ECO_TRIAL_INPUT)"; exit 1; }
+	rm -rf $(ECO_CHANGE1_TRIAL)
+	mkdir -p $(ECO_CHANGE1_TRIAL)
+	cd $(ECO_CHANGE1_TRIAL) && SECONDS=0 && ECO_INPUT=$(abspath $(ECO_TRIAL_INPUT)) ECO_OUTPUT=. ECO_ROUTE=0 \
+	openroad -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/change1/layout.tcl 2>&1 | tee layout.log && \
+	echo "layout took $$SECONDS s" | tee -a layout.log
+
+eco_change1_trial_proof: eco_change1_synth eco_change1_trial
+	$(call eco_proof,change1,$(ECO_CHANGE1_TRIAL),$(ECO_TRIAL_INPUT),$(ECO_CHANGE1_FAULT),$(ECO_CHANGE1_FAULT_LINE))
 
 # ------------------------------------------------------------------------------
 # Change 2 on rev A's layout: spare cells, pins and metal only
 
 ECO_CHANGE2_LAYOUT := $(ECO_BUILD)/change2_layout
 ECO_CHANGE2_TRIAL := $(ECO_BUILD)/change2_trial
-ECO_TRIAL_INPUT ?= $(FLOW_BUILD)/8_clock_tree.odb
+ECO_CHANGE2_SYNTH := $(ECO_BUILD)/change2_synth
 
-.PHONY: eco_change2_layout eco_change2_trial
+.PHONY: eco_change2_layout eco_change2_trial eco_change2_synth eco_change2_proof eco_change2_trial_proof
+
+eco_change2_synth: eco_change2_rtl
+	rm -rf $(ECO_CHANGE2_SYNTH)
+	mkdir -p $(ECO_CHANGE2_SYNTH)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+		WORK_HOME=$(abspath $(ECO_CHANGE2_SYNTH)) PROJECT_ROOT=$(CURDIR) FARROW_ORDER=$(FARROW_ORDER) \
+		RTL_FILES="$(abspath $(patsubst rtl/%,$(ECO_CHANGE2)/rtl/%,$(wildcard rtl/*.sv)))" \
+		NUM_CORES=$(ECO_THREADS) synth > $(ECO_CHANGE2_SYNTH)/synth.log 2>&1
+	cp $(ECO_CHANGE2_SYNTH)/results/sky130hd/tufa_aclr/base/1_2_yosys.v $(ECO_CHANGE2_SYNTH)/1_synth.v
 
 # Reconnects spares and reroutes the touched nets, as change 1 does.
 eco_change2_layout: $(ECO_CHANGE2_LAYOUT)/final.odb
@@ -231,9 +264,8 @@ $(ECO_CHANGE2_LAYOUT)/final.odb: eco/change2/layout.tcl $(wildcard $(ECO_INPUT))
 	openroad -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/change2/layout.tcl 2>&1 | tee layout.log && \
 	echo "layout took $$SECONDS s" | tee -a layout.log
 
-# Until rev A is routed, the script runs without its routing steps on the
-# placed database with the clock tree. A second run on its own output must
-# stop, because the status leaf has no free spare flop left.
+# As for change 1. A second run on its own output must stop, because the
+# status leaf then has fewer than two free spare flops.
 eco_change2_trial:
 	@test -f $(ECO_TRIAL_INPUT) || { echo "no trial input $(ECO_TRIAL_INPUT)"; exit 1; }
 	rm -rf $(ECO_CHANGE2_TRIAL)
@@ -244,6 +276,16 @@ eco_change2_trial:
 	cd $(ECO_CHANGE2_TRIAL)/again && ! ECO_INPUT=../final.odb ECO_OUTPUT=. ECO_ROUTE=0 \
 	openroad -no_init -exit -threads $(ECO_THREADS) $(CURDIR)/eco/change2/layout.tcl > layout.log 2>&1
 	grep 'FLW-0101' $(ECO_CHANGE2_TRIAL)/again/layout.log
+
+# The wrong copy loads the clear from bit 3 of the write.
+ECO_CHANGE2_FAULT := s/^set clear_bit 4$$/set clear_bit 3/
+ECO_CHANGE2_FAULT_LINE := set clear_bit 3
+
+eco_change2_proof: eco_change2_synth $(ECO_CHANGE2_LAYOUT)/final.odb
+	$(call eco_proof,change2,$(ECO_CHANGE2_LAYOUT),$(ECO_INPUT),$(ECO_CHANGE2_FAULT),$(ECO_CHANGE2_FAULT_LINE))
+
+eco_change2_trial_proof: eco_change2_synth eco_change2_trial
+	$(call eco_proof,change2,$(ECO_CHANGE2_TRIAL),$(ECO_TRIAL_INPUT),$(ECO_CHANGE2_FAULT),$(ECO_CHANGE2_FAULT_LINE))
 
 # ------------------------------------------------------------------------------
 # Rev B's layout: change 1 and then change 2 on rev A's routed database

@@ -81,11 +81,27 @@ proc register { name } {
 }
 
 # clock source
-# Clock buffers are walked back to the cell that drives them. Both stages
-# must hang on align's gated clock, as the registers beside them do.
+# Clock buffers are walked back to the cell that drives them. The clock tree
+# clones align's gate, so a clone counts as align's gate when its enable
+# reaches the same net through buffers. Both stages must hang on align's
+# gated clock, as the registers beside them do.
 set align_gate [$block findInst u_align_clock_gate/u_cell]
 if { $align_gate eq "NULL" } {
   utl::error FLW 81 "no u_align_clock_gate/u_cell"
+}
+proc buffered_source { net } {
+  for { set depth 0 } { $net ne "NULL" && $depth < 64 } { incr depth } {
+    set source [driver $net]
+    if { $source eq "NULL" } {
+      return $net
+    }
+    set cell [$source getInst]
+    if { ![regexp {__(clk)?(buf|dlygate|dlymetal)} [[$cell getMaster] getName]] } {
+      return $net
+    }
+    set net [[$cell findITerm A] getNet]
+  }
+  return NULL
 }
 proc clock_source { inst } {
   set net [[$inst findITerm CLK] getNet]
@@ -102,8 +118,18 @@ proc clock_source { inst } {
   }
   return NULL
 }
+set align_enable [buffered_source [[$align_gate findITerm GATE] getNet]]
+set align_clock [buffered_source [[$align_gate findITerm CLK] getNet]]
+proc on_align_clock { inst } {
+  set gate [clock_source $inst]
+  if { $gate eq "NULL" || ![string match sky130_fd_sc_hd__sdlclkp_* [[$gate getMaster] getName]] } {
+    return 0
+  }
+  return [expr { [buffered_source [[$gate findITerm GATE] getNet]] eq $::align_enable &&
+    [buffered_source [[$gate findITerm CLK] getNet]] eq $::align_clock }]
+}
 set enable_register [register {u_align/product_update_enable[2]}]
-if { [clock_source $enable_register] ne $align_gate } {
+if { ![on_align_clock $enable_register] } {
   utl::error FLW 82 "product_update_enable\[2\] is not on align's gated clock"
 }
 
@@ -142,7 +168,7 @@ proc take_spare { kind point purpose {neighbours {}} } {
   }
   foreach inst $candidates {
     if { [lsearch -exact $::used $inst] >= 0 || ![free $inst] } continue
-    if { $kind eq "sdfxtp" && [clock_source $inst] ne $::align_gate } continue
+    if { $kind eq "sdfxtp" && ![on_align_clock $inst] } continue
     lassign [centre $inst] x y
     set distance [expr { hypot($x - $px, $y - $py) }]
     if { $distance < $best_distance } {

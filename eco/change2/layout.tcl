@@ -352,12 +352,14 @@ proc port_net { name } {
 }
 
 # state register
+# Each state's code is found by evaluating the next-state logic from the
+# state before it, so the script follows whatever coding synthesis kept.
 set state_bits {}
 for { set bit 0 } { [dict exists $registers "u_registers/state\[$bit\]"] } { incr bit } {
   lappend state_bits "u_registers/state\[$bit\]"
 }
-if { [llength $state_bits] < 5 } {
-  utl::error FLW 99 "u_registers/state has [llength $state_bits] bits, not a one-hot state"
+if { [llength $state_bits] != 3 } {
+  utl::error FLW 99 "u_registers/state has [llength $state_bits] bits, and the decode is built for 3"
 }
 set register_reset [named_net reg_reset_n]
 set register_core_reset [named_net reg_core_reset_n]
@@ -370,42 +372,40 @@ proc successor { from settings } {
     dict set ::values [$net getName] $level
   }
   for { set bit 0 } { $bit < [llength $::state_bits] } { incr bit } {
-    dict set ::values [[output [lindex $::state_bits $bit]] getName] [expr { $bit == $from }]
+    dict set ::values [[output [lindex $::state_bits $bit]] getName] [expr { ($from >> $bit) & 1 }]
   }
-  set found {}
+  set code 0
   for { set bit 0 } { $bit < [llength $::state_bits] } { incr bit } {
     if { [value [[[register [lindex $::state_bits $bit]] findITerm D] getNet]] } {
-      lappend found $bit
+      incr code [expr { 1 << $bit }]
     }
   }
-  return $found
+  return $code
 }
-proc one_state { found what } {
-  if { [llength $found] != 1 } {
-    utl::error FLW 100 "the state register's next state $what is {$found}, not one bit"
-  }
-  return $found
+set idle [successor 0 [list $register_reset 0]]
+set write_accept [successor $idle [list [port_net s_axil_awvalid] 1 [port_net s_axil_wvalid] 1]]
+set read_accept [successor $idle [list [port_net s_axil_arvalid] 1]]
+set write_response [successor $write_accept {}]
+if { [llength [lsort -unique [list $idle $write_accept $read_accept $write_response]]] != 4 } {
+  utl::error FLW 100 "states idle $idle, write_accept $write_accept, read_accept $read_accept and\
+    write_response $write_response are not four codes"
 }
-set idle [one_state [successor -1 [list $register_reset 0]] "in reset"]
-set write_accept [one_state [successor $idle [list [port_net s_axil_awvalid] 1 [port_net s_axil_wvalid] 1]] \
-  "after a write address and data"]
-set read_accept [one_state [successor $idle [list [port_net s_axil_arvalid] 1]] "after a read address"]
-set write_response [one_state [successor $write_accept {}] "after a write to address 0"]
 if { [successor $write_response [list [port_net s_axil_bready] 1]] != $idle } {
-  utl::error FLW 100 "state bit $write_response does not return to idle on bready"
+  utl::error FLW 100 "state $write_response does not return to idle on bready"
 }
 set command {}
 set waiting [output u_registers/command_wait]
-for { set bit 0 } { $bit < [llength $state_bits] } { incr bit } {
-  if { $bit in [list $idle $write_accept $read_accept $write_response] } continue
-  if { [successor $bit [list $waiting 1]] == $bit && [successor $bit [list $waiting 0]] == $write_response } {
-    lappend command $bit
+for { set code 0 } { $code < (1 << [llength $state_bits]) } { incr code } {
+  if { $code in [list $idle $write_accept $read_accept $write_response] } continue
+  if { [successor $code [list $waiting 1]] == $code && [successor $code [list $waiting 0]] == $write_response } {
+    lappend command $code
   }
 }
-one_state $command "of the command state"
+if { [llength $command] != 1 } {
+  utl::error FLW 100 "states {$command} behave as the command state, not exactly one"
+}
 foreach state {idle write_accept read_accept write_response command} {
-  set state_register($state) [lindex $state_bits [set $state]]
-  puts "state: $state is $state_register($state)"
+  puts [format "state: %-14s code %d" $state [set $state]]
 }
 
 # spare flops
@@ -414,7 +414,7 @@ foreach state {idle write_accept read_accept write_response command} {
 # on reg_clk.
 set level_point [midpoint [list [register {u_core_interface/reduce_status_level[0]}] \
   [register {u_core_interface/reduce_status_level[3]}]]]
-set command_point [midpoint [list [register $state_register(command)] [register u_registers/command_wait]]]
+set command_point [midpoint [concat [lmap name $state_bits { register $name }] [list [register u_registers/command_wait]]]]
 set seen_point [midpoint [list [register u_core_interface/reduce_status_valid] [register u_sequencer/results_load]]]
 set pending_point [midpoint [list [register u_reduce/clamp_strobe_lower] [register u_reduce/clamp_strobe_upper] \
   [register u_core_interface/start_command_pulse]]]
@@ -488,39 +488,83 @@ set level_next [nand2 $level_load_n $level_keep_n u_core_interface/status_level_
   "reduce_status_level\[4\] next state" [list $level_flop]]
 attach $level_flop D $level_next
 
-# REDUCE_STATUS address
-# Byte address 0x058 with both resets released, the condition under which
-# the write and read branches of the state machine reach REDUCE_STATUS.
+# state decode
+# Each state bit that must be high somewhere is inverted once and shared.
+# A mismatch net is high while the bit differs from the given code.
+proc mismatch { bit code } {
+  set name [lindex $::state_bits $bit]
+  if { !(($code >> $bit) & 1) } {
+    return [output $name]
+  }
+  if { ![info exists ::state_bit_n($bit)] } {
+    set ::state_bit_n($bit) [inv [output $name] u_registers/state_${bit}_n "$name inverted"]
+  }
+  return $::state_bit_n($bit)
+}
+set shared {}
+set accept_bits {}
+for { set bit 0 } { $bit < [llength $state_bits] } { incr bit } {
+  if { (($write_accept ^ $read_accept) >> $bit) & 1 } {
+    lappend accept_bits $bit
+  } else {
+    lappend shared $bit
+  }
+}
+if { [llength $shared] != 1 } {
+  utl::error FLW 99 "write_accept and read_accept share state bits {$shared}, the decode needs exactly one"
+}
+
+# REDUCE_STATUS access
+# Byte address 0x058 with both resets released, in either accept state,
+# the condition under which the write and read branches of the state
+# machine reach REDUCE_STATUS. The register groups hold one NAND3 and one
+# NOR3 each, so the zero bits are taken in pairs by NOR2 gates.
 for { set bit 0 } { $bit < 14 } { incr bit } {
   set address($bit) [output "u_registers/address\[$bit\]"]
 }
-set low_a [nor3 $address(0) $address(1) $address(2) u_registers/status_address_low_a "address bits 2:0 low"]
-set low_b [nor3 $address(5) $address(7) $address(8) u_registers/status_address_low_b "address bits 5, 7, 8 low"]
-set low_c [nor3 $address(9) $address(10) $address(11) u_registers/status_address_low_c "address bits 11:9 low"]
-set low_d [nor2 $address(12) $address(13) u_registers/status_address_low_d "address bits 13:12 low"]
-set match_a_n [nand3 $low_a $low_b $low_c u_registers/status_address_a_n "low address bits"]
-set match_b_n [nand3 $low_d $address(3) $address(4) u_registers/status_address_b_n "address bits 13:12 low, 4:3 high"]
-set match_c_n [nand3 $address(6) $register_reset $register_core_reset u_registers/status_address_c_n \
-  "address bit 6 high, resets released"]
-set status_access [nor3 $match_a_n $match_b_n $match_c_n u_registers/status_access "REDUCE_STATUS addressed"]
+set low_01 [nor2 $address(0) $address(1) u_registers/status_address_low_01 "address bits 1:0 low"]
+set low_25 [nor2 $address(2) $address(5) u_registers/status_address_low_25 "address bits 2 and 5 low"]
+set low_78 [nor2 $address(7) $address(8) u_registers/status_address_low_78 "address bits 8:7 low"]
+set low_910 [nor2 $address(9) $address(10) u_registers/status_address_low_910 "address bits 10:9 low"]
+set low_1112 [nor2 $address(11) $address(12) u_registers/status_address_low_1112 "address bits 12:11 low"]
+set low_13 [nor2 $address(13) [mismatch $shared $write_accept] u_registers/status_address_low_13 \
+  "address bit 13 low, shared state bit as in the accept states"]
+set match_a_n [nand3 $low_01 $low_25 $low_78 u_registers/status_address_a_n "address bits 8:7, 5, 2:0 low"]
+set match_b_n [nand3 $low_910 $low_1112 $low_13 u_registers/status_address_b_n "address bits 13:9 low"]
+set match_c_n [nand3 $address(3) $address(4) $address(6) u_registers/status_address_c_n "address bits 6, 4:3 high"]
+set resets_n [nand2 $register_reset $register_core_reset u_registers/status_resets_n "either reset asserted" \
+  [lmap name $state_bits { register $name }]]
+set match_ab [nor2 $match_a_n $match_b_n u_registers/status_address_ab "address bits 13:7, 5, 2:0 low"]
+set match_c [nor2 $match_c_n $resets_n u_registers/status_address_c "address bits 6, 4:3 high, resets released"]
+set status_access_n [nand2 $match_ab $match_c u_registers/status_access_n \
+  "REDUCE_STATUS not addressed in an accept state"]
 
 # write to REDUCE_STATUS
 # It now goes to COMMAND with command_wait set, as an EVENTS write does,
-# and the response registers hold until COMMAND sets them.
-set status_write_n [nand2 $status_access [output $state_register(write_accept)] u_registers/status_write_n \
-  "REDUCE_STATUS write accepted, inverted"]
-set status_write [inv $status_write_n u_registers/status_write "REDUCE_STATUS write accepted"]
-foreach { name label } [list $state_register(command) command_state u_registers/command_wait command_wait] {
+# and the response registers hold until COMMAND sets them. Each state bit
+# on which COMMAND and WRITE_RESPONSE differ is forced toward COMMAND.
+set status_write [nor3 $status_access_n {*}[lmap bit $accept_bits { mismatch $bit $write_accept }] \
+  u_registers/status_write "REDUCE_STATUS write accepted"]
+set status_write_n [inv $status_write u_registers/status_write_n "REDUCE_STATUS write accepted, inverted"]
+for { set bit 0 } { $bit < [llength $state_bits] } { incr bit } {
+  set name [lindex $state_bits $bit]
+  set to_command [expr { ($command >> $bit) & 1 }]
+  if { $to_command == (($write_response >> $bit) & 1) } continue
   set old [next_state $name]
-  set old_n [inv $old u_registers/${label}_old_n "$name old next state inverted"]
-  load_next $name [nand2 $old_n $status_write_n u_registers/${label}_next "$name set on a REDUCE_STATUS write" \
-    [list [register $name]]]
+  if { $to_command } {
+    set old_n [inv $old u_registers/state_${bit}_old_n "$name old next state inverted"]
+    load_next $name [nand2 $old_n $status_write_n u_registers/state_${bit}_next "$name set on a REDUCE_STATUS write" \
+      [list [register $name]]]
+  } else {
+    set kept_n [nand2 $old $status_write_n u_registers/state_${bit}_next_n \
+      "$name cleared on a REDUCE_STATUS write"]
+    load_next $name [inv $kept_n u_registers/state_${bit}_next "$name next state" [list [register $name]]]
+  }
 }
-set old [next_state $state_register(write_response)]
-set response_kept_n [nand2 $old $status_write_n u_registers/write_response_next_n \
-  "$state_register(write_response) cleared on a REDUCE_STATUS write"]
-load_next $state_register(write_response) [inv $response_kept_n u_registers/write_response_next \
-  "$state_register(write_response) next state" [list [register $state_register(write_response)]]]
+set old [next_state u_registers/command_wait]
+set old_n [inv $old u_registers/command_wait_old_n "u_registers/command_wait old next state inverted"]
+load_next u_registers/command_wait [nand2 $old_n $status_write_n u_registers/command_wait_next \
+  "u_registers/command_wait set on a REDUCE_STATUS write" [list [register u_registers/command_wait]]]
 foreach { name label } {u_registers/s_axil_bvalid bvalid {u_registers/s_axil_bresp[0]} bresp_0 \
     {u_registers/s_axil_bresp[1]} bresp_1} {
   load_next $name [mux2 [next_state $name] [output $name] $status_write u_registers/${label}_next \
@@ -530,11 +574,13 @@ foreach { name label } {u_registers/s_axil_bvalid bvalid {u_registers/s_axil_bre
 # reduce_status_clear
 # Loaded with bit 4 of the write when byte 0 is strobed, cleared in
 # COMMAND and by the register reset, held otherwise.
-set clear_load_n [nand3 $status_write [output {u_registers/write_strobe[0]}] [output {u_registers/write_data[4]}] \
-  u_registers/status_clear_load_n "reduce_status_clear loads write_data\[4\]"]
+set clear_bit 4
+set clear_load_n [nand3 $status_write [output {u_registers/write_strobe[0]}] \
+  [output "u_registers/write_data\[$clear_bit\]"] u_registers/status_clear_load_n \
+  "reduce_status_clear loads write_data\[$clear_bit\]"]
 set clear_held_n [nand2 $clear $register_reset u_registers/status_clear_held_n "reduce_status_clear out of reset"]
-set clear_keep [nor3 $status_write $clear_held_n [output $state_register(command)] u_registers/status_clear_keep \
-  "reduce_status_clear kept"]
+set in_command [nor3 {*}[lmap bit {0 1 2} { mismatch $bit $command }] u_registers/in_command "state is command"]
+set clear_keep [nor3 $status_write $clear_held_n $in_command u_registers/status_clear_keep "reduce_status_clear kept"]
 set clear_keep_n [inv $clear_keep u_registers/status_clear_keep_n "reduce_status_clear kept, inverted"]
 set clear_next [nand2 $clear_load_n $clear_keep_n u_registers/status_clear_next "reduce_status_clear next state" \
   [list $clear_flop]]
@@ -542,8 +588,9 @@ attach $clear_flop D $clear_next
 
 # read data bit 4
 set old [next_state {u_registers/s_axil_rdata[4]}]
-set status_read_n [nand3 $status_access [output $state_register(read_accept)] $level u_registers/status_read_n \
-  "REDUCE_STATUS read with bit 4 set"]
+set status_read [nor3 $status_access_n {*}[lmap bit $accept_bits { mismatch $bit $read_accept }] \
+  u_registers/status_read "REDUCE_STATUS read accepted"]
+set status_read_n [nand2 $status_read $level u_registers/status_read_n "REDUCE_STATUS read with bit 4 set"]
 set old_n [inv $old u_registers/rdata_4_old_n "s_axil_rdata\[4\] old next state inverted"]
 load_next {u_registers/s_axil_rdata[4]} [nand2 $old_n $status_read_n u_registers/rdata_4_next \
   "s_axil_rdata\[4\] next state" [list [register {u_registers/s_axil_rdata[4]}]]]
