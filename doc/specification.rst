@@ -1168,7 +1168,7 @@ Stepping B
 Rev A ships without the two changes below, and rev B applies them as metal-only scripts on rev A's routed database, using spare cells only.
 
 1. The gain and delay accumulators hold on any sample whose observation I or Q lies within 1/64 of full scale, which for the 16-bit sample at the subtraction stage means the top or bottom 512 codes (x >= 32256 or x <= -32257, so bits 14 to 9 all differ from the sign bit). The compare reads the named observation sample registers (``subtract_obs_i``, ``subtract_obs_q``), which hold the same sample as ``subtract_update_enable`` in the same cycle. Its result passes two spare flops and then lines up with ``product_update_enable[1]``, so it gates the enable into ``product_update_enable[2]``. That costs about 25 gates and 2 flops.
-2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero (``clamp_strobe_lower``, ``clamp_strobe_upper``). It costs three spare flops on the free core_clk and one on reg_clk, and 43 spare gates, most of them for the write path, because a write to REDUCE_STATUS now goes to the core as a command (see change 2 below).
+2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero (``clamp_strobe_lower``, ``clamp_strobe_upper``). It costs three spare flops on the free core_clk and one on reg_clk, and 52 spare gates, most of them for the write path, because a write to REDUCE_STATUS now goes to the core as a command (see change 2 below).
 
 Each change has an RTL patch in eco/, a proof against the patched RTL, its own sign-off configuration with a [frozen] table, and an empty XOR of the front-end layers against rev A.
 
@@ -1200,7 +1200,7 @@ Rev A already registers each clamp in reduce as ``clamp_strobe_lower`` and ``cla
 
 START and the clear reach ``clamp_pending`` and the sticky bit while every unit gate is closed, so neither may take a flop behind a gate.
 
-The front end of the change was run as below. The layout script (``eco/change2/layout.tcl``) has run only without routing, on a database with a clock tree, where it found the two flops on the status leaf and the gates it needs. The proof against the patched RTL, the [frozen] check and the XOR on rev A's and rev B's GDS have not run, since there is no routed rev A database of this netlist.
+The front end of the change was run as below. The layout script (``eco/change2/layout.tcl``) has run only without routing, on floorplan g's placed database with the clock tree, where it found the two flops on the status leaf and the gates it needs. On that output the proof against the patched RTL and the [frozen] check pass (``make eco_change2_trial_proof``). The routed ECO and the XOR on rev A's and rev B's GDS have not run, since there is no routed rev A database of this netlist.
 
 .. list-table::
    :header-rows: 1

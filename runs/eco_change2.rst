@@ -25,8 +25,8 @@ The bench has room for twelve runs and change 1 takes the twelfth, so the change
    * - ``make eco_revb_bench``
      - both changes on one copy: design 14 of 14, bench 16 of 16
 
-The change needs four flops, not one. The clamp strobes come from behind reduce's clock gate and end long before the results, so ``clamp_pending`` holds them on the free core clock, ``reduce_status_clamp_seen`` is the sticky bit, ``reduce_status_level[4]`` (tied low in rev A) carries it to the read data, and ``reduce_status_clear`` on reg_clk carries the clear. A write to REDUCE_STATUS now goes to the core as a command, which takes 43 spare gates.
+The change needs four flops, not one. The clamp strobes come from behind reduce's clock gate and end long before the results, so ``clamp_pending`` holds them on the free core clock, ``reduce_status_clamp_seen`` is the sticky bit, ``reduce_status_level[4]`` (tied low in rev A) carries it to the read data, and ``reduce_status_clear`` on reg_clk carries the clear. A write to REDUCE_STATUS now goes to the core as a command. On floorplan g the change takes 52 spare gates.
 
-The layout script ran only without routing (``ECO_ROUTE=0``), on a placed database of floorplan b with a clock tree, where it found exactly two free flops on the status leaf and built the patch in 3 s; run again on its own output it stops with FLW-0101, as it should. Its proof against the patched RTL's synthesis fails on seven registers of the write path (state[5], state[6], command_wait, s_axil_bvalid, s_axil_bresp, s_axil_rdata[4]), because synthesis keeps two address-decode registers that the script reads around. The [frozen] check, the routed ECO and rev B's sign-off have not run.
+The layout script first ran only without routing (``ECO_ROUTE=0``), on a placed database of floorplan b with a clock tree, where it found exactly two free flops on the status leaf and built the patch in 3 s. Its proof against the patched RTL's synthesis failed on seven registers of the write path (state[5], state[6], command_wait, s_axil_bvalid, s_axil_bresp, s_axil_rdata[4]). On floorplan g's netlist the state is binary, and the script now decodes it and the address exactly. Both proofs pass there (``runs/eco_trial_g.rst``). The routed ECO and rev B's sign-off have not run.
 
 The front-end XOR (``eco/xor_front_end.py``) compares nwell, dnwell, diff, tap, poly, licon1, npc, nsdm, psdm and hvtp of the flat top cells, one layer per worker on three. On the first pass's 200 MB GDS it passes against itself in 23 s and fails against a copy with one nand2_1 moved three sites (8 of 10 layers differ) in 31 s; ``make revb_xor_selftest`` runs both and a missing file.

@@ -77,3 +77,5 @@ eco_change2_same_edge,2026-12-25,rtl,,,,,,,,"make eco_change2_same_edge: unit be
 eco_revb_bench,2026-12-25,rtl,,,,,,,,"make eco_revb_bench: both changes on one copy, design 14 of 14, bench 16 of 16"
 eco_change2_trial,2026-12-25,clock_tree,,,,,,,,"eco/change2/layout.tcl with ECO_ROUTE=0 on a placed database with a clock tree (floorplan b): 4 flops and 43 gates from spares, 2 free flops on the status leaf; proof against the patched synthesis fails on 7 write-path registers"
 revb_xor_selftest,2026-12-25,gds,,,,,,,,"eco/xor_front_end.py on the first pass's GDS: against itself passes (23 s), against a copy with one nand2_1 moved fails on 8 of 10 layers (31 s), a missing file fails"
+eco_change1_trial_g,2026-12-25,clock_tree,,,,,,,,"make eco_change1_trial_proof on floorplan g's placed database with the clock tree, ECO_ROUTE=0: 25 spares (farthest 176.6 um from its register), equiv 6 of 6 and frozen 6 of 6 against the patched synthesis; the bit-8 copy fails equiv on product_update_enable[2]; runs/eco_trial_g.rst"
+eco_change2_trial_g,2026-12-25,clock_tree,,,,,,,,"make eco_change2_trial_proof on the same database: 4 flops and 52 gates from spares (farthest 127.9 um), 3 free flops on the status leaf, equiv 6 of 6 and frozen 6 of 6; a second run stops with FLW-0101; the clear-bit-3 copy fails equiv; runs/eco_trial_g.rst"
