@@ -22,12 +22,17 @@ CHANNEL_MARGIN ?= 0.93
 RTL_FILES ?=
 
 # Detailed routing runs to the router's own end (64 passes, or sooner when
-# no violation is left), and antenna repair follows in up to three rounds.
-# Probes that judge a floorplan stop at global route, where a congested
-# result is kept only when GLOBAL_ROUTE_ALLOW_CONGESTION is 1.
+# no violation is left). Timing repair on extracted parasitics and up to
+# three rounds of antenna repair follow in the same session.
+# Floorplan g's global route keeps about 250 overflow units after the clock
+# tree and repair, one or two a gcell where channels open into the block.
+# The router's trial on that route went from 54,653 violations to 357 in 13
+# passes (runs/detail_route_trial.rst), so the route is kept with its
+# overflow, and antenna diodes go in after detailed routing only. Set
+# GLOBAL_ROUTE_ALLOW_CONGESTION to 0 to stop on overflow.
 DETAIL_ROUTE_ITERATIONS ?= 64
 ANTENNA_ROUNDS ?= 3
-GLOBAL_ROUTE_ALLOW_CONGESTION ?= 0
+GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 
 # Global placement, chosen by the floorplan probes
 GLOBAL_PLACE_DENSITY ?= 0.65

@@ -4,7 +4,7 @@
 
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
-		$(call content_stamp,detail_route,flow/scripts/detail_route.tcl flow/scripts/route_layers.tcl)
+		$(call content_stamp,detail_route,flow/scripts/detail_route.tcl flow/scripts/route_eco.tcl flow/scripts/route_layers.tcl)
 	$(call openroad_stage,detail_route)
 
 # final.def, final.v and final.sdc come from the same session.

@@ -157,10 +157,17 @@ foreach name $clock_names {
     utl::error FLW 25 "clock $name is still ideal after the SDC with the tree built"
   }
 }
-source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
-estimate_parasitics -placement
+# A routed database is read with its extracted parasitics.
+if {[info exists ::env(CLOCK_SPEF)] && $::env(CLOCK_SPEF) ne ""} {
+  read_spef $::env(CLOCK_SPEF)
+  set parasitics "extracted parasitics ([file tail $::env(CLOCK_SPEF)])"
+} else {
+  source $::env(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "placement parasitics"
+}
 
-say "clock report: $database, corner $corner, late arrivals of the rising edge in ps, placement parasitics"
+say "clock report: $database, corner $corner, late arrivals of the rising edge in ps, $parasitics"
 
 # late rising-edge arrival at every sink
 set arrival {}

@@ -1,4 +1,4 @@
-# Decaps, detailed route and antenna repair
+# Decaps, detailed route, and timing and antenna repair
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 open_stage 9_global_route.odb
@@ -54,26 +54,11 @@ set route_arguments [list \
   -droute_end_iter $route_iterations \
   -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_arguments
-save_stage 10_detail_route_before_antennas.odb
-
-# antennas
-# Each repair round places diodes on the routed nets and routes again. It
-# places diodes only, since a jumper now would reroute finished wiring.
-set antenna_rounds 3
-if { [info exists ::env(ANTENNA_ROUNDS)] } {
-  set antenna_rounds $::env(ANTENNA_ROUNDS)
-}
-set round 0
-while { [check_antennas] > 0 && $round < $antenna_rounds } {
-  incr round
-  puts "antenna repair round $round"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -diode_only
-  global_connect
-  detailed_route {*}$route_arguments
-}
-set antenna_nets [check_antennas -report_file $flow_build/reports/route_antennas.rpt]
+save_stage 10_detail_route_before_eco.odb
+source $::env(FLOW_ROOT)/flow/scripts/route_eco.tcl
 
 # results
+set antenna_nets [check_antennas -report_file $flow_build/reports/route_antennas.rpt]
 set violations [detailed_route_num_drvs]
 set unrouted 0
 foreach net [$block getNets] {
@@ -83,8 +68,7 @@ foreach net [$block getNets] {
     incr unrouted
   }
 }
-puts "detailed route: $violations violations, $antenna_nets antenna nets,\
-  $unrouted unrouted nets, $round antenna rounds"
+puts "detailed route: $violations violations, $antenna_nets antenna nets, $unrouted unrouted nets"
 report_design_area
 
 # A database with open nets is kept under another name for debugging.

@@ -1,0 +1,135 @@
+# Timing and antenna repair on the routed database
+# The detail_route stage sources this in its own session, because the
+# router reads a saved routed database back with some wires joined across
+# a turn (DRT-1010). Run alone, it opens ROUTE_ECO_INPUT and writes
+# ROUTE_ECO_OUTPUT.
+set route_eco_alone [expr {![info exists route_arguments]}]
+if { $route_eco_alone } {
+  set ::clock_tree_built 1
+  source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+  open_stage $::env(ROUTE_ECO_INPUT)
+  source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
+}
+set block [ord::get_db_block]
+
+# parasitics
+# Each corner takes the kit's extraction rules for its side, as sign-off
+# does, so the repair sees the routed wires and not an estimate.
+set rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+proc extract_corners { } {
+  foreach {corner rules} {slow max fast min} {
+    define_process_corner -ext_model_index 0 $corner
+    extract_parasitics -ext_model_file $::rule_dir/rules.openrcx.sky130A.$rules.calibre
+    write_spef $::flow_build/reports/route_eco_$corner.spef
+  }
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::flow_build/reports/route_eco_$corner.spef
+  }
+}
+extract_corners
+report_slack "routed, before repair"
+report_checks -corner slow -path_delay min -group_path_count 5 -format end
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+
+# repair
+# Only nets that the repair touches are routed again. In the routing
+# session the router follows the netlist's changes itself. A router that
+# reads the database afresh would keep the old wires of a net that the
+# resizer split, so there a net whose pins changed or moved loses its
+# wiring first.
+proc net_pins { } {
+  set pins {}
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] } continue
+    set here {}
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend here [$iterm getName]@$x,$y
+    }
+    dict set pins [$net getName] [lsort $here]
+  }
+  return $pins
+}
+set pins_before [net_pins]
+set cells_before [llength [$block getInsts]]
+
+global_route -start_incremental
+repair_design -verbose
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 0.02 -verbose
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement -max_displacement {600 500}
+check_placement -verbose
+
+set touched 0
+dict for {name pins} [net_pins] {
+  if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins } continue
+  set wire [[$block findNet $name] getWire]
+  if { $route_eco_alone && $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+  incr touched
+}
+global_route -end_incremental -allow_congestion
+puts "route eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets to route again"
+
+# The router can refuse the kept wiring of a few untouched nets, with a
+# diagonal step (DRT-1010) or a pin it cannot reach (DRT-1231). Those nets
+# lose their wiring too and the route starts again.
+set route_arguments [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+  -output_drc $flow_build/reports/route_eco_drc.rpt -verbose 1]
+proc route_again { } {
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$::route_arguments} message]
+    set log [utl::teeStringEnd]
+    if { !$failed } {
+      return
+    }
+    set refused {}
+    foreach line [split $log "\n"] {
+      if { [regexp {DRT-(1010|1231)\].* on net (\S+)} $line -> code name] } {
+        dict set refused $name 1
+      }
+    }
+    if { ![dict size $refused] } {
+      utl::error FLW 80 "detailed route stopped: $message"
+    }
+    foreach name [dict keys $refused] {
+      set net [$::block findNet $name]
+      if { $net eq "NULL" } {
+        utl::error FLW 81 "the router refused net $name, which the database does not have"
+      }
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "route eco: attempt $attempt stopped on $message, [dict size $refused] nets lose their wiring"
+  }
+  utl::error FLW 82 "detailed route still stops after ten attempts"
+}
+route_again
+
+# antennas
+# Each repair round places diodes on the routed nets and routes again. It
+# places diodes only, since a jumper now would reroute finished wiring.
+set round 0
+while { [check_antennas] > 0 && $round < $::env(ANTENNA_ROUNDS) } {
+  incr round
+  puts "antenna repair round $round"
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -diode_only
+  global_connect
+  route_again
+}
+
+# results
+extract_corners
+report_slack "routed, after repair"
+report_checks -corner slow -path_delay min -group_path_count 5 -format end
+report_checks -corner fast -path_delay min -group_path_count 5 -format end
+report_checks -corner slow -path_delay max -group_path_count 5 -format end
+if { $route_eco_alone } {
+  puts "route eco: [detailed_route_num_drvs] violations, [check_antennas] antenna nets"
+  save_stage $::env(ROUTE_ECO_OUTPUT)
+}
