@@ -21,17 +21,20 @@ FLOORPLAN_CANDIDATE ?= g
 CHANNEL_MARGIN ?= 0.93
 RTL_FILES ?=
 
-# Detailed routing runs to the router's own end (64 passes, or sooner when
-# no violation is left). Timing repair on extracted parasitics and up to
-# three rounds of antenna repair follow in the same session.
+# Detailed routing stops after pass 16, where floorplan g's route levels
+# off at about 220 violations (runs/detail_route.rst), or sooner when none
+# is left. Timing repair on extracted parasitics and a round of antenna
+# repair follow in the same session, each routing again for up to six
+# passes.
 # Floorplan g's global route keeps about 250 overflow units after the clock
 # tree and repair, one or two a gcell where channels open into the block.
 # The router's trial on that route went from 54,653 violations to 357 in 13
 # passes (runs/detail_route_trial.rst), so the route is kept with its
 # overflow, and antenna diodes go in after detailed routing only. Set
 # GLOBAL_ROUTE_ALLOW_CONGESTION to 0 to stop on overflow.
-DETAIL_ROUTE_ITERATIONS ?= 64
-ANTENNA_ROUNDS ?= 3
+DETAIL_ROUTE_ITERATIONS ?= 16
+REPAIR_ROUTE_ITERATIONS ?= 6
+ANTENNA_ROUNDS ?= 1
 GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 
 # Global placement, chosen by the floorplan probes
@@ -43,6 +46,7 @@ $(shell mkdir -p $(FLOW_BUILD) && echo "$(GLOBAL_PLACE_DENSITY) $(GLOBAL_PLACE_R
 	cmp -s - $(PLACE_INPUTS) || echo "$(GLOBAL_PLACE_DENSITY) $(GLOBAL_PLACE_ROUTABILITY) $(GLOBAL_PLACE_TIMING)" > $(PLACE_INPUTS))
 
 export FLOW_BUILD FUNC_SDC CELL_AREA FLOORPLAN_CANDIDATE CHANNEL_MARGIN FLOW_THREADS DETAIL_ROUTE_ITERATIONS ANTENNA_ROUNDS \
+	REPAIR_ROUTE_ITERATIONS \
 	GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_PLACE_DENSITY GLOBAL_PLACE_ROUTABILITY GLOBAL_PLACE_TIMING
 export FLOW_ROOT := $(CURDIR)
 export MACRO_VIEWS := $(FLOW_BUILD)/macros

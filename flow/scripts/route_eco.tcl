@@ -76,7 +76,7 @@ puts "route eco: [expr {[llength [$block getInsts]] - $cells_before}] cells adde
 # The router can refuse the kept wiring of a few untouched nets, with a
 # diagonal step (DRT-1010) or a pin it cannot reach (DRT-1231). Those nets
 # lose their wiring too and the route starts again.
-set route_arguments [list -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS) \
+set route_arguments [list -droute_end_iter $::env(REPAIR_ROUTE_ITERATIONS) \
   -output_drc $flow_build/reports/route_eco_drc.rpt -verbose 1]
 proc route_again { } {
   for {set attempt 1} {$attempt <= 10} {incr attempt} {
