@@ -23,9 +23,9 @@ RTL_FILES ?=
 
 # Detailed routing stops after pass 16, where floorplan g's route levels
 # off at about 220 violations (runs/detail_route.rst), or sooner when none
-# is left. Timing repair on extracted parasitics and a round of antenna
-# repair follow in the same session, each routing again for up to six
-# passes.
+# is left. The route_eco stage (timing repair on extracted parasitics and
+# antenna rounds, each routing again for up to six passes) is not yet on
+# the way to final.odb.
 # Floorplan g's global route keeps about 250 overflow units after the clock
 # tree and repair, one or two a gcell where channels open into the block.
 # The router's trial on that route went from 54,653 violations to 357 in 13

@@ -1,11 +1,24 @@
 # Detailed route, fill, GDS and the hand-off views
 
-.PHONY: detail_route finish gds views check_route
+.PHONY: detail_route route_eco finish gds views check_route
 
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
-		$(call content_stamp,detail_route,flow/scripts/detail_route.tcl flow/scripts/route_eco.tcl flow/scripts/route_layers.tcl)
+		$(call content_stamp,detail_route,flow/scripts/detail_route.tcl flow/scripts/route_layers.tcl)
 	$(call openroad_stage,detail_route)
+
+# Timing and antenna repair on the routed database, in a session of its
+# own so that the router keeps every untouched net's wiring. Not yet on the
+# way to final.odb: the router refuses some of the wiring it wrote itself
+# when it reads it back (DRT-1010, runs/detail_route.rst).
+route_eco: $(FLOW_BUILD)/10b_route_eco.odb
+$(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
+		$(call content_stamp,route_eco,flow/scripts/route_eco.tcl flow/scripts/route_layers.tcl)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	cd $(FLOW_BUILD) && SECONDS=0 && FUNC_SDC=$(FLOW_SDC) ROUTE_ECO_INPUT=10_detail_route.odb \
+	ROUTE_ECO_OUTPUT=10b_route_eco.odb openroad -no_init -exit -threads $(FLOW_THREADS) \
+	$(FLOW_SCRIPTS)/route_eco.tcl 2>&1 | tee logs/route_eco.log && \
+	echo "stage route_eco took $$SECONDS s" | tee -a logs/route_eco.log
 
 # final.def, final.v and final.sdc come from the same session.
 finish: $(FLOW_BUILD)/final.odb

@@ -1,4 +1,4 @@
-# Decaps, detailed route, and timing and antenna repair
+# Decaps and detailed route
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 open_stage 9_global_route.odb
@@ -54,8 +54,6 @@ set route_arguments [list \
   -droute_end_iter $route_iterations \
   -output_drc $drc_report -verbose 1]
 detailed_route {*}$route_arguments
-save_stage 10_detail_route_before_eco.odb
-source $::env(FLOW_ROOT)/flow/scripts/route_eco.tcl
 
 # results
 set antenna_nets [check_antennas -report_file $flow_build/reports/route_antennas.rpt]

@@ -1,15 +1,11 @@
 # Timing and antenna repair on the routed database
-# The detail_route stage sources this in its own session, because the
-# router reads a saved routed database back with some wires joined across
-# a turn (DRT-1010). Run alone, it opens ROUTE_ECO_INPUT and writes
-# ROUTE_ECO_OUTPUT.
-set route_eco_alone [expr {![info exists route_arguments]}]
-if { $route_eco_alone } {
-  set ::clock_tree_built 1
-  source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-  open_stage $::env(ROUTE_ECO_INPUT)
-  source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
-}
+# The router keeps the wiring of every net it reads back from the database
+# and routes only nets without wiring in its first three passes. Called
+# again in the session that routed, it would rip up every net instead.
+set ::clock_tree_built 1
+source $::env(FLOW_ROOT)/flow/scripts/load.tcl
+open_stage $::env(ROUTE_ECO_INPUT)
+source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
 set block [ord::get_db_block]
 
 # parasitics
@@ -32,11 +28,9 @@ report_checks -corner slow -path_delay min -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -group_path_count 5 -format end
 
 # repair
-# Only nets that the repair touches are routed again. In the routing
-# session the router follows the netlist's changes itself. A router that
-# reads the database afresh would keep the old wires of a net that the
-# resizer split, so there a net whose pins changed or moved loses its
-# wiring first.
+# Only nets that the repair touches are routed again. The router would keep
+# the old wires of a net that the resizer split, so a net whose pins
+# changed or moved loses its wiring first.
 proc net_pins { } {
   set pins {}
   foreach net [$::block getNets] {
@@ -65,7 +59,7 @@ set touched 0
 dict for {name pins} [net_pins] {
   if { [dict exists $pins_before $name] && [dict get $pins_before $name] eq $pins } continue
   set wire [[$block findNet $name] getWire]
-  if { $route_eco_alone && $wire ne "NULL" } {
+  if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
   incr touched
@@ -129,7 +123,5 @@ report_slack "routed, after repair"
 report_checks -corner slow -path_delay min -group_path_count 5 -format end
 report_checks -corner fast -path_delay min -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -group_path_count 5 -format end
-if { $route_eco_alone } {
-  puts "route eco: [detailed_route_num_drvs] violations, [check_antennas] antenna nets"
-  save_stage $::env(ROUTE_ECO_OUTPUT)
-}
+puts "route eco: [detailed_route_num_drvs] violations, [check_antennas] antenna nets"
+save_stage $::env(ROUTE_ECO_OUTPUT)
