@@ -21,11 +21,12 @@ FLOORPLAN_CANDIDATE ?= g
 CHANNEL_MARGIN ?= 0.93
 RTL_FILES ?=
 
-# Detailed routing stops after pass 16, where floorplan g's route levels
-# off at about 220 violations (runs/detail_route.rst), or sooner when none
-# is left. The route_eco stage (timing repair on extracted parasitics and
-# antenna rounds, each routing again for up to six passes) is not yet on
-# the way to final.odb.
+# Detailed routing stops after pass 16 (223 violations left on floorplan
+# g, two hours at 8 threads), or sooner when none is left. Later passes
+# take 3 to 6 minutes each and clear 20 to 60 violations
+# (runs/detail_route.rst). The route_eco stage (antenna diodes and timing
+# repair on extracted parasitics, then up to six routing passes on the
+# nets they touch) is not yet on the way to final.odb.
 # Floorplan g's global route keeps about 250 overflow units after the clock
 # tree and repair, one or two a gcell where channels open into the block.
 # The router's trial on that route went from 54,653 violations to 357 in 13
@@ -34,7 +35,6 @@ RTL_FILES ?=
 # GLOBAL_ROUTE_ALLOW_CONGESTION to 0 to stop on overflow.
 DETAIL_ROUTE_ITERATIONS ?= 16
 REPAIR_ROUTE_ITERATIONS ?= 6
-ANTENNA_ROUNDS ?= 1
 GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 
 # Global placement, chosen by the floorplan probes
@@ -45,7 +45,7 @@ PLACE_INPUTS := $(FLOW_BUILD)/place_inputs.txt
 $(shell mkdir -p $(FLOW_BUILD) && echo "$(GLOBAL_PLACE_DENSITY) $(GLOBAL_PLACE_ROUTABILITY) $(GLOBAL_PLACE_TIMING)" | \
 	cmp -s - $(PLACE_INPUTS) || echo "$(GLOBAL_PLACE_DENSITY) $(GLOBAL_PLACE_ROUTABILITY) $(GLOBAL_PLACE_TIMING)" > $(PLACE_INPUTS))
 
-export FLOW_BUILD FUNC_SDC CELL_AREA FLOORPLAN_CANDIDATE CHANNEL_MARGIN FLOW_THREADS DETAIL_ROUTE_ITERATIONS ANTENNA_ROUNDS \
+export FLOW_BUILD FUNC_SDC CELL_AREA FLOORPLAN_CANDIDATE CHANNEL_MARGIN FLOW_THREADS DETAIL_ROUTE_ITERATIONS \
 	REPAIR_ROUTE_ITERATIONS \
 	GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_PLACE_DENSITY GLOBAL_PLACE_ROUTABILITY GLOBAL_PLACE_TIMING
 export FLOW_ROOT := $(CURDIR)

@@ -13,8 +13,11 @@ $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
 # when it reads it back (DRT-1010, runs/detail_route.rst).
 route_eco: $(FLOW_BUILD)/10b_route_eco.odb
 $(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
-		$(call content_stamp,route_eco,flow/scripts/route_eco.tcl flow/scripts/route_layers.tcl)
+		$(call content_stamp,route_eco,flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	cd $(FLOW_BUILD) && EXTRACT_INPUT=10_detail_route.odb EXTRACT_NAME=route_eco_input \
+	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/extract.tcl > logs/route_eco_extract.log 2>&1 || \
+	{ tail logs/route_eco_extract.log; exit 1; }
 	cd $(FLOW_BUILD) && SECONDS=0 && FUNC_SDC=$(FLOW_SDC) ROUTE_ECO_INPUT=10_detail_route.odb \
 	ROUTE_ECO_OUTPUT=10b_route_eco.odb openroad -no_init -exit -threads $(FLOW_THREADS) \
 	$(FLOW_SCRIPTS)/route_eco.tcl 2>&1 | tee logs/route_eco.log && \

@@ -1,4 +1,4 @@
-# Timing and antenna repair on the routed database
+# Antenna and timing repair on the routed database
 # The router keeps the wiring of every net it reads back from the database
 # and routes only nets without wiring in its first three passes. Called
 # again in the session that routed, it would rip up every net instead.
@@ -10,19 +10,10 @@ set block [ord::get_db_block]
 
 # parasitics
 # Each corner takes the kit's extraction rules for its side, as sign-off
-# does, so the repair sees the routed wires and not an estimate.
-set rule_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-proc extract_corners { } {
-  foreach {corner rules} {slow max fast min} {
-    define_process_corner -ext_model_index 0 $corner
-    extract_parasitics -ext_model_file $::rule_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $::flow_build/reports/route_eco_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::flow_build/reports/route_eco_$corner.spef
-  }
+# does. Before routing again they come from extract.tcl's own session.
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_build/reports/route_eco_input_$corner.spef
 }
-extract_corners
 report_slack "routed, before repair"
 report_checks -corner slow -path_delay min -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -group_path_count 5 -format end
@@ -30,15 +21,16 @@ report_checks -corner slow -path_delay max -group_path_count 5 -format end
 # repair
 # Only nets that the repair touches are routed again. The router would keep
 # the old wires of a net that the resizer split, so a net whose pins
-# changed or moved loses its wiring first.
+# changed, moved or were resized loses its wiring first.
 proc net_pins { } {
   set pins {}
   foreach net [$::block getNets] {
     if { [$net isSpecial] } continue
     set here {}
     foreach iterm [$net getITerms] {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend here [$iterm getName]@$x,$y
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend here [$iterm getName]@$x,$y,[[$inst getMaster] getName],[$inst getOrient]
     }
     dict set pins [$net getName] [lsort $here]
   }
@@ -47,7 +39,14 @@ proc net_pins { } {
 set pins_before [net_pins]
 set cells_before [llength [$block getInsts]]
 
+# Diodes go in on the routed wiring, before the timing repair changes any
+# net, so that one routing pass serves both.
 global_route -start_incremental
+set antenna_nets [check_antennas]
+if { $antenna_nets > 0 } {
+  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -diode_only
+  global_connect
+}
 repair_design -verbose
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -verbose
 repair_timing -hold -hold_margin 0.02 -verbose
@@ -66,6 +65,74 @@ dict for {name pins} [net_pins] {
 }
 global_route -end_incremental -allow_congestion
 puts "route eco: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $touched nets to route again"
+
+# wiring the router cannot read back
+# The router's reader joins a segment to the next across a turn when the
+# next point carries an end extension, and then stops on the diagonal
+# (DRT-1010). Extraction writes wires in that form, so the check below
+# reads every wire as the router does, and a net it would misread loses its
+# wiring.
+proc misread_nets { } {
+  set found {}
+  set decoder [odb::dbWireDecoder]
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] } continue
+    set wire [$net getWire]
+    if { $wire eq "NULL" } continue
+    $decoder begin $wire
+    set op [$decoder next]
+    set turn 0
+    set bad 0
+    set bx 0; set by 0; set ex 0; set ey 0; set nx 0; set ny 0
+    while { $op != 12 && !$bad } {
+      set has_begin $turn
+      if { $turn } {
+        set bx $ex
+        set by $ey
+      }
+      set has_end 0
+      set turn 0
+      set done 0
+      while { !$done } {
+        if { $op == 4 || $op == 5 } {
+          lassign [$decoder getPoint] x y
+          if { !$has_begin } {
+            set bx $x; set by $y; set has_begin 1
+          } else {
+            set ex $x; set ey $y; set has_end 1
+          }
+        } elseif { ($op == 6 || $op == 7) && !$has_begin } {
+          set bx $nx; set by $ny; set has_begin 1
+        }
+        set op [$decoder next]
+        if { $op == 4 && $has_end } {
+          lassign [$decoder getPoint] x y
+          set turn [expr {($bx == $ex) != ($ex == $x)}]
+        }
+        if { $op <= 3 || $op == 6 || $op == 7 || $op == 12 || $turn } {
+          if { $has_end } {
+            set nx $ex; set ny $ey
+          } else {
+            set nx $bx; set ny $by
+          }
+          set done 1
+        }
+      }
+      if { $has_end && $bx != $ex && $by != $ey } {
+        set bad 1
+      }
+    }
+    if { $bad } {
+      lappend found $net
+    }
+  }
+  return $found
+}
+set misread [misread_nets]
+foreach net $misread {
+  odb::dbWire_destroy [$net getWire]
+}
+puts "route eco: [llength $misread] nets the router would misread lose their wiring"
 
 # The router can refuse the kept wiring of a few untouched nets, with a
 # diagonal step (DRT-1010) or a pin it cannot reach (DRT-1231). Those nets
@@ -104,24 +171,19 @@ proc route_again { } {
   utl::error FLW 82 "detailed route still stops after ten attempts"
 }
 route_again
-
-# antennas
-# Each repair round places diodes on the routed nets and routes again. It
-# places diodes only, since a jumper now would reroute finished wiring.
-set round 0
-while { [check_antennas] > 0 && $round < $::env(ANTENNA_ROUNDS) } {
-  incr round
-  puts "antenna repair round $round"
-  repair_antennas sky130_fd_sc_hd__diode_2 -iterations 5 -diode_only
-  global_connect
-  route_again
-}
+puts "route eco: [detailed_route_num_drvs] violations, [check_antennas] antenna nets"
+save_stage $::env(ROUTE_ECO_OUTPUT)
 
 # results
-extract_corners
+foreach {corner rules} {slow max fast min} {
+  define_process_corner -ext_model_index 0 $corner
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+  write_spef $flow_build/reports/route_eco_output_$corner.spef
+}
+foreach corner {slow fast} {
+  read_spef -corner $corner $flow_build/reports/route_eco_output_$corner.spef
+}
 report_slack "routed, after repair"
 report_checks -corner slow -path_delay min -group_path_count 5 -format end
 report_checks -corner fast -path_delay min -group_path_count 5 -format end
 report_checks -corner slow -path_delay max -group_path_count 5 -format end
-puts "route eco: [detailed_route_num_drvs] violations, [check_antennas] antenna nets"
-save_stage $::env(ROUTE_ECO_OUTPUT)
