@@ -189,9 +189,9 @@ Stepping B
 Rev A ships without two changes, and rev B applies them as metal-only changes on rev A's routed database, using spare cells only.
 
 1. The gain and delay accumulators hold on any sample whose observation I or Q lies within 1/64 of full scale, that is the top or bottom 512 codes of the 16-bit sample at the subtraction stage (x >= 32256 or x <= -32257). About 25 gates and 2 flops.
-2. A sticky status bit in REDUCE_STATUS sets when a channel's noise-corrected power clamps at zero. One spare flop, its set and clear gates and one term in the read data.
+2. A sticky status bit in REDUCE_STATUS (bit 4, clamp_seen) sets when a channel's noise-corrected power clamps at zero and clears by write-1-to-clear. Four spare flops (three on core_clk, one on reg_clk's status leaf) and 52 spare gates.
 
-The changes are built to keep every cell's placement, the clock tree, the ports, the pins and the outline of rev A, and so to change no front-end layer. Rev B is meant to go into rev A's place with new views and nothing else changed at the chip. The repository provides change 1 in full at RTL (``make eco_change1_bench``) and on the layout: ``make eco_change1_layout`` reconnects spare cells on rev A's ``final.odb`` and reroutes only the touched nets, and ``make eco_change1_proof`` proves the result against the patched RTL and checks that every cell stands where rev A has it. The result is a database, DEF and netlist under ``build/eco/change1_layout``. The pin changes and the proof have run on the placed database and on the first pass's routed database, but the metal step has not run on a clean route (``runs/eco_trial.rst``). No make target builds rev B's GDS, LEF, Liberty, SPEF or SDC yet, none compares the front-end layers with rev A, and change 2 has no layout script, since the clear rule of its new bit is not written yet.
+The changes are built to keep every cell's placement, the clock tree, the ports, the pins and the outline of rev A, and so to change no front-end layer. Rev B is meant to go into rev A's place with new views and nothing else changed at the chip. Both changes exist at RTL with their bench runs (``make eco_change1_bench``, ``make eco_change2_bench``, ``make eco_revb_bench``) and as layout scripts: ``make eco_change1_layout`` and ``make eco_change2_layout`` reconnect spare cells on rev A's ``final.odb`` and reroute only the touched nets, ``make eco_revb_layout`` applies change 2 on change 1's result, and ``make revb_xor`` compares the front-end layers of rev B's GDS with rev A's. Without routing, both scripts have run on floorplan g's placed database with the clock tree, and their proofs against the patched RTL's synthesis passed there (``make eco_change1_trial_proof``, ``make eco_change2_trial_proof``, runs/eco_trial_g.rst). The metal step has not run on a routed rev A of this netlist, and no target builds rev B's LEF, Liberty, SPEF or SDC yet.
 
 Figures still to come
 =====================

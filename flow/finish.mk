@@ -7,10 +7,10 @@ $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
 		$(call content_stamp,detail_route,flow/scripts/detail_route.tcl flow/scripts/route_layers.tcl)
 	$(call openroad_stage,detail_route)
 
-# Timing and antenna repair on the routed database, in a session of its
-# own so that the router keeps every untouched net's wiring. Not yet on the
-# way to final.odb: the router refuses some of the wiring it wrote itself
-# when it reads it back (DRT-1010, runs/detail_route.rst).
+# Antenna and timing repair on the routed database, in a session of its
+# own so that the router keeps every untouched net's wiring. The
+# parasitics come from a session before it, because the router misreads
+# wires that extraction has rewritten (DRT-1010, runs/detail_route.rst).
 route_eco: $(FLOW_BUILD)/10b_route_eco.odb
 $(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
 		$(call content_stamp,route_eco,flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl)
@@ -25,7 +25,7 @@ $(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
 
 # final.def, final.v and final.sdc come from the same session.
 finish: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_detail_route.odb $(call content_stamp,finish,flow/scripts/finish.tcl)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10b_route_eco.odb $(call content_stamp,finish,flow/scripts/finish.tcl)
 	$(call openroad_stage,finish)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc: $(FLOW_BUILD)/final.odb ;

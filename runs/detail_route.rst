@@ -1,0 +1,58 @@
+Detailed route of floorplan g
+=============================
+
+The route starts from floorplan g's global route after the clock tree and repair on the routed estimate (252 overflow units, run gr_g_rows). The global-route stage now keeps that route by default (``GLOBAL_ROUTE_ALLOW_CONGESTION`` is 1), because the router's trial on it had reached 357 violations after pass 13 (runs/detail_route_trial.rst).
+
+Passes
+------
+
+A first run (route_a) took the same database and the same script at 8 threads outside the flow's folder, with the old end of 64 passes. It was stopped after pass 21, 2 h 13 min in:
+
+.. code-block:: text
+
+   pass   violations   minutes
+      0    54,653     6.5
+      1    39,033     6.5
+      2    36,526     6.3
+      3    14,304     8.2
+      4     7,180     5.5
+      5     4,354     4.0
+      6     3,014     3.2
+      7     2,134     2.4
+      8     1,772     4.1
+      9     1,612     7.4
+     10       901     6.8
+     11       609     8.6
+     12       396    13.1
+     13       357     9.9
+     14       271     9.7
+     15       252     7.5
+     16       223     6.8
+     17       223     4.1
+     18       163     3.6
+     19       143     6.2
+     20       142     4.5
+     21       119     3.2
+
+The router is deterministic at a fixed thread count: passes 0 to 13 repeat the trial's counts exactly. From pass 12 on a pass clears 20 to 60 violations in 3 to 13 minutes, and 64 passes would not end within a working session. The flow now stops after pass 16 (``DETAIL_ROUTE_ITERATIONS``).
+
+@DR2@
+
+Repair on the routed database
+-----------------------------
+
+Hold at the slow corner is -0.82 ns on the extracted route, at the observation port registers, whose clock arrives late through the detoured top-tree nets (runs/clock_detour.rst). Setup is met. A repair stage on the routed database was tried on a one-pass copy of the route (39,033 violations), and it taught us three things about the router:
+
+- Called a second time in the session that routed, the router rips up every net. Its first pass after the repair left 101,295 violations, against 39,033 before. Only a router that reads the wiring back from the database marks it as existing and, in its first three passes, routes only nets without wiring.
+- Read back after extraction, it stops with DRT-1010 on a few dozen nets at a time (56, 37, 29 and 24 nets in four attempts, about 5 minutes each, without an end). Extraction rewrites the order of each net's wire, and the router's reader then joins a segment to the next across a turn when the next point carries an end extension:
+
+  .. code-block:: text
+
+     [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1361.14, 627.3) end=(1363.9, 627.79), layer met3 on net port0_address\[21\]
+
+  A Tcl copy of the reader's walk finds 0 such nets before extraction and 779 after, all 146 that the router refused among them.
+- So extraction for the repair runs in a session of its own (``flow/scripts/extract.tcl``), the repair session reads the SPEF files, and every wire is walked as the router reads it before routing (``flow/scripts/route_eco.tcl``). On the one-pass copy the repair then added 1,816 cells (diodes and hold buffers), released 3,933 nets, found no misread net and routed without a stop.
+
+On the one-pass copy, after its own four passes, the repair left 20,923 violations (from 39,033), 148 antenna nets (from 479), setup +0.157 ns and hold +0.099 ns (ss) and +0.018 ns (ff). The stage (``make route_eco``) now stands between the detailed route and ``final.odb``.
+
+@ECO@
