@@ -24,9 +24,9 @@ RTL_FILES ?=
 # Detailed routing stops after pass 16 (223 violations left on floorplan
 # g, two hours at 8 threads), or sooner when none is left. Later passes
 # take 3 to 6 minutes each and clear 20 to 60 violations
-# (runs/detail_route.rst). The route_eco stage follows: antenna diodes and
-# timing repair on extracted parasitics, then up to six routing passes on
-# the nets they touch.
+# (runs/detail_route.rst). The route_eco stage (antenna diodes and timing
+# repair on extracted parasitics, then up to six routing passes on the nets
+# they touch) is kept off the way to final.odb for now.
 # Floorplan g's global route keeps about 250 overflow units after the clock
 # tree and repair, one or two a gcell where channels open into the block.
 # The router's trial on that route went from 54,653 violations to 357 in 13

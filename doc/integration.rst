@@ -2,7 +2,7 @@
 tufa-aclr integration
 ========================
 
-``tufa_aclr`` is delivered as one flat hard block on sky130hd. It is a 1.5:1 rectangle with seven SRAM macros inside, two clocks from the south edge, sample inputs on the west and north edges, and a square keep-out in its southeast corner that the chip uses for its process and temperature monitor. The outline follows the standard-cell area. At CELL_AREA 430,000 um² it is 2,076.90 x 1,384.48 um (``make floorplan`` at ``bd53d93``), and it will be set again from the routed area, so the chip plan should take the size from the LEF view of the run it integrates.
+``tufa_aclr`` is delivered as one flat hard block on sky130hd. It is a 1.5:1 rectangle with seven SRAM macros inside, two clocks from the south edge, sample inputs on the west and north edges, and a square keep-out in its southeast corner that the chip uses for its process and temperature monitor. The outline follows the standard-cell area. On floorplan g at CELL_AREA 411,000 um² it is 2,060.80 x 1,373.60 um. The first route of this netlist fills 47.47% of the rows (run dr_g16), so the outline will be set again from the routed area, and the chip plan should take the size from the LEF view of the run it integrates.
 
 Pins
 ====
@@ -26,14 +26,12 @@ The floorplan script (``flow/scripts/floorplan.tcl``) finds the ports by name an
      - ref_valid, ref_i[15:0], ref_q[15:0]
      - 33
      - met2, met4
-     - along CAP_REF, 5 um inside its ends
+     - over the gap east of CAP_REF
    * - south
      - tdd_trigger, tdd_idle, s_axil_* (110), done_irq, core_clk, reg_clk, core_rst_n, reg_rst_n, test_mode, scan_en, scan_in[7:0], scan_out[7:0]
      - 135
      - met2, met4
      - the register slot between the south tier of macros and the keep-out, 5 um inside its ends
-
-Candidate f, which is still being probed, keeps the same edges but moves the groups: obs_valid and obs_i to the north end of CAP_OBS, obs_q to its south end, and the reference pins to the east end of CAP_REF.
 
 Port timing
 -----------
@@ -131,7 +129,7 @@ The block has one voltage domain with the supply nets VDD and VSS at 1.8 V nomin
 
 The grid is met1 follow-pins (0.48 um), met4 straps of 1.6 um at a 27.14 um pitch and met5 straps of 1.6 um running west to east across the whole die. The met5 straps alternate VSS and VDD every 13.6 um, so each net has one every 27.2 um. An SRAM on end gets a VSS and VDD pair of its own over its ring sides, and the regular straps within 3.4 um of that pair are left out. The met5 straps are the block's supply pins.
 
-The block is fed at both ends of every met5 strap that spans the die, 0.8 um inside the west and east edges. ``flow/power_sources.py`` reads these points from the grid database into ``signoff/tufa_aclr_power.toml`` (``make power_sources``, to be run again whenever the outline changes). At the current outline there are 54 straps per net, which gives 108 feed points each, at x = 0.80 and 2,076.10 um. The IR figure holds only if the chip grid feeds every one of these strap ends.
+The block is fed at both ends of every met5 strap that spans the die, 0.8 um inside the west and east edges. ``flow/power_sources.py`` reads these points from the grid database into ``signoff/tufa_aclr_power.toml`` (``make power_sources``, to be run again whenever the outline changes). At the current outline there are 50 straps per net, which gives 100 feed points each, at x = 0.80 and 2,060.00 um. The IR figure holds only if the chip grid feeds every one of these strap ends.
 
 The static IR drop limit is 3% per rail (54 mV), judged from these feed points as ideal sources, with each SRAM taken at 8 mW. The block takes the whole 3% for itself and leaves nothing for the grid in front of it. Drops add down a hierarchy, so the chip must share its own limit between the levels. For example, a chip that holds every cell to 5% of the supply may lose at most 2% between its bumps and the block's feed points. The only IR figure so far comes from the first full pass on the previous, larger netlist (0.35%, 6.3 mV at 125.6 mW, ``runs/first_pass.rst``).
 

@@ -946,7 +946,7 @@ The keep-out is a hard placement blockage and a routing blockage on met1 to met3
 Pins
 ----
 
-Observation pins are on the west edge beside CAP_OBS (met3) and reference pins on the north edge above CAP_REF (met2 and met4). The TDD, AXI4-Lite, interrupt, clock, reset and test pins are on the south edge between the south tier and the keep-out, or in the ring between CAP_OBS and SPEC_NOISE (met2 and met4, two tracks apart). In candidate e the observation and reference pins join them there. In g the reference pins stand over the gap east of CAP_REF instead. The pin check takes the span of CAP_OBS along the west edge, and that of CAP_REF with the gap east of it along the north edge, as the allowed stretches. Each interface has a register stage at its edge.
+Observation pins are on the west edge beside CAP_OBS (met3) and reference pins on the north edge over the gap east of CAP_REF (met2 and met4). The TDD, AXI4-Lite, interrupt, clock, reset and test pins are on the south edge between the south tier and the keep-out, or in the ring between CAP_OBS and SPEC_NOISE (met2 and met4, two tracks apart). In candidate e the observation and reference pins join them there. In g the reference pins stand over the gap east of CAP_REF instead. The pin check takes the span of CAP_OBS along the west edge, and that of CAP_REF with the gap east of it along the north edge, as the allowed stretches. Each interface has a register stage at its edge.
 
 Straps over macros on end
 -------------------------

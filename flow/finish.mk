@@ -1,6 +1,6 @@
 # Detailed route, fill, GDS and the hand-off views
 
-.PHONY: detail_route route_eco finish gds views check_route
+.PHONY: detail_route route_eco layout_image finish gds views check_route
 
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
@@ -11,6 +11,8 @@ $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
 # own so that the router keeps every untouched net's wiring. The
 # parasitics come from a session before it, because the router misreads
 # wires that extraction has rewritten (DRT-1010, runs/detail_route.rst).
+# Not on the way to final.odb: on floorplan g's route its 1,836 new cells
+# left 17,510 violations after two passes, against 223 before.
 route_eco: $(FLOW_BUILD)/10b_route_eco.odb
 $(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
 		$(call content_stamp,route_eco,flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl)
@@ -25,7 +27,7 @@ $(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
 
 # final.def, final.v and final.sdc come from the same session.
 finish: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10b_route_eco.odb $(call content_stamp,finish,flow/scripts/finish.tcl)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_detail_route.odb $(call content_stamp,finish,flow/scripts/finish.tcl)
 	$(call openroad_stage,finish)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc: $(FLOW_BUILD)/final.odb ;
@@ -58,6 +60,10 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.odb $(call content_stamp,gds,flow/c
 	$(PYTHON_EXE) flow/check_gds.py $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final_stream.gds $(STREAM_LEFS) | \
 		tee $(FLOW_BUILD)/reports/gds_check.txt
 	mv $(FLOW_BUILD)/final_stream.gds $@
+
+# Small picture of the routed layout (metal 1 to 4), as committed in runs/
+layout_image: $(FLOW_BUILD)/final.gds flow/gds_image.py
+	IMAGE_GDS=$< IMAGE_FILE=$(FLOW_BUILD)/reports/final_layout.png klayout -zz -r flow/gds_image.py
 
 # Hand-off views
 # The timing models come from a copy of the functional SDC without its

@@ -36,7 +36,15 @@ A first run (route_a) took the same database and the same script at 8 threads ou
 
 The router is deterministic at a fixed thread count: passes 0 to 13 repeat the trial's counts exactly. From pass 12 on a pass clears 20 to 60 violations in 3 to 13 minutes, and 64 passes would not end within a working session. The flow now stops after pass 16 (``DETAIL_ROUTE_ITERATIONS``).
 
-@DR2@
+The flow's own run (``make detail_route`` at ``49c6a48``, 8 threads, run dr_g16) repeated passes 0 to 16 exactly and ended with 223 violations, 490 antenna nets and no unrouted net after 7,230 s. Wire length is 2.30 m with 359,772 vias. What is left lies almost in one place:
+
+.. code-block:: text
+
+   Viol/Layer        met1   met2
+   Metal Spacing       56     23
+   Short              117     27
+
+197 of the 223 violations fall in the 200 um square at (800, 200), 175 of them within 100 um of (950, 350), among the register block's cells (u_registers, 266 of the nets named; 16 violations touch VDD). That square holds 853 cells at 65.8% and 2,864 signal pins, against 2,470 to 2,540 pins in each square around it. The register block's read and write decode sits there beside the AXI4-Lite pins of the south edge. A placement density limit or cell padding for that block is the next step; the route's overflow at the channel mouths, by contrast, was cleared.
 
 Repair on the routed database
 -----------------------------

@@ -79,3 +79,7 @@ eco_change2_trial,2026-12-25,clock_tree,,,,,,,,"eco/change2/layout.tcl with ECO_
 revb_xor_selftest,2026-12-25,gds,,,,,,,,"eco/xor_front_end.py on the first pass's GDS: against itself passes (23 s), against a copy with one nand2_1 moved fails on 8 of 10 layers (31 s), a missing file fails"
 eco_change1_trial_g,2026-12-25,clock_tree,,,,,,,,"make eco_change1_trial_proof on floorplan g's placed database with the clock tree, ECO_ROUTE=0: 25 spares (farthest 176.6 um from its register), equiv 6 of 6 and frozen 6 of 6 against the patched synthesis; the bit-8 copy fails equiv on product_update_enable[2]; runs/eco_trial_g.rst"
 eco_change2_trial_g,2026-12-25,clock_tree,,,,,,,,"make eco_change2_trial_proof on the same database: 4 flops and 52 gates from spares (farthest 127.9 um), 3 free flops on the status leaf, equiv 6 of 6 and frozen 6 of 6; a second run stops with FLW-0101; the clear-bit-3 copy fails equiv; runs/eco_trial_g.rst"
+gr_clock_layers,2026-12-26,global_route,-1.433,-154.641,-0.145,112,,,,"first global route of 8_clock_tree.odb with clocks on met1 to met4 (flow: met3 and met4, 183 overflow, -2.868 ns); clock guides 178.9 mm over half perimeter against 188.1 mm; CUGR 42,941 overflow; runs/clock_detour.rst"
+route_a,2026-12-26,detail_route,,,,252,119,,,"detail_route.tcl at 846a455 on gr_g_rows' global route, 8 threads, outside the flow's folder; 223 violations after pass 16, 119 after pass 21, stopped 2 h 13 min in; runs/detail_route.rst"
+route_eco_trial,2026-12-26,detail_route,0.157,0.000,0.099,,20923,,,"route_eco.tcl on a one-pass copy of the route (39,033 violations): extraction in its own session, 1,816 cells added, no misread net, 4 passes; hold +0.099 ns (ss) and +0.018 ns (ff), antenna nets 479 to 148; runs/detail_route.rst"
+dr_g16,2026-12-26,detail_route,0.066,0.000,-0.806,252,223,,,"make detail_route at 49c6a48, 8 threads, 16 passes in 7,230 s: 223 violations (197 in the register block's square), 490 antenna nets, no unrouted net; slack from the kit's extraction rules; runs/detail_route.rst"

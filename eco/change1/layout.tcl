@@ -355,7 +355,8 @@ if { $routed } {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  global_route -end_incremental
+  # rev A's route keeps its global-route overflow, so this one must too
+  global_route -end_incremental -allow_congestion
   set route_iterations 30
   if { [info exists ::env(DETAIL_ROUTE_ITERATIONS)] } {
     set route_iterations $::env(DETAIL_ROUTE_ITERATIONS)
