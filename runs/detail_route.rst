@@ -61,6 +61,45 @@ Hold at the slow corner is -0.82 ns on the extracted route, at the observation p
   A Tcl copy of the reader's walk finds 0 such nets before extraction and 779 after, all 146 that the router refused among them.
 - So extraction for the repair runs in a session of its own (``flow/scripts/extract.tcl``), the repair session reads the SPEF files, and every wire is walked as the router reads it before routing (``flow/scripts/route_eco.tcl``). On the one-pass copy the repair then added 1,816 cells (diodes and hold buffers), released 3,933 nets, found no misread net and routed without a stop.
 
-On the one-pass copy, after its own four passes, the repair left 20,923 violations (from 39,033), 148 antenna nets (from 479), setup +0.157 ns and hold +0.099 ns (ss) and +0.018 ns (ff). The stage (``make route_eco``) now stands between the detailed route and ``final.odb``.
+On the one-pass copy, after its own four passes, the repair left 20,923 violations (from 39,033), 148 antenna nets (from 479), setup +0.157 ns and hold +0.099 ns (ss) and +0.018 ns (ff). On the flow's route (run dr_g16) the same stage found 490 antenna nets and hold at -0.806 ns (ss) and -0.255 ns (ff) with setup at +0.066 ns, placed 1,836 cells, released 3,845 nets and found no misread net. Its first two passes left 39,841 and 17,510 violations, against 223 before, because the diodes and buffers went into full rows and legalization moved their neighbours up to 600 um. We stopped it there, and ``final.odb`` comes from the route alone (``make route_eco`` stays off its way). Diodes belong on the global route, before the first detailed pass, which the global-route stage skips while it keeps overflow. That and a hold repair that moves no other cell are the next steps.
 
-@ECO@
+Sign-off on the route
+---------------------
+
+``make gds`` then built ``final.odb`` (fill, 17 s) and the GDS (6 s, 391,764 vias in both GDS and DEF), and ``make signoff_run`` judged them with the flow files of ``bde32c7`` (run signoff_g16, 9 min 17 s). Against the first pass on the previous netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Floorplan g, 16 passes
+   * - Setup, worst over modes and corners
+     - -16.6 ns
+     - +0.065 ns
+   * - Hold at ss, worst
+     - -2.97 ns
+     - -0.456 ns (84 endpoints)
+   * - Deck DRC
+     - 66,517
+     - 66 (m1.2 47, m2.2 18, m1.1 1)
+   * - LVS shorts
+     - 4,010
+     - 29
+   * - Antenna nets
+     - 949
+     - 490
+   * - Slew pins over at ss
+     - 5,157
+     - 2,142
+   * - Port registers off the mean at ss
+     - 1.72 ns
+     - 1.063 ns
+   * - Die
+     - 3,593,120 um2
+     - 2,830,715 um2
+   * - Power
+     - 125.6 mW
+     - 117.1 mW
+
+Structure, grid, placement, crossings, equiv, macros, parasitics, corners, sdc, constrained, exceptions, rtl, gatesim and power pass. The slew misses are the SRAM inputs driven over long routed wires from the memory-port registers (``u_window/u_macro/din0[28]`` 4.27 ns at ss), and the clock misses come from the top tree's detours (runs/clock_detour.rst). The IR check read feed points of a previous outline and is repeated with the regenerated ones. The four-state run passes on ``final.v``. The timed scan shift at ss passes chains 0, 5 and 7 and fails 1, 2, 3, 4 and 6, with 1 to 8 flops each taking a wrong bit, against 290 flops on the first pass; the ff corner did not run, since make stops at the first failing corner.

@@ -83,3 +83,6 @@ gr_clock_layers,2026-12-26,global_route,-1.433,-154.641,-0.145,112,,,,"first glo
 route_a,2026-12-26,detail_route,,,,252,119,,,"detail_route.tcl at 846a455 on gr_g_rows' global route, 8 threads, outside the flow's folder; 223 violations after pass 16, 119 after pass 21, stopped 2 h 13 min in; runs/detail_route.rst"
 route_eco_trial,2026-12-26,detail_route,0.157,0.000,0.099,,20923,,,"route_eco.tcl on a one-pass copy of the route (39,033 violations): extraction in its own session, 1,816 cells added, no misread net, 4 passes; hold +0.099 ns (ss) and +0.018 ns (ff), antenna nets 479 to 148; runs/detail_route.rst"
 dr_g16,2026-12-26,detail_route,0.066,0.000,-0.806,252,223,,,"make detail_route at 49c6a48, 8 threads, 16 passes in 7,230 s: 223 violations (197 in the register block's square), 490 antenna nets, no unrouted net; slack from the kit's extraction rules; runs/detail_route.rst"
+signoff_g16,2026-12-26,signoff,0.065,0.000,-0.456,252,66,435166,41249,"make signoff_run on final.odb of dr_g16 (flow files of bde32c7), 9 min 17 s: setup met everywhere, hold -0.456 ns ss; 66 DRC, 29 LVS shorts, 490 antenna nets, 2,142 slew pins at ss, port registers 1.063 ns off the mean; 14 checks that waited for a routed database pass; runs/detail_route.rst"
+route_eco_g16,2026-12-26,detail_route,0.066,0.000,-0.806,,17510,,,"make route_eco on dr_g16's route: 490 antenna nets, 1,836 cells added, 3,845 nets released, no misread net; 39,841 and 17,510 violations after passes 0 and 1 against 223 before; stopped, kept off the way to final.odb"
+scan_timed_g16,2026-12-26,final,,,,,,,,"make scan_shift_timed SCAN_DATABASE=build/flow/final.odb at ss: chains 0, 5, 7 pass, 1, 2, 3, 4, 6 fail (1 to 8 flops each); ff not run; four_state on final.v passes"

@@ -2,9 +2,11 @@
 
 tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observation processor. It captures 512-sample segments of the observation receiver and of the predistortion reference, aligns the reference with a Farrow fractional delay and a complex gain tracked by a delayed-LMS loop, subtracts it, transforms the residual and the aligned reference with an in-place 512-point FFT, accumulates bin powers with noise captures for the floor, and reports the lower and upper ACLR in fixed-point dB over AXI4-Lite. It is one flat block, `tufa_aclr`, on sky130hd with seven SRAM macros, at 92.16 MHz (core_clk) and 46.08 MHz (reg_clk).
 
-![tufa_aclr, floorplan g after a global route with ideal clocks: cell density in grey, SRAMs in blue, routing channels and the keep-out hatched, overflowed global-route cells in red](runs/floorplan_probe_g3.png)
+![tufa_aclr routed on floorplan g, metal 1 to 4 of the GDS: the seven SRAMs in a ring with their read faces to the die edge, the logic in the cross between them, the keep-out in the southeast corner](runs/final_layout.png)
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, brought the global route of this netlist from 26,907 overflow (comb b) to 9 on the probe with ideal clocks and to 252 after the clock tree and repair on the routed estimate (setup -0.188 ns, hold -0.726 ns at ss). A detailed-route trial on that global route, outside the flow, came down from 54,653 violations to 357 in 13 iterations before it was stopped (`runs/detail_route_trial.rst`). Detailed routing in the flow, timing with extracted parasitics and every layout and deck check are still open on this netlist. The last whole sign-off run is the first full pass on the previous netlist (`runs/first_pass.rst`). `signoff/pending` lists each miss with its figure.
+The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run dr_g16.
+
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, now routes: 16 detailed-route passes leave 223 router violations, nearly all in the register block's square (`runs/detail_route.rst`). The first whole sign-off run on a routed database of this netlist (run signoff_g16) meets setup at every corner and passes structure, grid, placement, crossings, equiv, macros, parasitics, corners, sdc, constrained, exceptions, rtl, gatesim and power. It misses hold (-0.456 ns at ss), clocks at the ports (1.063 ns), electrical (SRAM input slews), antenna (490 nets), DRC (66), LVS (29 shorts), routing and utilization (47.47% routed). `signoff/pending` lists each miss with its figure and cause.
 
 ## Targets and results
 
@@ -16,28 +18,31 @@ The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with th
 | Noise capture | at most 7,000 cycles | 6,068 cycles | same |
 | Tracking loop latency | at most 28 cycles | 20 cycles (FARROW_ORDER 2), L = 10 samples | specification, Loop latency |
 | Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check, with FSM coding, case tables and every register kept for the rtl check (36,651 before) | `signoff` size at `0ca7b89`, `runs/rtl_check.rst` |
-| Cells as placed, with scan, repair and spares | 36,000 to 40,000 | 39,930 at detailed placement of floorplan g (CELL_AREA 411,000); about 41,100 after the clock tree | `make check_floorplan` and `make clock_tree` in build/flow at `31fb3af` (runs probe_g_rows, gr_g_rows in `runs/table.csv`) |
-| Utilization | 45% | 44.78% at detailed placement (410,486 um² over 916,641 um²); the routed figure does not exist yet | `make check_floorplan` at `31fb3af` |
-| Outline | at most 3,682,100 um² | 2,060.80 x 1,373.60 um (2,830,715 um²) for CELL_AREA 411,000 | `make floorplan` at `31fb3af` |
+| Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,930 at detailed placement of floorplan g (CELL_AREA 411,000); 41,249 routed, with the clock tree and its repair (missed) | `make check_floorplan` at `31fb3af`; `make check_route` at `bde32c7` (run dr_g16) |
+| Utilization | 45% | 47.47% routed (435,166 um² over 916,641 um²; missed, the outline still comes from the placed area); 44.78% at detailed placement | `make check_route` at `bde32c7` (run dr_g16); `make check_floorplan` at `31fb3af` |
+| Outline | at most 3,682,100 um² | 2,060.80 x 1,373.60 um (2,830,715 um²) for CELL_AREA 411,000 | `signoff` goals at `bde32c7` (run signoff_g16) |
 | Setup at ss_100C_1v60, placed, ideal clocks | no violation | +0.088 ns on floorplan g | `make probe` at `31fb3af`, `runs/floorplan_probe.rst` |
 | Setup and hold after the clock tree, placement parasitics | no violation | floorplan g: setup +0.104 ns at ss, hold +0.110 ns (ss) and +0.032 ns (ff) | `make clock_tree` at `2405bb4` (run gr_g_review); `runs/clock_tree.rst` for the tree's targets |
-| Global route | no overflow | 9 on the probe of floorplan g with ideal clocks (was 26,907 on comb b); 252 after the clock tree and repair, setup -0.188 ns and hold -0.726 ns (ss) on the routed estimate | `make probe`, `make global_route` at `31fb3af`, `runs/floorplan_probe.rst` |
-| Detailed route, timing with extracted parasitics, antennas, DRC, LVS | clean | not run in the flow on this netlist; a trial outside it reached 357 router violations after 13 iterations and was stopped | `runs/detail_route_trial.rst` on the global route of `56fcf6e` (open) |
-| Register pairing, netlist against RTL | all registers paired | passes 6 of 6 on a placed netlist of the current RTL (scratch configuration); no final netlist | `signoff` rtl at `0ca7b89`, `runs/rtl_check.rst` |
-| Scan shift through every chain, timed | all chains at ss and ff | first-pass final netlist: chain 7 passes, chains 0 to 6 fail at both corners (298 flops at ff, 290 at ss, each a hold miss that sign-off's STA also finds); no final netlist of this design | `make scan_shift_timed` at `83c618f`, `runs/scan.rst` (missed) |
-| Control outputs known after reset, four-state | none unknown | stitched netlist with scan_out gated by test_mode: none unknown; no final netlist of this design | `make four_state` at `83c618f`, `runs/scan.rst` |
+| Global route | no overflow | 9 on the probe of floorplan g with ideal clocks (was 26,907 on comb b); 252 after the clock tree and repair, kept for detailed routing (missed) | `make probe`, `make global_route` at `31fb3af`, `runs/floorplan_probe.rst`, `runs/clock_detour.rst` |
+| Detailed route | no violation | 223 router violations after 16 passes, 197 of them in the register block's square (missed) | `make detail_route` at `49c6a48` (run dr_g16), `runs/detail_route.rst` |
+| Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.065 ns (met everywhere); hold -0.456 ns at ss, -0.344 ns at tt, -0.298 ns at ff (missed, observation port registers behind detoured clock nets) | `signoff` slack, flow files of `bde32c7` (run signoff_g16) |
+| DRC, LVS, antennas | clean | 66 deck violations, 29 LVS shorts, 490 antenna nets (missed; 66,517, 4,010 and 949 on the first pass) | `signoff` drc, lvs, antenna (run signoff_g16) |
+| Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | 1.063 ns at ss (32 of 71 port registers over), 534.6 ps at tt (37 pins) (missed) | `signoff` clocks (run signoff_g16), `runs/clock_detour.rst` |
+| Register pairing, netlist against RTL | all registers paired | passes on the final netlist; equiv and the bench on the final netlist (gatesim) pass too | `signoff` rtl, equiv, gatesim (run signoff_g16) |
+| Scan shift through every chain, timed | all chains at ss and ff | final netlist at ss: chains 0, 5 and 7 pass, chains 1, 2, 3, 4 and 6 fail with 1 to 8 flops taking a wrong bit each (missed); ff not run | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` at `bde32c7` |
+| Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` at `bde32c7` |
 
-The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count of floorplan g (39,930 with scan, repair buffers and 128 spare groups) are within the requirements' estimate; the clock tree and its repair add about 1,200 cells.
+The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count of floorplan g (39,930 with scan, repair buffers and 128 spare groups) are within the requirements' estimate; the clock tree and its repair bring the routed count to 41,249.
 
 ## RTL freeze
 
-The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`), transform (`6e2ab86`) and multiplier (`75055e2`, `3e166f6`) changes. Its reasons are sign-off's size check (104,797 cells against the ceiling of 76,000), `runs/routability.rst` (the previous netlist does not route at 45%) and `runs/first_synthesis.rst` (the multiplier cost). One RTL change followed, at `0ca7b89`: the order-2 Farrow rows are stored at their own widths (16 and 17 bits), because synthesis removed their sign copies and sign-off's rtl check could not pair them (`runs/rtl_check.rst`). The bench, coverage and mutants pass on it unchanged (CI at `2405bb4`). The design has not been routed since the freeze, so the outline comes from the placed standard-cell area: CELL_AREA 411,000 um² gives 44.78% at detailed placement of floorplan g and the 1.5:1 outline of 2,060.80 x 1,373.60 um with a keep-out of 274.7 um. The outline must be set again from the routed area once the design routes. Later RTL changes need a reason from a report, a review or a failing test.
+The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`), transform (`6e2ab86`) and multiplier (`75055e2`, `3e166f6`) changes. Its reasons are sign-off's size check (104,797 cells against the ceiling of 76,000), `runs/routability.rst` (the previous netlist does not route at 45%) and `runs/first_synthesis.rst` (the multiplier cost). One RTL change followed, at `0ca7b89`: the order-2 Farrow rows are stored at their own widths (16 and 17 bits), because synthesis removed their sign copies and sign-off's rtl check could not pair them (`runs/rtl_check.rst`). The bench, coverage and mutants pass on it unchanged (CI at `2405bb4`). The outline still comes from the placed standard-cell area: CELL_AREA 411,000 um² gives 44.78% at detailed placement of floorplan g and the 1.5:1 outline of 2,060.80 x 1,373.60 um with a keep-out of 274.7 um. The first route (run dr_g16) fills 47.47% of the rows with 435,166 um² of cells, so the outline must be set again from that area (about 967,000 um² of rows at 45%). Later RTL changes need a reason from a report, a review or a failing test.
 
 ## What is closed and what is open
 
-Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table with the cases of the revised plan and of floorplan g (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, synthesis that keeps every RTL register (sign-off's rtl check passes on a placed netlist), seven floorplan candidates with their fit and grid checks, floorplan g with a probe of 9 overflow units, the clock tree by region, scan stitching with scan_out gated by test_mode, the timed scan shift simulation, spare groups, the flow stages to GDS and the hand-off views, both stepping-B changes' RTL, model and bench patches (`make eco_revb_bench` passes 16 of 16), the change-2 layout script (run without routing), and the front-end XOR with its self-test.
+Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table with the cases of the revised plan and of floorplan g (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, synthesis that keeps every RTL register, seven floorplan candidates with their fit and grid checks, floorplan g, the clock tree by region, scan stitching with scan_out gated by test_mode, the flow stages from synthesis to GDS with a 16-pass detailed route, the routed database's own checks that pass in sign-off (rtl, equiv, gatesim, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions), the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches (`make eco_revb_bench` passes 16 of 16), both layout scripts with their proofs on the placed database, and the front-end XOR with its self-test.
 
-Open: global routing after the clock tree without overflow, then detailed routing, timing closure with extracted parasitics and every layout and deck check on this netlist; capture flops at two dout pins beyond 60 um and the spare share (3.31%, `make check_spares`); the shift-mode hold misses that the timed scan simulation found on the first pass's route; the routed ECOs of both stepping-B changes, their proofs (change 2's fails on the write path's address-decode registers) and rev B's sign-off.
+Open: hold at the observation and scan ports and the port-register spread, both from top-tree clock nets that the global route detours (`runs/clock_detour.rst`); antenna diodes on the global route; the SRAM input slews; the router's last violations in the register block, and the DRC and LVS misses they cause; the outline set again from the routed area (47.47%); the global route's 252 overflow units; capture flops at two dout pins beyond 60 um and the spare share (3.13% and one point 104.1 um from a group on the routed database, `make check_spares`); the timed scan shift (5 of 8 chains fail at ss); the repair stage on the routed database (`make route_eco`), which works on a trial copy but disturbed the flow's route; the routed ECOs of both stepping-B changes, their proofs on the route and rev B's sign-off, the hand-off views and release 1.0.
 
 ## Tools
 
