@@ -102,4 +102,4 @@ Sign-off on the route
      - 125.6 mW
      - 117.1 mW
 
-Structure, grid, placement, crossings, equiv, macros, parasitics, corners, sdc, constrained, exceptions, rtl, gatesim and power pass. The slew misses are the SRAM inputs driven over long routed wires from the memory-port registers (``u_window/u_macro/din0[28]`` 4.27 ns at ss), and the clock misses come from the top tree's detours (runs/clock_detour.rst). The IR check read feed points of a previous outline and is repeated with the regenerated ones. The four-state run passes on ``final.v``. The timed scan shift at ss passes chains 0, 5 and 7 and fails 1, 2, 3, 4 and 6, with 1 to 8 flops each taking a wrong bit, against 290 flops on the first pass; the ff corner did not run, since make stops at the first failing corner.
+Structure, grid, placement, crossings, equiv, macros, parasitics, corners, sdc, constrained, exceptions, rtl, gatesim and power pass. The slew misses are the SRAM inputs driven over long routed wires from the memory-port registers (``u_window/u_macro/din0[28]`` 4.27 ns at ss), and the clock misses come from the top tree's detours (runs/clock_detour.rst). The IR check read feed points of a previous outline, so it ran again with the regenerated ones (``make power_sources``) in a second whole run with ``--record`` (run signoff_g16_record), which passes it at 0.41% (7.46 mV) on VDD and 0.45% (8.05 mV) on VSS, static at 117.1 mW with SRAM power from Liberty only, and writes the run's figures to runs/signoff.csv. The four-state run passes on ``final.v``. The timed scan shift at ss passes chains 0, 5 and 7 and fails 1, 2, 3, 4 and 6, with 1 to 8 flops each taking a wrong bit, against 290 flops on the first pass; the ff corner did not run, since make stops at the first failing corner.

@@ -86,3 +86,4 @@ dr_g16,2026-12-26,detail_route,0.066,0.000,-0.806,252,223,,,"make detail_route a
 signoff_g16,2026-12-26,signoff,0.065,0.000,-0.456,252,66,435166,41249,"make signoff_run on final.odb of dr_g16 (flow files of bde32c7), 9 min 17 s: setup met everywhere, hold -0.456 ns ss; 66 DRC, 29 LVS shorts, 490 antenna nets, 2,142 slew pins at ss, port registers 1.063 ns off the mean; 14 checks that waited for a routed database pass; runs/detail_route.rst"
 route_eco_g16,2026-12-26,detail_route,0.066,0.000,-0.806,,17510,,,"make route_eco on dr_g16's route: 490 antenna nets, 1,836 cells added, 3,845 nets released, no misread net; 39,841 and 17,510 violations after passes 0 and 1 against 223 before; stopped, kept off the way to final.odb"
 scan_timed_g16,2026-12-26,final,,,,,,,,"make scan_shift_timed SCAN_DATABASE=build/flow/final.odb at ss: chains 0, 5, 7 pass, 1, 2, 3, 4, 6 fail (1 to 8 flops each); ff not run; four_state on final.v passes"
+signoff_g16_record,2026-12-26,signoff,0.065,0.000,-0.456,,66,435166,41249,"signoff run --record on the same final.odb with the feed points regenerated for floorplan g's outline: IR passes (VDD 0.41%, 7.46 mV; VSS 0.45%, 8.05 mV, static, 117.1 mW); figures written to runs/signoff.csv"

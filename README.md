@@ -6,7 +6,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run dr_g16.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, now routes: 16 detailed-route passes leave 223 router violations, nearly all in the register block's square (`runs/detail_route.rst`). The first whole sign-off run on a routed database of this netlist (run signoff_g16) meets setup at every corner and passes structure, grid, placement, crossings, equiv, macros, parasitics, corners, sdc, constrained, exceptions, rtl, gatesim and power. It misses hold (-0.456 ns at ss), clocks at the ports (1.063 ns), electrical (SRAM input slews), antenna (490 nets), DRC (66), LVS (29 shorts), routing and utilization (47.47% routed). `signoff/pending` lists each miss with its figure and cause.
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, now routes: 16 detailed-route passes leave 223 router violations, nearly all in the register block's square (`runs/detail_route.rst`). The first whole sign-off run on a routed database of this netlist (run signoff_g16) meets setup at every corner and passes structure, grid, placement, crossings, equiv, macros, parasitics, corners, sdc, constrained, exceptions, rtl, gatesim, power and IR (0.45% static drop, run signoff_g16_record). It misses hold (-0.456 ns at ss), clocks at the ports (1.063 ns), electrical (SRAM input slews), antenna (490 nets), DRC (66), LVS (29 shorts), routing and utilization (47.47% routed). `signoff/pending` lists each miss with its figure and cause.
 
 ## Targets and results
 
