@@ -231,8 +231,10 @@ model: cases
 model_check:
 	python3 model/test_aclr_model.py
 
+# The goals check needs the die area of a routed database, which CI does
+# not build, so only the whole run judges it.
 signoff_function:
-	signoff run signoff/tufa_aclr.toml --only lock,design,bench,coverage,mutants,goals --out build/signoff/function
+	signoff run signoff/tufa_aclr.toml --only lock,design,bench,coverage,mutants --out build/signoff/function
 
 signoff_early: $(FLOW_BUILD)/6_global_place.odb
 	signoff run signoff/tufa_aclr.toml --early $< --out build/signoff/early

@@ -14,7 +14,7 @@ The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with th
 |---|---|---|---|
 | RTL coverage over all bench runs | 90% of lines and branches | 98.71% lines, 98.17% branches | `signoff` coverage in CI (`make ci`) at `2405bb4` |
 | Mutants caught | 85% of all, 70% in control | 96.7% and 85.0% (survivors 24, 91, 93, 109) | `signoff` mutants in CI at `2405bb4`, `runs/mutants.rst` |
-| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | bench `+test=workload` in CI at `2405bb4` |
+| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | bench `+test=workload` in CI at `2405bb4`; judged by sign-off's goals in the whole run (signoff_g16) |
 | Noise capture | at most 7,000 cycles | 6,068 cycles | same |
 | Tracking loop latency | at most 28 cycles | 20 cycles (FARROW_ORDER 2), L = 10 samples | specification, Loop latency |
 | Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check, with FSM coding, case tables and every register kept for the rtl check (36,651 before) | `signoff` size at `0ca7b89`, `runs/rtl_check.rst` |
@@ -52,7 +52,7 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants,goals`, the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` (goals needs a routed die area and is left to the whole run), the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
 | `make cases` | rewrites `tests/cases` from the model and fails if they change |
 | `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `spares`, `scan_stitch`, `detail_place`, `clock_tree`, `global_route`, `detail_route`, `finish`, `gds` | the flow stages, each saving a database in `build/flow` |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF for each corner (a session each), netlist, SDC |
