@@ -157,8 +157,8 @@ Floorplan g changes the plan's floorplan: the row macros turn their read faces t
    * - DR-15
      - The spare share is 3.38% of the placed cell area, over the requirements' 3%, because the coverage adds groups every 80 to 90 um along the face rows at the die edge.
      - medium
-     - Not fixed yet. Groups along an edge row need a pitch of about 144 um, and one group can serve both faces of a column channel.
-     - ``make check_spares``: 3.31% and one row point 95.3 um from a group at ``31fb3af``; listed in signoff/pending as spare_share
+     - Groups for the channels and face rows are added from the edge of what is covered, about 144 um apart along a face row, and one group serves both faces of a channel. Spare cells go to free sites, FIRM outside the face rows, and the distance is measured again from each group's centre. The group has no delay cell any more.
+     - ``make check_spares``: 2.88% and one row point 93.4 um from a group, so the share passes and the distance does not. With FIRM face-row spares it passes (77.4 um), but 20 of 448 dout pins are then captured more than 60 um away. Listed in signoff/pending as spare_share
    * - DR-16
      - Global routing at 0.1 on met1 and met2 lowers the overflow by counting more tracks over the rows too, while the channel widths are derived at 0.2. Of the 187 units left, 145 lie in the gcell rows at the faces.
      - low

@@ -1134,9 +1134,11 @@ The chains are checked by shifting a pattern through all eight at once and compa
 Spare cells
 ===========
 
-Spare groups are 2.5 to 3% of the standard-cell area, and no point of the standard-cell area may lie more than 80 um from a group. They are placed after global placement (``flow/scripts/spares.tcl``) on a staggered grid: points 125 um apart along a line and lines 108 um apart, which leaves at most 72 um to the nearest point and 8 um for legalization. Points on an SRAM or the keep-out are dropped, and the channels between the SRAMs and the strips at their ends get groups of their own until every row lies within 72 um of one. That gives 197 groups.
+Spare groups are 2.5 to 3% of the standard-cell area, and no point of the standard-cell area may lie more than 80 um from a group. They are placed after global placement (``flow/scripts/spares.tcl``). In the central block they stand on a staggered grid, with points 125 um apart along a line and lines 108 um apart, which leaves at most 72 um to the nearest point. Points on an SRAM or the keep-out are dropped. The channels, the face rows and the strips at their ends then get groups one at a time. The uncovered row point nearest to a group is covered next, by the point within 72 um of it that covers the most uncovered points. Along a face row this steps the groups about 144 um apart, and across a channel one group serves the face rows on both sides. Where it can, a group avoids points within 8 um of a face register.
 
-Every group contains the cells below (101.3 um²). Gate inputs and the flop's D are tied to the group's own conb_1 (LO), and every cell except the flop is dont_touch, so an ECO clears dont_touch before it connects a spare. The flop's SCE is on scan_en and the stitcher puts it in a chain of its clock's domain. It takes the clock that most flops within 60 um use, which is align's gated clock over most of the align area and reg_clk at the register block. Instances are named ``spare_gNNN_ROLE`` (for example ``spare_g092_xor2a``).
+Each cell of a group goes to the free site nearest to the group's point, within five rows and 160 um, clear of taps, face registers and other spares. Outside the face rows every cell but the tie is FIRM, so detailed placement moves the other cells around them, and a spare flop keeps room to be sized up to sdfxtp_4 where it stands. In the face rows the spares stay PLACED, because FIRM spares there pushed capture flops away from their dout pins. The distance is then measured again from the centre of each group's cells, and any gap of more than 76 um gets one more group. Rows are sampled every 5 um, so before legalization no point lies more than 78.5 um from a group. On floorplan g that gives 121 groups: 47 on the grid, 73 for the channels and faces and 1 after placement. Legalization still moves some face-row groups, and the check fails at one point of SPEC_NOISE's read-face row (run record "Spare groups on floorplan g").
+
+Every group contains the cells below (91.3 um²). Gate inputs and the flop's D are tied to the group's own conb_1 (LO), and every cell except the flop is dont_touch, so an ECO clears dont_touch before it connects a spare. The flop's SCE is on scan_en and the stitcher puts it in a chain of its clock's domain. It takes the clock that most flops within 60 um use, which is align's gated clock over most of the align area and reg_clk at the register block. Instances are named ``spare_gNNN_ROLE`` (for example ``spare_g045_xor2a``).
 
 .. list-table::
    :header-rows: 1
@@ -1147,8 +1149,6 @@ Every group contains the cells below (101.3 um²). Gate inputs and the flop's D 
      - 1
    * - mux2_2
      - 1
-   * - dlygate4sd3_1
-     - 1
    * - buf_4
      - 1
    * - nand2_2, nor2_2, inv_2
@@ -1158,9 +1158,9 @@ Every group contains the cells below (101.3 um²). Gate inputs and the flop's D 
    * - conb_1 (tie)
      - 1
 
-Stepping B is built from spares only, so the groups nearest each tap point are larger. The five groups at align's subtraction stage (``subtract_obs_i``, ``subtract_obs_q``, ``subtract_update_enable``) add two xor2_1, two xnor2_1, a nand3_1, a nor3_1 and a second flop, with both flops on align's gated clock (172.7 um²). Together they hold 20 XOR gates, 20 two-input and 20 three-input NAND and NOR gates and 10 flops, against the 25 gates and 2 flops of the first change. The five groups at reduce and the register block (``clamp_strobe_lower``, ``clamp_strobe_upper``, the reduce status and the read data) add two nand2_2, two nor2_2, an inv_2 and a second flop (156.4 um²), with one flop on reg_clk and one on core_clk.
+Stepping B is built from spares only, so the groups nearest each tap point are larger. The five groups at align's subtraction stage (``subtract_obs_i``, ``subtract_obs_q``, ``subtract_update_enable``) add two xor2_1, two xnor2_1, a nand3_1, a nor3_1 and a second flop, with both flops on align's gated clock (162.7 um²). Together they hold 20 XOR gates, 20 two-input and 20 three-input NAND and NOR gates and 10 flops, against the 25 gates and 2 flops of the first change. The six groups at reduce and the register block (``clamp_strobe_lower``, ``clamp_strobe_upper``, the reduce status and the read data) add two nand2_2, two nor2_2, an inv_2 and a second flop (146.4 um²), with one flop on reg_clk and one on core_clk.
 
-In all there are 2,626 spare cells with 207 flops and 20,597 um². ``scripts/check_spares.py`` measures the share and the largest distance on a database and fails past the limits (``make check_spares``).
+In all there are 1,523 spare cells with 132 flops and 11,753 um² on floorplan g. ``scripts/check_spares.py`` measures the share and the largest distance on a database and fails past the limits (``make check_spares``).
 
 Stepping B
 ==========

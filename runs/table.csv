@@ -77,3 +77,4 @@ eco_change2_same_edge,2026-12-25,rtl,,,,,,,,"make eco_change2_same_edge: unit be
 eco_revb_bench,2026-12-25,rtl,,,,,,,,"make eco_revb_bench: both changes on one copy, design 14 of 14, bench 16 of 16"
 eco_change2_trial,2026-12-25,clock_tree,,,,,,,,"eco/change2/layout.tcl with ECO_ROUTE=0 on a placed database with a clock tree (floorplan b): 4 flops and 43 gates from spares, 2 free flops on the status leaf; proof against the patched synthesis fails on 7 write-path registers"
 revb_xor_selftest,2026-12-25,gds,,,,,,,,"eco/xor_front_end.py on the first pass's GDS: against itself passes (23 s), against a copy with one nand2_1 moved fails on 8 of 10 layers (31 s), a missing file fails"
+spares,2026-12-26,detail_place,0.084,0.000,0.046,,,408657,39727,"make check_spares on floorplan g: 121 groups, 11,753 um2, share 2.88% (was 3.31%), largest distance 93.4 um at (1500.3, 20.4) (was 95.3 um), fails on distance; with FIRM face-row spares 77.4 um and passes, but 20 of 448 dout pins captured over 60 um; runs/spares.rst"
