@@ -87,3 +87,4 @@ signoff_g16,2026-12-26,signoff,0.065,0.000,-0.456,252,66,435166,41249,"make sign
 route_eco_g16,2026-12-26,detail_route,0.066,0.000,-0.806,,17510,,,"make route_eco on dr_g16's route: 490 antenna nets, 1,836 cells added, 3,845 nets released, no misread net; 39,841 and 17,510 violations after passes 0 and 1 against 223 before; stopped, kept off the way to final.odb"
 scan_timed_g16,2026-12-26,final,,,,,,,,"make scan_shift_timed SCAN_DATABASE=build/flow/final.odb at ss: chains 0, 5, 7 pass, 1, 2, 3, 4, 6 fail (1 to 8 flops each); ff not run; four_state on final.v passes"
 signoff_g16_record,2026-12-26,signoff,0.065,0.000,-0.456,,66,435166,41249,"signoff run --record on the same final.odb with the feed points regenerated for floorplan g's outline: IR passes (VDD 0.41%, 7.46 mV; VSS 0.45%, 8.05 mV, static, 117.1 mW); figures written to runs/signoff.csv"
+spares,2026-12-26,detail_place,0.084,0.000,0.046,,,408657,39727,"make check_spares on floorplan g: 121 groups, 11,753 um2, share 2.88% (was 3.31%), largest distance 93.4 um at (1500.3, 20.4) (was 95.3 um), fails on distance; with FIRM face-row spares 77.4 um and passes, but 20 of 448 dout pins captured over 60 um; runs/spares.rst"
