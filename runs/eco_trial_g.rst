@@ -60,3 +60,16 @@ Not run or not checked
 ----------------------
 
 The routing steps of both scripts (incremental global route, wires of the touched nets destroyed, detailed route, antenna report, open-net check) run only with ``ECO_ROUTE=1`` on a routed database and were read but not run. Neither the timing of the new paths, a gate-level simulation of the ECO netlists, a proof of both changes on one database, nor the front-end XOR was run.
+
+Change 1 on rev A's route
+-------------------------
+
+Once rev A had a routed database (run dr_g16), ``make eco_change1_layout`` ran change 1 with its routing steps on ``build/flow/final.odb`` at 4 threads (run eco_change1_g16). The incremental global route stopped at first with GRT-0232 (congestion too high), because rev A's own route keeps its global-route overflow. The script now routes with ``-allow_congestion`` there, as the flow does, and change 2's script got the same line. The second run took 25 spares (23 gates and 2 flops), changed 73 pins and released 45 nets, found all 101,386 instances with their master, location and orientation as before, and routed every touched net:
+
+.. code-block:: text
+
+   check: 101386 instances, every master, location and orientation as before
+   route: 180 violations, 490 antenna nets, 0 touched nets open
+   layout took 3606 s
+
+The router's 16 passes left 180 violations, against rev A's 223, and the antenna count is rev A's. ``make eco_change1_proof`` then passed equiv (6 of 6) and frozen (6 of 6) against the patched RTL's synthesis, and the copy with bit 8 in place of bit 9 failed equiv on ``u_align.product_update_enable[2]``, as it must. Change 2 on top of it, rev B's GDS, its sign-off and the front-end XOR did not run in this session.
