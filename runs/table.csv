@@ -91,3 +91,4 @@ spares,2026-12-26,detail_place,0.084,0.000,0.046,,,408657,39727,"make check_spar
 eco_change1_g16,2026-12-26,detail_route,,,,,180,,,"make eco_change1_layout on dr_g16's final.odb, 4 threads, 3,606 s: 25 spares, 45 nets released, every instance as before, 180 violations, 490 antenna nets, no touched net open; make eco_change1_proof: equiv 6 of 6 and frozen 6 of 6, the bit-8 copy fails equiv; runs/eco_trial_g.rst"
 views_g16,2026-12-26,final,,,,,,,,"make views on dr_g16's final.odb, 4 threads: GDS, LEF (abstract 4 s), Liberty and SPEF at slow, typical and fast (30 to 35 s each, one session a corner), netlist and SDC; worst hold in the models -0.51, -0.34 and -0.23 ns"
 ci_24414c6,2026-12-26,detail_place,,,,,,,,".ci/run in a fresh clone with an empty HOME: 680 s, make ci passes with the merged spare placement (check_floorplan passed); also passed at f195947 in 603 s"
+route_insession_trial,2026-12-26,detail_route,0.134,0.000,-0.817,,101295,,,"repair in the routing session on a one-pass copy of the route: the router's second call ripped up every net, 39,033 violations before and 101,295 after its first pass; stopped; runs/detail_route.rst"
