@@ -16,7 +16,7 @@ ORFS_RESULTS := $(ORFS_WORK)/results/sky130hd/tufa_aclr/base
 
 FARROW_ORDER ?= 2
 FUNC_SDC ?= $(CURDIR)/constraints/func.sdc
-CELL_AREA ?= 411000
+CELL_AREA ?= 436000
 FLOORPLAN_CANDIDATE ?= g
 CHANNEL_MARGIN ?= 0.93
 RTL_FILES ?=
@@ -186,15 +186,20 @@ probe: $(FLOW_BUILD)/7_detail_place.odb
 	openroad -no_init -exit -python flow/scripts/floorplan_image.py $(FLOW_BUILD)/7p_probe.odb \
 		$(FLOW_BUILD)/reports/probe_congestion.rpt $(FLOW_BUILD)/reports/probe.png
 
+# The outline is set for 45% of the rows on the routed database. The clock
+# tree, its repair and the antenna diodes add about 6% to the placed cell
+# area (410,500 to 435,166 um2 on run dr_g16), so the placed database is
+# held to 42.5%, and check_route holds the routed one to 45%.
+PLACED_UTILIZATION := 42.5
 check_floorplan: $(FLOW_BUILD)/7_detail_place.odb
-	openroad -no_init -exit -python scripts/check_floorplan.py $<
+	openroad -no_init -exit -python scripts/check_floorplan.py --target $(PLACED_UTILIZATION) $<
 
 # Every dout pin captured by one flop at its face. The placement misses it
 # today (signoff/pending, capture_at_face), so it runs apart from CI's
 # floorplan check; on the placement without held flops it fails too.
 .PHONY: check_capture
 check_capture: $(FLOW_BUILD)/7_detail_place.odb
-	openroad -no_init -exit -python scripts/check_floorplan.py --capture $< | tee $(FLOW_BUILD)/reports/check_capture.txt
+	openroad -no_init -exit -python scripts/check_floorplan.py --target $(PLACED_UTILIZATION) --capture $< | tee $(FLOW_BUILD)/reports/check_capture.txt
 
 # The check must also fail with one group taken out.
 check_spares: $(FLOW_BUILD)/7_detail_place.odb

@@ -888,6 +888,7 @@ proc clock_of { name } {
   expr {[string match reg_clk_* $name] ? "reg_clk" : "core_clk"}
 }
 
+set parasitics_source -placement
 proc size_level { names aims measure slew limit } {
   set tried {}
   for {set step 0} {$step < 4} {incr step} {
@@ -895,7 +896,7 @@ proc size_level { names aims measure slew limit } {
       set ladder [ladder_of $name]
       replace_cell [get_cells $name] [lindex $ladder [expr {min($step, [llength $ladder] - 1)}]]
     }
-    estimate_parasitics -placement
+    estimate_parasitics $::parasitics_source
     foreach name $names {
       dict lappend tried $name [list [$measure $name] [$slew $name]]
     }
@@ -923,7 +924,7 @@ proc size_level { names aims measure slew limit } {
     }
     replace_cell [get_cells $name] [lindex $best 1]
   }
-  estimate_parasitics -placement
+  estimate_parasitics $::parasitics_source
   return [lindex $aims 0]
 }
 
@@ -1074,6 +1075,59 @@ foreach {interface patterns} $interfaces {
   }
 }
 puts "status leaf [lindex $status_nets 0]: [llength $status_pins] pins, below no gate"
+
+detailed_placement -max_displacement {600 500}
+
+# sizes on the global route
+# The placement estimate draws every clock net straight across the SRAMs,
+# but the router must take the top tree's long nets round them (0.17 pF
+# became 0.41 pF on one centre net), so the late branches come out up to
+# 1 ns behind. The tree is routed here and every level sized again on the
+# routed parasitics. Sizing changes no connection, so the routes stay valid.
+source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
+global_route -congestion_iterations 50 -allow_congestion
+set parasitics_source -global_routing
+estimate_parasitics -global_routing
+report_regions "on the global route"
+foreach level {centre group head driver} {
+  set names {}
+  foreach clock {core_clk reg_clk} {
+    if {[dict exists $level_cells $level,$clock]} {
+      lappend names {*}[dict get $level_cells $level,$clock]
+    }
+  }
+  size_level $names {} output_arrival output_slew 0.5
+}
+set target [size_level $flop_leaves {} leaf_mean leaf_slew 0.22]
+set names {}
+set aims {}
+foreach entry $hanger_leaves {
+  set hanger [lindex $entry 3]
+  lappend names [[[lindex $entry 2] getInst] getName]
+  if {[llength [dict get $hanger faces]]} {
+    lappend aims [mean [lmap face [dict get $hanger faces] {sink_arrival $face}]]
+  } else {
+    lappend aims $target
+  }
+}
+lappend names {*}[dict get $level_cells leaf,reg_clk]
+lappend aims {*}[lrepeat [llength [dict get $level_cells leaf,reg_clk]] $target]
+size_level $names $aims leaf_mean leaf_slew 0.22
+report_regions "balanced on the global route"
+foreach region $regions {
+  if {![dict exists $interfaces [dict get $region name]]} continue
+  puts [format "  %-8s port registers %+.3f ns from the core_clk regions" [dict get $region name] \
+    [expr {[mean [lmap sink [dict get $region sinks] {sink_arrival $sink}]] - [region_target]}]]
+}
+foreach entry $hanger_leaves {
+  set hanger [lindex $entry 3]
+  if {![llength [dict get $hanger faces]]} continue
+  set own [mean [lmap sink [dict get $hanger sinks] {sink_arrival $sink}]]
+  set faces [mean [lmap face [dict get $hanger faces] {sink_arrival $face}]]
+  puts [format "  %-8s %+.3f ns against its face flops" [dict get $hanger name] [expr {$own - $faces}]]
+}
+set parasitics_source -placement
+elapsed "tree sized on the global route"
 
 detailed_placement -max_displacement {600 500}
 estimate_parasitics -placement

@@ -12,8 +12,8 @@ repair_tie_fanout $tie_library/sky130_fd_sc_hd__conb_1/HI
 # signal layers, and the heavier adjustments wait for global routing.
 set_routing_layers -signal met1-met4 -clock met3-met4
 
-# No cell padding here: one site on each side added almost half the cell
-# area. The density and the routability mode come from the Makefile, since
+# No padding for the whole design: one site on each side added almost
+# half the cell area. The density and the routability mode come from the Makefile, since
 # floorplan probes compare them.
 set place_arguments [list -density $::env(GLOBAL_PLACE_DENSITY)]
 if { $::env(GLOBAL_PLACE_ROUTABILITY) } {
@@ -231,6 +231,12 @@ if { $::env(FLOORPLAN_CANDIDATE) eq "g" || ([info exists ::env(FACE_REGISTERS)] 
   }
   puts "Face registers held: [llength $face_cells]"
 }
+
+# register block
+# The register file's muxes and flops carry the densest pins of the block,
+# and the detailed router left most of its last violations there, so its
+# cells alone get one site of padding on each side.
+set_placement_padding -instances [get_cells u_registers/*] -left 1 -right 1
 
 global_placement {*}$place_arguments
 foreach cell $face_cells {

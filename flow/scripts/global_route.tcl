@@ -57,14 +57,22 @@ if { $overflow > 0 && !$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
 }
 
 # antennas
-# Diodes go in on the global route, so that detailed routing wires them in
-# its first pass. The kit's SRAM LEFs get an antenna gate area in the
-# flow's copy, so nets into the macros are repaired too.
-if { !$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
-  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
-  repair_antennas -iterations 5 -ratio_margin 30
-  global_connect
+# Diodes go in on the global route, also where it keeps its overflow, so
+# that detailed routing wires them in its first pass. Diodes added after
+# detailed routing disturbed the finished route. The kit's SRAM LEFs get an
+# antenna gate area in the flow's copy, so nets into the macros are
+# repaired too.
+# Without -allow_congestion on a route that keeps overflow, the reroute of
+# the repaired nets ran for 15 minutes without an end.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+set cells [llength [[ord::get_db_block] getInsts]]
+set antenna_arguments {-iterations 5 -ratio_margin 30}
+if { $::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
+  lappend antenna_arguments -allow_congestion
 }
+repair_antennas {*}$antenna_arguments
+global_connect
+puts "antenna repair added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells"
 
 estimate_parasitics -global_routing
 report_slack "after global route"
