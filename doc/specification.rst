@@ -931,12 +931,12 @@ The west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros) is the tight
 
 The widths were derived with the router's adjustments of 0.2 on met1 and met2 (3.75 and 2.77 tracks per um). Global routing runs with 0.1 on met1 and met2, because g's channels hold wires only: on g's first probe with face rows the overflow was 1,017 at 0.2 and 680 at 0.1, after 100 iterations. Keeping 0.2 over the rows by region adjustments wrapped the macros' zero capacity (GRT-0114) and was dropped.
 
-CELL_AREA is 411,000 um² for g, because its placement holds fewer repair buffers than the comb's. At 430,000 and 425,000 the placed utilization was 43.4% and 43.3%, under the floorplan check's 44%. The outline is 2,060.80 x 1,373.60 um.
+The outline is set from the routed standard-cell area, because the clock tree, its repair and the antenna diodes come after placement. The first route of g (run dr_g16, CELL_AREA 411,000) held 435,166 um² of cells, 6% more than at placement, and filled 47.47% of the rows. CELL_AREA is now 436,000 um², which gives an outline of 2,081.04 x 1,387.20 um with 970,903 um² of rows. Placement fills 42.17% of them, and the floorplan check holds the placed database to 42.5% (45% less that growth) and the routed one to 45%, each within a point.
 
 Choice
 ------
 
-Each candidate was judged by the same probe, a global route with ideal clocks after detailed placement with spares and stitched chains (``make probe``, run record ``runs/floorplan_probe.rst``). The comb (b) overflowed by 26,907 at CELL_AREA 430,000, almost all of it over the macros, where the LEF leaves no capacity. Channels at every face (e) cut that to 4,911 but moved the sample pins to the south edge, and with the pins back on their edges (f) it was 6,553, on nets from write faces at the die edge. Candidate g brought it to 187 on the same netlist, and in its final form to 9 on the current one, and it is the flow's default (``FLOORPLAN_CANDIDATE = g``, ``CHANNEL_MARGIN = 0.93``, ``CELL_AREA = 411000``). What was left at 187 lay on met2 where the face rows meet their channels.
+Each candidate was judged by the same probe, a global route with ideal clocks after detailed placement with spares and stitched chains (``make probe``, run record ``runs/floorplan_probe.rst``). The comb (b) overflowed by 26,907 at CELL_AREA 430,000, almost all of it over the macros, where the LEF leaves no capacity. Channels at every face (e) cut that to 4,911 but moved the sample pins to the south edge, and with the pins back on their edges (f) it was 6,553, on nets from write faces at the die edge. Candidate g brought it to 187 on the same netlist, and in its final form to 9 on the current one, and it is the flow's default (``FLOORPLAN_CANDIDATE = g``, ``CHANNEL_MARGIN = 0.93``, first at ``CELL_AREA = 411000``). What was left at 187 lay on met2 where the face rows meet their channels.
 
 Keep-out and layers
 -------------------
@@ -1006,6 +1006,8 @@ Every flop hangs on a region. A unit's flops are split into regions of up to 160
 In a region the head (the gate copy or buffer) drives clkbuf drivers beside it, each with up to 300 fF of wire and inputs, and the drivers drive leaf buffers at the centre of up to 20 flops within 60 um. The gate itself therefore drives one short wire, and every flop sits three cells below the top tree. The top tree groups the region heads by about twelve, drives each group from clkbuf_16 cells at its centre and all groups from cells at the centre of the groups, which the port buffer drives. Every clock cell is placed at the nearest point outside the SRAMs and the keep-out.
 
 The branches are balanced by size, not by buffers in series. Level by level from the top, every cell is tried at each size of its ladder and keeps the size that brings its output nearest the earliest arrival that nine in ten cells of its level can reach. The leaves then bring their flops to the median of the core_clk leaves, within the slew limit. A lightly loaded stage is hardly slower in a smaller buffer, so the ladder for heads and drivers ends in clkdlybuf4s25_2. reg_clk's tree is small and next to its port, so a line of clkbuf_8 at its root brings it to core_clk's arrival, because paths between the two clocks are timed with one core_clk period.
+
+The placement estimate draws every clock net straight across the SRAMs, but the router must take the top tree's long nets round them. On the first route one centre net carried 0.41 pF instead of 0.17 pF, and the observation port registers were clocked 1.06 ns after the mean at ss (``runs/clock_detour.rst``). So the clock stage routes the finished tree globally and sizes every level again, with the same rules, on the routed parasitics. Sizing changes no connection, so the routes stay valid. On the current netlist the region means spread from -0.28 to +0.94 ns around their target on that route before this second sizing, and from -0.29 to +0.38 ns after it, with the port-register regions between -0.26 and +0.23 ns.
 
 Special sinks
 -------------

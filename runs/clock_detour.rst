@@ -53,3 +53,20 @@ We tried the global router's settings on the same database with the clock tree (
      - 221,267 um
 
 None of them keeps the clock nets near their half perimeter, so the flow's setting stays. The cause lies in the floorplan and the tree: region heads in the face rows at the die edge are reached only through full strips, and the top tree's long nets are sized on placement parasitics. Open: route the clock nets ahead of the signals, or give each face-row region its head at the strip's mouth, and size the top tree on routed parasitics. The sign-off clock check (port registers within 500 ps of the mean) is expected to fail on the observation and reference ports until then.
+
+Sizing on the global route
+--------------------------
+
+The clock stage now routes the finished tree globally (50 congestion iterations, the flow's layer settings) and sizes every level again on those parasitics, from the centre cells down to the leaves and the SRAM and status leaves (``flow/scripts/clock_tree.tcl`` at ``d2a3397``). Sizing changes no connection, so the routes stay valid for the estimate. From the stage's log on the outline of CELL_AREA 436,000:
+
+.. code-block:: text
+
+   balanced: core_clk regions at 3.099 ns, region means -0.275 to +0.218 ns from it
+   on the global route: core_clk regions at 2.997 ns, region means -0.282 to +0.938 ns from it
+   balanced on the global route: core_clk regions at 3.190 ns, region means -0.286 to +0.380 ns from it
+     s_axil   port registers -0.263 ns from the core_clk regions
+     tdd      port registers -0.121 ns from the core_clk regions
+     ref      port registers -0.211 ns from the core_clk regions
+     obs      port registers +0.234 ns from the core_clk regions
+
+The stage takes 542 s instead of 137 s. Whether the detailed route keeps these arrivals is judged by sign-off's clocks check on that route.
