@@ -168,13 +168,25 @@ ECO_INPUT ?= $(FLOW_BUILD)/final.odb
 ECO_CHANGE1_LAYOUT := $(ECO_BUILD)/change1_layout
 ECO_CHANGE1_SYNTH := $(ECO_BUILD)/change1_synth
 
+# The layouts follow the input database by its path and content. Naming
+# final.odb as a prerequisite would let make rebuild rev A's stages from
+# their stamps, so a checksum stands in for it.
+ECO_INPUT_STAMP := $(ECO_BUILD)/stamps/input
+
+$(ECO_INPUT_STAMP): FORCE
+	@test -f $(ECO_INPUT) || { echo "no ECO input $(ECO_INPUT)"; exit 1; }
+	@mkdir -p $(@D)
+	@md5sum $(abspath $(ECO_INPUT)) | cmp -s - $@ || md5sum $(abspath $(ECO_INPUT)) > $@
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: eco_change1_layout eco_change1_synth eco_change1_proof
 
 # Reconnects spares and reroutes the touched nets. The script fails if any
 # instance was added, moved or resized.
 eco_change1_layout: $(ECO_CHANGE1_LAYOUT)/final.odb
-$(ECO_CHANGE1_LAYOUT)/final.odb: eco/change1/layout.tcl $(wildcard $(ECO_INPUT))
-	@test -f $(ECO_INPUT) || { echo "no ECO input $(ECO_INPUT)"; exit 1; }
+$(ECO_CHANGE1_LAYOUT)/final.odb: eco/change1/layout.tcl $(ECO_INPUT_STAMP)
 	rm -rf $(ECO_CHANGE1_LAYOUT)
 	mkdir -p $(ECO_CHANGE1_LAYOUT)
 	cd $(ECO_CHANGE1_LAYOUT) && SECONDS=0 && ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=. \
@@ -182,15 +194,20 @@ $(ECO_CHANGE1_LAYOUT)/final.odb: eco/change1/layout.tcl $(wildcard $(ECO_INPUT))
 	echo "layout took $$SECONDS s" | tee -a layout.log
 
 # The patched RTL through the flow's own synthesis, so that register names
-# follow the same rules as in rev A's netlist.
+# follow the same rules as in rev A's netlist. Arguments: patched copy,
+# synthesis folder.
+define eco_synth
+rm -rf $(2)
+mkdir -p $(2)
+$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(abspath $(2)) PROJECT_ROOT=$(CURDIR) FARROW_ORDER=$(FARROW_ORDER) \
+	RTL_FILES="$(abspath $(patsubst rtl/%,$(1)/rtl/%,$(wildcard rtl/*.sv)))" \
+	NUM_CORES=$(ECO_THREADS) synth > $(2)/synth.log 2>&1
+cp $(2)/results/sky130hd/tufa_aclr/base/1_2_yosys.v $(2)/1_synth.v
+endef
+
 eco_change1_synth: eco_change1_rtl
-	rm -rf $(ECO_CHANGE1_SYNTH)
-	mkdir -p $(ECO_CHANGE1_SYNTH)
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-		WORK_HOME=$(abspath $(ECO_CHANGE1_SYNTH)) PROJECT_ROOT=$(CURDIR) FARROW_ORDER=$(FARROW_ORDER) \
-		RTL_FILES="$(abspath $(patsubst rtl/%,$(ECO_CHANGE1)/rtl/%,$(wildcard rtl/*.sv)))" \
-		NUM_CORES=$(ECO_THREADS) synth > $(ECO_CHANGE1_SYNTH)/synth.log 2>&1
-	cp $(ECO_CHANGE1_SYNTH)/results/sky130hd/tufa_aclr/base/1_2_yosys.v $(ECO_CHANGE1_SYNTH)/1_synth.v
+	$(call eco_synth,$(ECO_CHANGE1),$(ECO_CHANGE1_SYNTH))
 
 # equiv proves an ECO's layout netlist against the patched RTL's synthesis,
 # and frozen finds every cell of the input where it was. A copy of the
@@ -246,18 +263,11 @@ ECO_CHANGE2_SYNTH := $(ECO_BUILD)/change2_synth
 .PHONY: eco_change2_layout eco_change2_trial eco_change2_synth eco_change2_proof eco_change2_trial_proof
 
 eco_change2_synth: eco_change2_rtl
-	rm -rf $(ECO_CHANGE2_SYNTH)
-	mkdir -p $(ECO_CHANGE2_SYNTH)
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-		WORK_HOME=$(abspath $(ECO_CHANGE2_SYNTH)) PROJECT_ROOT=$(CURDIR) FARROW_ORDER=$(FARROW_ORDER) \
-		RTL_FILES="$(abspath $(patsubst rtl/%,$(ECO_CHANGE2)/rtl/%,$(wildcard rtl/*.sv)))" \
-		NUM_CORES=$(ECO_THREADS) synth > $(ECO_CHANGE2_SYNTH)/synth.log 2>&1
-	cp $(ECO_CHANGE2_SYNTH)/results/sky130hd/tufa_aclr/base/1_2_yosys.v $(ECO_CHANGE2_SYNTH)/1_synth.v
+	$(call eco_synth,$(ECO_CHANGE2),$(ECO_CHANGE2_SYNTH))
 
 # Reconnects spares and reroutes the touched nets, as change 1 does.
 eco_change2_layout: $(ECO_CHANGE2_LAYOUT)/final.odb
-$(ECO_CHANGE2_LAYOUT)/final.odb: eco/change2/layout.tcl $(wildcard $(ECO_INPUT))
-	@test -f $(ECO_INPUT) || { echo "no ECO input $(ECO_INPUT)"; exit 1; }
+$(ECO_CHANGE2_LAYOUT)/final.odb: eco/change2/layout.tcl $(ECO_INPUT_STAMP)
 	rm -rf $(ECO_CHANGE2_LAYOUT)
 	mkdir -p $(ECO_CHANGE2_LAYOUT)
 	cd $(ECO_CHANGE2_LAYOUT) && SECONDS=0 && ECO_INPUT=$(abspath $(ECO_INPUT)) ECO_OUTPUT=. \
@@ -291,8 +301,12 @@ eco_change2_trial_proof: eco_change2_synth eco_change2_trial
 # Rev B's layout: change 1 and then change 2 on rev A's routed database
 
 ECO_REVB_LAYOUT := $(ECO_BUILD)/revb_layout
+ECO_REVB_SYNTH := $(ECO_BUILD)/revb_synth
 
-.PHONY: eco_revb_layout eco_revb_gds
+.PHONY: eco_revb_layout eco_revb_gds eco_revb_synth
+
+eco_revb_synth: eco_revb_rtl
+	$(call eco_synth,$(ECO_REVB),$(ECO_REVB_SYNTH))
 
 eco_revb_layout: $(ECO_REVB_LAYOUT)/final.odb
 $(ECO_REVB_LAYOUT)/final.odb: $(ECO_CHANGE1_LAYOUT)/final.odb eco/change2/layout.tcl
@@ -315,6 +329,59 @@ $(ECO_BUILD)/%/final.gds: $(ECO_BUILD)/%/final.odb
 	mv $(@D)/final_stream.gds $@
 
 # ------------------------------------------------------------------------------
+# Rev B's hand-off views, made as rev A's are by `make views`
+
+ECO_REVB_VIEWS := $(ECO_REVB_LAYOUT)/views
+ECO_REVB_VIEW_FILES := $(addprefix $(ECO_REVB_VIEWS)/tufa_aclr,.gds .lef .v .sdc _shift.sdc \
+	$(foreach corner,$(VIEW_CORNERS),_$(corner).lib))
+
+.PHONY: eco_revb_views
+
+eco_revb_views: $(ECO_REVB_VIEW_FILES)
+
+$(ECO_REVB_VIEWS)/tufa_aclr.gds: $(ECO_REVB_LAYOUT)/final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_REVB_VIEWS)/tufa_aclr.v: $(ECO_REVB_LAYOUT)/final.odb
+	@mkdir -p $(@D)
+	cp $(ECO_REVB_LAYOUT)/final.v $@
+
+# Neither change touches a port, a clock or a pin that the SDC names, so the
+# SDC written beside the input database serves rev B. The shift-mode SDC is
+# the repository's.
+$(ECO_REVB_VIEWS)/tufa_aclr.sdc: $(ECO_REVB_LAYOUT)/final.odb
+	@mkdir -p $(@D)
+	cp $(dir $(ECO_INPUT))final.sdc $@
+
+$(ECO_REVB_VIEWS)/tufa_aclr_shift.sdc: constraints/shift.sdc
+	@mkdir -p $(@D)
+	cp $< $@
+
+# The flow's view scripts read FLOW_BUILD/final.odb and write FLOW_BUILD/views.
+$(ECO_REVB_VIEWS)/tufa_aclr.lef: $(ECO_REVB_LAYOUT)/final.odb flow/scripts/abstract.tcl
+	@mkdir -p $(@D)
+	cd $(ECO_REVB_LAYOUT) && SECONDS=0 && FLOW_BUILD=$(abspath $(ECO_REVB_LAYOUT)) \
+	openroad -no_init -exit -threads $(ECO_THREADS) $(FLOW_SCRIPTS)/abstract.tcl > abstract.log 2>&1 && \
+	echo "abstract took $$SECONDS s" | tee -a abstract.log
+
+# The timing models come from the functional SDC without its driving cell,
+# as rev A's do, each corner in a session of its own.
+ECO_VIEW_SDC := $(ECO_BUILD)/views_func.sdc
+
+$(ECO_VIEW_SDC): $(FUNC_SDC)
+	@mkdir -p $(@D)
+	grep -q '^set_driving_cell ' $<
+	grep -v '^set_driving_cell ' $< > $@
+
+$(ECO_REVB_VIEWS)/tufa_aclr_%.lib: $(ECO_REVB_LAYOUT)/final.odb $(ECO_VIEW_SDC) flow/scripts/views.tcl
+	@mkdir -p $(@D)
+	cd $(ECO_REVB_LAYOUT) && SECONDS=0 && FLOW_BUILD=$(abspath $(ECO_REVB_LAYOUT)) VIEW_CORNER=$* \
+	VIEW_SDC=$(abspath $(ECO_VIEW_SDC)) \
+	openroad -no_init -exit -threads $(ECO_THREADS) $(FLOW_SCRIPTS)/views.tcl > views_$*.log 2>&1 && \
+	grep -A1 '^worst slack' views_$*.log; echo "views $* took $$SECONDS s" | tee -a views_$*.log
+
+# ------------------------------------------------------------------------------
 # Front-end XOR of rev B against rev A
 
 REV_A_GDS ?= $(FLOW_BUILD)/final.gds
@@ -323,7 +390,7 @@ ECO_XOR_TEST := $(ECO_BUILD)/xor_selftest
 
 .PHONY: revb_xor revb_xor_selftest
 
-revb_xor:
+revb_xor: $(REV_B_GDS)
 	@mkdir -p $(ECO_BUILD)
 	SECONDS=0 && $(PYTHON_EXE) eco/xor_front_end.py --threads $(ECO_THREADS) $(REV_A_GDS) $(REV_B_GDS) | \
 		tee $(ECO_BUILD)/revb_xor.txt && echo "XOR took $$SECONDS s" | tee -a $(ECO_BUILD)/revb_xor.txt
@@ -342,3 +409,27 @@ revb_xor_selftest:
 	tail -1 $(ECO_XOR_TEST)/moved.txt
 	! $(PYTHON_EXE) eco/xor_front_end.py $(REV_A_GDS) $(ECO_XOR_TEST)/missing.gds > $(ECO_XOR_TEST)/missing.txt
 	grep '^FAIL cannot read ' $(ECO_XOR_TEST)/missing.txt
+
+# ------------------------------------------------------------------------------
+# Rev B from rev A's routed database, for `make signoff`
+
+ECO_REVB_SIGNOFF := $(ECO_SIGNOFF_OUT)/tufa_aclr_revb
+ECO_REVB_SCAN := $(CURDIR)/$(ECO_BUILD)/scan_shift
+
+.PHONY: signoff_revb signoff_revb_run signoff_revb_own
+
+signoff_revb: signoff_revb_own signoff_revb_run
+
+signoff_revb_run: eco_revb_synth $(ECO_REVB_LAYOUT)/final.odb $(ECO_REVB_LAYOUT)/final.gds
+	signoff run eco/tufa_aclr_revb.toml -D start=$(ECO_INPUT) -j $(ECO_THREADS) --out $(ECO_REVB_SIGNOFF)
+
+# As signoff_own does for rev A: every check runs, and the target fails at
+# the end if any of them failed. The scan shift takes sign-off's SPEF once
+# sign-off has read this very database.
+signoff_revb_own: eco_revb_views
+	status=0; \
+	$(MAKE) --no-print-directory revb_xor || status=1; \
+	$(MAKE) --no-print-directory scan_shift_timed scan_shift_timed_broken SCAN_DATABASE=$(ECO_REVB_LAYOUT)/final.odb \
+		SCAN_TEST=$(ECO_REVB_SCAN) SIGNOFF_OUT=$(CURDIR)/$(ECO_REVB_SIGNOFF) || status=1; \
+	$(MAKE) --no-print-directory four_state FOUR_STATE_NETLIST=$(ECO_REVB_LAYOUT)/final.v || status=1; \
+	exit $$status
