@@ -636,6 +636,47 @@ if { $routed } {
   }
   # rev A's route keeps its global-route overflow, so this one must too
   global_route -end_incremental -allow_congestion
+
+  # detours
+  # Where rev A's route leaves no track near the pins, the incremental
+  # global route takes a touched net the long way round, once around the
+  # die on change 2's first run (1.2 pF, -25 ns of setup at ss). Such a
+  # route is of no use, so the script stops before the detailed route.
+  set detour_limit 200.0
+  set detours {}
+  foreach net [dict values $touched] {
+    set pin_boxes {}
+    foreach iterm [$net getITerms] {
+      lappend pin_boxes [[$iterm getInst] getBBox]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pin_boxes [$bterm getBBox]
+    }
+    if { [llength $pin_boxes] < 2 || [llength [$net getGuides]] == 0 } continue
+    set pin_x0 1e12; set pin_y0 1e12; set pin_x1 -1e12; set pin_y1 -1e12
+    foreach box $pin_boxes {
+      set pin_x0 [expr { min($pin_x0, [$box xMin]) }]
+      set pin_y0 [expr { min($pin_y0, [$box yMin]) }]
+      set pin_x1 [expr { max($pin_x1, [$box xMax]) }]
+      set pin_y1 [expr { max($pin_y1, [$box yMax]) }]
+    }
+    set reach 0.0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set reach [expr { max($reach, $pin_x0 - [$box xMin], [$box xMax] - $pin_x1, \
+        $pin_y0 - [$box yMin], [$box yMax] - $pin_y1) }]
+    }
+    set reach [expr { $reach / $dbu }]
+    if { $reach > $detour_limit } {
+      lappend detours [format "%s (%.0f um)" [$net getName] $reach]
+    }
+  }
+  if { [llength $detours] > 0 } {
+    write_db $eco_output/final_detour.odb
+    utl::error FLW 105 "[llength $detours] touched nets leave their pins' box by over $detour_limit um in the\
+      global route: [join [lrange $detours 0 9] {, }]"
+  }
+  puts "global route: every touched net within $detour_limit um of its pins"
   set route_iterations 30
   if { [info exists ::env(DETAIL_ROUTE_ITERATIONS)] } {
     set route_iterations $::env(DETAIL_ROUTE_ITERATIONS)
