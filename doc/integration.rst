@@ -187,9 +187,11 @@ Stepping B
 Rev A ships without two changes, and rev B applies them as metal-only changes on rev A's routed database, using spare cells only.
 
 1. The gain and delay accumulators hold on any sample whose observation I or Q lies within 1/64 of full scale, that is the top or bottom 512 codes of the 16-bit sample at the subtraction stage (x >= 32256 or x <= -32257). About 25 gates and 2 flops.
-2. A sticky status bit in REDUCE_STATUS (bit 4, clamp_seen) sets when a channel's noise-corrected power clamps at zero and clears by write-1-to-clear. Four spare flops (three on core_clk, one on reg_clk's status leaf) and 52 spare gates.
+2. A sticky status bit in REDUCE_STATUS (bit 4, clamp_seen) sets when a channel's noise-corrected power clamps at zero and clears by write-1-to-clear. Four spare flops (three on core_clk, two of them on the status leaf, and one on reg_clk) and 52 spare gates.
 
-The changes are built to keep every cell's placement, the clock tree, the ports, the pins and the outline of rev A, and so to change no front-end layer. Rev B is meant to go into rev A's place with new views and nothing else changed at the chip. Both changes exist at RTL with their bench runs (``make eco_change1_bench``, ``make eco_change2_bench``, ``make eco_revb_bench``) and as layout scripts: ``make eco_change1_layout`` and ``make eco_change2_layout`` reconnect spare cells on rev A's ``final.odb`` and reroute only the touched nets, ``make eco_revb_layout`` applies change 2 on change 1's result, and ``make revb_xor`` compares the front-end layers of rev B's GDS with rev A's. Without routing, both scripts have run on floorplan g's placed database with the clock tree, and their proofs against the patched RTL's synthesis passed there (``make eco_change1_trial_proof``, ``make eco_change2_trial_proof``, runs/eco_trial_g.rst). The metal step has not run on a routed rev A of this netlist, and no target builds rev B's LEF, Liberty, SPEF or SDC yet.
+The changes are built to keep every cell's placement, the clock tree, the ports, the pins and the outline of rev A, and so to change no front-end layer. Rev B is meant to go into rev A's place with new views and nothing else changed at the chip. Both changes exist at RTL with their bench runs (``make eco_change1_bench``, ``make eco_change2_bench``, ``make eco_revb_bench``) and as layout scripts: ``make eco_change1_layout`` and ``make eco_change2_layout`` reconnect spare cells on rev A's ``final.odb`` and reroute only the touched nets, ``make eco_revb_layout`` applies change 2 on change 1's result, and ``make revb_xor`` compares the front-end layers of rev B's GDS with rev A's. ``make signoff_revb`` builds all of rev B from rev A's database: both changes, the GDS, the views in ``build/eco/revb_layout/views`` (the same files as rev A's, plus the shift-mode SDC), the XOR, the scan and four-state runs, and the sign-off run of ``eco/tufa_aclr_revb.toml``.
+
+The first rev B on rev A's route (run eco_revb_g16) is not fit to hand off. It keeps every cell of rev A, proves equal to the patched RTL and passes the XOR. But nine of change 2's nets at the register block were routed around the die, and its slow-corner Liberty misses setup by 25 ns on the register-write path. Its views therefore must not replace rev A's. The change-2 script now stops before the detailed route on that route, and change 2 needs spares away from SPEC_NOISE's face row first. Change 1 routes cleanly on its own.
 
 Figures still to come
 =====================

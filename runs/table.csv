@@ -92,3 +92,8 @@ eco_change1_g16,2026-12-26,detail_route,,,,,180,,,"make eco_change1_layout on dr
 views_g16,2026-12-26,final,,,,,,,,"make views on dr_g16's final.odb, 4 threads: GDS, LEF (abstract 4 s), Liberty and SPEF at slow, typical and fast (30 to 35 s each, one session a corner), netlist and SDC; worst hold in the models -0.51, -0.34 and -0.23 ns"
 ci_24414c6,2026-12-26,detail_place,,,,,,,,".ci/run in a fresh clone with an empty HOME: 680 s, make ci passes with the merged spare placement (check_floorplan passed); also passed at f195947 in 603 s"
 route_insession_trial,2026-12-26,detail_route,0.134,0.000,-0.817,,101295,,,"repair in the routing session on a one-pass copy of the route: the router's second call ripped up every net, 39,033 violations before and 101,295 after its first pass; stopped; runs/detail_route.rst"
+eco_change2_g16,2026-12-26,detail_route,-36.69,-235.06,-0.53,,192,,,"make eco_change2_layout on dr_g16's final.odb, 4 threads, 6,031 s: 52 gates and 4 flops from spares (3 free flops on the status leaf), 107 nets touched, every instance as before, 192 violations, 502 antenna nets; nine register-block nets routed around the die by the incremental global route (up to 1.2 pF), slack from our own extraction at ss; make eco_change2_proof: equiv 6 of 6, frozen 6 of 6, the clear-bit-3 copy fails equiv; runs/eco_revb.rst"
+eco_revb_g16,2026-12-26,detail_route,-25.04,-182.77,-0.51,,256,,,"make eco_revb_layout: change 2 on eco_change1_g16's output, 4 threads, 5,671 s, the same spares, 256 violations (114 at SPEC_NOISE's face row), 499 antenna nets; GDS check passed (101,386 cells, 394,389 vias); make revb_xor passes on 10 layers in 18 s; make eco_revb_views: setup in the slow model -25.04 ns; four_state passes on final.v"
+signoff_revb_g16,2026-12-26,signoff,-25.066,-183,-0.454,,49,435166,41249,"signoff run eco/tufa_aclr_revb.toml on eco_revb_g16, 1,166 s at -j 4: 23 passed, fails routing, antenna, drc, lvs, slack, clocks, electrical; equiv, rtl, frozen (0 cells added, moved or resized, 1,187 nets rerouted), bench 16 of 16 and gatesim 24 of 24 pass; setup -25.07 ns at ss on the detoured nets, hold as rev A; 2,393 slew and 38 capacitance pins at ss; drc m1.2 38, m2.2 9, m4.2 2; lvs 26 shorts and 5 wires at SPEC_NOISE's edge; runs/eco_revb.rst"
+eco_detour_check,2026-12-26,global_route,,,,,,,,"both stepping-B scripts stop before the detailed route when a touched net's guides reach over 200 um beyond its pins: change 2 on dr_g16's final.odb stops with FLW-0105 on 9 nets in about 3 minutes, change 1 passes; with the ECO's layer adjustments at 0 change 2 still has 9 such nets"
+scan_revb_g16,2026-12-26,final,,,,,,,,"make scan_shift_timed on eco_revb_g16's final.odb: ss chains 0, 5, 7 pass, 1, 2, 3, 4, 6 fail on the same flops as rev A; ff the same five chains with 2, 7, 9, 5, 2 flops (rev A 2, 7, 10, 5, 2, first run of rev A at ff, our own extraction); runs/eco_revb.rst"

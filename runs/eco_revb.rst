@@ -1,0 +1,149 @@
+Rev B on rev A's route
+======================
+
+We built rev B on rev A's routed database of run dr_g16 (``build/flow/final.odb``, 101,386 instances with fill), at 4 threads. Change 2 ran on that database on its own (run eco_change2_g16) and on change 1's output (run eco_revb_g16), which is rev B. Change 1's output is that of run eco_change1_g16, which the same script made from the same database (equal checksums). Rev B then went through its GDS, the front-end XOR, the hand-off views, its own sign-off configuration and the scan and four-state runs.
+
+Rev B keeps every cell of rev A, proves equal to the patched RTL and passes the XOR. It is not usable as routed, though. The change-2 nets at the register block were routed around the die, and setup at ss misses by 25 ns.
+
+Change 2 on the route
+---------------------
+
+The script found the same spares on both inputs. These are 52 gates and 4 flops, with 175 pin changes and 107 nets touched. There were three free flops on the status leaf (spare_g030_flop2, spare_g038_flop2, spare_g056_flop2), and the first two became ``reduce_status_clamp_seen`` and ``clamp_pending``. Every instance kept its master, location and orientation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router violations
+     - Antenna nets
+     - Time
+   * - rev A (dr_g16)
+     - 223
+     - 490
+     - 7,230 s
+   * - change 1 (eco_change1_g16)
+     - 180
+     - 490
+     - 3,606 s
+   * - change 2 (eco_change2_g16)
+     - 192
+     - 502
+     - 6,031 s
+   * - rev B (eco_revb_g16)
+     - 256
+     - 499
+     - 5,671 s
+
+The first routing pass left 3,234 and 3,301 violations, against 513 for change 1, and 16 passes were needed to get back near rev A's count. In rev B, 114 of the 256 lie between x 1,000 and 1,200 um at the die's bottom edge, where the register-block spares sit in SPEC_NOISE's face row. 42 of those touch the SRAM itself (``u_spec_noise/u_macro``).
+
+``make eco_change2_proof``::
+
+    PASS  equiv        6 of 6 items passed, 34 s
+    PASS  frozen       6 of 6 items passed, 58 s
+    clear bit 3   FAIL  equiv        5 of 6 items passed, 82 s
+          fail registers: 1 of 6495 registers' next states differ from the synthesised netlist: u_registers.s_axil_rdata[4]
+
+Cause of the timing miss
+------------------------
+
+The timing models pointed to the miss first (``worst slack max -25.04`` at the slow corner, +0.07 for rev A). The path runs from ``u_registers/address[3]`` through the new address decode to ``state[2]``, and the nets on it carry about 1 pF of wire each::
+
+     6    1.095    7.988    4.609    7.950 ^ u_registers/address[3]$_DFFE_PP_/Q
+     1    0.855   19.791   20.851   28.801 v spare_g017_nand3a/Y
+    ...
+                                   -25.037   slack (VIOLATED)
+
+The DEF shows the cause. ``u_registers/state_1_n`` joins three pins within 170 um of each other near (1,000, 20) um. Its wires start at (7.6, 7.0) um and run up the die's west edge to y = 917 um. The global-route guides, dumped right after ``global_route -end_incremental``, take the same way (338 guide boxes for three pins), so the detour comes from the incremental global route and not from the router. The gcells around the face-row spares are full in rev A's route, which keeps its overflow, and the maze route finds no way nearer. Change 2 alone has the same nets at 0.93 to 1.18 pF and -36.7 ns at ss. Change 1's nets, away from the bottom edge, stay local.
+
+Both scripts now stop before the detailed route when a touched net's guides reach more than 200 um beyond its pins (FLW-0087, FLW-0105). On rev A's route, change 2 stops after about 3 minutes:
+
+.. code-block:: text
+
+   [ERROR FLW-0105] 9 touched nets leave their pins' box by over 200.0 um in the global route:
+   core_reset_n (341 um), spare_g033_flop2_q (376 um), u_registers/address\[3\] (706 um),
+   u_registers/address\[4\] (1022 um), u_registers/address\[6\] (706 um),
+   u_registers/status_address_c_n (932 um), reg_core_reset_n (209 um), ...
+
+Change 1 passes the check. A trial with the layer adjustments of ``route_layers.tcl`` set to zero for the ECO still left 9 nets over the limit, so more capacity on the same layers does not help. The register-block logic needs spares away from the face row, or the neighbouring nets must be rerouted with it. Neither was tried, so ``make eco_change2_layout`` and ``make eco_revb_layout`` now stop at this check on rev A's route.
+
+Rev B's sign-off
+----------------
+
+``signoff run eco/tufa_aclr_revb.toml --record`` (run signoff_revb_g16, 1,166 s at -j 4) used rev B's layout, the patched RTL and its synthesis (``make eco_revb_synth``), with [frozen] against rev A's ``final.odb``. It ended ``SIGNOFF FAIL tufa_aclr_revb (not signed off): 23 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical``. These are the seven checks that rev A's pending rows hold open. Rev B's name has no rows there, so they show as FAIL. The rev A column is run signoff_g16_record. The figures that ``--record`` wrote to the sign-off record were not kept, because this route is to be redone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Rev A
+     - Rev B
+   * - equiv, rtl, frozen
+     - pass (frozen not configured)
+     - pass. Frozen finds 0 cells added, removed, resized or moved, and 1,187 nets rerouted
+   * - bench, gatesim
+     - 15 of 15, pass
+     - 16 of 16, 24 of 24
+   * - structure, crossings, placement, grid, macros, power, ir, corners, parasitics, sdc, constrained, exceptions, coverage
+     - pass
+     - pass
+   * - slack, setup at ss
+     - +0.065 ns
+     - -25.07 ns, 8 endpoints (-5.46 ns at tt, -6.77 ns in shift mode at ss)
+   * - slack, hold at ss, tt, ff
+     - -0.456, -0.344, -0.240 ns
+     - -0.454, -0.340, -0.238 ns
+   * - electrical at ss
+     - 2,142 slew pins, 18 capacitance pins
+     - 2,393 slew pins, 38 capacitance pins (worst ``spare_g017_invb/Y`` 1,169 fF)
+   * - clocks, port skew at ss
+     - 1.063 ns
+     - 1.065 ns
+   * - routing, rule violations
+     - met1 spacing 55, met2 spacing 22, met1 shorts 108, met2 shorts 25
+     - met1 spacing 51, met2 spacing 11, met4 spacing 5, met1 shorts 91, met2 shorts 49, met3 shorts 30, met4 shorts 4
+   * - routing, shorts between nets
+     - 62
+     - 69
+   * - antenna
+     - 490 nets
+     - 499 nets
+   * - drc
+     - m1.1 1, m1.2 47, m2.2 18
+     - m1.2 38, m2.2 9, m4.2 2
+   * - lvs
+     - 29 shorts
+     - 26 shorts, and 5 wires touching SPEC_NOISE's inner met1 and met2
+
+Rev B adds the setup miss, the slew and capacitance pins, the met3 and met4 violations, the m4.2 markers and the SRAM edge faults. All of them come from the detoured nets at SPEC_NOISE's face row, which also add 44 mm of wire (2.347 m against 2.303 m). Hold, clocks, power (117.1 mW) and the inherited misses are within a few picoseconds or markers of rev A's.
+
+Other runs on rev B
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Outcome
+   * - ``make eco_revb_gds``
+     - ``check_gds: passed``, 101,386 cells and 394,389 vias of 11 kinds as in the DEF
+   * - ``make revb_xor``
+     - ``PASS front end: 10 layers equal``, 18 s
+   * - ``make revb_xor_selftest``
+     - rev A against itself passes (read 2.5 s, XOR 8.4 s). One nand2_1 moved by 1.38 um fails on 8 of 10 layers, and a missing file fails.
+   * - ``make eco_revb_views``
+     - GDS, LEF (5 s), netlist, functional and shift SDC, Liberty and SPEF at slow, typical and fast (57, 39, 47 s). Worst setup in the models -25.04, -5.42 and +3.62 ns, hold -0.51, -0.33 and -0.23 ns
+   * - ``make eco_revb_bench``
+     - design 14 of 14, bench 16 of 16
+   * - ``make four_state FOUR_STATE_NETLIST=build/eco/revb_layout/final.v``
+     - ``four_state: 1 passed, 0 failed``
+   * - ``make scan_shift_timed`` on rev B's ``final.odb``, ss
+     - chains 0, 5 and 7 pass. 1, 2, 3, 4 and 6 fail with 1, 7, 8, 5 and 1 flops, the same flops as rev A
+   * - same, ff
+     - the same five chains fail, with 2, 7, 9, 5 and 2 flops. The flops are rev A's, less one in chain 3 (``u_capture/request_data[0][23]``)
+
+The limits run clears clamp_seen by write-1-to-clear while idle. It passes on the patched RTL (bench) and on rev B's synthesised and final netlists (gatesim, from three random starts and from all ones). Rev A's shift at ff, run here for the first time, fails on the same five chains (2, 7, 10, 5 and 2 flops). Rev A's runs and rev B's ff run took our own extraction, and rev B's ss run took sign-off's SPEF.
+
+Not run or not checked
+----------------------
+
+Change 1 was not routed again. Its output was copied from run eco_change1_g16, and its proof was not repeated on this branch. Since the detour check went in, neither script has routed to the end on rev A's route. ``make signoff_revb`` ran in parts (``signoff_revb_own``, whose scan step stopped at the failing ss corner, then the sign-off command by hand with ``--record``), not as one target, and ``make signoff`` does not call it yet. The views' shift-mode SDC is the repository's, and there is no shift-mode Liberty, as for rev A. The short that the router reports on ``u_registers/state_1_n`` at (498, 894) um lies on the detour and was not looked at further.
