@@ -64,7 +64,21 @@ Both scripts now stop before the detailed route when a touched net's guides reac
    u_registers/address\[4\] (1022 um), u_registers/address\[6\] (706 um),
    u_registers/status_address_c_n (932 um), reg_core_reset_n (209 um), ...
 
-Change 1 passes the check. A trial with the layer adjustments of ``route_layers.tcl`` set to zero for the ECO still left 9 nets over the limit, so more capacity on the same layers does not help. The register-block logic needs spares away from the face row, or the neighbouring nets must be rerouted with it. Neither was tried, so ``make eco_change2_layout`` and ``make eco_revb_layout`` now stop at this check on rev A's route.
+Change 1 passes the check. Two trials on copies of the script went only as far as the check:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Nets over 200 um
+   * - as committed
+     - 9
+   * - layer adjustments of ``route_layers.tcl`` at zero for the ECO
+     - 9
+   * - no spare below y = 60 um, spare range 250 um (150 um stops with FLW-0095 on a NOR2)
+     - 4: ``address[4]``, ``address[12]``, ``address[13]``, ``status_level_4_next``
+
+More capacity on the same layers does not help, and moving the gates off the face row helps only in part, because the address registers that drive them sit in the same full gcells. The neighbouring nets would have to be rerouted with the change. That was not tried, so ``make eco_change2_layout`` and ``make eco_revb_layout`` now stop at this check on rev A's route.
 
 Rev B's sign-off
 ----------------
