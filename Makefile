@@ -306,7 +306,14 @@ include eco/eco.mk
 
 .PHONY: signoff signoff_run signoff_own
 
-signoff: signoff_own signoff_run
+# Rev B follows rev A's routed database, so it is built and judged even
+# where rev A's sign-off has failed; the target fails if any part did.
+signoff:
+	status=0; \
+	$(MAKE) signoff_own || status=1; \
+	$(MAKE) signoff_run || status=1; \
+	$(MAKE) signoff_revb || status=1; \
+	exit $$status
 
 signoff_run: $(FLOW_BUILD)/final.odb $(FLOW_BUILD)/final.gds
 	signoff run signoff/tufa_aclr.toml --out build/signoff/tufa_aclr
