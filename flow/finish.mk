@@ -11,8 +11,10 @@ $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
 # own so that the router keeps every untouched net's wiring. The
 # parasitics come from a session before it, because the router misreads
 # wires that extraction has rewritten (DRT-1010, runs/detail_route.rst).
-# Not on the way to final.odb: on floorplan g's route its 1,836 new cells
-# left 17,510 violations after two passes, against 223 before.
+# Not on the way to final.odb: with only new and resized cells moved and
+# every untouched net's wiring kept, floorplan g's route still ends with
+# thousands of violations after the seven passes, against 223 before
+# (run record "Repair on the routed database").
 route_eco: $(FLOW_BUILD)/10b_route_eco.odb
 $(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
 		$(call content_stamp,route_eco,flow/scripts/route_eco.tcl flow/scripts/extract.tcl flow/scripts/route_layers.tcl)

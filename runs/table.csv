@@ -92,3 +92,8 @@ eco_change1_g16,2026-12-26,detail_route,,,,,180,,,"make eco_change1_layout on dr
 views_g16,2026-12-26,final,,,,,,,,"make views on dr_g16's final.odb, 4 threads: GDS, LEF (abstract 4 s), Liberty and SPEF at slow, typical and fast (30 to 35 s each, one session a corner), netlist and SDC; worst hold in the models -0.51, -0.34 and -0.23 ns"
 ci_24414c6,2026-12-26,detail_place,,,,,,,,".ci/run in a fresh clone with an empty HOME: 680 s, make ci passes with the merged spare placement (check_floorplan passed); also passed at f195947 in 603 s"
 route_insession_trial,2026-12-26,detail_route,0.134,0.000,-0.817,,101295,,,"repair in the routing session on a one-pass copy of the route: the router's second call ripped up every net, 39,033 violations before and 101,295 after its first pass; stopped; runs/detail_route.rst"
+route_eco_lock_g16,2026-12-26,detail_route,0.060,0.000,-0.683,,3254,,,"route_eco.tcl on dr_g16's route by hand, 4 threads, 7 passes, 2,762 s: old cells locked in legalization (none moved), 505 diodes placed by script for 596 pins (91 without a site), 13 + 144 buffers, 296 resized (73 resizes undone), 7 buffers removed, 1,515 nets released; 28,829 to 3,254 violations; 167 antenna nets; slew 936, cap 29; runs/route_eco.rst"
+route_eco_nodiode_g16,2026-12-26,detail_route,-7.648,-13.211,-0.776,,1367,,,"as route_eco_lock_g16 with ROUTE_ECO_DIODES=0: 147 cells added, 294 resized, 1,151 nets released; 16,759 to 1,367 violations; 513 antenna nets; setup miss from load_slew1885 (clkbuf_1, 0.71 pF after the route); slack from a session of its own on the saved database; runs/route_eco.rst"
+route_eco_wired_g16,2026-12-26,detail_route,0.082,0.000,-0.754,,2178,,,"diodes in the pin's row wired by hand (378 of 505), 21 of 294 resized cells keep their wiring, 1,189 nets released (the incremental global route destroyed about 1,100 more); 26,451 to 2,178 violations, 3,985 s; 173 antenna nets; slew 783, cap 16; slack after its own extraction; runs/route_eco.rst"
+route_eco_wired_noresize_g16,2026-12-26,detail_route,,,,,10894,,,"as route_eco_wired_g16 with ROUTE_ECO_RESIZE=0: 411 nets released; 27,961, 13,020 and 10,894 violations after passes 0 to 2, then stopped; runs/route_eco.rst"
+route_eco_hold_g16,2026-12-26,detail_route,0.063,0.000,-0.741,,1274,,,"as route_eco_wired_g16 with ROUTE_ECO_DIODES=0 and ROUTE_ECO_RESIZE=0: 147 cells added (138 hold buffers after 6 removed), 294 nets released, 1,388 without wiring after the incremental global route; 14,656 to 1,274 violations, 2,617 s; 500 antenna nets; slew 1,973, cap 24; runs/route_eco.rst"

@@ -42,7 +42,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table with the cases of the revised plan and of floorplan g (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, synthesis that keeps every RTL register, seven floorplan candidates with their fit and grid checks, floorplan g, the clock tree by region, scan stitching with scan_out gated by test_mode, the flow stages from synthesis to GDS with a 16-pass detailed route, the routed database's own checks that pass in sign-off (rtl, equiv, gatesim, structure, crossings, placement, macros, grid, power, corners, parasitics, sdc, constrained, exceptions), the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches (`make eco_revb_bench` passes 16 of 16), both layout scripts with their proofs on the placed database, and the front-end XOR with its self-test.
 
-Open: hold at the observation and scan ports and the port-register spread, both from top-tree clock nets that the global route detours (`runs/clock_detour.rst`); antenna diodes on the global route; the SRAM input slews; the router's last violations in the register block, and the DRC and LVS misses they cause; the outline set again from the routed area (47.47%); the global route's 252 overflow units; capture flops at two dout pins beyond 60 um and the spare share and distance (3.13% and one point 104.1 um from a group on the routed database; 2.88% and 93.4 um at placement with the spare placement merged after that run, `make check_spares`, `runs/spares.rst`); the timed scan shift (5 of 8 chains fail at ss); the repair stage on the routed database (`make route_eco`), which works on a trial copy but disturbed the flow's route; change 2's routed ECO and rev B's GDS, sign-off and front-end XOR (change 1 is routed on rev A's route and proved there, run eco_change1_g16 in `runs/eco_trial_g.rst`), and release 1.0. The hand-off views build (`make views`) from the routed database.
+Open: hold at the observation and scan ports and the port-register spread, both from top-tree clock nets that the global route detours (`runs/clock_detour.rst`); antenna diodes on the global route; the SRAM input slews; the router's last violations in the register block, and the DRC and LVS misses they cause; the outline set again from the routed area (47.47%); the global route's 252 overflow units; capture flops at two dout pins beyond 60 um and the spare share and distance (3.13% and one point 104.1 um from a group on the routed database; 2.88% and 93.4 um at placement with the spare placement merged after that run, `make check_spares`, `runs/spares.rst`); the timed scan shift (5 of 8 chains fail at ss); the repair stage on the routed database (`make route_eco`), which now moves only new and resized cells but still leaves thousands of violations on the flow's route (run record "Repair on the routed database"); change 2's routed ECO and rev B's GDS, sign-off and front-end XOR (change 1 is routed on rev A's route and proved there, run eco_change1_g16 in `runs/eco_trial_g.rst`), and release 1.0. The hand-off views build (`make views`) from the routed database.
 
 ## Tools
 
