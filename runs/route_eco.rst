@@ -66,6 +66,8 @@ The stage now detaches the wiring of every net that it did not release, runs the
 
    route eco: 653 cells added, 294 resized, 1189 nets to route again (0 of them only for a removed cell), 1189 nets without wiring
 
+With the wiring kept (eco_kept) the markers away from any change fell to 18, against 168 in eco_lock, but the total after pass 6 was 2,764, more than eco_wired's 2,178 with the same repair. 1,062 of its markers name an antenna net, 773 a resized cell's net, 132 a hold buffer's net, and the register block's square again holds the most (523).
+
 Hand-wired diodes have a cost of their own. In a scratch session, ``drt::check_drc`` found 298 markers on the route itself and 1,351 with the diodes placed and wired, before any routing. The 1,053 new ones are all on met1, each between an antenna net's stub and another net that crosses it.
 
 Results
@@ -110,7 +112,7 @@ Violations after each pass (0 to 6). The route before the stage had 223.
      - 505, 378 wired
      - kept, 21 keep wiring
      - 1,189, wiring of the rest kept
-     - 18,247, 8,976, 7,925, 5,148, 3,878, running
+     - 18,247, 8,976, 7,925, 5,148, 3,878, 3,088, 2,764
 
 Released counts the nets that the stage destroyed itself. In all but eco_kept the incremental global route destroyed more (1,094 more for the repair of eco_hold).
 
@@ -132,55 +134,53 @@ Timing, antennas and limits, from the kit's extraction rules before the repair a
      - -7.648
      - +0.082
      - +0.063
-     - running
+     - +0.068
    * - Setup, fast
      - +3.689
      - +3.617
      - +3.688
      - +3.696
      - +3.692
-     - running
+     - +3.672
    * - Hold, slow
      - -0.806
      - -0.683
      - -0.776
      - -0.754
      - -0.741
-     - running
+     - -0.715
    * - Hold, fast
      - -0.255
      - -0.217
      - -0.243
      - -0.230
      - -0.234
-     - running
+     - -0.210
    * - Antenna nets
      - 490
      - 167
      - 513
      - 173
      - 500
-     - running
+     - 166
    * - Max slew
      - 2,142
      - 936
      - 631
      - 783
      - 1,973
-     - running
+     - 820
    * - Max capacitance
      - 18
      - 29
      - 30
      - 16
      - 24
-     - running
+     - 19
 
 Hold repair leaves the observation port registers short (``u_capture/obs_q_port[0]`` -0.68 ns at slow in eco_lock), because their hold buffers are the ones that found no site at the lower left corner. The setup miss of eco_nodiode is one net: ``u_memory_ports/load_slew1885``, a clkbuf_1 that ``repair_design`` added, drives 0.71 pF after the route and gives 13.1 ns of slew. After the route every run had more slew violations than after the repair (502 before the route in eco_lock), because the released nets came back longer than the resizer had estimated.
 
 Not run or not checked
 ----------------------
-
-eco_kept was still routing when this record was first written, after pass 4.
 
 The stage was run by hand as ``make route_eco`` runs it, in folders of its own under ``build/flow``, not through make. A run with diodes placed but not wired and resizing off was stopped in its first pass to free the machine, and eco_wired_noresize was stopped after pass 2 once eco_hold had shown the cause. The script was edited while eco_lock, eco_nodiode and eco_wired ran, and OpenROAD reads its script as it goes, so those sessions stopped with a Tcl error after the route. eco_lock had printed every figure before that. For eco_nodiode and eco_wired the slack, slew and capacitance above come from a session of their own on the saved database, eco_wired after its own extraction. Sign-off did not run on any output, and none of the outputs is on the way to ``final.odb``.

@@ -97,3 +97,4 @@ route_eco_nodiode_g16,2026-12-26,detail_route,-7.648,-13.211,-0.776,,1367,,,"as 
 route_eco_wired_g16,2026-12-26,detail_route,0.082,0.000,-0.754,,2178,,,"diodes in the pin's row wired by hand (378 of 505), 21 of 294 resized cells keep their wiring, 1,189 nets released (the incremental global route destroyed about 1,100 more); 26,451 to 2,178 violations, 3,985 s; 173 antenna nets; slew 783, cap 16; slack after its own extraction; runs/route_eco.rst"
 route_eco_wired_noresize_g16,2026-12-26,detail_route,,,,,10894,,,"as route_eco_wired_g16 with ROUTE_ECO_RESIZE=0: 411 nets released; 27,961, 13,020 and 10,894 violations after passes 0 to 2, then stopped; runs/route_eco.rst"
 route_eco_hold_g16,2026-12-26,detail_route,0.063,0.000,-0.741,,1274,,,"as route_eco_wired_g16 with ROUTE_ECO_DIODES=0 and ROUTE_ECO_RESIZE=0: 147 cells added (138 hold buffers after 6 removed), 294 nets released, 1,388 without wiring after the incremental global route; 14,656 to 1,274 violations, 2,617 s; 500 antenna nets; slew 1,973, cap 24; runs/route_eco.rst"
+route_eco_kept_g16,2026-12-26,detail_route,0.068,0.000,-0.715,,2764,,,"as route_eco_wired_g16 with every untouched net's wiring detached around the incremental global route: 1,189 nets released and 1,189 without wiring; 18,247 to 2,764 violations, 2,171 s, exit 0; 166 antenna nets; slew 820, cap 19; runs/route_eco.rst"
