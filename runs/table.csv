@@ -97,3 +97,9 @@ eco_revb_g16,2026-12-26,detail_route,-25.04,-182.77,-0.51,,256,,,"make eco_revb_
 signoff_revb_g16,2026-12-26,signoff,-25.066,-183,-0.454,,49,435166,41249,"signoff run eco/tufa_aclr_revb.toml on eco_revb_g16, 1,166 s at -j 4: 23 passed, fails routing, antenna, drc, lvs, slack, clocks, electrical; equiv, rtl, frozen (0 cells added, moved or resized, 1,187 nets rerouted), bench 16 of 16 and gatesim 24 of 24 pass; setup -25.07 ns at ss on the detoured nets, hold as rev A; 2,393 slew and 38 capacitance pins at ss; drc m1.2 38, m2.2 9, m4.2 2; lvs 26 shorts and 5 wires at SPEC_NOISE's edge; runs/eco_revb.rst"
 eco_detour_check,2026-12-26,global_route,,,,,,,,"both stepping-B scripts stop before the detailed route when a touched net's guides reach over 200 um beyond its pins: change 2 on dr_g16's final.odb stops with FLW-0105 on 9 nets in about 3 minutes, change 1 passes; with the ECO's layer adjustments at 0 change 2 still has 9 such nets"
 scan_revb_g16,2026-12-26,final,,,,,,,,"make scan_shift_timed on eco_revb_g16's final.odb: ss chains 0, 5, 7 pass, 1, 2, 3, 4, 6 fail on the same flops as rev A; ff the same five chains with 2, 7, 9, 5, 2 flops (rev A 2, 7, 10, 5, 2, first run of rev A at ff, our own extraction); runs/eco_revb.rst"
+route_eco_lock_g16,2026-12-26,detail_route,0.060,0.000,-0.683,,3254,,,"route_eco.tcl on dr_g16's route by hand, 4 threads, 7 passes, 2,762 s: old cells locked in legalization (none moved), 505 diodes placed by script for 596 pins (91 without a site), 13 + 144 buffers, 296 resized (73 resizes undone), 7 buffers removed, 1,515 nets released; 28,829 to 3,254 violations; 167 antenna nets; slew 936, cap 29; runs/route_eco.rst"
+route_eco_nodiode_g16,2026-12-26,detail_route,-7.648,-13.211,-0.776,,1367,,,"as route_eco_lock_g16 with ROUTE_ECO_DIODES=0: 147 cells added, 294 resized, 1,151 nets released; 16,759 to 1,367 violations; 513 antenna nets; setup miss from load_slew1885 (clkbuf_1, 0.71 pF after the route); slack from a session of its own on the saved database; runs/route_eco.rst"
+route_eco_wired_g16,2026-12-26,detail_route,0.082,0.000,-0.754,,2178,,,"diodes in the pin's row wired by hand (378 of 505), 21 of 294 resized cells keep their wiring, 1,189 nets released (the incremental global route destroyed about 1,100 more); 26,451 to 2,178 violations, 3,985 s; 173 antenna nets; slew 783, cap 16; slack after its own extraction; runs/route_eco.rst"
+route_eco_wired_noresize_g16,2026-12-26,detail_route,,,,,10894,,,"as route_eco_wired_g16 with ROUTE_ECO_RESIZE=0: 411 nets released; 27,961, 13,020 and 10,894 violations after passes 0 to 2, then stopped; runs/route_eco.rst"
+route_eco_hold_g16,2026-12-26,detail_route,0.063,0.000,-0.741,,1274,,,"as route_eco_wired_g16 with ROUTE_ECO_DIODES=0 and ROUTE_ECO_RESIZE=0: 147 cells added (138 hold buffers after 6 removed), 294 nets released, 1,388 without wiring after the incremental global route; 14,656 to 1,274 violations, 2,617 s; 500 antenna nets; slew 1,973, cap 24; runs/route_eco.rst"
+route_eco_kept_g16,2026-12-26,detail_route,0.068,0.000,-0.715,,2764,,,"as route_eco_wired_g16 with every untouched net's wiring detached around the incremental global route: 1,189 nets released and 1,189 without wiring; 18,247 to 2,764 violations, 2,171 s, exit 0; 166 antenna nets; slew 820, cap 19; runs/route_eco.rst"
