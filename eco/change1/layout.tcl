@@ -96,7 +96,7 @@ proc buffered_source { net } {
       return $net
     }
     set cell [$source getInst]
-    if { ![regexp {__(clk)?(buf|dlygate|dlymetal)} [[$cell getMaster] getName]] } {
+    if { ![regexp {__(clk)?(buf|dlybuf|dlygate|dlymetal)} [[$cell getMaster] getName]] } {
       return $net
     }
     set net [[$cell findITerm A] getNet]
@@ -111,7 +111,7 @@ proc clock_source { inst } {
       return NULL
     }
     set cell [$source getInst]
-    if { ![regexp {__(clk)?buf} [[$cell getMaster] getName]] } {
+    if { ![regexp {__(clk)?(buf|dlybuf)} [[$cell getMaster] getName]] } {
       return $cell
     }
     set net [[$cell findITerm A] getNet]
