@@ -103,3 +103,8 @@ route_eco_wired_g16,2026-12-26,detail_route,0.082,0.000,-0.754,,2178,,,"diodes i
 route_eco_wired_noresize_g16,2026-12-26,detail_route,,,,,10894,,,"as route_eco_wired_g16 with ROUTE_ECO_RESIZE=0: 411 nets released; 27,961, 13,020 and 10,894 violations after passes 0 to 2, then stopped; runs/route_eco.rst"
 route_eco_hold_g16,2026-12-26,detail_route,0.063,0.000,-0.741,,1274,,,"as route_eco_wired_g16 with ROUTE_ECO_DIODES=0 and ROUTE_ECO_RESIZE=0: 147 cells added (138 hold buffers after 6 removed), 294 nets released, 1,388 without wiring after the incremental global route; 14,656 to 1,274 violations, 2,617 s; 500 antenna nets; slew 1,973, cap 24; runs/route_eco.rst"
 route_eco_kept_g16,2026-12-26,detail_route,0.068,0.000,-0.715,,2764,,,"as route_eco_wired_g16 with every untouched net's wiring detached around the incremental global route: 1,189 nets released and 1,189 without wiring; 18,247 to 2,764 violations, 2,171 s, exit 0; 166 antenna nets; slew 820, cap 19; runs/route_eco.rst"
+gr_c2,2026-12-26,global_route,-0.186,-5.407,0.049,195,,443529,44659,"make global_route at d2a3397, 8 threads, 828 s: CELL_AREA 436,000 (outline 2,081.04 x 1,387.20 um), tree sized again on the global route, register-block padding, repair_antennas -allow_congestion (3,508 diodes, 498 jumpers, 24 violations left); a first try without -allow_congestion rerouted for 15 min without an end and was stopped; runs/closure_route.rst"
+dr_c2,2026-12-26,detail_route,,,,,186,443529,44659,"make detail_route at d2a3397, 8 threads, 6,942 s: 186 violations after 16 passes (156 in the 200 um square at (900, 300)), 133 antenna nets, 0 unrouted; make check_route 45.68%; runs/closure_route.rst"
+signoff_c2,2026-12-26,final,0.136,0.000,-0.275,,43,443529,44659,"make signoff_run on dr_c2 at 8541bfb, 11 min: SIGNOFF OPEN, 23 passed; func hold met (+0.012 ss, +0.043 tt, +0.021 ff), shift hold -0.275 ns at core_rst_n to the reset synchronizer only; port registers pass; clock slew 188.4 ps at tt (19 pins); antenna 133; 2,537 slew pins at ss; DRC 43; LVS 29 shorts; IR 0.41%; 117.0 mW"
+own_c2,2026-12-26,final,,,,,,,,"make signoff_own on dr_c2: check_route passes (45.68%), check_spares fails on distance (102.1 um, share 2.75%), timed scan shift passes 8 of 8 chains at ss, four-state passes, views build (30 to 31 s a corner); write_sdf.tcl first stopped at antenna diodes on clock nets (fixed)"
+route_more_test,2026-12-26,detail_route,,,,,161,,,"outside the flow on dr_g16's route, 6 threads: fresh session, global route for guides, then detailed_route for 30 more passes; 223 after pass 2, 214 after 9, 161 after 13; runs/closure_route.rst"

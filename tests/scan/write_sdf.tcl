@@ -81,6 +81,11 @@ for { set next 0 } { $next < [llength $nets] } { incr next } {
     if { [is_flop $inst] } {
       continue
     }
+
+    # antenna diodes on clock nets load them and drive nothing
+    if { [string match sky130_fd_sc_hd__diode_* [[$inst getMaster] getName]] } {
+      continue
+    }
     if { ![is_clock_cell $inst] } {
       lappend stopped [$inst getName]
       continue
