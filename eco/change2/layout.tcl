@@ -640,8 +640,7 @@ if { $routed } {
   # detours
   # Where rev A's route leaves no track near the pins, the incremental
   # global route takes a touched net the long way round, once around the
-  # die on change 2's first run (1.2 pF, -25 ns of setup at ss). Such a
-  # route is of no use, so the script stops before the detailed route.
+  # die on change 2's first run (1.2 pF, -25 ns of setup at ss).
   set detour_limit 200.0
   set detours {}
   foreach net [dict values $touched] {
@@ -668,15 +667,60 @@ if { $routed } {
     }
     set reach [expr { $reach / $dbu }]
     if { $reach > $detour_limit } {
-      lappend detours [format "%s (%.0f um)" [$net getName] $reach]
+      lappend detours [list [$net getName] $reach]
     }
   }
-  if { [llength $detours] > 0 } {
-    write_db $eco_output/final_detour.odb
-    utl::error FLW 105 "[llength $detours] touched nets leave their pins' box by over $detour_limit um in the\
-      global route: [join [lrange $detours 0 9] {, }]"
+  # straight guides
+  # A detoured net gets guides over its pins' box, one gcell wider, on
+  # met1 to met4 in place of the global route's, with its pin guides kept.
+  # The detailed router then finds room inside the box by moving its
+  # neighbours' wires, which the global route's capacity model cannot.
+  set tech [[ord::get_db] getTech]
+  set straightened {}
+  foreach entry $detours {
+    set net [$block findNet [lindex $entry 0]]
+    set pin_guides {}
+    set gcell 1e12
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set gcell [expr { min($gcell, [$box dx], [$box dy]) }]
+      if { [$guide isConnectedToTerm] } {
+        lappend pin_guides [list [$guide getLayer] [$guide getViaLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      set x0 [expr { min($x0, [$box xMin]) }]
+      set y0 [expr { min($y0, [$box yMin]) }]
+      set x1 [expr { max($x1, [$box xMax]) }]
+      set y1 [expr { max($y1, [$box yMax]) }]
+    }
+    set die [$block getDieArea]
+    set x0 [expr { max([$die xMin], (int($x0) / int($gcell) - 1) * int($gcell)) }]
+    set y0 [expr { max([$die yMin], (int($y0) / int($gcell) - 1) * int($gcell)) }]
+    set x1 [expr { min([$die xMax], (int($x1) / int($gcell) + 2) * int($gcell)) }]
+    set y1 [expr { min([$die yMax], (int($y1) / int($gcell) + 2) * int($gcell)) }]
+    $net clearGuides
+    foreach pin_guide $pin_guides {
+      lassign $pin_guide layer via_layer left bottom right top
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect pin_rect $left $bottom $right $top] 0]
+      $guide setIsConnectedToTerm 1
+    }
+    foreach name {met1 met2 met3 met4} {
+      set layer [$tech findLayer $name]
+      odb::dbGuide_create $net $layer $layer [odb::Rect box_rect $x0 $y0 $x1 $y1] 0
+    }
+    lappend straightened [format "%s (%.0f x %.0f um)" [$net getName] \
+      [expr { ($x1 - $x0) / $dbu }] [expr { ($y1 - $y0) / $dbu }]]
   }
-  puts "global route: every touched net within $detour_limit um of its pins"
+  if { [llength $straightened] > 0 } {
+    puts "global route: [llength $straightened] touched nets detoured and got straight guides:\
+      [join $straightened {, }]"
+  } else {
+    puts "global route: every touched net within $detour_limit um of its pins"
+  }
   set route_iterations 30
   if { [info exists ::env(DETAIL_ROUTE_ITERATIONS)] } {
     set route_iterations $::env(DETAIL_ROUTE_ITERATIONS)
