@@ -2,7 +2,7 @@
 tufa-aclr integration
 ========================
 
-``tufa_aclr`` is delivered as one flat hard block on sky130hd. It is a 1.5:1 rectangle with seven SRAM macros inside, two clocks from the south edge, sample inputs on the west and north edges, and a square keep-out in its southeast corner that the chip uses for its process and temperature monitor. The outline follows the standard-cell area. On floorplan g at CELL_AREA 411,000 um² it is 2,060.80 x 1,373.60 um. The first route of this netlist fills 47.47% of the rows (run dr_g16), so the outline will be set again from the routed area, and the chip plan should take the size from the LEF view of the run it integrates.
+``tufa_aclr`` is delivered as one flat hard block on sky130hd. It is a 1.5:1 rectangle with seven SRAM macros inside, two clocks from the south edge, sample inputs on the west and north edges, and a square keep-out in its southeast corner that the chip uses for its process and temperature monitor. The outline follows the routed standard-cell area. On floorplan g at CELL_AREA 436,000 um² it is 2,081.04 x 1,387.20 um, and the route of run dr_c2 fills 45.68% of its rows. The chip plan should take the size from the LEF view of the run it integrates.
 
 Pins
 ====
@@ -129,14 +129,14 @@ The block has one voltage domain with the supply nets VDD and VSS at 1.8 V nomin
 
 The grid is met1 follow-pins (0.48 um), met4 straps of 1.6 um at a 27.14 um pitch and met5 straps of 1.6 um running west to east across the whole die. The met5 straps alternate VSS and VDD every 13.6 um, so each net has one every 27.2 um. An SRAM on end gets a VSS and VDD pair of its own over its ring sides, and the regular straps within 3.4 um of that pair are left out. The met5 straps are the block's supply pins.
 
-The block is fed at both ends of every met5 strap that spans the die, 0.8 um inside the west and east edges. ``flow/power_sources.py`` reads these points from the grid database into ``signoff/tufa_aclr_power.toml`` (``make power_sources``, to be run again whenever the outline changes). At the current outline there are 50 straps per net, which gives 100 feed points each, at x = 0.80 and 2,060.00 um. The IR figure holds only if the chip grid feeds every one of these strap ends.
+The block is fed at both ends of every met5 strap that spans the die, 0.8 um inside the west and east edges. ``flow/power_sources.py`` reads these points from the grid database into ``signoff/tufa_aclr_power.toml`` (``make power_sources``, to be run again whenever the outline changes). At the current outline there are 50 VDD and 51 VSS straps, which gives 100 and 102 feed points, at x = 0.80 and 2,080.24 um. The IR figure holds only if the chip grid feeds every one of these strap ends.
 
-The static IR drop limit is 3% per rail (54 mV), judged from these feed points as ideal sources, with each SRAM taken at 8 mW. The block takes the whole 3% for itself and leaves nothing for the grid in front of it. Drops add down a hierarchy, so the chip must share its own limit between the levels. For example, a chip that holds every cell to 5% of the supply may lose at most 2% between its bumps and the block's feed points. The only IR figure so far comes from the first full pass on the previous, larger netlist (0.35%, 6.3 mV at 125.6 mW, ``runs/first_pass.rst``).
+The static IR drop limit is 3% per rail (54 mV), judged from these feed points as ideal sources, with each SRAM taken at 8 mW. The block takes the whole 3% for itself and leaves nothing for the grid in front of it. Drops add down a hierarchy, so the chip must share its own limit between the levels. For example, a chip that holds every cell to 5% of the supply may lose at most 2% between its bumps and the block's feed points. On the route of run dr_c2, sign-off reads 0.41% (7.4 mV) at 117.0 mW (run signoff_c2).
 
 Keep-out
 ========
 
-The keep-out is a square in the southeast corner with a side of one fifth of the die height (276.9 um at the current outline). Its west and north edges are pushed out to the site and row grid, so it is slightly larger, and its exact corners are in the LEF view. The floorplan script puts a hard placement blockage over it and routing obstructions on met1, met2 and met3. The rows stop at its west edge, and the clock tree and spare groups keep out of it. Nothing in the flow blocks met4 or met5 there, so the block's met4 straps, its met4 signal routes and its met5 straps may cross the keep-out.
+The keep-out is a square in the southeast corner with a side of one fifth of the die height (277.4 um at the current outline). Its west and north edges are pushed out to the site and row grid, so it is slightly larger, and its exact corners are in the LEF view. The floorplan script puts a hard placement blockage over it and routing obstructions on met1, met2 and met3. The rows stop at its west edge, and the clock tree and spare groups keep out of it. Nothing in the flow blocks met4 or met5 there, so the block's met4 straps, its met4 signal routes and its met5 straps may cross the keep-out.
 
 Routing over the block
 ======================
