@@ -4,16 +4,16 @@ tufa_aclr,bench_measure_end_ns,1.53507e+06
 tufa_aclr,bench_measure_start_ns,90261
 tufa_aclr,bench_noise_cycles,6068
 tufa_aclr,bench_pair_cycles,11355
-tufa_aclr,cell_area_um2,435166
-tufa_aclr,core_area_um2,2.79325e+06
-tufa_aclr,die_area_um2,2.83071e+06
+tufa_aclr,cell_area_um2,443529
+tufa_aclr,core_area_um2,2.84898e+06
+tufa_aclr,die_area_um2,2.88682e+06
 tufa_aclr,excepted_endpoints,16
 tufa_aclr,exceptions,8
-tufa_aclr,hold_slack_ns,-0.455554
+tufa_aclr,hold_slack_ns,-0.274942
 tufa_aclr,max_delays_ns,5
 tufa_aclr,period_ns,10.85
-tufa_aclr,power_mw,117.071
-tufa_aclr,setup_slack_ns,0.06548
+tufa_aclr,power_mw,117.047
+tufa_aclr,setup_slack_ns,0.135966
 tufa_aclr,synth_cells,36627
-tufa_aclr,timed_endpoints,29614
-tufa_aclr,wire_length_um,2.30315e+06
+tufa_aclr,timed_endpoints,29610
+tufa_aclr,wire_length_um,2.29123e+06
