@@ -21,19 +21,18 @@ FLOORPLAN_CANDIDATE ?= g
 CHANNEL_MARGIN ?= 0.93
 RTL_FILES ?=
 
-# Detailed routing stops after pass 16 (223 violations left on floorplan
-# g, two hours at 8 threads), or sooner when none is left. Later passes
-# take 3 to 6 minutes each and clear 20 to 60 violations
-# (runs/detail_route.rst). The route_eco stage (antenna diodes and timing
-# repair on extracted parasitics, then up to six routing passes on the nets
-# they touch) is kept off the way to final.odb for now.
-# Floorplan g's global route keeps about 250 overflow units after the clock
-# tree and repair, one or two a gcell where channels open into the block.
-# The router's trial on that route went from 54,653 violations to 357 in 13
-# passes (runs/detail_route_trial.rst), so the route is kept with its
-# overflow, and antenna diodes go in after detailed routing only. Set
+# Detailed routing stops after pass 16 (186 violations on floorplan g, two
+# hours at 8 threads). A second session then reads the route back and runs
+# ROUTE_MORE_ITERATIONS passes round what is left (223 to 33 in 30 passes
+# on the first route, runs/closure_route.rst). The route_eco stage (diodes
+# and timing repair on the routed database) is kept off the way to
+# final.odb, because its reroutes leave over a thousand violations
+# (runs/route_eco.rst). The global route keeps about 200 overflow units, one
+# or two a gcell where channels open into the block, which detailed routing
+# clears, and its antenna diodes go in there too. Set
 # GLOBAL_ROUTE_ALLOW_CONGESTION to 0 to stop on overflow.
 DETAIL_ROUTE_ITERATIONS ?= 16
+ROUTE_MORE_ITERATIONS ?= 30
 REPAIR_ROUTE_ITERATIONS ?= 6
 GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 
@@ -51,6 +50,7 @@ $(shell mkdir -p $(FLOW_BUILD) && echo "$(GLOBAL_PLACE_DENSITY) $(GLOBAL_PLACE_R
 	cmp -s - $(PLACE_INPUTS) || echo "$(GLOBAL_PLACE_DENSITY) $(GLOBAL_PLACE_ROUTABILITY) $(GLOBAL_PLACE_TIMING)" > $(PLACE_INPUTS))
 
 export FLOW_BUILD FUNC_SDC CELL_AREA FLOORPLAN_CANDIDATE CHANNEL_MARGIN FLOW_THREADS DETAIL_ROUTE_ITERATIONS \
+	ROUTE_MORE_ITERATIONS \
 	REPAIR_ROUTE_ITERATIONS ROUTE_ECO_DIODES ROUTE_ECO_RESIZE \
 	GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_PLACE_DENSITY GLOBAL_PLACE_ROUTABILITY GLOBAL_PLACE_TIMING
 export FLOW_ROOT := $(CURDIR)

@@ -1,6 +1,6 @@
 # Detailed route, fill, GDS and the hand-off views
 
-.PHONY: detail_route route_eco layout_image finish gds views check_route
+.PHONY: detail_route route_more route_eco layout_image finish gds views check_route
 
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
@@ -27,9 +27,19 @@ $(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
 	$(FLOW_SCRIPTS)/route_eco.tcl 2>&1 | tee logs/route_eco.log && \
 	echo "stage route_eco took $$SECONDS s" | tee -a logs/route_eco.log
 
+# A router that reads the finished route back in a new session starts
+# from the last pass's violations and keeps every wire. On floorplan g's
+# first route, 30 such passes took 223 violations to 33 in 98 minutes,
+# where passes 17 to 21 of the first session had reached 119
+# (runs/closure_route.rst).
+route_more: $(FLOW_BUILD)/10a_route_more.odb
+$(FLOW_BUILD)/10a_route_more.odb: $(FLOW_BUILD)/10_detail_route.odb \
+		$(call content_stamp,route_more,flow/scripts/route_more.tcl flow/scripts/route_layers.tcl)
+	$(call openroad_stage,route_more)
+
 # final.def, final.v and final.sdc come from the same session.
 finish: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10_detail_route.odb $(call content_stamp,finish,flow/scripts/finish.tcl)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10a_route_more.odb $(call content_stamp,finish,flow/scripts/finish.tcl)
 	$(call openroad_stage,finish)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc: $(FLOW_BUILD)/final.odb ;
