@@ -102,9 +102,16 @@ Own checks on the same database: ``make check_route`` passes (45.68%), the timed
 Continuing the route in a new session
 -------------------------------------
 
-A test on dr_g16's route (outside the flow, 6 threads) read the routed database in a fresh session, ran a global route for the guides and then the detailed router for 30 more passes. The router keeps every wire it reads and starts from the 223 violations. Its first passes hardly change them, and later passes clear more (223 after pass 2, 214 after 9, 161 after 13), at about a minute a pass. The run was still going at this record's writing. A stage of this kind, run on the flow's route before fill, is the cheapest way to the router's last violations, but it was not put on the way to ``final.odb`` in this run.
+A test on dr_g16's route (outside the flow, 6 threads, beside other runs) read the routed database in a fresh session, ran a global route for the guides, which left every wire in place, and then the detailed router for 30 more passes. The router keeps every wire it reads and starts from the 223 violations:
+
+.. code-block:: text
+
+   pass    0    3    9   12   15   18   19   20   21   26   27   28   29
+   left  223  218  214  161  131  113   87   70   62   59   53   39   33
+
+Its first passes hardly change anything, and the later ones, with their larger windows and costs, clear the rest. The 30 passes took 98 minutes. This is the cheapest way found to the router's last violations, so it is now a flow stage (``make route_more``, 30 passes, ``flow/scripts/route_more.tcl``) between the detailed route and fill. The rev A figures above predate it: rev B was being built on this run's ``final.odb`` when the test ended, and the stage was started on dr_c2's route only afterwards.
 
 Next
 ----
 
-Room for the whole square at (900, 300) (padding or a density limit for the core interface too, and the diodes kept out of it), shift-mode hold in the flow's repair, the slew repair on the routed database with its route kept, the spare flops' clock slew, and the continuation stage above.
+The route_more stage on this route and a sign-off run on its output. Room for the whole square at (900, 300) (padding or a density limit for the core interface too, and the diodes kept out of it), shift-mode hold in the flow's repair, the slew repair on the routed database with its route kept, and the spare flops' clock slew.

@@ -107,4 +107,4 @@ gr_c2,2026-12-26,global_route,-0.186,-5.407,0.049,195,,443529,44659,"make global
 dr_c2,2026-12-26,detail_route,,,,,186,443529,44659,"make detail_route at d2a3397, 8 threads, 6,942 s: 186 violations after 16 passes (156 in the 200 um square at (900, 300)), 133 antenna nets, 0 unrouted; make check_route 45.68%; runs/closure_route.rst"
 signoff_c2,2026-12-26,final,0.136,0.000,-0.275,,43,443529,44659,"make signoff_run on dr_c2 at 8541bfb, 11 min: SIGNOFF OPEN, 23 passed; func hold met (+0.012 ss, +0.043 tt, +0.021 ff), shift hold -0.275 ns at core_rst_n to the reset synchronizer only; port registers pass; clock slew 188.4 ps at tt (19 pins); antenna 133; 2,537 slew pins at ss; DRC 43; LVS 29 shorts; IR 0.41%; 117.0 mW"
 own_c2,2026-12-26,final,,,,,,,,"make signoff_own on dr_c2: check_route passes (45.68%), check_spares fails on distance (102.1 um, share 2.75%), timed scan shift passes 8 of 8 chains at ss, four-state passes, views build (30 to 31 s a corner); write_sdf.tcl first stopped at antenna diodes on clock nets (fixed)"
-route_more_test,2026-12-26,detail_route,,,,,161,,,"outside the flow on dr_g16's route, 6 threads: fresh session, global route for guides, then detailed_route for 30 more passes; 223 after pass 2, 214 after 9, 161 after 13; runs/closure_route.rst"
+route_more_test,2026-12-26,detail_route,,,,,33,,,"outside the flow on dr_g16's route, 6 threads beside other runs, 98 min: fresh session, global route for guides (every wire kept), then 30 more detailed-route passes; 223 to 33 violations (161 after pass 12, 62 after 21); became the route_more stage; runs/closure_route.rst"
