@@ -1,6 +1,42 @@
 Rev B on rev A's route
 ======================
 
+Rev B on the second route
+-------------------------
+
+The second route of rev A (run dr_c2, ``runs/closure_route.rst``) replaced the first, so both changes ran again on its ``final.odb`` at 4 and 5 threads. Change 1's script first stopped with FLW-0082, because the tree sized on the global route puts clkdlybuf4s25 cells in it and the script's walk did not count them as clock buffers; it now does. Change 2 met the detour again, on 14 nets of the register block, the core interface and the core reset. Instead of stopping, the script now gives each such net guides over its pins' box, one gcell wider, on met1 to met4, and the detailed router makes room there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Router violations
+     - Antenna nets
+     - Time
+   * - rev A (dr_c2)
+     - 186
+     - 133
+     - 6,942 s at 8 threads
+   * - change 1 (eco_change1_c2)
+     - 145
+     - 133
+     - 4,087 s at 5 threads
+   * - change 2 (eco_change2_c2)
+     - 328
+     - 136
+     - 6,424 s at 4 threads
+   * - rev B (eco_revb_c2)
+     - REVB_VIOLATIONS
+     - REVB_ANTENNA
+     - REVB_TIME
+
+Change 1 used 25 spares with 73 pin changes on 44 nets, and change 2 56 spares with 175 pin changes on 111 nets, each with every instance as before. Both proofs pass on this route (``make eco_change1_proof``, ``make eco_change2_proof``: equiv 6 of 6 and frozen 6 of 6), and the wrong copies (bit 8 for bit 9, clear from bit 3) fail equiv. Change 2's extra violations lie where its straight guides run: 240 of its 328 in the 200 um at x = 1,000 to 1,200 um along the south edge, at SPEC_NOISE's face row, where the register-block spares sit.
+
+REVB_SIGNOFF
+
+The first rev B, on dr_g16's route, follows.
+
+
 We built rev B on rev A's routed database of run dr_g16 (``build/flow/final.odb``, 101,386 instances with fill), at 4 threads. Change 2 ran on that database on its own (run eco_change2_g16) and on change 1's output (run eco_revb_g16), which is rev B. Change 1's output is that of run eco_change1_g16, which the same script made from the same database (equal checksums). Rev B then went through its GDS, the front-end XOR, the hand-off views, its own sign-off configuration and the scan and four-state runs.
 
 Rev B keeps every cell of rev A, proves equal to the patched RTL and passes the XOR. It is not usable as routed, though. The change-2 nets at the register block were routed around the die, and setup at ss misses by 25 ns.

@@ -108,3 +108,5 @@ dr_c2,2026-12-26,detail_route,,,,,186,443529,44659,"make detail_route at d2a3397
 signoff_c2,2026-12-26,final,0.136,0.000,-0.275,,43,443529,44659,"make signoff_run on dr_c2 at 8541bfb, 11 min: SIGNOFF OPEN, 23 passed; func hold met (+0.012 ss, +0.043 tt, +0.021 ff), shift hold -0.275 ns at core_rst_n to the reset synchronizer only; port registers pass; clock slew 188.4 ps at tt (19 pins); antenna 133; 2,537 slew pins at ss; DRC 43; LVS 29 shorts; IR 0.41%; 117.0 mW"
 own_c2,2026-12-26,final,,,,,,,,"make signoff_own on dr_c2: check_route passes (45.68%), check_spares fails on distance (102.1 um, share 2.75%), timed scan shift passes 8 of 8 chains at ss, four-state passes, views build (30 to 31 s a corner); write_sdf.tcl first stopped at antenna diodes on clock nets (fixed)"
 route_more_test,2026-12-26,detail_route,,,,,33,,,"outside the flow on dr_g16's route, 6 threads beside other runs, 98 min: fresh session, global route for guides (every wire kept), then 30 more detailed-route passes; 223 to 33 violations (161 after pass 12, 62 after 21); became the route_more stage; runs/closure_route.rst"
+eco_change1_c2,2026-12-26,detail_route,,,,,145,,,"make eco_change1_layout on dr_c2's final.odb, 5 threads, 4,087 s: 25 spares, 73 pin changes, 44 nets, every instance as before, 145 violations, 133 antenna nets, no touched net open (first try stopped with FLW-0082: clkdlybuf4s25 not counted as a clock buffer, fixed); make eco_change1_proof: equiv 6 of 6, frozen 6 of 6, the bit-8 copy fails equiv"
+eco_change2_c2,2026-12-26,detail_route,,,,,328,,,"make eco_change2_layout on dr_c2's final.odb, 4 threads, 6,424 s: 56 spares, 175 pin changes, 111 nets, 14 detoured nets given straight guides (the first try stopped at FLW-0105), 328 violations (240 at SPEC_NOISE's face row), 136 antenna nets, no touched net open; make eco_change2_proof: equiv 6 of 6, frozen 6 of 6, the bit-3 copy fails equiv"
