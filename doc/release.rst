@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of tufa_aclr holds two revisions of one hard block on sky130hd. Rev A is the routed design of floorplan g. Rev B is rev A with the two stepping-B changes, each cut as a metal-only script on rev A's routed database with spare cells. The release is **not signed off**: sign-off ends SIGNOFF OPEN for rev A and rev B, and `signoff run --release`, which allows nothing open, fails on both. The open rows are listed below.
+Release 1.0 of tufa_aclr holds two revisions of one hard block on sky130hd. Rev A is the routed design of floorplan g. Rev B is rev A with the two stepping-B changes, each cut as a metal-only script on rev A's routed database with spare cells. The release is **not signed off**. Sign-off ends SIGNOFF OPEN for rev A, ``signoff run --release``, which allows nothing open, fails on it, and rev B has not been judged on rev A's current route. The open items are listed below.
 
 Contents
 --------
@@ -22,8 +22,8 @@ Contents
      - ``signoff/tufa_aclr.toml``
      - ``eco/tufa_aclr_revb.toml`` (the same locked limits, and a [frozen] table against rev A)
    * - Commit of the flow and scripts
-     - RELEASE_COMMIT
-     - RELEASE_COMMIT
+     - ``d2a3397`` (flow), stepping-B scripts as at the release commit
+     - not built on the current rev A
 
 None of these files is committed. They are rebuilt from the checkout.
 
@@ -35,9 +35,9 @@ Rebuilding
 How the release was built
 -------------------------
 
-RELEASE_BUILD
+The release was not rebuilt by one ``make signoff`` from a clean checkout. Rev A's database comes from the stages run one after another in one build folder (runs gr_c2 and dr_c2, flow at ``d2a3397``), and rev B's from ``make eco_revb_layout`` on it. Sign-off judged rev A's database (signoff_c2 and its ``--record`` run). Rev B's route on it had not finished at the end of the session, so rev B has no GDS, views or sign-off from this route, and release 1.0 is not complete. ``signoff run --release`` on rev A ended SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical failed, as the release bars allow nothing open. The route_more stage that was added to the flow after rev A's route had not run on it at release, so the flow at the release commit will route rev A further than the release's databases.
 
 Open
 ----
 
-RELEASE_OPEN
+Every open item stands with its figure and cause in ``signoff/pending``, and the README's table gives each figure with its run. For rev A these are the router violations (186) with the DRC (43) and LVS (29 shorts) misses at the register block's square, the global route's overflow, 133 antenna nets, 2,537 slew pins at ss, shift-mode hold at the core reset synchronizer, clock slew at 19 spare flops, the routed cell count, four dout pins captured beyond 60 um and one row point beyond the spare distance. For rev B they are its route on rev A's second database and then its GDS, views, XOR and sign-off. Change 2 adds router violations at SPEC_NOISE's face row (328 against 186 when it runs alone).

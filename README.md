@@ -6,7 +6,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run dr_c2.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 186 router violations left after 16 detailed-route passes, nearly all in one 200 um square where the register block meets the core interface (`runs/closure_route.rst`). The whole sign-off run on that route (run signoff_c2) ends SIGNOFF OPEN: 23 checks pass, among them setup and functional hold at every corner, the port-register clocks, structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR (0.41%) and the goals. It misses shift-mode hold at the core reset synchronizer (-0.275 ns), clock-pin slew at 19 spare flops (188.4 ps at tt), electrical (2,537 slew pins at ss on detoured nets), antenna (133 nets), DRC (43), LVS (29 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from this route by the two stepping-B scripts; its figures are in the table below and in `runs/eco_revb.rst`.
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 186 router violations left after 16 detailed-route passes, nearly all in one 200 um square where the register block meets the core interface (`runs/closure_route.rst`). The whole sign-off run on that route (run signoff_c2) ends SIGNOFF OPEN: 23 checks pass, among them setup and functional hold at every corner, the port-register clocks, structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR (0.41%) and the goals. It misses shift-mode hold at the core reset synchronizer (-0.275 ns), clock-pin slew at 19 spare flops (188.4 ps at tt), electrical (2,537 slew pins at ss on detoured nets), antenna (133 nets), DRC (43), LVS (29 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from this route by the two stepping-B scripts. Each change routes on it and proves equal to its patched RTL, but rev B as a whole had not finished routing at the end of the session, so it has no GDS or sign-off on this route (`runs/eco_revb.rst`).
 
 ## Targets and results
 
@@ -34,7 +34,9 @@ Rev A's routed figures are of the flow at `d2a3397` (runs dr_c2, signoff_c2).
 | Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_c2) |
 | Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_c2) |
 | Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.75%; one point 102.1 um from a group (missed) | `make check_spares` on final.odb (run own_c2) |
-REVB_ROWS
+| Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | 25 spares, every instance as before, 145 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change1_layout`, `eco_change1_proof` on dr_c2 (run eco_change1_c2) |
+| Rev B, change 2 on rev A's route | same | 56 spares, every instance as before, 14 detoured nets given straight guides, 328 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change2_layout`, `eco_change2_proof` on dr_c2 (run eco_change2_c2) |
+| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on the second route: change 2 on change 1's output was still in its last routing pass (394 violations) at the end of the session, so rev B's GDS, XOR and sign-off did not run on it (missed); on the first route rev B's XOR was empty and its sign-off failed setup by 25 ns on detoured nets | `make eco_revb_layout` on dr_c2 (run eco_revb_c2); `runs/eco_revb.rst` (runs eco_revb_g16, signoff_revb_g16) |
 
 The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair and the antenna diodes bring the routed count to 44,659.
 
