@@ -22,7 +22,7 @@ Contents
      - ``signoff/tufa_aclr.toml``
      - ``eco/tufa_aclr_revb.toml`` (the same locked limits, and a [frozen] table against rev A)
    * - Commit of the flow and scripts
-     - ``d2a3397`` (flow), stepping-B scripts as at the release commit
+     - ``d2a3397`` to the detailed route, ``c022d9f`` for route_more
      - not built on the current rev A
 
 None of these files is committed. They are rebuilt from the checkout.
@@ -35,9 +35,9 @@ Rebuilding
 How the release was built
 -------------------------
 
-The release was not rebuilt by one ``make signoff`` from a clean checkout. Rev A's database comes from the stages run one after another in one build folder (runs gr_c2 and dr_c2, flow at ``d2a3397``), and rev B's from ``make eco_revb_layout`` on it. Sign-off judged rev A's database (signoff_c2 and its ``--record`` run). Rev B's route on it had not finished at the end of the session, so rev B has no GDS, views or sign-off from this route, and release 1.0 is not complete. ``signoff run --release`` on rev A ended SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical failed, as the release bars allow nothing open. The route_more stage that was added to the flow after rev A's route had not run on it at release, so the flow at the release commit will route rev A further than the release's databases.
+The release was not rebuilt by one ``make signoff`` from a clean checkout. Rev A's database comes from the stages run one after another in one build folder (runs gr_c2 and dr_c2 with the flow at ``d2a3397``, then the route_more stage of ``c022d9f``, run more_c2). Sign-off judged rev A's database before and after the route_more stage (runs signoff_c2 and signoff_c2m, with ``--record`` on the latter). Rev B was started on the database before that stage and had not finished routing at the end of the session, so rev B has no GDS, views or sign-off from the current rev A, and release 1.0 is not complete. ``signoff run --release`` on rev A (before the route_more stage) ended SIGNOFF FAIL with routing, antenna, drc, lvs, slack, clocks and electrical failed, as the release bars allow nothing open.
 
 Open
 ----
 
-Every open item stands with its figure and cause in ``signoff/pending``, and the README's table gives each figure with its run. For rev A these are the router violations (186) with the DRC (43) and LVS (29 shorts) misses at the register block's square, the global route's overflow, 133 antenna nets, 2,537 slew pins at ss, shift-mode hold at the core reset synchronizer, clock slew at 19 spare flops, the routed cell count, four dout pins captured beyond 60 um and one row point beyond the spare distance. For rev B they are its route on rev A's second database and then its GDS, views, XOR and sign-off. Change 2 adds router violations at SPEC_NOISE's face row (328 against 186 when it runs alone).
+Every open item stands with its figure and cause in ``signoff/pending``, and the README's table gives each figure with its run. For rev A these are the router violations (31) with the DRC (4) and LVS (11 shorts) misses at the register block's square, the global route's overflow, 133 antenna nets, 2,539 slew pins at ss, shift-mode hold at the core reset synchronizer, clock slew at 19 spare flops, the routed cell count, four dout pins captured beyond 60 um and one row point beyond the spare distance. For rev B they are its route on rev A's current database and then its GDS, views, XOR and sign-off. Change 2 adds router violations at SPEC_NOISE's face row (328 against 186 when it ran alone on the route before the route_more stage).

@@ -109,9 +109,51 @@ A test on dr_g16's route (outside the flow, 6 threads, beside other runs) read t
    pass    0    3    9   12   15   18   19   20   21   26   27   28   29
    left  223  218  214  161  131  113   87   70   62   59   53   39   33
 
-Its first passes hardly change anything, and the later ones, with their larger windows and costs, clear the rest. The 30 passes took 98 minutes. This is the cheapest way found to the router's last violations, so it is now a flow stage (``make route_more``, 30 passes, ``flow/scripts/route_more.tcl``) between the detailed route and fill. The rev A figures above predate it: rev B was being built on this run's ``final.odb`` when the test ended, and the stage was started on dr_c2's route only afterwards.
+Its first passes hardly change anything, and the later ones, with their larger windows and costs, clear the rest. The 30 passes took 98 minutes. This is the cheapest way found to the router's last violations, so it is now a flow stage (``make route_more``, 30 passes, ``flow/scripts/route_more.tcl``) between the detailed route and fill. The first rev A figures above predate it. The stage's run on dr_c2's route follows.
+
+More passes on this route
+-------------------------
+
+The route_more stage then ran on this route in the flow (``make route_more`` at ``c022d9f``, 8 threads beside the stepping-B runs, 5,305 s, run more_c2). Its global route for the guides left every wired net wired (the stage checks that), and the router went from 186 to 31:
+
+.. code-block:: text
+
+   pass    0    4    7   11   13   18   19   20   21   26   28   29   30
+   left  186  176  170  140  119   93   69   59   52   44   33   31   31
+
+``make finish gds`` and a whole sign-off run on the result (run signoff_c2m, 13 min) gave SIGNOFF OPEN with the same 23 checks passed. Routing, DRC and LVS fell with the router's count, and the rest stayed as they were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - dr_c2 (signoff_c2)
+     - more_c2 (signoff_c2m)
+   * - Router violations
+     - 186
+     - 31 (25 shorts, 6 spacing, 29 in the square at (900, 300))
+   * - Sign-off routing, shorts and rule violations
+     - 44 and 177
+     - 14 and 29
+   * - DRC
+     - 43
+     - 4 (m1.2 3, m2.2 1)
+   * - LVS shorts
+     - 29
+     - 11
+   * - Antenna nets
+     - 133
+     - 133
+   * - Setup, func hold at ss, shift hold at ff
+     - +0.136, +0.012, -0.275 ns
+     - +0.136, +0.012, -0.272 ns
+   * - Slew pins at ss
+     - 2,537
+     - 2,539
+
+Rev B's two scripts had already started on dr_c2's ``final.odb`` (``runs/eco_revb.rst``), so they do not carry these passes.
 
 Next
 ----
 
-The route_more stage on this route and a sign-off run on its output. Room for the whole square at (900, 300) (padding or a density limit for the core interface too, and the diodes kept out of it), shift-mode hold in the flow's repair, the slew repair on the routed database with its route kept, and the spare flops' clock slew.
+Room for the whole square at (900, 300) (padding or a density limit for the core interface too, and the diodes kept out of it), shift-mode hold in the flow's repair, the slew repair on the routed database with its route kept, and the spare flops' clock slew.

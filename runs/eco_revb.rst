@@ -26,7 +26,7 @@ The second route of rev A (run dr_c2, ``runs/closure_route.rst``) replaced the f
      - 136
      - 6,424 s at 4 threads
    * - rev B (eco_revb_c2)
-     - 394 after pass 16 (not finished)
+     - 394 in its last pass (not finished)
      - not measured
      - over 7,200 s at 5 threads
 

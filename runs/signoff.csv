@@ -9,11 +9,11 @@ tufa_aclr,core_area_um2,2.84898e+06
 tufa_aclr,die_area_um2,2.88682e+06
 tufa_aclr,excepted_endpoints,16
 tufa_aclr,exceptions,8
-tufa_aclr,hold_slack_ns,-0.274942
+tufa_aclr,hold_slack_ns,-0.272095
 tufa_aclr,max_delays_ns,5
 tufa_aclr,period_ns,10.85
 tufa_aclr,power_mw,117.047
-tufa_aclr,setup_slack_ns,0.135966
+tufa_aclr,setup_slack_ns,0.135605
 tufa_aclr,synth_cells,36627
 tufa_aclr,timed_endpoints,29610
-tufa_aclr,wire_length_um,2.29123e+06
+tufa_aclr,wire_length_um,2.29129e+06
