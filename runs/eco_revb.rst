@@ -26,13 +26,13 @@ The second route of rev A (run dr_c2, ``runs/closure_route.rst``) replaced the f
      - 136
      - 6,424 s at 4 threads
    * - rev B (eco_revb_c2)
-     - 394 in its last pass (not finished)
-     - not measured
-     - over 7,200 s at 5 threads
+     - 394
+     - 137
+     - 7,321 s at 5 threads
 
 Change 1 used 25 spares with 73 pin changes on 44 nets, and change 2 56 spares with 175 pin changes on 111 nets, each with every instance as before. Both proofs pass on this route (``make eco_change1_proof``, ``make eco_change2_proof``: equiv 6 of 6 and frozen 6 of 6), and the wrong copies (bit 8 for bit 9, clear from bit 3) fail equiv. Change 2's extra violations lie where its straight guides run: 240 of its 328 in the 200 um at x = 1,000 to 1,200 um along the south edge, at SPEC_NOISE's face row, where the register-block spares sit.
 
-Rev B's change 2 on change 1's output followed the same path (3,145 violations after pass 0, 676 after 11, 458 after 15). Its last pass had not ended when this record was written, about two hours in, so rev B's GDS, views, XOR and sign-off on this route did not run in this session, and its figures below are of the first route.
+Rev B's change 2 on change 1's output followed the same path (3,145 violations after pass 0, 676 after 11, 458 after 15). It ended with 394 violations, 137 antenna nets and no touched net open after 7,321 s, every instance as before. By then rev A's ``final.odb`` had gained the route_more passes, and the session ended before rev B's GDS, views, XOR and sign-off could run, so its only sign-off figures are of the first route, below. Rev B must be built again on rev A's current database.
 
 The first rev B, on dr_g16's route, follows.
 

@@ -6,7 +6,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run more_c2.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 31 router violations left after 16 detailed-route passes and 30 more in a session of their own, nearly all in one 200 um square where the register block meets the core interface (`runs/closure_route.rst`). The whole sign-off run on that route (run signoff_c2m) ends SIGNOFF OPEN: 23 checks pass, among them setup and functional hold at every corner, the port-register clocks, structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR (0.41%) and the goals. It misses shift-mode hold at the core reset synchronizer (-0.272 ns), clock-pin slew at 19 spare flops (188.4 ps at tt), electrical (2,539 slew pins at ss on detoured nets), antenna (133 nets), DRC (4), LVS (11 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from this route by the two stepping-B scripts. Each change routed on it before the route_more stage and proves equal to its patched RTL, but rev B as a whole had not finished routing at the end of the session, and rev A's database has since gained the route_more passes, so rev B has no GDS or sign-off on the current rev A (`runs/eco_revb.rst`).
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 31 router violations left after 16 detailed-route passes and 30 more in a session of their own, nearly all in one 200 um square where the register block meets the core interface (`runs/closure_route.rst`). The whole sign-off run on that route (run signoff_c2m) ends SIGNOFF OPEN: 23 checks pass, among them setup and functional hold at every corner, the port-register clocks, structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR (0.41%) and the goals. It misses shift-mode hold at the core reset synchronizer (-0.272 ns), clock-pin slew at 19 spare flops (188.4 ps at tt), electrical (2,539 slew pins at ss on detoured nets), antenna (133 nets), DRC (4), LVS (11 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from this route by the two stepping-B scripts. Each change routed on it before the route_more stage and proves equal to its patched RTL, and rev B routed on that database with 394 violations, but rev A's database has since gained the route_more passes, and rev B has no GDS or sign-off yet (`runs/eco_revb.rst`).
 
 ## Targets and results
 
@@ -36,7 +36,7 @@ Rev A's routed figures are of the flow at `d2a3397` to the detailed route (runs 
 | Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.75%; one point 102.1 um from a group (missed) | `make check_spares` on final.odb (run own_c2) |
 | Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | 25 spares, every instance as before, 145 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change1_layout`, `eco_change1_proof` on dr_c2 (run eco_change1_c2) |
 | Rev B, change 2 on rev A's route | same | 56 spares, every instance as before, 14 detoured nets given straight guides, 328 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change2_layout`, `eco_change2_proof` on dr_c2 (run eco_change2_c2) |
-| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on the second route: change 2 on change 1's output was still in its last routing pass (394 violations) at the end of the session, so rev B's GDS, XOR and sign-off did not run on it (missed); on the first route rev B's XOR was empty and its sign-off failed setup by 25 ns on detoured nets | `make eco_revb_layout` on dr_c2 (run eco_revb_c2); `runs/eco_revb.rst` (runs eco_revb_g16, signoff_revb_g16) |
+| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on the second route before the route_more stage: 394 router violations, 137 antenna nets, every instance as before; its GDS, XOR and sign-off did not run in the session (missed); on the first route rev B's XOR was empty and its sign-off failed setup by 25 ns on detoured nets | `make eco_revb_layout` on dr_c2 (run eco_revb_c2); `runs/eco_revb.rst` (runs eco_revb_g16, signoff_revb_g16) |
 
 The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair and the antenna diodes bring the routed count to 44,659.
 
