@@ -113,3 +113,4 @@ eco_change2_c2,2026-12-26,detail_route,,,,,328,,,"make eco_change2_layout on dr_
 more_c2,2026-12-26,detail_route,,,,,31,443529,44659,"make route_more at c022d9f on dr_c2's route, 8 threads, 5,305 s: 30 more passes in a new session, 186 to 31 violations (29 in the square at (900, 300)), 133 antenna nets, 0 unrouted; then make finish gds; runs/closure_route.rst"
 signoff_c2m,2026-12-26,final,0.136,0.000,-0.272,,4,443529,44659,"make signoff_run on more_c2, 13 min: SIGNOFF OPEN, 23 passed; DRC 4, LVS 11 shorts, routing 14 shorts and 29 rule violations; func hold met; shift hold -0.272 ns at the core reset synchronizer; clock slew 188.4 ps at tt; antenna 133; 2,539 slew pins at ss; signoff run --release on the dr_c2 database before it ended SIGNOFF FAIL (nothing may be open)"
 eco_revb_c2,2026-12-26,detail_route,,,,,394,,,"make eco_revb_layout (change 2 on eco_change1_c2's output), 5 threads, 7,321 s: 56 spares, 14 straight-guided nets, 394 violations, 137 antenna nets, no touched net open, every instance as before; GDS, XOR, views and sign-off not run (rev A's final.odb had moved on to run more_c2)"
+signoff_c2m_record,2026-12-26,final,0.136,0.000,-0.272,,4,443529,44659,"signoff run --record on more_c2: SIGNOFF OPEN, 22 passed, runs/signoff.csv rewritten; make scan_shift_timed (8 of 8 chains at ss and ff) and make four_state pass on more_c2's final netlist; make check_route 45.68%"

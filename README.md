@@ -10,7 +10,7 @@ The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with th
 
 ## Targets and results
 
-Rev A's routed figures are of the flow at `d2a3397` to the detailed route (runs gr_c2, dr_c2), then the route_more stage of `c022d9f`, fill and GDS (run more_c2) and sign-off on that (run signoff_c2m).
+Rev A's routed figures are of the flow at `d2a3397` to the detailed route (runs gr_c2, dr_c2), then the route_more stage of `c022d9f`, fill and GDS (run more_c2) and sign-off on that (run signoff_c2m, configuration and pending rows of `4dfc1d2`). Own checks marked own_c2 ran on dr_c2 and, for the scan shift and four-state, again on more_c2 with the same result.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -34,9 +34,9 @@ Rev A's routed figures are of the flow at `d2a3397` to the detailed route (runs 
 | Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_c2) |
 | Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_c2) |
 | Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.75%; one point 102.1 um from a group (missed) | `make check_spares` on final.odb (run own_c2) |
-| Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | 25 spares, every instance as before, 145 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change1_layout`, `eco_change1_proof` on dr_c2 (run eco_change1_c2) |
-| Rev B, change 2 on rev A's route | same | 56 spares, every instance as before, 14 detoured nets given straight guides, 328 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change2_layout`, `eco_change2_proof` on dr_c2 (run eco_change2_c2) |
-| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on the second route before the route_more stage: 394 router violations, 137 antenna nets, every instance as before; its GDS, XOR and sign-off did not run in the session (missed); on the first route rev B's XOR was empty and its sign-off failed setup by 25 ns on detoured nets | `make eco_revb_layout` on dr_c2 (run eco_revb_c2); `runs/eco_revb.rst` (runs eco_revb_g16, signoff_revb_g16) |
+| Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | 25 spares, every instance as before, 145 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change1_layout`, `eco_change1_proof` on dr_c2 at `4ea5b39` (run eco_change1_c2) |
+| Rev B, change 2 on rev A's route | same | 56 spares, every instance as before, 14 detoured nets given straight guides, 328 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change2_layout`, `eco_change2_proof` on dr_c2 at `b660cdd` (run eco_change2_c2) |
+| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on the second route before the route_more stage: 394 router violations, 137 antenna nets, every instance as before; its GDS, XOR and sign-off did not run in the session (missed); on the first route rev B's XOR was empty and its sign-off failed setup by 25 ns on detoured nets | `make eco_revb_layout` on dr_c2 at `b660cdd` (run eco_revb_c2); `runs/eco_revb.rst` (runs eco_revb_g16, signoff_revb_g16) |
 
 The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair and the antenna diodes bring the routed count to 44,659.
 
