@@ -37,13 +37,16 @@ REPAIR_ROUTE_ITERATIONS ?= 6
 GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 
 # closing_eco: delay cells for shift-mode hold at the reset synchronizers
-# on the routed database. Hold target in ns at the fast corner of the
-# stage's own session, the reach in um beyond a released net's pins at
-# which its global route counts as a detour, and router passes.
+# and for any other register input under the general target, on the routed
+# database. Hold targets in ns at the fast corner of the stage's own
+# session, the reach in um beyond a released net's pins at which its global
+# route counts as a detour, and router passes.
 CLOSING_ECO_HOLD_TARGET ?= 0.15
+CLOSING_ECO_GENERAL_TARGET ?= 0.0
 CLOSING_ECO_DETOUR ?= 50
 CLOSING_ECO_ITERATIONS ?= 10
-CLOSING_ECO_SETTINGS := $(CLOSING_ECO_HOLD_TARGET) $(CLOSING_ECO_DETOUR) $(CLOSING_ECO_ITERATIONS)
+CLOSING_ECO_SETTINGS := $(CLOSING_ECO_HOLD_TARGET) $(CLOSING_ECO_GENERAL_TARGET) $(CLOSING_ECO_DETOUR) \
+	$(CLOSING_ECO_ITERATIONS)
 CLOSING_ECO_INPUTS := $(FLOW_BUILD)/closing_eco_inputs.txt
 $(shell mkdir -p $(FLOW_BUILD) && echo "$(CLOSING_ECO_SETTINGS)" | \
 	cmp -s - $(CLOSING_ECO_INPUTS) || echo "$(CLOSING_ECO_SETTINGS)" > $(CLOSING_ECO_INPUTS))
@@ -63,7 +66,8 @@ $(shell mkdir -p $(FLOW_BUILD) && echo "$(GLOBAL_PLACE_DENSITY) $(GLOBAL_PLACE_R
 
 export FLOW_BUILD FUNC_SDC CELL_AREA FLOORPLAN_CANDIDATE CHANNEL_MARGIN FLOW_THREADS DETAIL_ROUTE_ITERATIONS \
 	ROUTE_MORE_ITERATIONS \
-	REPAIR_ROUTE_ITERATIONS ROUTE_ECO_DIODES ROUTE_ECO_RESIZE CLOSING_ECO_HOLD_TARGET CLOSING_ECO_DETOUR CLOSING_ECO_ITERATIONS \
+	REPAIR_ROUTE_ITERATIONS ROUTE_ECO_DIODES ROUTE_ECO_RESIZE CLOSING_ECO_HOLD_TARGET CLOSING_ECO_GENERAL_TARGET \
+	CLOSING_ECO_DETOUR CLOSING_ECO_ITERATIONS \
 	GLOBAL_ROUTE_ALLOW_CONGESTION GLOBAL_PLACE_DENSITY GLOBAL_PLACE_ROUTABILITY GLOBAL_PLACE_TIMING
 export FLOW_ROOT := $(CURDIR)
 export MACRO_VIEWS := $(FLOW_BUILD)/macros

@@ -924,7 +924,7 @@ Ring with face rows
 Candidate g keeps the ring and the pin edges of f and changes three things, each from what f's probe showed.
 
 * The read faces of the five row macros turn to the die edge and their write faces to the block or to a column channel: CAP_REF (MY), TWIDDLE (R0) and SPEC_REF (R0) in the north row, CAP_OBS (R180) and SPEC_NOISE (MX) in the south row. WINDOW (MY) and SPEC_RES (R0) keep their read faces up. A read face has 35 pins and a write face 72, so only 35 nets of each row macro now run round its end. In f those nets, from write faces at the edge, were most of the overflow over the macros.
-* The dout capture flops stand in rows along their faces (global placement holds them there and legalization only nudges them), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. Every face gets rows for 35% flop fill, two rows in all, because a face row is the only row within 80 um of most of its points and takes their spare groups, the tree's leaves and repair buffers too. With one row at the inner faces (70% flop fill) those rows overfilled, and legalization moved 112 capture flops more than 60 um from their pins. A soft blockage over the rows keeps other cells out in global placement.
+* The dout capture flops stand in rows along their faces (global placement holds them there, and detailed placement sets each on a free site clear of the taps before it legalizes the rest), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. Every face gets rows for 35% flop fill, two rows in all, because a face row is the only row within 80 um of most of its points and takes their spare groups, the tree's leaves and repair buffers too. With one row at the inner faces (70% flop fill) those rows overfilled, and legalization moved 112 capture flops more than 60 um from their pins. A soft blockage over the rows keeps other cells out in global placement.
 * Every other gap is a routing channel, with a hard blockage and no rows. Its width is its pins over the tracks per um, times CHANNEL_MARGIN, and at least two gcells (13.8 um), so that a whole gcell lies in it wherever the grid falls. At full use (f) the router spilled the rest over the macros.
 
 The west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros) is the tightest part of the ring, so two more choices save its height. The 33 reference pins stand on the north edge over the gap east of CAP_REF, where they run straight down, instead of over CAP_REF, whose edge channel then carries the read face alone. The middle macro of each column steps by rows, its lower edge a halo above a row boundary, instead of by the 6.9 um macro grid, which lost up to 4.5 um. SPEC_RES and SPEC_REF stand two gcells from the east die edge, like every other channel, for their addr1 pins. The margin is the largest at which both columns then fit: 0.93. At the router's 0.1 adjustments that is still the full track count that the pins need.
@@ -1009,12 +1009,14 @@ The branches are balanced by size, not by buffers in series. Level by level from
 
 The placement estimate draws every clock net straight across the SRAMs, but the router must take the top tree's long nets round them. On the first route one centre net carried 0.41 pF instead of 0.17 pF, and the observation port registers were clocked 1.06 ns after the mean at ss (``runs/clock_detour.rst``). So the clock stage routes the finished tree globally and sizes every level again, with the same rules, on the routed parasitics. Sizing changes no connection, so the routes stay valid. On the current netlist the region means spread from -0.28 to +0.94 ns around their target on that route before this second sizing, and from -0.29 to +0.38 ns after it, with the port-register regions between -0.26 and +0.23 ns.
 
+The global route stage routes the whole design three times: before its repair, after it, and for the nets that the antenna repair gives diodes. Each route can take a clock net a different way round the SRAMs, and a clock net that the antenna repair took round them went from 552 to 2,284 um with 1.2 ns of slew at ss (run gr_c6). A clock net whose met3 and met4 wire grows by more than 100 um from one route to the next therefore keeps its earlier guides. A pin that those guides miss (a repair buffer that moved, or a diode one gcell away) is joined to them by a short met3 and met4 run, and the net keeps its new route only where a pin lies more than five gcells from its old guides.
+
 Special sinks
 -------------
 
 Each SRAM clock pin hangs on a leaf of its own at the pin, fed from the driver of a free core_clk region whose arrival, with the leaf, comes nearest the mean of the pin's face flops (the flops that capture its read data). The SRAMs stay on the free clock, so AXI window accesses work while the units are idle.
 
-The registers that register commands write, and the spare flops for stepping-B change 2, share one leaf of the free core_clk below no gate. The registers are ``events``, ``events_clear_pulse``, the ``*_command_pulse`` registers and ``reduce_status_*`` (but not the ``*_level`` copies) in ``u_core_interface``. The spare groups at the register block are the ones that hold one spare flop on each clock, and their core_clk flops within 150 um of the reduce status registers are the flops for change 2. The change-2 script finds them by query. A write-1-to-clear or a start command therefore reaches the new sticky bit while every unit gate is closed. The other core_clk flops of those groups hang on free leaves like any spare, because with all five on it the leaf spanned 440 um and had 197 ps of slew at the typical corner. On the routed design the leaf still reaches 188.4 ps at tt, above the 150 ps limit, because its buffer sits at the far end of its region's net with a 295 ps input slew. That miss is open. The script stops if the status pins end on more than one leaf or below a gate.
+The registers that register commands write hang on status leaves of the free core_clk below no gate, and the spare flops for stepping-B change 2 share the leaf of the reduce status registers. The registers are ``events``, ``events_clear_pulse``, the ``*_command_pulse`` registers and ``reduce_status_*`` (but not the ``*_level`` copies) in ``u_core_interface``. The spare groups at the register block are the ones that hold one spare flop on each clock, and their core_clk flops within 150 um of the reduce status registers are the flops for change 2. The change-2 script finds them by query. A write-1-to-clear or a start command therefore reaches the new sticky bit while every unit gate is closed. The other core_clk flops of those groups hang on free leaves like any spare, because with all five on it the leaf spanned 440 um and had 197 ps of slew at the typical corner. The status registers lie in two clusters about 250 um apart, the reduce status registers at the east end of the register block and the event and command registers at its west end. One leaf over both reached 188.4 ps at tt on rev A's route (run signoff_ce), above the 150 ps limit, and a driver of its own beside it brought that only to 173.7 ps on the global route (run gr_c4b), because the leaf's own net ran across both clusters. The tree therefore gives each cluster a leaf: the reduce status registers and the change-2 spare flops on one, the rest on whichever of the two is nearer (two-means from the reduce status centre), each leaf with a clkbuf_16 of its own beside it on its region head's net. ``start_command_pulse``, which clears the change-2 pending flop, may so sit on the other leaf, and the change-2 script checks that its leaf also runs below no gate. The tree stops if the reduce status registers and the change-2 spare flops end on more than one leaf, if the status registers end on more than two, or if a status leaf lies below a gate.
 
 Spare flops take the nearest leaf of their own family (their unit's gate, the free core_clk or reg_clk). A spare with no such leaf within 100 um takes the nearest leaf of its clock, and one with none within 150 um gets a leaf of its own, fed like an SRAM leaf.
 
@@ -1133,14 +1135,16 @@ Each scan_out bit reads 0 while test_mode is 0, as in the RTL, where the ports a
 
 The chains are checked by shifting a pattern through all eight at once and comparing every scan_out bit on every edge, and every flop against the bit its predecessor held before the edge. Before the clock tree the netlist is simulated with zero delays. After the tree that run is not valid, because each clock buffer adds a delta cycle, and a flop behind a deeper branch can take its neighbour's new Q in a run where no real hold path fails. The routed netlist is simulated with the delays that OpenSTA gives in shift mode with the extracted parasitics, at ss_100C_1v60 and at ff_n40C_1v95. Both runs must pass.
 
-In shift mode the tester drives both reset ports like any other input, so the shift SDC times their hold, while the functional SDC declares it false. The flow repairs hold on the functional SDC, so the first stages of the four reset synchronizers get their shift-mode hold from the closing ECO on the routed database (``make closing_eco``). It puts a dlygate4sd3_1 in front of each D pin, and another while the hold slack at ff stays under 0.15 ns in its own session. Six cells went in, and sign-off passes shift hold at every corner (run signoff_ce, ``runs/closing_eco.rst``).
+In shift mode the tester drives both reset ports like any other input, so the shift SDC times their hold, while the functional SDC declares it false. The flow repairs hold on the functional SDC, so the first stages of the four reset synchronizers get their shift-mode hold from the closing ECO on the routed database (``make closing_eco``). It puts a dlygate4sd3_1 in front of each D pin, and another while the hold slack at ff stays under 0.15 ns in its own session. Six cells went in, and sign-off passes shift hold at every corner (run signoff_ce, ``runs/closing_eco.rst``). The same stage gives any other register input (a D or SCD pin) whose hold slack at ff lies below 0 ns in its session a delay cell, at most two (``CLOSING_ECO_GENERAL_TARGET``), since the shift SDC times the functional D pins too; a hold miss at any other kind of pin stops it. On rev A's route (run ce_hold) that session read lower hold slack than sign-off did (-0.044 ns at ``u_capture/obs_i_port[0]`` against sign-off's worst of +0.021 ns at ff), so the rule errs on the safe side.
 
 Spare cells
 ===========
 
 Spare groups are 2.5 to 3% of the standard-cell area, and no point of the standard-cell area may lie more than 80 um from a group. They are placed after global placement (``flow/scripts/spares.tcl``). In the central block they stand on a staggered grid, with points 125 um apart along a line and lines 108 um apart, which leaves at most 72 um to the nearest point. Points on an SRAM or the keep-out are dropped. The channels, the face rows and the strips at their ends then get groups one at a time. The uncovered row point nearest to a group is covered next, by the point within 72 um of it that covers the most uncovered points. Along a face row this steps the groups about 144 um apart, and across a channel one group serves the face rows on both sides. Where it can, a group avoids points within 8 um of a face register.
 
-Each cell of a group goes to the free site nearest to the group's point, within five rows and 160 um, clear of taps, face registers and other spares. Outside the face rows every cell but the tie is FIRM, so detailed placement moves the other cells around them, and a spare flop keeps room to be sized up to sdfxtp_4 where it stands. In the face rows the spares stay PLACED, because FIRM spares there pushed capture flops away from their dout pins. The distance is then measured again from the centre of each group's cells, and any gap of more than 76 um gets one more group. Rows are sampled every 5 um, so before legalization no point lies more than 78.5 um from a group. On floorplan g that gives 121 groups: 47 on the grid, 73 for the channels and faces and 1 after placement. Legalization still moves some face-row groups, and the check fails at one point of SPEC_NOISE's read-face row (run record "Spare groups on floorplan g").
+Each cell of a group goes to the free site nearest to the group's point, within five rows and 160 um, clear of taps, face registers and other spares. Outside the face rows every cell but the tie is FIRM, so detailed placement moves the other cells around them, and a spare flop keeps room to be sized up to sdfxtp_4 where it stands. In the face rows the spares stay PLACED, because FIRM spares there pushed capture flops away from their dout pins. The distance is then measured again from the centre of each group's cells, and any gap of more than 76 um gets one more group. Rows are sampled every 5 um, so before legalization no point lies more than 78.5 um from a group. On floorplan g that gives 121 groups: 47 on the grid, 73 for the channels and faces and 1 after placement.
+
+Global placement leaves most capture flops on a tap, and the legalizer places larger cells first, so repair's wire buffers used to take the face-row sites and push flops and face-row spares along the rows (one point of SPEC_NOISE's read face ended 102.1 um from a group). Before each legalization, detailed placement therefore sets the face cells itself. Each capture flop goes to the nearest free site within two rows, clear of taps and of the flops placed before it, working from the middle of each face outwards. Each face-row spare that must move then takes the nearest free site on the side that keeps its group's centre. These cells are FIRM during legalization and PLACED again afterwards (run record "Spare distance and face capture on floorplan g").
 
 Every group contains the cells below (91.3 um²). Gate inputs and the flop's D are tied to the group's own conb_1 (LO), and every cell except the flop is dont_touch, so an ECO clears dont_touch before it connects a spare. The flop's SCE is on scan_en and the stitcher puts it in a chain of its clock's domain. It takes the clock that most flops within 60 um use, which is align's gated clock over most of the align area and reg_clk at the register block. Instances are named ``spare_gNNN_ROLE`` (for example ``spare_g045_xor2a``).
 
@@ -1191,10 +1195,10 @@ Rev A already registers each clamp in reduce as ``clamp_strobe_lower`` and ``cla
      - Spare flop
    * - ``u_core_interface/reduce_status_clamp_seen``
      - core_clk, free
-     - on the status leaf (found by query)
+     - on the reduce status leaf (found by query)
    * - ``u_core_interface/clamp_pending``
      - core_clk, free
-     - on the status leaf (the other one)
+     - on the reduce status leaf (the other spare flop there)
    * - ``u_core_interface/reduce_status_level[4]``
      - core_clk, free
      - a core_clk flop of the register-block groups

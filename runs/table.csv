@@ -150,3 +150,6 @@ gr_c6,2026-12-27,global_route,-0.251,-5.283,-0.446,168,,,,"make gds at 231fa99 (
 ci_2425445,2026-12-27,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME at 2425445: passed in 672 s"
 ce_select_test,2026-12-26,detail_route,,,,,,,,"test session of the closing ECO's hold selection (branch wt-route5) on ce_hold's final database with its output extraction at ff and the shift SDC, 3 threads, no routing: reset first stages +0.303 to +0.494 ns; 8 register inputs under 0.05 ns, u_capture/obs_i_port[0] at -0.044 ns; the first form stopped with ODB-0440 on taken delay-cell names; runs/route_attempt5.rst"
 guide_check_test,2026-12-26,global_route,,,,,,,,"test sessions of guides_connected (branch wt-route5), 1 thread: 2 of 42,909 nets fail on gr_c5_try4's database (core_clk_region_2_driver_0_net, net257), none on gr_c2's; a first form that asked for pin centres inside guides flagged 1,510 nets on gr_c2's database; runs/route_attempt5.rst"
+dr_c6,2026-12-27,detail_route,,,,,,,,"make detail_route at 231fa99 (branch wt-route6) from gr_c6, 8 threads: stopped by the session's end in its third pass (36,795 violations), restarted and stopped again in the next session after 35 minutes once gr_c6's hold miss was traced to a clock net that the antenna repair had detoured; no result"
+gr_c7a,2026-12-27,global_route,-0.251,-5.283,-0.446,168,,,,"make global_route at wt-route7 with clock-net diagnostics only, 8 threads: same route as gr_c6; core_clk_group_0_0_net went from 552 to 2,284 um of met3 and met4 in the antenna repair, its diode one gcell beside the earlier guides (slew 1.197 ns at ss at core_clk_group_0_0/X, hold -0.446 ns at u_memory_ports/port1_address[46]); 5 clock nets longer on the whole route than on the first, whose first guides missed a moved pin"
+gr_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,,,,"make global_route at e5ccf67 (branch wt-route7), 8 threads, 1,040 s: clock nets keep their earlier guides with missing pins joined (4 back on the first route, 1 back from the antenna repair, none left longer), 3,425 diodes, 16 nets straightened; hold +0.303 ns ss and +0.010 ns ff; 426 slew pins at ss (28 over 1.5 ns) and 17 at ff on the guides"

@@ -129,15 +129,21 @@ proc clock_root { net } {
 
 # status leaf
 # clamp_pending and clamp_seen must hang on the leaf of the REDUCE_STATUS
-# registers, which the clock tree keeps below no gate.
+# registers, which the clock tree keeps below no gate. start_command_pulse,
+# which clears clamp_pending, may hang on the other status leaf at the west
+# end of the register block, which must also run below no gate.
 set status_leaf [[[register u_core_interface/reduce_status_valid] findITerm CLK] getNet]
-foreach name {reduce_status_main_zero reduce_status_lower_zero reduce_status_upper_zero start_command_pulse} {
+foreach name {reduce_status_main_zero reduce_status_lower_zero reduce_status_upper_zero} {
   if { [[[register u_core_interface/$name] findITerm CLK] getNet] ne $status_leaf } {
     utl::error FLW 92 "$name is not on the status leaf [$status_leaf getName]"
   }
 }
 if { [clock_root $status_leaf] ne [list $core_clock 0] } {
   utl::error FLW 93 "status leaf [$status_leaf getName] does not reach core_clk below no gate"
+}
+set start_leaf [[[register u_core_interface/start_command_pulse] findITerm CLK] getNet]
+if { [clock_root $start_leaf] ne [list $core_clock 0] } {
+  utl::error FLW 93 "start_command_pulse's leaf [$start_leaf getName] does not reach core_clk below no gate"
 }
 
 # spares

@@ -213,6 +213,7 @@ foreach {interface patterns} $interfaces {
 # stepping-B change 2 (below).
 set status_pins {}
 set reduce_status {}
+set reduce_pins {}
 foreach inst [$block getInsts] {
   if {[$inst findITerm CLK] eq "NULL"} continue
   if {[regexp {^u_core_interface/(events|events_clear_pulse|[a-z_]+_command_pulse|reduce_status_(?!level)[a-z_]+)(\\\[|\$)} [$inst getName] -> register]} {
@@ -223,6 +224,7 @@ foreach inst [$block getInsts] {
     lappend status_pins $pin
     if {[string match reduce_status_* $register]} {
       lappend reduce_status [location $pin]
+      lappend reduce_pins $pin
     }
   }
 }
@@ -261,6 +263,7 @@ foreach entry $spare_flops {
   set families [dict get $group_families $group]
   if {$family eq "core_clk" && "reg_clk" in $families && [distance [location $pin] $reduce_centre] <= 150.0} {
     lappend status_pins $pin
+    lappend reduce_pins $pin
     lappend status_spares [[$pin getInst] getName]
   } else {
     lappend loose_spares $entry
@@ -588,7 +591,46 @@ foreach entry $sram_pins {
   lappend hangers [dict create name sram_$index sinks [list $pin] faces [lmap face $faces {$face findITerm CLK}] clock core_clk]
   incr index
 }
-lappend hangers [dict create name status sinks $status_pins faces {} clock core_clk]
+
+# The status registers lie in two clusters, the reduce status registers at
+# the east end of the register block and the event and command registers
+# at its west end, about 340 um apart on rev A (run ce_hold). One leaf over
+# both reached 188 ps of clock slew at tt against 150 ps, also with a
+# driver of its own (run gr_c4b), so each cluster gets a leaf. The reduce
+# status registers and the spare flops for change 2 stay together on the
+# first; the others join the nearer leaf, found by two-means from the
+# reduce status centre and the status register farthest from it.
+set reduce_spot [centroid [lmap pin $reduce_pins {location $pin}]]
+set other_spot {}
+set farthest -1.0
+foreach pin $status_pins {
+  set gap [distance [location $pin] $reduce_spot]
+  if {$gap > $farthest} {
+    set farthest $gap
+    set other_spot [location $pin]
+  }
+}
+for {set round 0} {$round < 10} {incr round} {
+  set near_reduce $reduce_pins
+  set near_other {}
+  foreach pin $status_pins {
+    if {$pin in $reduce_pins} continue
+    if {[distance [location $pin] $other_spot] < [distance [location $pin] $reduce_spot]} {
+      lappend near_other $pin
+    } else {
+      lappend near_reduce $pin
+    }
+  }
+  if {![llength $near_other]} break
+  set reduce_spot [centroid [lmap pin $near_reduce {location $pin}]]
+  set other_spot [centroid [lmap pin $near_other {location $pin}]]
+}
+lappend hangers [dict create name status sinks $near_reduce faces {} clock core_clk]
+if {[llength $near_other]} {
+  lappend hangers [dict create name status_other sinks $near_other faces {} clock core_clk]
+}
+puts [format "status leaves: %d pins by the reduce status registers at (%.0f, %.0f), %d pins at (%.0f, %.0f)" \
+  [llength $near_reduce] {*}$reduce_spot [llength $near_other] {*}$other_spot]
 
 # leaves that spare flops may take, with their families
 set leaf_spots {}
@@ -842,7 +884,7 @@ proc ladder_of { name } {
   if {[is_clock_gate [$::block findInst $name]]} {
     return [dict get $::ladders gate]
   }
-  dict get $::ladders [expr {[regexp {_(leaf_[0-9]+|hanger_status)$} $name] ? "leaf" : "buffer"}]
+  dict get $::ladders [expr {[regexp {_(leaf_[0-9]+|hanger_status(_other)?)$} $name] ? "leaf" : "buffer"}]
 }
 
 proc output_pin { name } {
@@ -960,8 +1002,34 @@ foreach entry $hanger_leaves {
   if {![llength $best]} {
     utl::error FLW 60 "no driver to feed the leaf of [dict get $hanger name]"
   }
-  $input connect [lindex $best 1]
   dict incr fed [[lindex $best 1] getName]
+
+  # status feed
+  # The status leaf's clkbuf_16 landed 154 um from its driver (rev A), so
+  # its input net was long and shared with the driver's ten other loads,
+  # and its 295 ps input slew left 19 status pins at 188 ps at tt. Its own
+  # driver now goes beside it on the region head's net, at the depth of the
+  # other drivers, and is sized with them.
+  set feed [lindex $best 1]
+  if {[dict get $hanger name] in {status status_other}} {
+    set driver [[$feed getFirstOutput] getInst]
+    regexp {^(.*_region_[0-9]+_driver)_} [$driver getName] -> prefix
+    set index 0
+    while {[$block findInst ${prefix}_$index] ne "NULL"} {
+      incr index
+    }
+    set cell [place_cell sky130_fd_sc_hd__clkbuf_16 ${prefix}_$index [list $x $y]]
+    set feed [new_net ${prefix}_$index]
+    [$cell findITerm X] connect $feed
+    [$cell findITerm A] connect [[lindex [signal_pins $driver in] 0] getNet]
+    dict lappend level_cells driver,core_clk [$cell getName]
+    # Far spare flops choose their drivers after this, and must leave the
+    # status leaf's net alone, so it counts as ten hangers already.
+    dict set fed [$feed getName] 10
+    puts [format "status leaf: own driver %s beside it, %.0f um from %s" [$cell getName] \
+      [lindex $best 2] [$driver getName]]
+  }
+  $input connect $feed
   dict set hanger_distances [dict get $hanger name] [lindex $best 2]
 }
 estimate_parasitics -placement
@@ -1043,22 +1111,29 @@ report_regions "balanced"
 elapsed "tree balanced"
 
 # checks
-# The status registers and the spare flops for their change must share one
-# leaf below no gate, and each interface's port registers one region.
+# The reduce status registers and the spare flops for change 2 must share
+# one leaf, every status register must hang on one of at most two status
+# leaves below no gate, and each interface's port registers on one region.
+set reduce_nets [lsort -unique [lmap pin $reduce_pins {[$pin getNet] getName}]]
+if {[llength $reduce_nets] != 1} {
+  utl::error FLW 61 "reduce status registers and their spare flops on [llength $reduce_nets] leaves: $reduce_nets"
+}
 set status_nets [lsort -unique [lmap pin $status_pins {[$pin getNet] getName}]]
-if {[llength $status_nets] != 1} {
+if {[llength $status_nets] > 2} {
   utl::error FLW 61 "status registers on [llength $status_nets] leaves: $status_nets"
 }
-set net [[lindex $status_pins 0] getNet]
-while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-  set driver [[$net getFirstOutput] getInst]
-  if {[is_clock_gate $driver]} {
-    utl::error FLW 62 "status leaf [lindex $status_nets 0] lies below [$driver getName]"
+foreach status_net $status_nets {
+  set net [$block findNet $status_net]
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set driver [[$net getFirstOutput] getInst]
+    if {[is_clock_gate $driver]} {
+      utl::error FLW 62 "status leaf $status_net lies below [$driver getName]"
+    }
+    set net [[lindex [signal_pins $driver in] 0] getNet]
   }
-  set net [[lindex [signal_pins $driver in] 0] getNet]
-}
-if {$net ne $port_net(core_clk)} {
-  utl::error FLW 63 "status leaf [lindex $status_nets 0] does not reach the core_clk port"
+  if {$net ne $port_net(core_clk)} {
+    utl::error FLW 63 "status leaf $status_net does not reach the core_clk port"
+  }
 }
 foreach {interface patterns} $interfaces {
   set heads {}
@@ -1074,7 +1149,7 @@ foreach {interface patterns} $interfaces {
     utl::error FLW 64 "port registers of $interface on [llength [lsort -unique $heads]] regions"
   }
 }
-puts "status leaf [lindex $status_nets 0]: [llength $status_pins] pins, below no gate"
+puts "status leaves [join $status_nets {, }]: [llength $status_pins] pins, below no gate"
 
 detailed_placement -max_displacement {600 500}
 

@@ -1,11 +1,14 @@
-# Shift-mode hold at the reset synchronizers, on the routed database
+# Hold at the fast corner, on the routed database
 #
 # The flow repairs hold with the functional SDC, where a reset port's hold
 # is false, while the shift SDC times the ports against the tester. Each
 # first stage that a reset port reaches gets delay cells in front of its D
-# pin until its hold slack at the fast corner reaches the target. Every
-# other cell stays where it is, and every net whose pins did not change
-# keeps its wiring.
+# pin until its hold slack at the fast corner reaches the target. Any other
+# register input whose hold slack lies below the general target after
+# detailed routing gets delay cells the same way. The shift SDC times the
+# functional D pins too, so one session serves both modes. Every other cell
+# stays where it is, and every net whose pins did not change keeps its
+# wiring.
 
 set ::clock_tree_built 1
 set flow_build $::env(FLOW_BUILD)
@@ -98,36 +101,49 @@ proc reset_d_pins { port } {
 set delay_master [$db findMaster sky130_fd_sc_hd__dlygate4sd3_1]
 set delay_cells {}
 set hold_report {}
+
+# Delay cells in front of a register input until its hold slack at the
+# fast corner reaches the target, at most the given count
+proc delay_until { iterm target most } {
+  set flop [$iterm getInst]
+  set pin_name "[$flop getName]/[[$iterm getMTerm] getName]"
+  set before [hold_slack $pin_name]
+  set slack $before
+  set added 0
+  while { $slack < $target } {
+    if { $added == $most } {
+      utl::error FLW 115 "$pin_name still at [format %.3f $slack] ns after $most delay cells"
+    }
+    set index [llength $::delay_cells]
+    while { [$::block findInst shift_hold_$index] ne "NULL" || [$::block findNet shift_hold_${index}_net] ne "NULL" } {
+      incr index
+    }
+    set cell [odb::dbInst_create $::block $::delay_master shift_hold_$index]
+    set net [odb::dbNet_create $::block shift_hold_${index}_net]
+    set source [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $net
+    [$cell findITerm A] connect $source
+    [$cell findITerm X] connect $net
+    lassign [$flop getLocation] x y
+    $cell setLocation $x $y
+    $cell setPlacementStatus PLACED
+    lappend ::delay_cells $cell
+    incr added
+    set slack [hold_slack $pin_name]
+  }
+  return [list $pin_name $before $added $slack]
+}
+
+set reset_pins {}
 foreach port {core_rst_n reg_rst_n} {
   set pins [reset_d_pins $port]
   if { [llength $pins] == 0 } {
     utl::error FLW 114 "$port reaches no register's D pin"
   }
   foreach iterm $pins {
-    set flop [$iterm getInst]
-    set pin_name "[$flop getName]/D"
-    set before [hold_slack $pin_name]
-    set slack $before
-    set added 0
-    while { $slack < $hold_target } {
-      if { $added == 4 } {
-        utl::error FLW 115 "$pin_name still at [format %.3f $slack] ns after four delay cells"
-      }
-      set index [llength $delay_cells]
-      set cell [odb::dbInst_create $block $delay_master shift_hold_$index]
-      set net [odb::dbNet_create $block shift_hold_${index}_net]
-      set source [$iterm getNet]
-      $iterm disconnect
-      $iterm connect $net
-      [$cell findITerm A] connect $source
-      [$cell findITerm X] connect $net
-      lassign [$flop getLocation] x y
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      lappend delay_cells $cell
-      incr added
-      set slack [hold_slack $pin_name]
-    }
+    lappend reset_pins $iterm
+    lassign [delay_until $iterm $hold_target 4] pin_name before added slack
     lappend hold_report [format "  %s: %s, hold %.3f ns at the fast corner, %d delay cells, then %.3f ns" \
       $port $pin_name $before $added $slack]
   }
@@ -135,6 +151,40 @@ foreach port {core_rst_n reg_rst_n} {
 puts "closing eco: shift-mode hold target [format %.3f $hold_target] ns at the fast corner,\
   [llength $delay_cells] delay cells"
 puts [join $hold_report "\n"]
+
+# other register inputs
+# Only D and SCD pins of registers take delay cells; a miss at an SRAM pin
+# or an output port stops the stage, since a delay cell there would need
+# another rule.
+set general_target $::env(CLOSING_ECO_GENERAL_TARGET)
+set general_pins {}
+foreach path [find_timing_paths -path_delay min -slack_max $general_target -group_path_count 100000 \
+  -endpoint_path_count 1] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  if { [catch {sta::sta_to_db_pin $pin} iterm] || $iterm eq "" || $iterm eq "NULL" } {
+    utl::error FLW 122 "hold miss at $name, which is no cell pin"
+  }
+  set inst [$iterm getInst]
+  if { [$inst findITerm CLK] eq "NULL" || [[$iterm getMTerm] getName] ni {D SCD} } {
+    utl::error FLW 123 "hold miss of [format %.3f [get_property $path slack]] ns at $name, not a register's D or SCD pin"
+  }
+  if { [lsearch -exact $reset_pins $iterm] >= 0 } continue
+  lappend general_pins $iterm
+}
+if { [llength $general_pins] > 100 } {
+  utl::error FLW 124 "[llength $general_pins] register inputs below the general hold target, over 100"
+}
+set general_report {}
+set general_count [llength $delay_cells]
+foreach iterm $general_pins {
+  lassign [delay_until $iterm $general_target 2] pin_name before added slack
+  lappend general_report [format "  %s: hold %.3f ns at the fast corner, %d delay cells, then %.3f ns" \
+    $pin_name $before $added $slack]
+}
+puts "closing eco: general hold target [format %.3f $general_target] ns at the fast corner,\
+  [llength $general_pins] register inputs, [expr { [llength $delay_cells] - $general_count }] delay cells"
+puts [join $general_report "\n"]
 global_connect
 
 # ------------------------------------------------------------------------------
@@ -333,5 +383,9 @@ foreach port {core_rst_n reg_rst_n} {
     set pin_name "[[$iterm getInst] getName]/D"
     puts [format "closing eco: routed, %s hold %.3f ns at the fast corner" $pin_name [hold_slack $pin_name]]
   }
+}
+foreach iterm $general_pins {
+  set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  puts [format "closing eco: routed, %s hold %.3f ns at the fast corner" $pin_name [hold_slack $pin_name]]
 }
 report_checks -path_delay min -group_path_count 10 -format end

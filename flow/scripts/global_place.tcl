@@ -232,12 +232,6 @@ if { $::env(FLOORPLAN_CANDIDATE) eq "g" || ([info exists ::env(FACE_REGISTERS)] 
   puts "Face registers held: [llength $face_cells]"
 }
 
-# register block
-# The register file's muxes and flops carry the densest pins of the block,
-# and the detailed router left most of its last violations there, so its
-# cells alone get one site of padding on each side.
-set_placement_padding -instances [get_cells u_registers/*] -left 1 -right 1
-
 global_placement {*}$place_arguments
 foreach cell $face_cells {
   $cell setPlacementStatus PLACED
