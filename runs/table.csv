@@ -153,3 +153,6 @@ guide_check_test,2026-12-26,global_route,,,,,,,,"test sessions of guides_connect
 dr_c6,2026-12-27,detail_route,,,,,,,,"make detail_route at 231fa99 (branch wt-route6) from gr_c6, 8 threads: stopped by the session's end in its third pass (36,795 violations), restarted and stopped again in the next session after 35 minutes once gr_c6's hold miss was traced to a clock net that the antenna repair had detoured; no result"
 gr_c7a,2026-12-27,global_route,-0.251,-5.283,-0.446,168,,,,"make global_route at wt-route7 with clock-net diagnostics only, 8 threads: same route as gr_c6; core_clk_group_0_0_net went from 552 to 2,284 um of met3 and met4 in the antenna repair, its diode one gcell beside the earlier guides (slew 1.197 ns at ss at core_clk_group_0_0/X, hold -0.446 ns at u_memory_ports/port1_address[46]); 5 clock nets longer on the whole route than on the first, whose first guides missed a moved pin"
 gr_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,,,,"make global_route at e5ccf67 (branch wt-route7), 8 threads, 1,040 s: clock nets keep their earlier guides with missing pins joined (4 back on the first route, 1 back from the antenna repair, none left longer), 3,425 diodes, 16 nets straightened; hold +0.303 ns ss and +0.010 ns ff; 426 slew pins at ss (28 over 1.5 ns) and 17 at ff on the guides"
+ci_f99829e,2026-12-27,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME at f99829e (the seventh route's flow adopted): passed in 733 s"
+clean_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,,,,"make signoff in a fresh clone of f99829e, 8 threads pinned to 7 cores, from synthesis: the slack and insertion lines of its detail_place and clock_tree logs equal those of the worktree build of gr_c6, and its global route gives gr_c7's figures (168 overflow, 426 slew pins at ss, hold +0.303/+0.010 ns); stopped at the start of its detailed route, which would repeat dr_c7, to free the cores for the eighth route"
+gp_density_test,2026-12-27,global_place,,,,,,,,"global_place.tcl by hand on gr_c7's scan database, 1 thread, pins and cell area in 100 um bins: density 0.65 puts 6,072 pins in the bin at (800, 200), the register block; a max-density 45 blockage over x 700-1100 um, y 100-400 um moves the cluster north (6,496 pins at (700, 400)), and one at 55 does too (6,233); density 0.55 everywhere gives a densest bin of 5,595 pins and 4,993 to 5,161 in the square"
