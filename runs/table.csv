@@ -156,3 +156,5 @@ gr_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,,,,"make global_route at e
 ci_f99829e,2026-12-27,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME at f99829e (the seventh route's flow adopted): passed in 733 s"
 clean_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,,,,"make signoff in a fresh clone of f99829e, 8 threads pinned to 7 cores, from synthesis: the slack and insertion lines of its detail_place and clock_tree logs equal those of the worktree build of gr_c6, and its global route gives gr_c7's figures (168 overflow, 426 slew pins at ss, hold +0.303/+0.010 ns); stopped at the start of its detailed route, which would repeat dr_c7, to free the cores for the eighth route"
 gp_density_test,2026-12-27,global_place,,,,,,,,"global_place.tcl by hand on gr_c7's scan database, 1 thread, pins and cell area in 100 um bins: density 0.65 puts 6,072 pins in the bin at (800, 200), the register block; a max-density 45 blockage over x 700-1100 um, y 100-400 um moves the cluster north (6,496 pins at (700, 400)), and one at 55 does too (6,233); density 0.55 everywhere gives a densest bin of 5,595 pins and 4,993 to 5,161 in the square"
+antenna_ce,2026-12-27,detail_route,,,,,218,,,"test session on a copy of ce_hold's routed database before fill (10c_closing_eco.odb), 4 threads, about 15 minutes: guide route as in route_more, then repair_antennas -iterations 1 -ratio_margin 10 on the routed wires (161 violations in its count, 371 diodes, no cell moved, 195 nets released) and 9 router passes (4,174, 1,062, 795, 438, 312, 289, 237, 221, 218 violations; 161 of the 218 at x 1,000 to 1,200 um, y 0 to 100 um, 3 in the register block's square); antenna nets 133 to 16, 0 unrouted"
+flw67_test,2026-12-27,detail_route,,,,,,,,"test session of route_more's moved-cell check on ce_hold's routed database, 1 thread: a copy that shifts ANTENNA_1 by one site in place of the repair stops with FLW-0067 (the antenna repair moved 1 cells: ANTENNA_1)"
