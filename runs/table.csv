@@ -158,3 +158,5 @@ clean_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,,,,"make signoff in a f
 gp_density_test,2026-12-27,global_place,,,,,,,,"global_place.tcl by hand on gr_c7's scan database, 1 thread, pins and cell area in 100 um bins: density 0.65 puts 6,072 pins in the bin at (800, 200), the register block; a max-density 45 blockage over x 700-1100 um, y 100-400 um moves the cluster north (6,496 pins at (700, 400)), and one at 55 does too (6,233); density 0.55 everywhere gives a densest bin of 5,595 pins and 4,993 to 5,161 in the square"
 antenna_ce,2026-12-27,detail_route,,,,,218,,,"test session on a copy of ce_hold's routed database before fill (10c_closing_eco.odb), 4 threads, about 15 minutes: guide route as in route_more, then repair_antennas -iterations 1 -ratio_margin 10 on the routed wires (161 violations in its count, 371 diodes, no cell moved, 195 nets released) and 9 router passes (4,174, 1,062, 795, 438, 312, 289, 237, 221, 218 violations; 161 of the 218 at x 1,000 to 1,200 um, y 0 to 100 um, 3 in the register block's square); antenna nets 133 to 16, 0 unrouted"
 flw67_test,2026-12-27,detail_route,,,,,,,,"test session of route_more's moved-cell check on ce_hold's routed database, 1 thread: a copy that shifts ANTENNA_1 by one site in place of the repair stops with FLW-0067 (the antenna repair moved 1 cells: ANTENNA_1)"
+gp_padding_test,2026-12-27,global_place,,,,,,,,"global_place.tcl by hand on gr_c7's scan database, 1 thread: set_placement_padding -instances on u_registers and u_core_interface cells, 2 sites each side, leaves every 100 um bin's pins and cell area exactly as without it (6,072 pins at (800, 200)); global placement does not read instance padding"
+gr_c8,2026-12-27,global_route,-7.993,-89.309,-0.241,5488,,,,"make detail_route at 612dd3d (branch wt-route8, GLOBAL_PLACE_DENSITY 0.55), 8 threads pinned to 7 cores: detailed placement passes its checks (setup +0.066 ns); the first route grew from 2.89 to 3.19 m of wire with 3,351 overflow units by layer, the whole route after repair from 2.97 to 3.42 m with 5,488 in the report (gr_c7 168), setup -7.993 ns at ss on the guides; the stage stopped with DPL-0036 when legalizing the antenna diodes; density 0.55 not adopted"

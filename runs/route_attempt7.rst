@@ -1,0 +1,69 @@
+Seventh route of floorplan g
+============================
+
+The sixth attempt (run gr_c6, branch ``wt-route6``) took the fifth attempt's lessons into the flow: two status leaves, the closing ECO's general hold target, the guide check, the face cells placed clear of taps before legalization, and a repair on the first global route 20% inside the slew and capacitance limits. Its global route read 310 slew pins at ss after the diodes (rev A 973), but hold read -0.446 ns at ss and -0.286 ns at ff. This attempt finds the cause of that hold miss, fixes it on the branch ``wt-route7``, and adds an antenna repair on the routed wires. Every stage ran at 8 threads, the flow's pinned count.
+
+Clock nets after the antenna repair
+-----------------------------------
+
+The worst hold path on gr_c6's guides ends at ``u_memory_ports/port1_address[46]``. Its capture clock passes ``core_clk_group_0_0``, a clkbuf_8 that drives 0.464 pF with 1.197 ns of slew at ss, and arrives 1.37 ns after the launch clock:
+
+.. code-block:: text
+
+     8    0.464    1.197    1.233    2.408 ^ core_clk_group_0_0/X (sky130_fd_sc_hd__clkbuf_8)
+     ...
+                                    -0.446   slack (VIOLATED)
+
+We ran the stage again with a report of every clock net whose met3 and met4 wire grows by more than 100 um from one route to the next (run gr_c7a). The net of ``core_clk_group_0_0`` had 552 um on the whole route and 2,284 um after the antenna repair, which had rerouted it with a new diode. The new route runs from ``core_clk_region_2_head`` west to the die edge, north to y = 914 um and back south to ``core_clk_region_3_head`` at (544, 550). The diode stood one gcell east of that pin, outside the old guides, so the stage could not simply give the net its old guides back. Five other clock nets were longer on the whole route than on the first, where the repair on the first route had moved a pin out of the first guides.
+
+The stage now keeps the earlier guides of any clock net that a later route makes longer by more than 100 um. A pin that those guides miss is joined to them by a stack at its gcell and at the nearest gcell of the guides, with a met3 run along the pin's row and a met4 run along the target's column. Where a pin lies more than five gcells from the old guides, the net keeps its new route. A test session on gr_c7a's database cut the guides at the diode of ``core_clk_group_0_0``'s net and rejoined them with seven guides, and ``guides_connected`` passed again.
+
+.. code-block:: text
+
+   clock nets back on the first route: 4: core_clk_region_8_driver_2_net (981 um for 1360 um), core_clk_region_17_leaf_2_net (0 um for 214 um), core_clk_group_5_0_net (21 um for 207 um), core_clk_group_6_0_net (642 um for 849 um)
+   clock nets back on the route before the antenna repair: 1: core_clk_region_2_leaf_3_net (7 um for 152 um)
+   clock nets longer after the antenna repair whose earlier guides miss a pin: 0
+
+Changing the clock guides before the antenna repair changed which nets the repair took round, so gr_c7 differs from gr_c6 after that point. ``core_clk_group_0_0`` was not rerouted this time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route
+     - gr_c2 (rev A)
+     - gr_c6
+     - gr_c7
+   * - Overflow (congestion report)
+     - 195
+     - 168
+     - 168
+   * - Diodes
+     - 3,508
+     - 3,423
+     - 3,425
+   * - Setup at ss, on the guides
+     -
+     - -0.251 ns
+     - -0.264 ns
+   * - Hold at ss and ff, on the guides
+     -
+     - -0.446 and -0.286 ns
+     - +0.303 and +0.010 ns
+   * - Slew pins at ss (over 1.5 ns)
+     - 973
+     - 310 (33)
+     - 426 (28)
+
+A make signoff in a fresh clone of the commit that adopts this flow (run clean_c7, 8 threads pinned to 7 cores) gave the same slack and insertion lines at detailed placement and the clock tree as the worktree build, and gr_c7's figures at the global route. It was stopped at the start of its detailed route.
+
+Antenna repair on the routed wires
+----------------------------------
+
+Rev A keeps 133 antenna nets after detailed routing, because the diodes of the global route were chosen for guides that the router then left. Earlier repairs on the routed database (``runs/route_eco.rst``) also resized cells, added hold buffers, legalized and ran an incremental global route, and each left over a thousand router violations. We tried the repair alone on a copy of rev A's routed database before fill (run antenna_ce, 4 threads). After a guide route as in the route_more stage, one round of ``repair_antennas -iterations 1 -ratio_margin 10`` placed 371 diodes, moved no cell and released the 195 nets it rerouted. Nine router passes then went from 4,174 to 218 violations, and the antenna nets fell from 133 to 16. Of the 218 violations, 161 lie at x 1,000 to 1,200 um along the die's south edge, by SPEC_NOISE's face row, and 3 in the register block's square.
+
+The route_more stage now starts with that round and stops (FLW-0067) if any cell that existed before it has moved. A copy that shifts one diode by a site in place of the repair stopped there (run flw67_test).
+
+Placement density (not adopted)
+-------------------------------
+
+Rev A's last router violations lie in the register block's square at (900, 300), where the 100 um bins after global placement hold up to 6,072 pins at 57% cell area, against about 5,000 pins in the bins that route clean. Global placement does not read instance padding: with two sites of padding on every register block and core interface cell, every bin came out as before (run gp_padding_test). A placement blockage with a maximum density of 45 or 55% over the square moved the cluster north, to 6,496 and 6,233 pins in the bin at (700, 400) (run gp_density_test). A lower target density for the whole design, 0.55 in place of 0.65, gave a densest bin of 5,595 pins and was taken through the flow on the branch ``wt-route8`` (run gr_c8). Detailed placement passed its checks with setup at +0.066 ns. The spread placement lengthened every net, however. The whole route grew from 2.97 to 3.42 m of wire and overflowed by 5,488 units (gr_c7 168), and the stage stopped (DPL-0036) when it legalized the antenna diodes. The density stays at 0.65.
