@@ -56,8 +56,11 @@ $(shell mkdir -p $(FLOW_BUILD) && echo "$(CLOSING_ECO_SETTINGS)" | \
 ROUTE_ECO_DIODES ?= 1
 ROUTE_ECO_RESIZE ?= 1
 
-# Global placement, chosen by the floorplan probes
-GLOBAL_PLACE_DENSITY ?= 0.65
+# Global placement, chosen by the floorplan probes. The density was 0.65
+# until the eighth route: at 0.65 the register block's 100 um bins held up
+# to 6,072 pins after global placement, where the router left its last
+# violations, and at 0.55 the densest bin holds 5,595.
+GLOBAL_PLACE_DENSITY ?= 0.55
 GLOBAL_PLACE_ROUTABILITY ?= 0
 GLOBAL_PLACE_TIMING ?= 0
 PLACE_INPUTS := $(FLOW_BUILD)/place_inputs.txt
