@@ -66,4 +66,4 @@ The route_more stage now starts with that round and stops (FLW-0067) if any cell
 Placement density (not adopted)
 -------------------------------
 
-Rev A's last router violations lie in the register block's square at (900, 300), where the 100 um bins after global placement hold up to 6,072 pins at 57% cell area, against about 5,000 pins in the bins that route clean. Global placement does not read instance padding: with two sites of padding on every register block and core interface cell, every bin came out as before (run gp_padding_test). A placement blockage with a maximum density of 45 or 55% over the square moved the cluster north, to 6,496 and 6,233 pins in the bin at (700, 400) (run gp_density_test). A lower target density for the whole design, 0.55 in place of 0.65, gave a densest bin of 5,595 pins and was taken through the flow on the branch ``wt-route8`` (run gr_c8). Detailed placement passed its checks with setup at +0.066 ns. The spread placement lengthened every net, however. The whole route grew from 2.97 to 3.42 m of wire and overflowed by 5,488 units (gr_c7 168), and the stage stopped (DPL-0036) when it legalized the antenna diodes. The density stays at 0.65.
+Rev A's last router violations lie in the register block's square at (900, 300), where the 100 um bins after global placement hold up to 6,072 pins at 57% cell area, the most of any bin on the die (run gp_density_test). Global placement does not read instance padding: with two sites of padding on every register block and core interface cell, every bin came out as before (run gp_padding_test). A placement blockage with a maximum density of 45 or 55% over the square moved the cluster north, to 6,496 and 6,233 pins in the bin at (700, 400). A lower target density for the whole design, 0.55 in place of 0.65, gave a densest bin of 5,595 pins and was taken through the flow on the branch ``wt-route8`` (run gr_c8). Detailed placement passed its checks with setup at +0.066 ns. The spread placement lengthened every net, however. The whole route grew from 2.97 to 3.42 m of wire and overflowed by 5,488 units (gr_c7 168), and the stage stopped (DPL-0036) when it legalized the antenna diodes. The density stays at 0.65.
