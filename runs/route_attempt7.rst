@@ -67,3 +67,15 @@ Placement density (not adopted)
 -------------------------------
 
 Rev A's last router violations lie in the register block's square at (900, 300), where the 100 um bins after global placement hold up to 6,072 pins at 57% cell area, the most of any bin on the die (run gp_density_test). Global placement does not read instance padding: with two sites of padding on every register block and core interface cell, every bin came out as before (run gp_padding_test). A placement blockage with a maximum density of 45 or 55% over the square moved the cluster north, to 6,496 and 6,233 pins in the bin at (700, 400). A lower target density for the whole design, 0.55 in place of 0.65, gave a densest bin of 5,595 pins and was taken through the flow on the branch ``wt-route8`` (run gr_c8). Detailed placement passed its checks with setup at +0.066 ns. The spread placement lengthened every net, however. The whole route grew from 2.97 to 3.42 m of wire and overflowed by 5,488 units (gr_c7 168), and the stage stopped (DPL-0036) when it legalized the antenna diodes. The density stays at 0.65.
+
+Detailed route
+--------------
+
+The detailed route of gr_c7 (run dr_c7, 8,547 s, pinned to 8 of the 15 cores while the clock tree and global route of other runs shared the machine) ended with 221 violations after 16 passes and 135 antenna nets, against dr_c2's 186 and 133 and dr_c5's 423 and 185. The passes ran close to dr_c2's:
+
+.. code-block:: text
+
+   dr_c2  54113 38429 37121 14617 6396 3666 2590 2059 1839 1631 730 522 401 319 214 194 186
+   dr_c7  53970 40137 37317 15757 6963 3969 3165 2567 1815 1502 777 602 426 360 260 235 221
+
+Fewer of them lie in the register block's square: 83 in the 200 um square at (900, 300), against 156 of dr_c2's 186. The rest are in two other places, 64 at the die's south edge between x 1,000 and 1,300 um (SPEC_NOISE's face row) and 64 in the 200 um square at (400, 400). 158 are shorts and 63 metal spacing.
