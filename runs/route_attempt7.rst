@@ -79,3 +79,5 @@ The detailed route of gr_c7 (run dr_c7, 8,547 s, pinned to 8 of the 15 cores whi
    dr_c7  53970 40137 37317 15757 6963 3969 3165 2567 1815 1502 777 602 426 360 260 235 221
 
 Fewer of them lie in the register block's square: 83 in the 200 um square at (900, 300), against 156 of dr_c2's 186. The rest are in two other places, 64 at the die's south edge between x 1,000 and 1,300 um (SPEC_NOISE's face row) and 64 in the 200 um square at (400, 400). 158 are shorts and 63 metal spacing.
+
+Extracted with the flow's rules in a session of its own (1 thread), the route reads setup +0.254 ns, hold +0.290 ns at ss and +0.028 ns at ff, and 632 slew pins at ss (46 over 1.5 ns) with 7 capacitance pins. Rev A's route read 2,465 slew pins by the same method (run extract_more_c2), so the repair 20% inside the limits on the first route removed about three quarters of them.
