@@ -81,3 +81,22 @@ The detailed route of gr_c7 (run dr_c7, 8,547 s, pinned to 8 of the 15 cores whi
 Fewer of them lie in the register block's square: 83 in the 200 um square at (900, 300), against 156 of dr_c2's 186. The rest are in two other places, 64 at the die's south edge between x 1,000 and 1,300 um (SPEC_NOISE's face row) and 64 in the 200 um square at (400, 400). 158 are shorts and 63 metal spacing.
 
 Extracted with the flow's rules in a session of its own (1 thread), the route reads setup +0.254 ns, hold +0.290 ns at ss and +0.028 ns at ff, and 632 slew pins at ss (46 over 1.5 ns) with 7 capacitance pins. Rev A's route read 2,465 slew pins by the same method (run extract_more_c2), so the repair 20% inside the limits on the first route removed about three quarters of them.
+
+A make signoff in the fresh clone of ``5466f00`` (run clean_c7, continued) repeated the detailed route exactly (221 violations, 135 antenna nets; 10,585 s on 7 cores) and was then stopped, so its route_more stage has not run.
+
+Antenna repair and more passes
+------------------------------
+
+The route_more stage (run more_c7, 8 threads) repaired 135 antenna nets with 268 diodes, moved no cell and released 154 nets. Its passes went:
+
+.. code-block:: text
+
+   more_c2  186 185 186 182 176 172 170 170 170 170 170 140 140 119 119 119 119 119 93 69 59 52 51 51 51 51 44 44 33 31 31
+   more_c7  3385 875 856 497 426 401 397 393 377 370 268 222 219 180 180 178 178 196 116 113 97 93 93
+
+The released nets cost the route about ten passes, and later passes took 6 to 12 minutes each against about 3 for more_c2. The stage was still running when the session was landed. To separate the cost of the diodes from the route itself, the previous route_more script (without the repair) was started on a copy of dr_c7's database at the same time (run more_plain_c7, 8 threads on 7 cores).
+
+Not run or not checked
+----------------------
+
+No sign-off figure exists yet for the seventh route. Its route_more, closing ECO, finish, GDS and sign-off run were left running in the background (``make gds`` and then ``make signoff_run`` in the branch's build), together with more_plain_c7, and their figures are not in this record. The extraction figures above are the flow's own, in a session of its own, not sign-off's. Rev B has not been built on this route, and neither change has been run on it.

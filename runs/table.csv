@@ -154,10 +154,12 @@ dr_c6,2026-12-27,detail_route,,,,,,,,"make detail_route at 231fa99 (branch wt-ro
 gr_c7a,2026-12-27,global_route,-0.251,-5.283,-0.446,168,,,,"make global_route at wt-route7 with clock-net diagnostics only, 8 threads: same route as gr_c6; core_clk_group_0_0_net went from 552 to 2,284 um of met3 and met4 in the antenna repair, its diode one gcell beside the earlier guides (slew 1.197 ns at ss at core_clk_group_0_0/X, hold -0.446 ns at u_memory_ports/port1_address[46]); 5 clock nets longer on the whole route than on the first, whose first guides missed a moved pin"
 gr_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,,,,"make global_route at e5ccf67 (branch wt-route7), 8 threads, 1,040 s: clock nets keep their earlier guides with missing pins joined (4 back on the first route, 1 back from the antenna repair, none left longer), 3,425 diodes, 16 nets straightened; hold +0.303 ns ss and +0.010 ns ff; 426 slew pins at ss (28 over 1.5 ns) and 17 at ff on the guides"
 ci_f99829e,2026-12-27,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME at f99829e (the seventh route's flow adopted): passed in 733 s"
-clean_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,,,,"make signoff in a fresh clone of f99829e, 8 threads pinned to 7 cores, from synthesis: the slack and insertion lines of its detail_place and clock_tree logs equal those of the worktree build of gr_c6, and its global route gives gr_c7's figures (168 overflow, 426 slew pins at ss, hold +0.303/+0.010 ns); stopped at the start of its detailed route, which would repeat dr_c7, to free the cores for the eighth route"
+clean_c7,2026-12-27,global_route,-0.264,-5.574,0.010,168,221,,,"make signoff in a fresh clone of f99829e, 8 threads pinned to 7 cores, from synthesis: the slack and insertion lines of its detail_place and clock_tree logs equal those of the worktree build of gr_c6, and its global route gives gr_c7's figures (168 overflow, 426 slew pins at ss, hold +0.303/+0.010 ns); stopped at the start of its detailed route to free the cores for the eighth route; restarted after a pull of 5466f00 (route_more's antenna repair), its detailed route repeated dr_c7 exactly (221 violations, 135 antenna nets, 10,585 s on 7 cores), and it was stopped before route_more"
 gp_density_test,2026-12-27,global_place,,,,,,,,"global_place.tcl by hand on gr_c7's scan database, 1 thread, pins and cell area in 100 um bins: density 0.65 puts 6,072 pins in the bin at (800, 200), the register block; a max-density 45 blockage over x 700-1100 um, y 100-400 um moves the cluster north (6,496 pins at (700, 400)), and one at 55 does too (6,233); density 0.55 everywhere gives a densest bin of 5,595 pins and 4,993 to 5,161 in the square"
 antenna_ce,2026-12-27,detail_route,,,,,218,,,"test session on a copy of ce_hold's routed database before fill (10c_closing_eco.odb), 4 threads, about 15 minutes: guide route as in route_more, then repair_antennas -iterations 1 -ratio_margin 10 on the routed wires (161 violations in its count, 371 diodes, no cell moved, 195 nets released) and 9 router passes (4,174, 1,062, 795, 438, 312, 289, 237, 221, 218 violations; 161 of the 218 at x 1,000 to 1,200 um, y 0 to 100 um, 3 in the register block's square); antenna nets 133 to 16, 0 unrouted"
 flw67_test,2026-12-27,detail_route,,,,,,,,"test session of route_more's moved-cell check on ce_hold's routed database, 1 thread: a copy that shifts ANTENNA_1 by one site in place of the repair stops with FLW-0067 (the antenna repair moved 1 cells: ANTENNA_1)"
 gp_padding_test,2026-12-27,global_place,,,,,,,,"global_place.tcl by hand on gr_c7's scan database, 1 thread: set_placement_padding -instances on u_registers and u_core_interface cells, 2 sites each side, leaves every 100 um bin's pins and cell area exactly as without it (6,072 pins at (800, 200)); global placement does not read instance padding"
 gr_c8,2026-12-27,global_route,-7.993,-89.309,-0.241,5488,,,,"make detail_route at 612dd3d (branch wt-route8, GLOBAL_PLACE_DENSITY 0.55), 8 threads pinned to 7 cores: detailed placement passes its checks (setup +0.066 ns); the first route grew from 2.89 to 3.19 m of wire with 3,351 overflow units by layer, the whole route after repair from 2.97 to 3.42 m with 5,488 in the report (gr_c7 168), setup -7.993 ns at ss on the guides; the stage stopped with DPL-0036 when legalizing the antenna diodes; density 0.55 not adopted"
 dr_c7,2026-12-27,detail_route,0.254,0.000,0.028,,221,,,"make detail_route at e5ccf67 (branch wt-route7) from gr_c7, 8 threads pinned to 8 cores, 8,547 s: 221 violations after 16 passes (dr_c2 186), 83 in the square at (900, 300) (dr_c2 156), 64 at the south edge by SPEC_NOISE's face row, 64 in the square at (400, 400); 135 antenna nets, 0 unrouted; extracted in a session of its own (1 thread, flow's rules): setup +0.254 ns, hold +0.290 ns ss and +0.028 ns ff, 632 slew pins at ss (46 over 1.5 ns; more_c2 2,465 by the same method), 7 capacitance pins, 9 slew pins at ff; runs/route_attempt7.rst"
+more_c7,2026-12-27,detail_route,,,,,93,,,"make route_more at b6dd043 (branch wt-route7) on dr_c7, 8 threads pinned to 8 cores: antenna repair on the routed wires (135 nets, 268 diodes, no cell moved, 154 nets released), then 3,385, 875, 856, 497, 426, 401, 397, 393, 377, 370, 268, 222, 219, 180, 180, 178, 178, 196, 116, 113, 97, 93, 93 violations in passes 0 to 22, 6 to 12 minutes a pass; still running when the session was landed"
+more_plain_c7,2026-12-27,detail_route,,,,,,,,"route_more.tcl of f99829e (no antenna repair) by hand on a copy of dr_c7's database, 8 threads pinned to 7 cores, started at landing to compare the passes with more_c7; no result in this session"

@@ -12,7 +12,7 @@ The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with th
 
 Rev A's routed figures are of the flow at `d2a3397` to the detailed route (runs gr_c2, dr_c2), then the route_more stage of `c022d9f` (run more_c2), the closing ECO of `ba977cd`, fill and GDS (run ce_hold) and sign-off on that (run signoff_ce, configuration and pending rows of `fb29919`). Own checks marked own_ce ran on ce_hold's final database at `f9bbdce`. Rev B's figures are of change 1's script at `4ea5b39` and change 2's at `b660cdd` on ce_hold's database (runs eco_change1_ce, eco_revb_ce), with sign-off configuration and pending rows of `f0ab747` (run signoff_revb_ce) and own checks at that commit (run own_revb_ce).
 
-The flow on the main line has moved past those figures. Since the commit that adopts it, `make` builds the seventh route: two status leaves (one for each cluster of status registers, `runs/route_attempt5.rst`), the face cells placed clear of taps before each legalization (`runs/spares_distance.rst`), repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route or the antenna repair takes them round the SRAMs, one round of antenna repair on the routed wires at the start of the route_more stage (on rev A's route it took the antenna nets from 133 to 16 with 371 diodes and moved no cell, run antenna_ce), and a closing ECO that also gives delay cells to any register input under 0 ns of hold at ff. Its global route (run gr_c7) keeps 168 overflow units (rev A 195) and 426 slew pins at ss on the guides (rev A 973), with hold at +0.303 ns at ss and +0.010 ns at ff. Its detailed route and sign-off have not run yet, so the table below still gives run ce_hold.
+The flow on the main line has moved past those figures. Since the commit that adopts it, `make` builds the seventh route: two status leaves (one for each cluster of status registers, `runs/route_attempt5.rst`), the face cells placed clear of taps before each legalization (`runs/spares_distance.rst`), repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route or the antenna repair takes them round the SRAMs, one round of antenna repair on the routed wires at the start of the route_more stage (on rev A's route it took the antenna nets from 133 to 16 with 371 diodes and moved no cell, run antenna_ce), and a closing ECO that also gives delay cells to any register input under 0 ns of hold at ff. Its global route (run gr_c7) keeps 168 overflow units (rev A 195) and 426 slew pins at ss on the guides (rev A 973), with hold at +0.303 ns at ss and +0.010 ns at ff. Its detailed route (run dr_c7) left 221 violations after 16 passes (rev A 186), 83 of them in the register block's square (rev A 156), and 135 antenna nets. Extracted with the flow's rules it reads setup +0.254 ns, hold +0.290 and +0.028 ns at ss and ff, and 632 slew pins at ss against rev A's 2,465 by the same method. A fresh clone built the same route stage by stage (run clean_c7). Its route_more stage, closing ECO and sign-off have not finished, so the table below still gives run ce_hold (`runs/route_attempt7.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
