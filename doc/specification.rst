@@ -924,7 +924,7 @@ Ring with face rows
 Candidate g keeps the ring and the pin edges of f and changes three things, each from what f's probe showed.
 
 * The read faces of the five row macros turn to the die edge and their write faces to the block or to a column channel: CAP_REF (MY), TWIDDLE (R0) and SPEC_REF (R0) in the north row, CAP_OBS (R180) and SPEC_NOISE (MX) in the south row. WINDOW (MY) and SPEC_RES (R0) keep their read faces up. A read face has 35 pins and a write face 72, so only 35 nets of each row macro now run round its end. In f those nets, from write faces at the edge, were most of the overflow over the macros.
-* The dout capture flops stand in rows along their faces (global placement holds them there and legalization only nudges them), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. Every face gets rows for 35% flop fill, two rows in all, because a face row is the only row within 80 um of most of its points and takes their spare groups, the tree's leaves and repair buffers too. With one row at the inner faces (70% flop fill) those rows overfilled, and legalization moved 112 capture flops more than 60 um from their pins. A soft blockage over the rows keeps other cells out in global placement.
+* The dout capture flops stand in rows along their faces (global placement holds them there, and detailed placement sets each on a free site clear of the taps before it legalizes the rest), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. Every face gets rows for 35% flop fill, two rows in all, because a face row is the only row within 80 um of most of its points and takes their spare groups, the tree's leaves and repair buffers too. With one row at the inner faces (70% flop fill) those rows overfilled, and legalization moved 112 capture flops more than 60 um from their pins. A soft blockage over the rows keeps other cells out in global placement.
 * Every other gap is a routing channel, with a hard blockage and no rows. Its width is its pins over the tracks per um, times CHANNEL_MARGIN, and at least two gcells (13.8 um), so that a whole gcell lies in it wherever the grid falls. At full use (f) the router spilled the rest over the macros.
 
 The west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros) is the tightest part of the ring, so two more choices save its height. The 33 reference pins stand on the north edge over the gap east of CAP_REF, where they run straight down, instead of over CAP_REF, whose edge channel then carries the read face alone. The middle macro of each column steps by rows, its lower edge a halo above a row boundary, instead of by the 6.9 um macro grid, which lost up to 4.5 um. SPEC_RES and SPEC_REF stand two gcells from the east die edge, like every other channel, for their addr1 pins. The margin is the largest at which both columns then fit: 0.93. At the router's 0.1 adjustments that is still the full track count that the pins need.
@@ -1008,6 +1008,8 @@ In a region the head (the gate copy or buffer) drives clkbuf drivers beside it, 
 The branches are balanced by size, not by buffers in series. Level by level from the top, every cell is tried at each size of its ladder and keeps the size that brings its output nearest the earliest arrival that nine in ten cells of its level can reach. The leaves then bring their flops to the median of the core_clk leaves, within the slew limit. A lightly loaded stage is hardly slower in a smaller buffer, so the ladder for heads and drivers ends in clkdlybuf4s25_2. reg_clk's tree is small and next to its port, so a line of clkbuf_8 at its root brings it to core_clk's arrival, because paths between the two clocks are timed with one core_clk period.
 
 The placement estimate draws every clock net straight across the SRAMs, but the router must take the top tree's long nets round them. On the first route one centre net carried 0.41 pF instead of 0.17 pF, and the observation port registers were clocked 1.06 ns after the mean at ss (``runs/clock_detour.rst``). So the clock stage routes the finished tree globally and sizes every level again, with the same rules, on the routed parasitics. Sizing changes no connection, so the routes stay valid. On the current netlist the region means spread from -0.28 to +0.94 ns around their target on that route before this second sizing, and from -0.29 to +0.38 ns after it, with the port-register regions between -0.26 and +0.23 ns.
+
+The global route stage routes the whole design three times: before its repair, after it, and for the nets that the antenna repair gives diodes. Each route can take a clock net a different way round the SRAMs, and a clock net that the antenna repair took round them went from 552 to 2,284 um with 1.2 ns of slew at ss (run gr_c6). A clock net whose met3 and met4 wire grows by more than 100 um from one route to the next therefore keeps its earlier guides. A pin that those guides miss (a repair buffer that moved, or a diode one gcell away) is joined to them by a short met3 and met4 run, and the net keeps its new route only where a pin lies more than five gcells from its old guides.
 
 Special sinks
 -------------
@@ -1140,7 +1142,9 @@ Spare cells
 
 Spare groups are 2.5 to 3% of the standard-cell area, and no point of the standard-cell area may lie more than 80 um from a group. They are placed after global placement (``flow/scripts/spares.tcl``). In the central block they stand on a staggered grid, with points 125 um apart along a line and lines 108 um apart, which leaves at most 72 um to the nearest point. Points on an SRAM or the keep-out are dropped. The channels, the face rows and the strips at their ends then get groups one at a time. The uncovered row point nearest to a group is covered next, by the point within 72 um of it that covers the most uncovered points. Along a face row this steps the groups about 144 um apart, and across a channel one group serves the face rows on both sides. Where it can, a group avoids points within 8 um of a face register.
 
-Each cell of a group goes to the free site nearest to the group's point, within five rows and 160 um, clear of taps, face registers and other spares. Outside the face rows every cell but the tie is FIRM, so detailed placement moves the other cells around them, and a spare flop keeps room to be sized up to sdfxtp_4 where it stands. In the face rows the spares stay PLACED, because FIRM spares there pushed capture flops away from their dout pins. The distance is then measured again from the centre of each group's cells, and any gap of more than 76 um gets one more group. Rows are sampled every 5 um, so before legalization no point lies more than 78.5 um from a group. On floorplan g that gives 121 groups: 47 on the grid, 73 for the channels and faces and 1 after placement. Legalization still moves some face-row groups, and the check fails at one point of SPEC_NOISE's read-face row (run record "Spare groups on floorplan g").
+Each cell of a group goes to the free site nearest to the group's point, within five rows and 160 um, clear of taps, face registers and other spares. Outside the face rows every cell but the tie is FIRM, so detailed placement moves the other cells around them, and a spare flop keeps room to be sized up to sdfxtp_4 where it stands. In the face rows the spares stay PLACED, because FIRM spares there pushed capture flops away from their dout pins. The distance is then measured again from the centre of each group's cells, and any gap of more than 76 um gets one more group. Rows are sampled every 5 um, so before legalization no point lies more than 78.5 um from a group. On floorplan g that gives 121 groups: 47 on the grid, 73 for the channels and faces and 1 after placement.
+
+Global placement leaves most capture flops on a tap, and the legalizer places larger cells first, so repair's wire buffers used to take the face-row sites and push flops and face-row spares along the rows (one point of SPEC_NOISE's read face ended 102.1 um from a group). Before each legalization, detailed placement therefore sets the face cells itself. Each capture flop goes to the nearest free site within two rows, clear of taps and of the flops placed before it, working from the middle of each face outwards. Each face-row spare that must move then takes the nearest free site on the side that keeps its group's centre. These cells are FIRM during legalization and PLACED again afterwards (run record "Spare distance and face capture on floorplan g").
 
 Every group contains the cells below (91.3 um²). Gate inputs and the flop's D are tied to the group's own conb_1 (LO), and every cell except the flop is dont_touch, so an ECO clears dont_touch before it connects a spare. The flop's SCE is on scan_en and the stitcher puts it in a chain of its clock's domain. It takes the clock that most flops within 60 um use, which is align's gated clock over most of the align area and reg_clk at the register block. Instances are named ``spare_gNNN_ROLE`` (for example ``spare_g045_xor2a``).
 

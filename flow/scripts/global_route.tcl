@@ -38,8 +38,9 @@ proc guide_wire { guides layers } {
 }
 # Whether every pin of a net touches one of the guides (a pin that
 # straddles two gcells has its guide in one of them)
-proc pins_inside { net guides } {
-  foreach iterm [$net getITerms] {
+proc pins_inside { object guides } {
+  set iterms [expr { [string match "*dbNet*" $object] ? [$object getITerms] : [list $object] }]
+  foreach iterm $iterms {
     set box [$iterm getBBox]
     set inside 0
     foreach guide $guides {
@@ -104,6 +105,50 @@ proc guides_connected { net guides } {
   return [pins_inside $net $guides]
 }
 
+# A net's earlier guides with each pin that they miss joined to them: a
+# stack at the pin's gcell and at the nearest gcell of the guides, and a
+# met3 run along the pin's row and a met4 run along the target's column
+# between them. Returns nothing where a pin lies more than five gcells away.
+proc join_missing_pins { net guides } {
+  set gcell 1e12
+  foreach guide $guides {
+    lassign $guide layer via left bottom right top
+    set gcell [expr { min($gcell, $right - $left, $top - $bottom) }]
+  }
+  set gcell [expr { int($gcell) }]
+  set joined $guides
+  foreach iterm [$net getITerms] {
+    if { [pins_inside $iterm $joined] } continue
+    set box [$iterm getBBox]
+    set cx [expr { ([$box xMin] + [$box xMax]) / 2 / $gcell * $gcell }]
+    set cy [expr { ([$box yMin] + [$box yMax]) / 2 / $gcell * $gcell }]
+    set best {}
+    set best_gap 1e12
+    foreach guide $guides {
+      lassign $guide layer via left bottom right top
+      set tx [expr { min(max($cx, $left), $right - $gcell) }]
+      set ty [expr { min(max($cy, $bottom), $top - $gcell) }]
+      set gap [expr { abs($tx - $cx) + abs($ty - $cy) }]
+      if { $gap < $best_gap } {
+        set best_gap $gap
+        set best [list $tx $ty]
+      }
+    }
+    if { $best_gap > 5 * $gcell } {
+      return {}
+    }
+    lassign $best tx ty
+    lappend joined [list li1 met1 $cx $cy [expr { $cx + $gcell }] [expr { $cy + $gcell }] 1]
+    foreach {layer via} {met1 met2 met2 met3 met3 met4 met4 met4} {
+      lappend joined [list $layer $via $cx $cy [expr { $cx + $gcell }] [expr { $cy + $gcell }] 0]
+      lappend joined [list $layer $via $tx $ty [expr { $tx + $gcell }] [expr { $ty + $gcell }] 0]
+    }
+    lappend joined [list met3 met3 [expr { min($cx, $tx) }] $cy [expr { max($cx, $tx) + $gcell }] [expr { $cy + $gcell }] 0]
+    lappend joined [list met4 met4 $tx [expr { min($cy, $ty) }] [expr { $tx + $gcell }] [expr { max($cy, $ty) + $gcell }] 0]
+  }
+  return [lsort -unique $joined]
+}
+
 proc set_guides { net guides } {
   $net clearGuides
   foreach guide $guides {
@@ -122,7 +167,8 @@ proc set_guides { net guides } {
 # route did not: on the first run of gr_c5 the capture clock of region 3
 # then arrived 2.9 ns after the launch and hold at ss read -1.45 ns on the
 # guides, against +0.22 ns after the repair on the first route. Each clock
-# net keeps the shorter of its two routes (below).
+# net keeps the shorter of its two routes (below), with the pins that the
+# first misses after the repair joined to it.
 set first_clock {}
 foreach net [$block getNets] {
   if { [$net getSigType] eq "CLOCK" && [llength [$net getGuides]] } {
@@ -184,6 +230,7 @@ if { $overflow > 0 && !$::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
 
 # clock nets back on the first route
 set clock_back {}
+set clock_longer {}
 foreach net [$block getNets] {
   set name [$net getName]
   if { [$net getSigType] ne "CLOCK" || ![dict exists $first_clock $name] } continue
@@ -191,13 +238,38 @@ foreach net [$block getNets] {
   set second [guide_list $net]
   set first_wire [guide_wire $first {met3 met4}]
   set second_wire [guide_wire $second {met3 met4}]
-  if { $second_wire > $first_wire + 100 * $dbu && [guides_connected $net $first] } {
+  if { $second_wire <= $first_wire + 100 * $dbu } continue
+  if { ![guides_connected $net $first] } {
+    set first [join_missing_pins $net $first]
+  }
+  if { [llength $first] && [guides_connected $net $first] } {
     set_guides $net $first
     lappend clock_back [format "%s (%.0f um for %.0f um)" $name [expr { double($first_wire) / $dbu }] \
       [expr { double($second_wire) / $dbu }]]
+  } else {
+    lappend clock_longer [format "%s (%.0f um for %.0f um)" $name [expr { double($first_wire) / $dbu }] \
+      [expr { double($second_wire) / $dbu }]]
   }
 }
+puts "clock nets longer on the whole route whose first guides miss a pin: [llength $clock_longer]: [join $clock_longer {, }]"
 puts "clock nets back on the first route: [llength $clock_back]: [join $clock_back {, }]"
+estimate_parasitics -global_routing
+report_slack "after the whole route"
+
+# clock guides before the antenna repair
+# The repair reroutes every net that gets a diode, clock nets too. On gr_c6
+# the net of core_clk_group_0_0 went from 552 to 2,284 um of met3 and met4
+# round the SRAMs, with 1.2 ns of slew at ss, and hold at ss fell from
+# +0.26 to -0.45 ns. Its diode sat one gcell beside the old guides.
+# A clock net that the repair made longer by more than 100 um gets its
+# guides from before the repair back, with any diode that they miss joined
+# to them.
+set whole_clock {}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" && [llength [$net getGuides]] } {
+    dict set whole_clock [$net getName] [guide_list $net]
+  }
+}
 
 # antennas
 # Diodes go in on the global route, also where it keeps its overflow, so
@@ -216,6 +288,31 @@ if { $::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
 repair_antennas {*}$antenna_arguments
 global_connect
 puts "antenna repair added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}] cells"
+
+set clock_restored {}
+set clock_grown {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { [$net getSigType] ne "CLOCK" || ![dict exists $whole_clock $name] } continue
+  set before [dict get $whole_clock $name]
+  set after [guide_list $net]
+  set before_wire [guide_wire $before {met3 met4}]
+  set after_wire [guide_wire $after {met3 met4}]
+  if { $after_wire <= $before_wire + 100 * $dbu } continue
+  set entry [format "%s (%.0f um for %.0f um)" $name [expr { double($before_wire) / $dbu }] \
+    [expr { double($after_wire) / $dbu }]]
+  if { ![guides_connected $net $before] } {
+    set before [join_missing_pins $net $before]
+  }
+  if { [llength $before] && [guides_connected $net $before] } {
+    set_guides $net $before
+    lappend clock_restored $entry
+  } else {
+    lappend clock_grown $entry
+  }
+}
+puts "clock nets back on the route before the antenna repair: [llength $clock_restored]: [join $clock_restored {, }]"
+puts "clock nets longer after the antenna repair whose earlier guides miss a pin: [llength $clock_grown]: [join $clock_grown {, }]"
 
 # Slew and capacitance violators at each corner, counted from the report,
 # with the slow corner's slews in three bands
