@@ -1,4 +1,4 @@
-# More detailed-route passes on the finished route
+# Antenna repair and more detailed-route passes on the finished route
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
 open_stage 10_detail_route.odb
@@ -24,6 +24,41 @@ foreach net [$block getNets] {
 if { $wired_after != $wired_before } {
   utl::error FLW 65 "the global route left $wired_after of $wired_before nets with wiring"
 }
+
+# antennas
+# The diodes of the global route were chosen for its guides, and detailed
+# routing leaves some nets off them (133 nets over the rule on rev A's
+# route). One round of repair on the routed wires puts diodes at free sites
+# beside the pins, moves no cell and releases only the nets it repairs, so
+# the passes below route those again. On rev A's route that took the
+# antenna nets from 133 to 16 with 371 diodes (run antenna_ce).
+set places {}
+foreach inst [$block getInsts] {
+  dict set places [$inst getName] [$inst getLocation]
+}
+set cells [llength [$block getInsts]]
+set antenna_before [check_antennas]
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+repair_antennas -iterations 1 -ratio_margin 10
+global_connect
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $places $name] && [dict get $places $name] ne [$inst getLocation] } {
+    lappend moved $name
+  }
+}
+if { [llength $moved] } {
+  utl::error FLW 67 "the antenna repair moved [llength $moved] cells: [lrange $moved 0 9]"
+}
+set wired_repair 0
+foreach net [$block getNets] {
+  if { [$net getWire] ne "NULL" } {
+    incr wired_repair
+  }
+}
+puts "antenna repair: $antenna_before nets over the rule, [expr { [llength [$block getInsts]] - $cells }] diodes,\
+  [expr { $wired_after - $wired_repair }] nets released"
 
 # route
 # Read back from the database, every wire counts as routed, so the router
