@@ -92,9 +92,9 @@ The route_more stage (run more_c7, 8 threads) repaired 135 antenna nets with 268
 .. code-block:: text
 
    more_c2  186 185 186 182 176 172 170 170 170 170 170 140 140 119 119 119 119 119 93 69 59 52 51 51 51 51 44 44 33 31 31
-   more_c7  3385 875 856 497 426 401 397 393 377 370 268 222 219 180 180 178 178 196 116 113 97 93 93
+   more_c7  3385 875 856 497 426 401 397 393 377 370 268 222 219 180 180 178 178 196 116 113 97 93 93 89 89 133
 
-The released nets cost the route about ten passes, and later passes took 6 to 12 minutes each against about 3 for more_c2. The stage was still running when the session was landed. To separate the cost of the diodes from the route itself, the previous route_more script (without the repair) was started on a copy of dr_c7's database at the same time (run more_plain_c7, 8 threads on 7 cores).
+The released nets cost the route about ten passes, and later passes took 6 to 12 minutes each against about 3 for more_c2. The stage was still running when the session was landed. To separate the cost of the diodes from the route itself, the previous route_more script (without the repair) was started on a copy of dr_c7's database at the same time (run more_plain_c7, 8 threads on 7 cores, paused while CI ran).
 
 Not run or not checked
 ----------------------

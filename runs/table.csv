@@ -161,5 +161,6 @@ flw67_test,2026-12-27,detail_route,,,,,,,,"test session of route_more's moved-ce
 gp_padding_test,2026-12-27,global_place,,,,,,,,"global_place.tcl by hand on gr_c7's scan database, 1 thread: set_placement_padding -instances on u_registers and u_core_interface cells, 2 sites each side, leaves every 100 um bin's pins and cell area exactly as without it (6,072 pins at (800, 200)); global placement does not read instance padding"
 gr_c8,2026-12-27,global_route,-7.993,-89.309,-0.241,5488,,,,"make detail_route at 612dd3d (branch wt-route8, GLOBAL_PLACE_DENSITY 0.55), 8 threads pinned to 7 cores: detailed placement passes its checks (setup +0.066 ns); the first route grew from 2.89 to 3.19 m of wire with 3,351 overflow units by layer, the whole route after repair from 2.97 to 3.42 m with 5,488 in the report (gr_c7 168), setup -7.993 ns at ss on the guides; the stage stopped with DPL-0036 when legalizing the antenna diodes; density 0.55 not adopted"
 dr_c7,2026-12-27,detail_route,0.254,0.000,0.028,,221,,,"make detail_route at e5ccf67 (branch wt-route7) from gr_c7, 8 threads pinned to 8 cores, 8,547 s: 221 violations after 16 passes (dr_c2 186), 83 in the square at (900, 300) (dr_c2 156), 64 at the south edge by SPEC_NOISE's face row, 64 in the square at (400, 400); 135 antenna nets, 0 unrouted; extracted in a session of its own (1 thread, flow's rules): setup +0.254 ns, hold +0.290 ns ss and +0.028 ns ff, 632 slew pins at ss (46 over 1.5 ns; more_c2 2,465 by the same method), 7 capacitance pins, 9 slew pins at ff; runs/route_attempt7.rst"
-more_c7,2026-12-27,detail_route,,,,,93,,,"make route_more at b6dd043 (branch wt-route7) on dr_c7, 8 threads pinned to 8 cores: antenna repair on the routed wires (135 nets, 268 diodes, no cell moved, 154 nets released), then 3,385, 875, 856, 497, 426, 401, 397, 393, 377, 370, 268, 222, 219, 180, 180, 178, 178, 196, 116, 113, 97, 93, 93 violations in passes 0 to 22, 6 to 12 minutes a pass; still running when the session was landed"
+more_c7,2026-12-27,detail_route,,,,,93,,,"make route_more at b6dd043 (branch wt-route7) on dr_c7, 8 threads pinned to 8 cores: antenna repair on the routed wires (135 nets, 268 diodes, no cell moved, 154 nets released), then 3,385, 875, 856, 497, 426, 401, 397, 393, 377, 370, 268, 222, 219, 180, 180, 178, 178, 196, 116, 113, 97, 93, 93, 89, 89, 133 violations in passes 0 to 25, 6 to 12 minutes a pass; still running when the session was landed"
 more_plain_c7,2026-12-27,detail_route,,,,,,,,"route_more.tcl of f99829e (no antenna repair) by hand on a copy of dr_c7's database, 8 threads pinned to 7 cores, started at landing to compare the passes with more_c7; no result in this session"
+ci_11da9ba,2026-12-27,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME at 11da9ba, pinned to 7 cores with more_plain_c7 paused: passed in 1,084 s"
