@@ -164,3 +164,6 @@ dr_c7,2026-12-27,detail_route,0.254,0.000,0.028,,221,,,"make detail_route at e5c
 more_c7,2026-12-27,detail_route,,,,,93,,,"make route_more at b6dd043 (branch wt-route7) on dr_c7, 8 threads pinned to 8 cores: antenna repair on the routed wires (135 nets, 268 diodes, no cell moved, 154 nets released), then 3,385, 875, 856, 497, 426, 401, 397, 393, 377, 370, 268, 222, 219, 180, 180, 178, 178, 196, 116, 113, 97, 93, 93, 89, 89, 133 violations in passes 0 to 25, 6 to 12 minutes a pass; still running when the session was landed"
 more_plain_c7,2026-12-27,detail_route,,,,,,,,"route_more.tcl of f99829e (no antenna repair) by hand on a copy of dr_c7's database, 8 threads pinned to 7 cores, started at landing to compare the passes with more_c7; no result in this session"
 ci_11da9ba,2026-12-27,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME at 11da9ba, pinned to 7 cores with more_plain_c7 paused: passed in 1,084 s"
+join_test,2026-12-27,global_route,,,,,,,,"test session of join_missing_pins on gr_c7a's database, 1 thread: with the guides at ANTENNA_1364's pin cut from core_clk_group_0_0_net, guides_connected fails; the join adds 7 guides (a stack at the pin's gcell, a met3 run and a met4 stack to the nearest guide) and guides_connected passes; runs/route_attempt7.rst"
+hold_c6,2026-12-27,global_route,,,,,,,,"report_checks on gr_c6's database with global-route parasitics, 3 threads: worst hold at ss -0.446 ns at u_memory_ports/port1_address[46] from u_align/window_sample[2], capture clock through core_clk_group_0_0 (0.464 pF, 1.197 ns slew) 1.37 ns after the launch clock; led to run gr_c7a"
+ci_9ea46c4,2026-12-27,ci,,,,,,,,".ci/run in a fresh clone with an empty HOME at 9ea46c4, pinned to 7 cores with more_plain_c7 paused: passed in 1,067 s"
