@@ -87,16 +87,83 @@ A make signoff in the fresh clone of ``5466f00`` (run clean_c7, continued) repea
 Antenna repair and more passes
 ------------------------------
 
-The route_more stage (run more_c7, 8 threads) repaired 135 antenna nets with 268 diodes, moved no cell and released 154 nets. Its passes went:
+The route_more stage (run more_c7, 8 threads, 10,359 s) repaired 135 antenna nets with 268 diodes, moved no cell and released 154 nets. It ended after 28 passes with 82 violations and 14 antenna nets:
 
 .. code-block:: text
 
    more_c2  186 185 186 182 176 172 170 170 170 170 170 140 140 119 119 119 119 119 93 69 59 52 51 51 51 51 44 44 33 31 31
-   more_c7  3385 875 856 497 426 401 397 393 377 370 268 222 219 180 180 178 178 196 116 113 97 93 93 89 89 133
+   more_c7  3385 875 856 497 426 401 397 393 377 370 268 222 219 180 180 178 178 196 116 113 97 93 93 89 89 133 83 82
 
-The released nets cost the route about ten passes, and later passes took 6 to 12 minutes each against about 3 for more_c2. The stage was still running when the session was landed. To separate the cost of the diodes from the route itself, the previous route_more script (without the repair) was started on a copy of dr_c7's database at the same time (run more_plain_c7, 8 threads on 7 cores, paused while CI ran).
+The released nets cost the route about ten passes, and later passes took 6 to 12 minutes each against about 3 for more_c2. The register block's square, which held 83 of dr_c7's violations, kept 2. Of the 82, 47 lie at the die's south edge between x 1,000 and 1,200 um and 33 in the 200 um square at (400, 400) round ``u_memory_ports``' write-data registers of port 0; 53 are on met1, 23 on met2.
+
+The previous route_more script without the repair was started on a copy of dr_c7's database for comparison (run more_plain_c7). It was paused while CI ran and had not passed pin access when the machine stopped, so the cost of the repair's released nets against plain passes was not measured.
+
+Diodes at the south edge
+------------------------
+
+The south edge between x 1,000 and 1,300 um holds the AXI-lite port buffers and the register block's cells next to them, with 276 diodes in that 300 x 100 um box. Several nets there carry stacks: ``net330``, from ``input331`` at (1,099, 48) to a nand2 at (1,190, 16), has six diodes beside the nand2. The stacks come from the global route's repair, which placed diodes for guides that the router then left.
+
+A test session on more_c7's database (run thin_test, 1 thread) disconnected every diode and gave each net back its diodes one at a time until ``check_antennas -net`` passed it. The routed wires need 363 of the 3,693 diodes; 3,263 could go, from 578 nets, and the antenna count stayed at 14 or below.
+
+We tried taking out the unneeded diodes near the router's last violations in the closing ECO (run thin_c7, branch ``wt-thin``, 8 threads on a copy of more_c7). Every net with a diode within 30 um of one of route_more's 82 violations lost the diodes its routed wires did not need: 55 nets, 419 diodes removed and 15 kept. Those nets were then routed again. The incremental global route took 33 of them more than 50 um beyond their pins, up to 963 um, so they got guides over their pins' box. The router began at 2,497 violations, and after the stage's 10 passes it still had 562, with 26 antenna nets. Most were at (500, 400), the south edge and other channel mouths that the new routes crossed. The branch was not merged. A diode that the routed wires do not need costs a site and a pin, but not a violation. Taking it out on a routed database needs its wire stub cut without routing the net again, and the flow has no such step.
+
+Closing ECO
+-----------
+
+The closing ECO on more_c7 (run ce_c7, 8 threads, 4,032 s) put in 5 delay cells for shift-mode hold at the reset synchronizers (core_rst_n: 2 and 1, reg_rst_n: 1 and 1). The general hold target found no register input under 0 ns at the fast corner. It routed the 7 changed nets again, and 10 passes took the router from 188 to 34 violations. The route then had 14 antenna nets and no unrouted net. The reset synchronizers' first stages read +0.184 to +0.373 ns of hold at the fast corner after routing.
+
+Sign-off
+--------
+
+``make gds`` and ``make signoff_run`` on ce_c7 (run signoff_c7, configuration and pending rows of ``df49c06``, 8 threads on 8 cores) gave SIGNOFF FAIL with 24 checks passed. clocks failed only because its pending row had nothing left to fail: every item of that check passed. routing, antenna, drc, lvs and electrical were open. Against rev A (run signoff_ce):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff_ce (rev A, ce_hold)
+     - signoff_c7
+   * - Setup, worst of both modes and three corners
+     - +0.136 ns
+     - +0.193 ns
+   * - Hold at ss, tt and ff, both modes
+     - +0.012, +0.043, +0.021 ns
+     - +0.250, +0.091, +0.028 ns
+   * - Clock-pin slew
+     - 188.4 ps at tt on the status leaf (19 pins over 150 ps)
+     - passes
+   * - Slew pins over at ss, tt and ff
+     - 2,514, 146, 53
+     - 578, 14, 3
+   * - Capacitance pins over at ss
+     - 22
+     - 4
+   * - Antenna nets
+     - 133
+     - 14
+   * - Routing: shorts and spacing at sign-off
+     - 10 shorts, 16 rule violations
+     - 16 shorts, 31 rule violations
+   * - LVS shorts
+     - 9
+     - 8
+   * - DRC (deck)
+     - 2 (m1.2)
+     - 7 (m1.2 3, m2.2 4)
+   * - IR drop, power
+     - 0.41%, 117.0 mW
+     - 0.40%, 116.7 mW
+
+The worst slew at ss is ``u_cap_obs/u_macro/addr0[0]`` at 4.065 ns, and the worst capacitance ``u_memory_ports/port0_address[36]$_DFF_P_/Q`` at 209 fF against 102.5. The leftover shorts and spacings lie at the south edge (x 1,096 to 1,106 um), at (500, 500) and one at (937, 375). The deck's m1.2 and m2.2 hits are at the same places.
+
+The seventh route is better than rev A on every open class except routing and DRC, where it has a few more leftovers, and it closes the clocks class. It becomes rev A.
+
+Own checks
+----------
+
+On ce_c7's final database (run own_c7): ``make check_route`` fails on utilization, 46.04% of the rows (447,042 um2 over 970,903 um2) against 45 +- 1, with 44,937 cells. The previous rev A had 443,589 um2 (45.69%). The 3,263 diodes that the routed wires do not need hold about 8,200 um2, 0.8 points. ``make check_spares`` gives 2.73% of the cell area and one row point at (1,004.4, 1,375.0) 81.7 um from a group (limit 80 um; 102.1 um on the previous rev A). The timed scan shift passes 8 of 8 chains at ss and ff with SDF from signoff_c7's extraction, and the broken copy fails chain 3. The four-state run passes on the final netlist. ``make check_capture`` on the detailed placement passes: all 448 dout pins have their flop within 31.4 um (63.1 um on the previous rev A).
 
 Not run or not checked
 ----------------------
 
-No sign-off figure exists yet for the seventh route. Its route_more, closing ECO, finish, GDS and sign-off run were left running in the background (``make gds`` and then ``make signoff_run`` in the branch's build), together with more_plain_c7, and their figures are not in this record. The extraction figures above are the flow's own, in a session of its own, not sign-off's. Rev B has not been built on this route, and neither change has been run on it.
+Rev B had not been built on this route when this record was written. The diode trial's cost on timing was not measured, since its route was not kept. The second round of antenna repair that might fix the 14 nets left has not been tried. The cause of the spare-distance point at (1,004.4, 1,375.0) was not examined.

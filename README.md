@@ -4,43 +4,44 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 ![tufa_aclr routed on floorplan g, metal 1 to 4 of the GDS: the seven SRAMs in a ring with their read faces to the die edge, the logic in the cross between them, the keep-out in the southeast corner](runs/final_layout.png)
 
-The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run ce_hold.
+The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run ce_c7.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 17 router violations left after 16 detailed-route passes, 30 more in a session of their own and the closing ECO's 11, all in one 200 um square where the register block meets the core interface (`runs/closure_route.rst`, `runs/closing_eco.rst`). The whole sign-off run on that route (run signoff_ce) ends SIGNOFF OPEN: 23 checks pass, among them setup and hold in both modes at every corner, the port-register clocks, structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses clock-pin slew on the status leaf (188.4 ps at tt), electrical (2,514 slew pins at ss on detoured nets), antenna (133 nets), DRC (2), LVS (9 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from this route by the two stepping-B scripts. Its XOR of the front-end layers against rev A is empty, and its sign-off (run signoff_revb_ce) ends SIGNOFF OPEN with 24 passed, among them slack in both modes, equiv and frozen, and open routing (316 router violations where change 2's nets cross the same square and SPEC_NOISE's face row), antenna, DRC, LVS, clocks and electrical (`runs/eco_revb.rst`).
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 34 router violations left after 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes in a session of their own, and the closing ECO's 10 (`runs/route_attempt7.rst`). They lie at the die's south edge, where the AXI-lite port buffers sit among stacks of antenna diodes, and round the port-0 write-data registers at (500, 500). The whole sign-off run on that route (run signoff_c7) passes 24 checks, among them setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (578 slew pins at ss), antenna (14 nets), DRC (7), LVS (8 shorts) and routing, and it ended SIGNOFF FAIL only because the clocks row in `signoff/pending` had nothing left to fail; that row is gone. `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts; the rev B figures below are still of the previous rev A (run ce_hold) until its build on the new route ends.
 
 ## Targets and results
 
-Rev A's routed figures are of the flow at `d2a3397` to the detailed route (runs gr_c2, dr_c2), then the route_more stage of `c022d9f` (run more_c2), the closing ECO of `ba977cd`, fill and GDS (run ce_hold) and sign-off on that (run signoff_ce, configuration and pending rows of `fb29919`). Own checks marked own_ce ran on ce_hold's final database at `f9bbdce`. Rev B's figures are of change 1's script at `4ea5b39` and change 2's at `b660cdd` on ce_hold's database (runs eco_change1_ce, eco_revb_ce), with sign-off configuration and pending rows of `f0ab747` (run signoff_revb_ce) and own checks at that commit (run own_revb_ce).
+Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO, fill and GDS of that commit (run ce_c7), and sign-off on that (run signoff_c7, configuration and pending rows of `df49c06`). Own checks marked own_c7 ran on ce_c7's final database with the flow of `df49c06`. The flow files of those commits are the main line's. Rev B's figures are of change 1's script at `4ea5b39` and change 2's at `b660cdd` on the previous rev A's database (run ce_hold; runs eco_change1_ce, eco_revb_ce), with sign-off configuration and pending rows of `f0ab747` (run signoff_revb_ce) and own checks at that commit (run own_revb_ce).
 
-The flow on the main line has moved past those figures. Since the commit that adopts it, `make` builds the seventh route: two status leaves (one for each cluster of status registers, `runs/route_attempt5.rst`), the face cells placed clear of taps before each legalization (`runs/spares_distance.rst`), repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route or the antenna repair takes them round the SRAMs, one round of antenna repair on the routed wires at the start of the route_more stage (on rev A's route it took the antenna nets from 133 to 16 with 371 diodes and moved no cell, run antenna_ce), and a closing ECO that also gives delay cells to any register input under 0 ns of hold at ff. Its global route (run gr_c7) keeps 168 overflow units (rev A 195) and 426 slew pins at ss on the guides (rev A 973), with hold at +0.303 ns at ss and +0.010 ns at ff. Its detailed route (run dr_c7) left 221 violations after 16 passes (rev A 186), 83 of them in the register block's square (rev A 156), and 135 antenna nets. Extracted with the flow's rules it reads setup +0.254 ns, hold +0.290 and +0.028 ns at ss and ff, and 632 slew pins at ss against rev A's 2,465 by the same method. A fresh clone built the same route stage by stage (run clean_c7). Its route_more stage, closing ECO and sign-off have not finished, so the table below still gives run ce_hold (`runs/route_attempt7.rst`).
+This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 578, antenna nets from 133 to 14, and the status leaf's clock-pin slew now passes. Routing and DRC have a few more leftovers than before (34 router violations against 17, 7 deck violations against 2). A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and its route_more stage is running again.
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | RTL coverage over all bench runs | 90% of lines and branches | 98.71% lines, 98.17% branches | `signoff` coverage in CI (`make ci`) at `2405bb4` |
 | Mutants caught | 85% of all, 70% in control | 96.7% and 85.0% (survivors 24, 91, 93, 109) | `signoff` mutants in CI at `2405bb4`, `runs/mutants.rst` |
-| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | sign-off goals (run signoff_ce) |
+| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | sign-off goals (run signoff_c7) |
 | Noise capture | at most 7,000 cycles | 6,068 cycles | bench `+test=workload` in CI at `2405bb4` |
 | Tracking loop latency | at most 28 cycles | 20 cycles (FARROW_ORDER 2), L = 10 samples | specification, Loop latency |
-| Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check | `signoff` size (run signoff_ce) |
-| Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,782 at detailed placement; 44,665 routed, of them 3,508 antenna diodes (41,157 without) (missed) | `make check_floorplan` (run dr_c2), `make check_route` (run own_ce) |
-| Utilization | 45% | 45.69% routed (443,589 um² over 970,903 um²); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_ce), `make check_floorplan` (run dr_c2) |
-| Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_ce) |
-| Global route | no overflow | 195 after the clock tree, repair and antenna repair, kept for detailed routing (missed) | `make global_route` (run gr_c2), `runs/closure_route.rst` |
-| Detailed route | no violation | 186 router violations after 16 passes, 31 after 30 more in a new session, 17 after the closing ECO's 11 passes, all in the square at (900, 300) (missed) | `make detail_route` (run dr_c2), `make route_more` (run more_c2), `make closing_eco` (run ce_hold) |
-| Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.136 ns; hold +0.012, +0.043 and +0.021 ns at ss, tt and ff in both modes, after six delay cells at the reset synchronizers for shift (-0.272 ns before) | `signoff` slack (run signoff_ce), `runs/closing_eco.rst` |
-| Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | port registers pass at every corner; 188.4 ps at tt on the 19 clock pins of the status leaf (missed) | `signoff` clocks (run signoff_ce), `runs/clock_detour.rst`, `runs/closing_eco.rst` |
-| Slew and capacitance | within the library's and the SRAMs' limits | 2,514 slew and 22 capacitance pins over at ss (missed) | `signoff` electrical (run signoff_ce), `runs/route_attempt3.rst` |
-| DRC, LVS, antennas | clean | 2 deck violations, 9 LVS shorts, 133 antenna nets (missed; 4, 11 and 133 before the closing ECO, 43, 29 and 133 before the route_more stage, 66, 29 and 490 on run dr_g16) | `signoff` drc, lvs, antenna (run signoff_ce) |
-| Static IR drop, power | at most 3% a rail | 0.41% (7.4 mV), 117.0 mW | `signoff` ir, power (run signoff_ce) |
-| Register pairing, netlist against RTL | all registers paired | passes on the final netlist; equiv and gatesim pass too | `signoff` rtl, equiv, gatesim (run signoff_ce) |
-| Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_ce) |
-| Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_ce) |
-| Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.75%; one point 102.1 um from a group (missed) | `make check_spares` on final.odb (run own_ce) |
+| Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check | `signoff` size (run signoff_c7) |
+| Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,782 at detailed placement; 44,937 routed, of them 3,693 antenna diodes (41,244 without), of which the routed wires need 363 (missed) | `make check_floorplan` (run dr_c7), `make check_route` (run own_c7), run thin_test |
+| Utilization | 45% | 46.04% routed (447,042 um² over 970,903 um²) (missed, 45.69% on the previous rev A); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_c7), `make check_floorplan` (run dr_c7) |
+| Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_c7) |
+| Global route | no overflow | 168 after the clock tree, repair and antenna repair, kept for detailed routing (missed) | `make global_route` (run gr_c7), `runs/route_attempt7.rst` |
+| Detailed route | no violation | 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 34 after the closing ECO's 10 passes, at the south edge and at (500, 500) (missed) | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7) |
+| Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.028 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_c7), `runs/route_attempt7.rst` |
+| Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included (188.4 ps at tt on the previous rev A) | `signoff` clocks (run signoff_c7), `runs/route_attempt5.rst` |
+| Slew and capacitance | within the library's and the SRAMs' limits | 578 slew and 4 capacitance pins over at ss, 14 and 1 at tt, 3 slew pins at ff (missed; 2,514 slew pins at ss on the previous rev A) | `signoff` electrical (run signoff_c7), `runs/route_attempt7.rst` |
+| DRC, LVS, antennas | clean | 7 deck violations, 8 LVS shorts, 14 antenna nets (missed; 2, 9 and 133 on the previous rev A) | `signoff` drc, lvs, antenna (run signoff_c7) |
+| Static IR drop, power | at most 3% a rail | 0.40% (7.2 mV), 116.7 mW | `signoff` ir, power (run signoff_c7) |
+| Register pairing, netlist against RTL | all registers paired | passes on the final netlist; equiv and gatesim pass too | `signoff` rtl, equiv, gatesim (run signoff_c7) |
+| Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction; the broken copy fails its chain | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_c7) |
+| Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_c7) |
+| Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.73%; one point 81.7 um from a group (missed) | `make check_spares` on final.odb (run own_c7) |
+| dout capture at the SRAM faces | every dout pin's flop within 60 um | 448 of 448, farthest 31.4 um | `make check_capture` on the detailed placement (run own_c7) |
 | Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | 25 spares, every instance as before, 15 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change1_layout`, `eco_change1_proof` on ce_hold, scripts of `4ea5b39` (run eco_change1_ce) |
 | Rev B, change 2 on rev A's route | same | on the route before the route_more stage: 56 spares, every instance as before, 14 detoured nets given straight guides, 328 router violations, equiv and frozen pass, the wrong-bit copy fails; on ce_hold alone: 340 router violations, 139 antenna nets, equiv and frozen 6 of 6, the clear-from-bit-3 copy fails equiv | `make eco_change2_layout`, `eco_change2_proof` on dr_c2 at `b660cdd` (run eco_change2_c2); on ce_hold at 4 threads with the scripts of `6d510a4` (run eco_change2_ce2) |
 | Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | 316 router violations, 140 antenna nets, every instance as before; XOR of the ten front-end layers empty; sign-off SIGNOFF OPEN with 24 passed (setup +0.122 ns, hold +0.008 ns at ss in both modes, equiv 6,500 registers, frozen 0 changes, IR 0.41%, 117.1 mW), open routing, antenna, DRC (50), LVS (15 shorts), clocks and electrical (2,728 slew pins at ss) (missed) | `make eco_revb_layout`, `eco_revb_gds`, `revb_xor`, `signoff_revb_own` on ce_hold with the scripts of `b660cdd` (run eco_revb_ce), `signoff run eco/tufa_aclr_revb.toml --record` (run signoff_revb_ce), `runs/eco_revb.rst` |
 
-The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair, the antenna diodes and the closing ECO's six delay cells bring the routed count to 44,665.
+The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair, the antenna diodes and the closing ECO's five delay cells bring the routed count to 44,937.
 
 ## RTL freeze
 
@@ -48,9 +49,9 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 ## What is closed and what is open
 
-Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the routed area, the clock tree by region sized again on the global route (the port registers now pass), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
+Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open, each with its figure in `signoff/pending`: the router's last 17 violations in the square at (900, 300) and the DRC, LVS and routing misses they cause (that square needs room in global placement, where instance padding does not act, `runs/route_attempt3.rst`); the global route's 195 overflow units; 133 antenna nets and 2,514 slew pins on nets that the antenna repair and the router took round congestion, whose repair on the routed database (`make route_eco`, `runs/route_eco.rst`) still leaves over a thousand router violations and is off the way to `final.odb`; clock slew on the status leaf; capture flops at 4 dout pins 62 to 63 um from their pins; the spare distance; the routed cell count; rev B's router violations, DRC, LVS and slew where change 2's straight-guided nets run; release 1.0 is recorded but not signed off (`doc/release.rst`). Three route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`). The fifth went through detailed routing: two status leaves, one for each cluster of status registers, brought the status clock pins to 113.8 and 120.8 ps at tt, but giving nets their whole-route guides back after the antenna repair left 423 router violations after 16 passes (rev A 186) and 185 antenna nets, and cut the extracted slew pins at ss only from 2,465 to 2,303, since most of them lie within 20% over the global route's estimate. Its flow is on the branch `wt-route5`, with a closing ECO that also takes any register input under 0 ns of hold at ff, and the next route should take the status leaves, that ECO and a slew margin in the repair on the first route from it. A placement change that holds the capture flops and face-row spares before legalization passes both `make check_spares` (76.5 um) and `make check_capture` (31.4 um) on the detailed placement and waits on the branch `wt-spares` for that route (`runs/spares_distance.rst`).
+Open, each with its figure in `signoff/pending`: the router's last 34 violations at the south edge and at (500, 500) and the DRC, LVS and routing misses they cause; the global route's 168 overflow units; 14 antenna nets; 578 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed utilization (46.04%) and cell count (44,937), both raised by 3,263 diodes that the routed wires of more_c7 do not need (`runs/route_attempt7.rst`); the spare distance (81.7 um); rev B, whose figures are of the previous rev A until its build on the new route ends; release 1.0 is recorded but not signed off (`doc/release.rst`). Taking the unneeded diodes out near the last violations and routing their nets again left 562 router violations (run thin_c7), so a diode goes only with its wire stub cut in place, a step the flow does not have. Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries.
 
 ## Tools
 
