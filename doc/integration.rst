@@ -196,5 +196,5 @@ Rev B on rev A's current route (run eco_revb_ce) keeps every cell of rev A, prov
 Routed figures
 ==============
 
-Rev A's route (run ce_hold) has an outline of 2,081.04 x 1,387.20 um, and its sign-off (run signoff_ce) meets setup and hold in both modes at every corner with the port budgets of this note, the port-register clock spread within its limits and the IR drop above. Its open items are in ``signoff/pending`` and in the README, among them router violations, DRC and LVS misses in one 200 um square of the register block, and 2,514 pins over the slew limit at ss.
+Rev A's route (run ce_c7) has an outline of 2,081.04 x 1,387.20 um, and its sign-off (run signoff_c7) meets setup and hold in both modes at every corner with the port budgets of this note, passes every clocks item (the port-register clock spread and clock-pin slew) and the IR drop above. Its open items are in ``signoff/pending`` and in the README, among them router violations with DRC and LVS misses at the die's south edge and round the port-0 write-data registers, 14 antenna nets and 578 pins over the slew limit at ss. Rev B's figures are still of the previous rev A (run ce_hold), on which it was built and signed off.
 

@@ -41,3 +41,8 @@ Open
 ----
 
 Every open item stands with its figure and cause in ``signoff/pending``, and the README's table gives each figure with its run. For rev A these are the router violations (17) with the DRC (2) and LVS (9 shorts) misses at the register block's square, the global route's overflow, 133 antenna nets, 2,514 slew pins at ss, clock slew on the status leaf, the routed cell count, four dout pins captured beyond 60 um and one row point beyond the spare distance. For rev B they are its 316 router violations with 50 DRC violations and 15 LVS shorts, 140 antenna nets and 2,728 slew pins at ss, most of them where change 2's straight-guided nets cross the register block's square and SPEC_NOISE's face row, and the status leaf's clock slew, which rev B keeps from rev A. Change 2 is proved on its own on this route too (run eco_change2_ce2: equiv and frozen 6 of 6, 340 router violations), and both changes together inside rev B (equiv and frozen).
+
+Since this record
+-----------------
+
+The main line's rev A has since moved to the seventh route of floorplan g (runs more_c7 and ce_c7, sign-off run signoff_c7, ``runs/route_attempt7.rst``). Release 1.0 as recorded above is of the previous rev A (run ce_hold) and the rev B built on it, and its files are rebuilt only from the commits named above. Rev B has not yet been built on the seventh route, and release 1.0 will be recorded again once both revisions of the main line have their sign-off runs.

@@ -163,7 +163,33 @@ Own checks
 
 On ce_c7's final database (run own_c7): ``make check_route`` fails on utilization, 46.04% of the rows (447,042 um2 over 970,903 um2) against 45 +- 1, with 44,937 cells. The previous rev A had 443,589 um2 (45.69%). The 3,263 diodes that the routed wires do not need hold about 8,200 um2, 0.8 points. ``make check_spares`` gives 2.73% of the cell area and one row point at (1,004.4, 1,375.0) 81.7 um from a group (limit 80 um; 102.1 um on the previous rev A). The timed scan shift passes 8 of 8 chains at ss and ff with SDF from signoff_c7's extraction, and the broken copy fails chain 3. The four-state run passes on the final netlist. ``make check_capture`` on the detailed placement passes: all 448 dout pins have their flop within 31.4 um (63.1 um on the previous rev A).
 
+Diodes taken out with their wire stubs
+--------------------------------------
+
+Of the 578 slew pins at ss on signoff_c7, 344 are diode pins, and they sit on 86 nets. The worst nets carry stacks: ``spare_g061_flop_q`` has 49 diodes and 2 other sinks, ``net389`` (from ``input390``) 46, ``u_align/net1300`` 39. The stacks come from the global route's repair, which placed diodes for guides that the router then left. The diodes cost capacitance, sites and pins.
+
+The first trial (thin_c7, above) routed the thinned nets again and failed. A step in its own session (``flow/scripts/prune_diodes.py``, branch ``wt-prune``) now leaves every wire in place. For each net it takes the diodes one at a time. A diode goes if three things hold with the wire stub that led only to it cut: the net's other pins are still joined by the wiring, no piece of wire is left floating, and ``check_antennas -net`` still passes the net on that wiring. The step decodes each net's wire into segments, vias and patches and joins them where shapes on one layer touch. It cuts stubs from the removed pin back to the first branch point, then writes the wire again.
+
+Two findings from building it:
+
+- Disconnecting a diode's pin without cutting its stub does not predict the check on the cut wiring. The first version chose diodes that way and raised the antenna nets from 14 to 52. Each removal is now checked on the cut wiring and taken back if the net fails.
+- A copy of the step that skips the per-net check raised the antenna nets from 14 to 158, and the step's own guard stopped it (FLW-0130, exit 1, no database written; run prune_guard_test).
+
+On more_c7's database the step took out 2,447 of the 3,693 diodes, from 487 nets, in 138 s. Another 556 stayed for the antenna rule. 612 stayed because the route passes through their li1 pins, so the rest of the net would split without them. 11 stayed because a piece would float. Antenna nets stayed at 14.
+
+On ce_c7's final database, extracted with the flow's rules (run prune_eval, 1 thread), the step took the slew pins at ss from 578 to 308. The same method gives exactly sign-off's 578 on ce_c7. Setup and hold did not change (+0.192 ns setup at ss, +0.029 ns hold at ff).
+
+In the flow the step runs at the start of the closing_eco stage, on route_more's database (``10b_diodes.odb``), and the closing ECO follows on its output.
+
+With the closing ECO's 10 passes (run ce_c7p10, ``7913b88`` with 10 passes, 8 threads on 7 cores) the router began at 1,329 violations against 188 without the step. It went 1,329, 1,328, 1,302, 409, 167, 154, 127, 125, 125, 122, 85, still falling at the last pass, and ended with 19 antenna nets. Sign-off on it (run signoff_c7p10) gave SIGNOFF OPEN with 25 passed. Against signoff_c7:
+
+- slew pins at ss 307 (578), at tt 13 (14), at ff 3 (3);
+- cell area 440,919 um2, 45.41% of the rows (46.04%), and 42,490 cells (44,937);
+- antenna 19 nets (14), LVS 12 shorts (8), DRC 14 deck violations (7), 26 shorts and 78 rule violations at routing (16 and 31).
+
+The leftovers lie at the south edge and at (500, 500), as before. One of the new deck violations is an li1 pad that a via had left alone on an emptied site (li.6 at (585.35, 496.23)). The step now cuts such a via too where the wires stay joined without it, and refuses a removal that would leave a pad (``ab7deea``). On more_c7 it then removes the same 2,447 diodes.
+
 Not run or not checked
 ----------------------
 
-Rev B had not been built on this route when this record was written. The diode trial's cost on timing was not measured, since its route was not kept. The second round of antenna repair that might fix the 14 nets left has not been tried. The cause of the spare-distance point at (1,004.4, 1,375.0) was not examined.
+Rev B was started on ce_c7 (run eco_change1_c7). Change 1 reached 18 router violations after 16 of its 30 passes and was then stopped to free the cores for the diode trial, so change 2, rev B's GDS, XOR, views and sign-off have not run on this route. The rev B figures in the README are still those of the previous rev A. The diode thinning trial's route (thin_c7) was not extracted. A second round of antenna repair for the 14 nets left has not been tried. The cause of the spare-distance point at (1,004.4, 1,375.0) was not examined. Which of the 612 diodes whose pins carry the route could go after a reroute of a few wires was not studied.
