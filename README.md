@@ -6,7 +6,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run ce_c7.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 34 router violations left after 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes in a session of their own, and the closing ECO's 10 (`runs/route_attempt7.rst`). They lie at the die's south edge, where the AXI-lite port buffers sit among stacks of antenna diodes, and round the port-0 write-data registers at (500, 500). The whole sign-off run on that route (run signoff_c7) passes 24 checks, among them setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (578 slew pins at ss), antenna (14 nets), DRC (7), LVS (8 shorts) and routing, and it ended SIGNOFF FAIL only because the clocks row in `signoff/pending` had nothing left to fail; that row is gone. `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts; the rev B figures below are still of the previous rev A (run ce_hold) until its build on the new route ends.
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 34 router violations left after 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes in a session of their own, and the closing ECO's 10 (`runs/route_attempt7.rst`). They lie at the die's south edge, where the AXI-lite port buffers sit among stacks of antenna diodes, and round the port-0 write-data registers at (500, 500). The whole sign-off run on that route (run signoff_c7) passes 24 checks, among them setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (578 slew pins at ss), antenna (14 nets), DRC (7), LVS (8 shorts) and routing, and it ended SIGNOFF FAIL only because the clocks row in `signoff/pending` had nothing left to fail; that row is gone. `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts; rev B has not yet been built on the new route, so the rev B figures below are still those of the previous rev A (run ce_hold).
 
 ## Targets and results
 
@@ -51,7 +51,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open, each with its figure in `signoff/pending`: the router's last 34 violations at the south edge and at (500, 500) and the DRC, LVS and routing misses they cause; the global route's 168 overflow units; 14 antenna nets; 578 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed utilization (46.04%) and cell count (44,937), both raised by 3,263 diodes that the routed wires of more_c7 do not need (`runs/route_attempt7.rst`); the spare distance (81.7 um); rev B, whose figures are of the previous rev A until its build on the new route ends; release 1.0 is recorded but not signed off (`doc/release.rst`). Taking the unneeded diodes out near the last violations and routing their nets again left 562 router violations (run thin_c7), so a diode goes only with its wire stub cut in place, a step the flow does not have. Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries.
+Open, each with its figure in `signoff/pending`: the router's last 34 violations at the south edge and at (500, 500) and the DRC, LVS and routing misses they cause; the global route's 168 overflow units; 14 antenna nets; 578 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed utilization (46.04%) and cell count (44,937), both raised by 3,263 diodes that the routed wires of more_c7 do not need (`runs/route_attempt7.rst`); the spare distance (81.7 um); rev B, not yet built on the new route (its figures are of the previous rev A); release 1.0 is recorded but not signed off (`doc/release.rst`). Taking the unneeded diodes out near the last violations and routing their nets again left 562 router violations (run thin_c7), so a diode goes only with its wire stub cut in place, a step the flow does not have. Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries.
 
 ## Tools
 
