@@ -40,17 +40,24 @@ $(FLOW_BUILD)/10a_route_more.odb: $(FLOW_BUILD)/10_detail_route.odb \
 # Shift-mode hold at the reset synchronizers on the routed database
 # (flow/scripts/closing_eco.tcl): their first stages get delay cells. Only
 # the new cells move, and only nets whose pins changed lose their wiring.
-# The parasitics come from a session of their own, as for route_eco.
+# Before it, antenna diodes that the routed wires do not need go with
+# their wire stubs (flow/scripts/prune_diodes.py, 10b_diodes.odb). The
+# parasitics come from a session of their own, as for route_eco.
 closing_eco: $(FLOW_BUILD)/10c_closing_eco.odb
 $(FLOW_BUILD)/10c_closing_eco.odb: $(FLOW_BUILD)/10a_route_more.odb $(CLOSING_ECO_INPUTS) \
 		$(call content_stamp,closing_eco,flow/scripts/closing_eco.tcl flow/scripts/extract.tcl \
-			flow/scripts/route_layers.tcl constraints/shift.sdc)
+			flow/scripts/prune_diodes.py flow/scripts/route_layers.tcl constraints/shift.sdc)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "stage closing_eco: $$(date -u +%FT%TZ)"
-	cd $(FLOW_BUILD) && EXTRACT_INPUT=10a_route_more.odb EXTRACT_NAME=closing_eco_input \
+	cd $(FLOW_BUILD) && PRUNE_INPUT=10a_route_more.odb PRUNE_OUTPUT=10b_diodes.odb \
+	PRUNE_REPORT=reports/prune_diodes.txt openroad -no_init -exit -threads $(FLOW_THREADS) \
+	-python $(FLOW_SCRIPTS)/prune_diodes.py > logs/prune_diodes.log 2>&1 && \
+	grep "^prune diodes:" logs/prune_diodes.log && test -f 10b_diodes.odb || \
+	{ tail logs/prune_diodes.log; exit 1; }
+	cd $(FLOW_BUILD) && EXTRACT_INPUT=10b_diodes.odb EXTRACT_NAME=closing_eco_input \
 	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/extract.tcl > logs/closing_eco_extract.log 2>&1 || \
 	{ tail logs/closing_eco_extract.log; exit 1; }
-	cd $(FLOW_BUILD) && SECONDS=0 && CLOSING_ECO_INPUT=10a_route_more.odb CLOSING_ECO_OUTPUT=10c_closing_eco.odb \
+	cd $(FLOW_BUILD) && SECONDS=0 && CLOSING_ECO_INPUT=10b_diodes.odb CLOSING_ECO_OUTPUT=10c_closing_eco.odb \
 	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/closing_eco.tcl 2>&1 | tee logs/closing_eco.log && \
 	echo "stage closing_eco took $$SECONDS s" | tee -a logs/closing_eco.log
 
