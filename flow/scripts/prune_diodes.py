@@ -204,30 +204,53 @@ def evaluate(model, removed_ids):
         if patch[i] and not dead[i] and not on_kept[i]:
             if not any(not dead[j] and not patch[j] for j in adj[i]):
                 dead[i] = True
-    parent = list(range(n + len(kept_keys)))
+    def joined():
+        parent = list(range(n + len(kept_keys)))
 
-    def find(a):
-        while parent[a] != a:
-            parent[a] = parent[parent[a]]
-            a = parent[a]
-        return a
+        def find(a):
+            while parent[a] != a:
+                parent[a] = parent[parent[a]]
+                a = parent[a]
+            return a
 
+        for i in range(n):
+            if dead[i]:
+                continue
+            for j in adj[i]:
+                if not dead[j]:
+                    parent[find(i)] = find(j)
+        for k, key in enumerate(kept_keys):
+            for i in pins[key]:
+                if not dead[i]:
+                    parent[find(i)] = find(n + k)
+        roots = {find(n + k) for k in range(len(kept_keys))}
+        if len(roots) != 1:
+            return "pins split"
+        root = roots.pop()
+        if any(not dead[i] and find(i) != root for i in range(n)):
+            return "floating pieces"
+        return "ok"
+
+    why = joined()
+    if why != "ok":
+        return None, why
+    # A via or wire that sat on a removed pin but carries the route on (two
+    # wires meeting on the via) goes too where the rest stays joined
+    # without it, so that no pad is left on a site that is now empty.
     for i in range(n):
-        if dead[i]:
+        if dead[i] or on_kept[i] or patch[i] or not any(i in pins.get(k, ()) for k in gone_keys):
             continue
-        for j in adj[i]:
-            if not dead[j]:
-                parent[find(i)] = find(j)
-    for k, key in enumerate(kept_keys):
-        for i in pins[key]:
-            if not dead[i]:
-                parent[find(i)] = find(n + k)
-    roots = {find(n + k) for k in range(len(kept_keys))}
-    if len(roots) != 1:
-        return None, "pins split"
-    root = roots.pop()
-    if any(not dead[i] and find(i) != root for i in range(n)):
-        return None, "floating pieces"
+        dead[i] = True
+        if joined() != "ok":
+            dead[i] = False
+            continue
+        for j in range(n):
+            if patch[j] and not dead[j] and not on_kept[j]:
+                if not any(not dead[m] and not patch[m] for m in adj[j]):
+                    dead[j] = True
+    # whatever still lands on a removed pin would stand alone on its site
+    if any(not dead[i] and any(i in pins.get(k, ()) for k in gone_keys) for i in range(n)):
+        return None, "pad left"
     return dead, "ok"
 
 
