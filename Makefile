@@ -40,7 +40,11 @@ GLOBAL_ROUTE_ALLOW_CONGESTION ?= 1
 # and for any other register input under the general target, on the routed
 # database. Hold targets in ns at the fast corner of the stage's own
 # session, the reach in um beyond a released net's pins at which its global
-# route counts as a detour, and router passes.
+# route counts as a detour, and router passes. The stage first takes out
+# the antenna diodes that the routed wires do not need, with their wire
+# stubs, and the router then needs more passes than for the delay cells
+# alone: 30 passes took 184 violations to 5 (run ce_c7p30), where 10
+# passes reached 34 without that step (run ce_c7).
 CLOSING_ECO_HOLD_TARGET ?= 0.15
 CLOSING_ECO_GENERAL_TARGET ?= 0.0
 CLOSING_ECO_DETOUR ?= 50
