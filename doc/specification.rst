@@ -953,6 +953,11 @@ Straps over macros on end
 
 An upright macro has the met4 sides of its supply ring running north-south, so the east-west met5 straps cross them. On a macro on end those sides run east-west, parallel to the straps, and a strap of the regular 27.2 um pattern lands on one only by chance (the stock grid left CAP_REF with no via at all). The grid stage therefore lays a met5 pair (VSS and VDD, 3.4 um apart) over each pair of ring sides, at 2.23 and 5.63 um inside the instance's south and north edges, and leaves out the regular straps within 3.4 um of them. It then checks each supply net with ``check_power_grid`` and stops unless every met4 side of every ring has vias to met5. After the taps the grid is checked again. In the rings every macro is upright, so only the regular straps are laid, and the same check applies. A regular strap stays a strap width inside the core, because pdngen stops on one at the edge (PDN-0185), as the 1,373.6 um core at 0.43 mm² would otherwise have.
 
+Antenna diodes
+--------------
+
+Diodes enter twice. The global route stage repairs antennas on its guides, and route_more repairs them once more on the routed wires. The first repair works on guides that detailed routing later leaves, so it stacks diodes where no routed wire needs them: up to 49 on one net, and 344 of the 578 slew pins at ss on the seventh route were diode pins (run signoff_c7). The closing_eco stage therefore starts with a step of its own (``flow/scripts/prune_diodes.py``) that takes out, one at a time, each diode whose net still passes the antenna check without it. The wire stub that led only to that diode is cut back to the route, and no net is routed again. A diode stays if the route passes through its pin, if a piece of wire would be left floating, or if the net fails the check on the cut wiring. The step stops if the count of antenna nets rises or any other cell moves (FLW-0130). On the seventh route it took out 2,447 of 3,693 diodes, and the closing ECO's 30 router passes then ended at 5 violations (run ce_c7p30).
+
 Power grid and IR drop
 ======================
 

@@ -156,7 +156,7 @@ Sign-off
 
 The worst slew at ss is ``u_cap_obs/u_macro/addr0[0]`` at 4.065 ns, and the worst capacitance ``u_memory_ports/port0_address[36]$_DFF_P_/Q`` at 209 fF against 102.5. The leftover shorts and spacings lie at the south edge (x 1,096 to 1,106 um), at (500, 500) and one at (937, 375). The deck's m1.2 and m2.2 hits are at the same places.
 
-The seventh route is better than rev A on every open class except routing and DRC, where it has a few more leftovers, and it closes the clocks class. It becomes rev A.
+The seventh route is better than rev A on every open class except routing and DRC, where it has a few more leftovers, and it closes the clocks class. It became rev A, and then ce_c7p30 (below) replaced it.
 
 Own checks
 ----------
@@ -189,7 +189,50 @@ With the closing ECO's 10 passes (run ce_c7p10, ``7913b88`` with 10 passes, 8 th
 
 The leftovers lie at the south edge and at (500, 500), as before. One of the new deck violations is an li1 pad that a via had left alone on an emptied site (li.6 at (585.35, 496.23)). The step now cuts such a via too where the wires stay joined without it, and refuses a removal that would leave a pad (``ab7deea``). On more_c7 it then removes the same 2,447 diodes.
 
+With that version and 30 closing passes (run ce_c7p30, ``cacf6d0``, 8 threads on 8 cores, 4,573 s for the stage), the router began at 184 violations and ended at 5 with 15 antenna nets:
+
+.. code-block:: text
+
+   ce_c7     188 147 84 83 83 58 58 34 34 34 34
+   ce_c7p10  1329 1328 1302 409 167 154 127 125 125 122 85
+   ce_c7p30  184 183 160 275 105 105 128 117 113 112 90 66 63 56 40 27 27 27 25 25 25 10 10 10 10 10 10 5 5 5 5
+
+The south edge's violations are gone. Four remain at (500, 500) round the port-0 write-data registers and one at (937, 375). Sign-off on it (run signoff_c7p30, pending rows of ``177f2d6``) gave SIGNOFF OPEN with 25 passed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - signoff_c7
+     - signoff_c7p30
+   * - Setup; hold at ss, tt and ff
+     - +0.193 ns; +0.250, +0.091, +0.028 ns
+     - +0.193 ns; +0.250, +0.091, +0.029 ns
+   * - Slew pins over at ss, tt and ff; capacitance at ss
+     - 578, 14, 3; 4
+     - 308, 13, 3; 4
+   * - Antenna nets
+     - 14
+     - 15
+   * - Routing at sign-off: shorts, rule violations
+     - 16, 31
+     - 5, 6
+   * - LVS shorts
+     - 8
+     - 4
+   * - DRC (deck)
+     - 7
+     - 1 (m1.6 at (831.91, 352.41))
+   * - Standard-cell area
+     - 447,042 um2
+     - 440,919 um2
+   * - IR drop, power
+     - 0.40%, 116.7 mW
+     - 0.40%, 116.7 mW
+
+The one deck violation is a minimum-area hit on met1 at (831.91, 352.41), on ``u_spec_noise/net1058``. That net lost its diode in the step, which left a short piece of wire there that the router did not grow. The step was merged into the main line, and ce_c7p30 becomes rev A.
+
 Not run or not checked
 ----------------------
 
-Rev B was started on ce_c7 (run eco_change1_c7). Change 1 reached 18 router violations after 16 of its 30 passes and was then stopped to free the cores for the diode trial, so change 2, rev B's GDS, XOR, views and sign-off have not run on this route. The rev B figures in the README are still those of the previous rev A. The diode thinning trial's route (thin_c7) was not extracted. A second round of antenna repair for the 14 nets left has not been tried. The cause of the spare-distance point at (1,004.4, 1,375.0) was not examined. Which of the 612 diodes whose pins carry the route could go after a reroute of a few wires was not studied.
+Rev B was started on ce_c7 (run eco_change1_c7). Change 1 reached 18 router violations after 16 of its 30 passes and was then stopped to free the cores for the diode trial, so change 2, rev B's GDS, XOR, views and sign-off have not run on this route. The rev B figures in the README are still those of the previous rev A. The diode thinning trial's route (thin_c7) was not extracted. A second round of antenna repair for the 14 nets left (15 on ce_c7p30) has not been tried. The diode step does not check the minimum area of the wire it leaves, and the one such piece on ce_c7p30 is a deck violation. The step ran on ce_c7p30 only, not yet in a clean checkout. The cause of the spare-distance point at (1,004.4, 1,375.0) was not examined. Which of the 612 diodes whose pins carry the route could go after a reroute of a few wires was not studied.

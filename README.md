@@ -4,44 +4,44 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 ![tufa_aclr routed on floorplan g, metal 1 to 4 of the GDS: the seven SRAMs in a ring with their read faces to the die edge, the logic in the cross between them, the keep-out in the southeast corner](runs/final_layout.png)
 
-The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run ce_c7.
+The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run ce_c7p30.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 34 router violations left after 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes in a session of their own, and the closing ECO's 10 (`runs/route_attempt7.rst`). They lie at the die's south edge, where the AXI-lite port buffers sit among stacks of antenna diodes, and round the port-0 write-data registers at (500, 500). The whole sign-off run on that route (run signoff_c7) passes 24 checks, among them setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (578 slew pins at ss), antenna (14 nets), DRC (7), LVS (8 shorts) and routing, and it ended SIGNOFF FAIL only because the clocks row in `signoff/pending` had nothing left to fail; that row is gone. `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts; rev B has not yet been built on the new route, so the rev B figures below are still those of the previous rev A (run ce_hold).
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 5 router violations left. They come after 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes in a session of their own, and the closing ECO's 30 passes, which follow the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`). Four of the 5 lie round the port-0 write-data registers at (500, 500). The whole sign-off run on that route (run signoff_c7p30) ends SIGNOFF OPEN with 25 checks passed, among them setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (308 slew pins at ss), antenna (15 nets), DRC (1), LVS (4 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts. It has not yet been built on this route, so the rev B figures below are still those of the previous rev A (run ce_hold).
 
 ## Targets and results
 
-Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO, fill and GDS of that commit (run ce_c7), and sign-off on that (run signoff_c7, configuration and pending rows of `df49c06`). Own checks marked own_c7 ran on ce_c7's final database with the flow of `df49c06`. The flow files of those commits are the main line's. Rev B's figures are of change 1's script at `4ea5b39` and change 2's at `b660cdd` on the previous rev A's database (run ce_hold; runs eco_change1_ce, eco_revb_ce), with sign-off configuration and pending rows of `f0ab747` (run signoff_revb_ce) and own checks at that commit (run own_revb_ce).
+Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step, fill and GDS at `cacf6d0` (run ce_c7p30), and sign-off on that (run signoff_c7p30, configuration and pending rows of `177f2d6`). Own checks marked own_c7p30 ran on ce_c7p30's final database with the flow of `cacf6d0`. The flow files of those commits are the main line's. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes. Rev B's figures are of change 1's script at `4ea5b39` and change 2's at `b660cdd` on the previous rev A's database (run ce_hold; runs eco_change1_ce, eco_revb_ce), with sign-off configuration and pending rows of `f0ab747` (run signoff_revb_ce) and own checks at that commit (run own_revb_ce).
 
-This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 578, antenna nets from 133 to 14, and the status leaf's clock-pin slew now passes. Routing and DRC have a few more leftovers than before (34 router violations against 17, 7 deck violations against 2). A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and its route_more stage is running again.
+This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | RTL coverage over all bench runs | 90% of lines and branches | 98.71% lines, 98.17% branches | `signoff` coverage in CI (`make ci`) at `2405bb4` |
 | Mutants caught | 85% of all, 70% in control | 96.7% and 85.0% (survivors 24, 91, 93, 109) | `signoff` mutants in CI at `2405bb4`, `runs/mutants.rst` |
-| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | sign-off goals (run signoff_c7) |
+| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | sign-off goals (run signoff_c7p30) |
 | Noise capture | at most 7,000 cycles | 6,068 cycles | bench `+test=workload` in CI at `2405bb4` |
 | Tracking loop latency | at most 28 cycles | 20 cycles (FARROW_ORDER 2), L = 10 samples | specification, Loop latency |
-| Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check | `signoff` size (run signoff_c7) |
-| Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,782 at detailed placement; 44,937 routed, of them 3,693 antenna diodes (41,244 without), of which the routed wires need 363 (missed) | `make check_floorplan` (run dr_c7), `make check_route` (run own_c7), run thin_test |
-| Utilization | 45% | 46.04% routed (447,042 um² over 970,903 um²) (missed, 45.69% on the previous rev A); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_c7), `make check_floorplan` (run dr_c7) |
-| Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_c7) |
+| Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check | `signoff` size (run signoff_c7p30) |
+| Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,782 at detailed placement; 42,490 routed, of them 1,246 antenna diodes, after the closing ECO took out 2,447 that the routed wires did not need (missed) | `make check_floorplan` (run dr_c7), `make check_route` (run own_c7p30) |
+| Utilization | 45% | 45.41% routed (440,919 um² over 970,903 um²; 46.04% without the diode step, run own_c7); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_c7p30), `make check_floorplan` (run dr_c7) |
+| Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_c7p30) |
 | Global route | no overflow | 168 after the clock tree, repair and antenna repair, kept for detailed routing (missed) | `make global_route` (run gr_c7), `runs/route_attempt7.rst` |
-| Detailed route | no violation | 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 34 after the closing ECO's 10 passes, at the south edge and at (500, 500) (missed) | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7) |
-| Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.028 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_c7), `runs/route_attempt7.rst` |
-| Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included (188.4 ps at tt on the previous rev A) | `signoff` clocks (run signoff_c7), `runs/route_attempt5.rst` |
-| Slew and capacitance | within the library's and the SRAMs' limits | 578 slew and 4 capacitance pins over at ss, 14 and 1 at tt, 3 slew pins at ff (missed; 2,514 slew pins at ss on the previous rev A) | `signoff` electrical (run signoff_c7), `runs/route_attempt7.rst` |
-| DRC, LVS, antennas | clean | 7 deck violations, 8 LVS shorts, 14 antenna nets (missed; 2, 9 and 133 on the previous rev A) | `signoff` drc, lvs, antenna (run signoff_c7) |
-| Static IR drop, power | at most 3% a rail | 0.40% (7.2 mV), 116.7 mW | `signoff` ir, power (run signoff_c7) |
-| Register pairing, netlist against RTL | all registers paired | passes on the final netlist; equiv and gatesim pass too | `signoff` rtl, equiv, gatesim (run signoff_c7) |
+| Detailed route | no violation | 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 5 after the closing ECO's diode step and 30 passes, 4 of them at (500, 500) (missed) | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7p30) |
+| Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.029 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_c7p30), `runs/route_attempt7.rst` |
+| Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included (188.4 ps at tt on the previous rev A) | `signoff` clocks (run signoff_c7p30), `runs/route_attempt5.rst` |
+| Slew and capacitance | within the library's and the SRAMs' limits | 308 slew and 4 capacitance pins over at ss, 13 and 1 at tt, 3 slew pins at ff (missed; 578 at ss without the diode step, 2,514 on the previous rev A) | `signoff` electrical (runs signoff_c7p30, signoff_c7), `runs/route_attempt7.rst` |
+| DRC, LVS, antennas | clean | 1 deck violation, 4 LVS shorts, 15 antenna nets (missed; 2, 9 and 133 on the previous rev A) | `signoff` drc, lvs, antenna (run signoff_c7p30) |
+| Static IR drop, power | at most 3% a rail | 0.40% (7.1 mV), 116.7 mW | `signoff` ir, power (run signoff_c7p30) |
+| Register pairing, netlist against RTL | all registers paired | passes on the final netlist; equiv and gatesim pass too | `signoff` rtl, equiv, gatesim (run signoff_c7p30) |
 | Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction; the broken copy fails its chain | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_c7) |
 | Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_c7) |
-| Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.73%; one point 81.7 um from a group (missed) | `make check_spares` on final.odb (run own_c7) |
+| Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.77%; one point 81.7 um from a group (missed) | `make check_spares` on final.odb (run own_c7p30) |
 | dout capture at the SRAM faces | every dout pin's flop within 60 um | 448 of 448, farthest 31.4 um | `make check_capture` on the detailed placement (run own_c7) |
 | Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | 25 spares, every instance as before, 15 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change1_layout`, `eco_change1_proof` on ce_hold, scripts of `4ea5b39` (run eco_change1_ce) |
 | Rev B, change 2 on rev A's route | same | on the route before the route_more stage: 56 spares, every instance as before, 14 detoured nets given straight guides, 328 router violations, equiv and frozen pass, the wrong-bit copy fails; on ce_hold alone: 340 router violations, 139 antenna nets, equiv and frozen 6 of 6, the clear-from-bit-3 copy fails equiv | `make eco_change2_layout`, `eco_change2_proof` on dr_c2 at `b660cdd` (run eco_change2_c2); on ce_hold at 4 threads with the scripts of `6d510a4` (run eco_change2_ce2) |
 | Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | 316 router violations, 140 antenna nets, every instance as before; XOR of the ten front-end layers empty; sign-off SIGNOFF OPEN with 24 passed (setup +0.122 ns, hold +0.008 ns at ss in both modes, equiv 6,500 registers, frozen 0 changes, IR 0.41%, 117.1 mW), open routing, antenna, DRC (50), LVS (15 shorts), clocks and electrical (2,728 slew pins at ss) (missed) | `make eco_revb_layout`, `eco_revb_gds`, `revb_xor`, `signoff_revb_own` on ce_hold with the scripts of `b660cdd` (run eco_revb_ce), `signoff run eco/tufa_aclr_revb.toml --record` (run signoff_revb_ce), `runs/eco_revb.rst` |
 
-The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair, the antenna diodes and the closing ECO's five delay cells bring the routed count to 44,937.
+The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair, the antenna diodes left after the closing ECO's diode step and its five delay cells bring the routed count to 42,490.
 
 ## RTL freeze
 
@@ -51,7 +51,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open, each with its figure in `signoff/pending`: the router's last 34 violations at the south edge and at (500, 500) and the DRC, LVS and routing misses they cause; the global route's 168 overflow units; 14 antenna nets; 578 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed utilization (46.04%) and cell count (44,937), both raised by 3,263 diodes that the routed wires of more_c7 do not need (`runs/route_attempt7.rst`); the spare distance (81.7 um); rev B, not yet built on the new route (its figures are of the previous rev A); release 1.0 is recorded but not signed off (`doc/release.rst`). Taking the unneeded diodes out near the last violations and routing their nets again left 562 router violations (run thin_c7), so a diode goes only with its wire stub cut in place, a step the flow does not have. Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries.
+Open, each with its figure in `signoff/pending`: the router's last 5 violations, four of them round the port-0 write-data registers at (500, 500), and the LVS (4 shorts) and routing misses they cause, with one deck violation where the diode step left a short piece of met1; the global route's 168 overflow units; 15 antenna nets; 308 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed cell count (42,490 against 36,000 to 40,000); the spare distance; rev B, not yet built on the new route (its figures are of the previous rev A); release 1.0 is recorded but not signed off (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85.
 
 ## Tools
 
@@ -63,7 +63,7 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 |---|---|
 | `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` (goals needs a routed die area and is left to the whole run), the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
 | `make cases` | rewrites `tests/cases` from the model and fails if they change |
-| `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `spares`, `scan_stitch`, `detail_place`, `clock_tree`, `global_route`, `detail_route`, `route_more`, `closing_eco`, `finish`, `gds` | the flow stages, each saving a database in `build/flow` (route_more starts with one round of antenna repair on the routed wires) |
+| `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `spares`, `scan_stitch`, `detail_place`, `clock_tree`, `global_route`, `detail_route`, `route_more`, `closing_eco`, `finish`, `gds` | the flow stages, each saving a database in `build/flow` (route_more starts with one round of antenna repair on the routed wires; closing_eco starts by taking out the diodes that the routed wires do not need, with their wire stubs, in `10b_diodes.odb`) |
 | `make route_eco`, `make layout_image` | antenna and timing repair on the routed database in a session of its own (off the way to `final.odb` for now); the small layout picture of the GDS |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF for each corner (a session each), netlist, SDC |
 | `make signoff` | the flow from a clean checkout to GDS, the views, the project's own checks (`signoff_own`) and the whole sign-off run of rev A, then rev B from rev A's routed database with its views, own checks and sign-off run (`signoff_revb`) |
