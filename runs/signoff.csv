@@ -4,19 +4,19 @@ tufa_aclr,bench_measure_end_ns,1.53507e+06
 tufa_aclr,bench_measure_start_ns,90261
 tufa_aclr,bench_noise_cycles,6068
 tufa_aclr,bench_pair_cycles,11355
-tufa_aclr,cell_area_um2,443589
+tufa_aclr,cell_area_um2,440919
 tufa_aclr,core_area_um2,2.84898e+06
 tufa_aclr,die_area_um2,2.88682e+06
 tufa_aclr,excepted_endpoints,16
 tufa_aclr,exceptions,8
-tufa_aclr,hold_slack_ns,0.011582
+tufa_aclr,hold_slack_ns,0.029148
 tufa_aclr,max_delays_ns,5
 tufa_aclr,period_ns,10.85
-tufa_aclr,power_mw,117.047
-tufa_aclr,setup_slack_ns,0.135605
+tufa_aclr,power_mw,116.684
+tufa_aclr,setup_slack_ns,0.193144
 tufa_aclr,synth_cells,36627
 tufa_aclr,timed_endpoints,29610
-tufa_aclr,wire_length_um,2.29137e+06
+tufa_aclr,wire_length_um,2.27509e+06
 tufa_aclr_revb,bench_cycles,182503
 tufa_aclr_revb,bench_measure_end_ns,1.53507e+06
 tufa_aclr_revb,bench_measure_start_ns,90261

@@ -10,7 +10,7 @@ The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with th
 
 ## Targets and results
 
-Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step, fill and GDS at `cacf6d0` (run ce_c7p30), and sign-off on that (run signoff_c7p30, configuration and pending rows of `177f2d6`). Own checks marked own_c7p30 ran on ce_c7p30's final database with the flow of `cacf6d0`. The flow files of those commits are the main line's. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes. Rev B's figures are of change 1's script at `4ea5b39` and change 2's at `b660cdd` on the previous rev A's database (run ce_hold; runs eco_change1_ce, eco_revb_ce), with sign-off configuration and pending rows of `f0ab747` (run signoff_revb_ce) and own checks at that commit (run own_revb_ce).
+Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step, fill and GDS at `cacf6d0` (run ce_c7p30), and sign-off on that (run signoff_c7p30, configuration and pending rows of `177f2d6`; recorded in `runs/signoff.csv` by run record_c7p30 with the pending rows of `202825a`). Own checks marked own_c7p30 ran on ce_c7p30's final database with the flow of `cacf6d0`. The flow files of those commits are the main line's. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes. Rev B's figures are of change 1's script at `4ea5b39` and change 2's at `b660cdd` on the previous rev A's database (run ce_hold; runs eco_change1_ce, eco_revb_ce), with sign-off configuration and pending rows of `f0ab747` (run signoff_revb_ce) and own checks at that commit (run own_revb_ce).
 
 This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued).
 
@@ -33,8 +33,8 @@ This route is the seventh on floorplan g. Against the previous rev A (runs ce_ho
 | DRC, LVS, antennas | clean | 1 deck violation, 4 LVS shorts, 15 antenna nets (missed; 2, 9 and 133 on the previous rev A) | `signoff` drc, lvs, antenna (run signoff_c7p30) |
 | Static IR drop, power | at most 3% a rail | 0.40% (7.1 mV), 116.7 mW | `signoff` ir, power (run signoff_c7p30) |
 | Register pairing, netlist against RTL | all registers paired | passes on the final netlist; equiv and gatesim pass too | `signoff` rtl, equiv, gatesim (run signoff_c7p30) |
-| Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction; the broken copy fails its chain | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_c7) |
-| Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_c7) |
+| Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction; the broken copy fails its chain | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_c7p30) |
+| Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_c7p30) |
 | Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.77%; one point 81.7 um from a group (missed) | `make check_spares` on final.odb (run own_c7p30) |
 | dout capture at the SRAM faces | every dout pin's flop within 60 um | 448 of 448, farthest 31.4 um | `make check_capture` on the detailed placement (run own_c7) |
 | Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | 25 spares, every instance as before, 15 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change1_layout`, `eco_change1_proof` on ce_hold, scripts of `4ea5b39` (run eco_change1_ce) |
