@@ -235,4 +235,4 @@ The one deck violation is a minimum-area hit on met1 at (831.91, 352.41), on ``u
 Not run or not checked
 ----------------------
 
-Rev B was started on ce_c7 (run eco_change1_c7). Change 1 reached 18 router violations after 16 of its 30 passes and was then stopped to free the cores for the diode trial, so change 2, rev B's GDS, XOR, views and sign-off have not run on this route. The rev B figures in the README are still those of the previous rev A. The diode thinning trial's route (thin_c7) was not extracted. A second round of antenna repair for the 14 nets left (15 on ce_c7p30) has not been tried. The diode step does not check the minimum area of the wire it leaves, and the one such piece on ce_c7p30 is a deck violation. The step ran on ce_c7p30 only, not yet in a clean checkout. The cause of the spare-distance point at (1,004.4, 1,375.0) was not examined. Which of the 612 diodes whose pins carry the route could go after a reroute of a few wires was not studied.
+The fresh clone's make signoff (run clean_c7, continued, 8 threads pinned to 7 cores, paused at times while other runs had the cores) repeated route_more too: 82 violations and 14 antenna nets after the same 28 passes, and a database byte for byte equal to more_c7's. It was then stopped before the closing ECO and started again from there at ``51db027``, with the diode step. Those later stages had not ended when this record was written. Rev B was started on ce_c7 (run eco_change1_c7). Change 1 reached 18 router violations after 16 of its 30 passes and was then stopped to free the cores for the diode trial, so change 2, rev B's GDS, XOR, views and sign-off have not run on this route. The rev B figures in the README are still those of the previous rev A. The diode thinning trial's route (thin_c7) was not extracted. A second round of antenna repair for the 14 nets left (15 on ce_c7p30) has not been tried. The diode step does not check the minimum area of the wire it leaves, and the one such piece on ce_c7p30 is a deck violation. The step ran on ce_c7p30 only, not yet in a clean checkout. The cause of the spare-distance point at (1,004.4, 1,375.0) was not examined. Which of the 612 diodes whose pins carry the route could go after a reroute of a few wires was not studied.
