@@ -30,7 +30,7 @@ None of these files is committed. They are rebuilt from the checkout.
 Rebuilding
 ----------
 
-``make signoff`` in a clean checkout, with ``build/`` linked to a folder outside it, runs the flow from synthesis to rev A's GDS and views, the project's own checks, rev A's sign-off run, then change 1 and change 2 on rev A's routed database, rev B's GDS, views, own checks and sign-off run. The flow runs at 8 threads and the stepping-B scripts at the thread count of ``ECO_THREADS``. Measured stage times at 8 threads: synthesis to the global route about 30 minutes (1,748 s), the detailed route 6,942 s, route_more 5,305 s, the closing ECO 2,497 s, change 1 3,146 s and change 2 on change 1's output 5,909 s. A whole rebuild therefore takes about eight hours, longer than one working session here.
+``make signoff`` in a clean checkout, with ``build/`` linked to a folder outside it, runs the flow from synthesis to rev A's GDS and views, the project's own checks, rev A's sign-off run, then change 1 and change 2 on rev A's routed database, rev B's GDS, views, own checks and sign-off run. The flow runs at 8 threads and the stepping-B scripts at the thread count of ``ECO_THREADS``, which is the flow's 8 unless given on the command line. Measured stage times at 8 threads: synthesis to the global route about 30 minutes (1,748 s), the detailed route 6,942 s, route_more 5,305 s, the closing ECO 2,497 s, change 1 3,146 s and change 2 on change 1's output 5,909 s. A whole rebuild therefore takes about eight hours, longer than one working session here.
 
 How the release was built
 -------------------------

@@ -2,7 +2,7 @@
 # Rev A's rtl/, tb/, model/ and tests/ are never changed in place.
 
 ECO_BUILD := build/eco
-ECO_THREADS ?= 3
+ECO_THREADS ?= $(FLOW_THREADS)
 ECO_SIGNOFF_OUT ?= build/signoff
 
 .PHONY: eco_change1_rtl eco_change1_bench eco_change1_faults
