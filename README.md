@@ -6,11 +6,11 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run ce_c7p30.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 5 router violations left. They come after 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes in a session of their own, and the closing ECO's 30 passes, which follow the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`). Four of the 5 lie round the port-0 write-data registers at (500, 500). The whole sign-off run on that route (run signoff_c7p30) ends SIGNOFF OPEN with 25 checks passed, among them setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (308 slew pins at ss), antenna (15 nets), DRC (1), LVS (4 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts. It has not yet been built on this route, so the rev B figures below are still those of the previous rev A (run ce_hold).
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 5 router violations left. They come after 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes in a session of their own, and the closing ECO's 30 passes, which follow the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`). Four of the 5 lie round the port-0 write-data registers at (500, 500). The whole sign-off run on that route (run signoff_c7p30) ends SIGNOFF OPEN with 25 checks passed, among them setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (308 slew pins at ss), antenna (15 nets), DRC (1), LVS (4 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts; its figures below come from a make signoff in a clean checkout of `8193f12` (run clean_c7p30), which rebuilt rev A byte for byte.
 
 ## Targets and results
 
-Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step, fill and GDS at `cacf6d0` (run ce_c7p30), and sign-off on that (run signoff_c7p30, configuration and pending rows of `177f2d6`; recorded in `runs/signoff.csv` by run record_c7p30 with the pending rows of `202825a`). Own checks marked own_c7p30 ran on ce_c7p30's final database with the flow of `cacf6d0`. The flow files of those commits are the main line's. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes. Rev B's figures are of change 1's script at `4ea5b39` and change 2's at `b660cdd` on the previous rev A's database (run ce_hold; runs eco_change1_ce, eco_revb_ce), with sign-off configuration and pending rows of `f0ab747` (run signoff_revb_ce) and own checks at that commit (run own_revb_ce).
+Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step, fill and GDS at `cacf6d0` (run ce_c7p30), and sign-off on that (run signoff_c7p30, configuration and pending rows of `177f2d6`; recorded in `runs/signoff.csv` by run record_c7p30 with the pending rows of `202825a`). Own checks marked own_c7p30 ran on ce_c7p30's final database with the flow of `cacf6d0`. The flow files of those commits are the main line's. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes. Rev B's figures are of that clean run at `8193f12` (runs eco_revb_clean, signoff_revb_clean, own_revb_clean), with change 2's own proof from the previous rev A (run eco_change2_ce2).
 
 This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued).
 
@@ -37,9 +37,9 @@ This route is the seventh on floorplan g. Against the previous rev A (runs ce_ho
 | Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_c7p30) |
 | Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.77%; one point 81.7 um from a group (missed) | `make check_spares` on final.odb (run own_c7p30) |
 | dout capture at the SRAM faces | every dout pin's flop within 60 um | 448 of 448, farthest 31.4 um | `make check_capture` on the detailed placement (run own_c7) |
-| Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | 25 spares, every instance as before, 15 router violations; equiv and frozen pass, the wrong-bit copy fails | `make eco_change1_layout`, `eco_change1_proof` on ce_hold, scripts of `4ea5b39` (run eco_change1_ce) |
-| Rev B, change 2 on rev A's route | same | on the route before the route_more stage: 56 spares, every instance as before, 14 detoured nets given straight guides, 328 router violations, equiv and frozen pass, the wrong-bit copy fails; on ce_hold alone: 340 router violations, 139 antenna nets, equiv and frozen 6 of 6, the clear-from-bit-3 copy fails equiv | `make eco_change2_layout`, `eco_change2_proof` on dr_c2 at `b660cdd` (run eco_change2_c2); on ce_hold at 4 threads with the scripts of `6d510a4` (run eco_change2_ce2) |
-| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | 316 router violations, 140 antenna nets, every instance as before; XOR of the ten front-end layers empty; sign-off SIGNOFF OPEN with 24 passed (setup +0.122 ns, hold +0.008 ns at ss in both modes, equiv 6,500 registers, frozen 0 changes, IR 0.41%, 117.1 mW), open routing, antenna, DRC (50), LVS (15 shorts), clocks and electrical (2,728 slew pins at ss) (missed) | `make eco_revb_layout`, `eco_revb_gds`, `revb_xor`, `signoff_revb_own` on ce_hold with the scripts of `b660cdd` (run eco_revb_ce), `signoff run eco/tufa_aclr_revb.toml --record` (run signoff_revb_ce), `runs/eco_revb.rst` |
+| Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | on ce_c7p30: 25 spares, 44 nets touched, every instance as before, 3 router violations and 16 antenna nets; the proof (equiv and frozen pass, the wrong-bit copy fails) was last run on ce_hold | `make eco_change1_layout` in `make signoff` at `8193f12` (run eco_revb_clean); `eco_change1_proof` on ce_hold with the scripts of `4ea5b39` (run eco_change1_ce) |
+| Rev B, change 2 on rev A's route | same | on change 1's output on ce_c7p30: 56 spares, 111 nets touched, every instance as before, 10 detoured nets given straight guides, 158 router violations, 31 antenna nets; its own proof on ce_hold alone: equiv and frozen 6 of 6, the clear-from-bit-3 copy fails equiv | `make eco_revb_layout` in `make signoff` at `8193f12` (run eco_revb_clean); `eco_change2_proof` on ce_hold at 4 threads with the scripts of `6d510a4` (run eco_change2_ce2) |
+| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on ce_c7p30: XOR of the ten front-end layers empty; sign-off SIGNOFF FAIL with 25 passed (setup +0.190 ns, hold +0.040 ns, every clocks item, equiv, frozen, IR), failed only on the rev B clocks row of `signoff/pending` that had nothing left to fail (removed), open routing (56 shorts, 39 spacing), antenna (31), DRC (35), LVS (10 shorts) and electrical (477 slew pins at ss) (missed); timed scan shift 8 of 8 chains at ss and ff and four-state pass on rev B's netlist | `make signoff` from a clean checkout of `8193f12` (runs eco_revb_clean, signoff_revb_clean, own_revb_clean); the previous rev A's rev B in `runs/eco_revb.rst` |
 
 The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair, the antenna diodes left after the closing ECO's diode step and its five delay cells bring the routed count to 42,490.
 
@@ -51,7 +51,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open, each with its figure in `signoff/pending`: the router's last 5 violations, four of them round the port-0 write-data registers at (500, 500), and the LVS (4 shorts) and routing misses they cause, with one deck violation where the diode step left a short piece of met1; the global route's 168 overflow units; 15 antenna nets; 308 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed cell count (42,490 against 36,000 to 40,000); the spare distance; rev B, not yet built on the new route (its figures are of the previous rev A); release 1.0 is recorded but not signed off (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85.
+Open, each with its figure in `signoff/pending`: the router's last 5 violations, four of them round the port-0 write-data registers at (500, 500), and the LVS (4 shorts) and routing misses they cause, with one deck violation where the diode step left a short piece of met1; the global route's 168 overflow units; 15 antenna nets; 308 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed cell count (42,490 against 36,000 to 40,000); the spare distance; rev B's routing, DRC, LVS, antenna and electrical misses, most of them from change 2's straight-guided nets at the die's south edge; release 1.0 is recorded but not signed off (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85.
 
 ## Tools
 
