@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of tufa_aclr holds two revisions of one hard block on sky130hd. Rev A is the routed design of floorplan g with the closing ECO. Rev B is rev A with the two stepping-B changes, each cut as a metal-only script on rev A's routed database with spare cells. The release is **not signed off**. Sign-off ends SIGNOFF OPEN for rev A (run signoff_ce) and SIGNOFF OPEN for rev B (run signoff_revb_ce), and ``signoff run --release``, which allows nothing open, fails on both. The open items are listed below.
+Release 1.0 of tufa_aclr holds two revisions of one hard block on sky130hd. Rev A is the routed design of floorplan g after its closing ECO (run ce_c7p30). Rev B is rev A with the two stepping-B changes, each cut as a metal-only script on rev A's routed database with spare cells. Both were rebuilt by one ``make signoff`` in a clean checkout of ``8193f12`` (run clean_c7p30). The release is **not signed off**. Sign-off ends SIGNOFF OPEN for rev A and SIGNOFF FAIL for rev B, where the only failure is a pending row with nothing left to fail, and ``signoff run --release``, which allows nothing open, fails on both. The open items are listed below.
 
 Contents
 --------
@@ -21,28 +21,58 @@ Contents
    * - Sign-off configuration
      - ``signoff/tufa_aclr.toml``
      - ``eco/tufa_aclr_revb.toml`` (the same locked limits, and a [frozen] table against rev A)
-   * - Commit of the flow and scripts
-     - ``d2a3397`` to the detailed route, ``c022d9f`` for route_more, ``ba977cd`` for the closing ECO
-     - ````4ea5b39`` for change 1 and ``b660cdd`` for change 2, on rev A's database of run ce_hold``
+   * - Commit
+     - ``8193f12``
+     - ``8193f12``
 
 None of these files is committed. They are rebuilt from the checkout.
 
 Rebuilding
 ----------
 
-``make signoff`` in a clean checkout, with ``build/`` linked to a folder outside it, runs the flow from synthesis to rev A's GDS and views, the project's own checks, rev A's sign-off run, then change 1 and change 2 on rev A's routed database, rev B's GDS, views, own checks and sign-off run. The flow runs at 8 threads and the stepping-B scripts at the thread count of ``ECO_THREADS``, which is the flow's 8 unless given on the command line. Measured stage times at 8 threads: synthesis to the global route about 30 minutes (1,748 s), the detailed route 6,942 s, route_more 5,305 s, the closing ECO 2,497 s, change 1 3,146 s and change 2 on change 1's output 5,909 s. A whole rebuild therefore takes about eight hours, longer than one working session here.
+``make signoff`` in a clean checkout, with ``build/`` linked to a folder outside it, runs the flow from synthesis to rev A's GDS and views, the project's own checks, rev A's sign-off run, then change 1 and change 2 on rev A's routed database, rev B's GDS, views, own checks and sign-off run. The flow runs at 8 threads and the stepping-B scripts at the thread count of ``ECO_THREADS``, which is the flow's 8 unless given on the command line.
 
 How the release was built
 -------------------------
 
-The release was not rebuilt by one ``make signoff`` from a clean checkout, for the time above. Rev A's database comes from the stages run one after another in one build folder: runs gr_c2 and dr_c2 with the flow at ``d2a3397``, the route_more stage of ``c022d9f`` (run more_c2), and the closing ECO of ``ba977cd`` with fill and GDS (run ce_hold). Rev A's sign-off (run signoff_ce, with ``--record``), views and own checks (run own_ce) ran on that database. Change 1 (run eco_change1_ce) and then change 2 on its output (run eco_revb_ce) ran on it with ``make eco_revb_layout`` at 8 threads, followed by rev B's GDS, the front-end XOR, its views, its sign-off (run signoff_revb_ce) and its own checks. ``signoff run --release`` on both configurations ends SIGNOFF FAIL, as the release bars allow nothing open: rev A with 24 checks passed (run release_a_ce) and rev B with 25 (run release_revb_ce), each failing routing, antenna, drc, lvs, clocks and electrical, the checks that stand open in ``signoff/pending``.
+The clean checkout lay in its own folder, with ``build/`` linked to a folder under ``/var/cache``, and ``make signoff`` ran pinned to 7 of the machine's cores at the flow's 8 threads. A working session here ends after eight hours, so the run went over three sessions. Each time make started again from the last stage that had written its database, and the stages before it were not run again. The checkout moved from ``5466f00`` to ``8193f12`` between sessions. The commits in between changed only run records, the pending rows, the closing ECO (which ran at ``8193f12``) and the stepping-B thread count, so every stage's inputs are those of ``8193f12``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Result
+   * - Synthesis to detailed placement
+     - 396 s
+     - 36,627 cells after synthesis
+   * - Clock tree, global route
+     - 552 s, 900 s
+     - overflow 168, as run gr_c7
+   * - Detailed route
+     - 10,585 s
+     - 221 violations, 135 antenna nets, as run dr_c7
+   * - route_more
+     - 19,388 s
+     - 82 violations, 14 antenna nets; ``10a_route_more.odb`` has the same md5 as run more_c7's
+   * - Closing ECO with the diode step
+     - 4,032 s
+     - 5 violations, 15 antenna nets; ``10c_closing_eco.odb`` has the same md5 as run ce_c7p30's
+   * - Finish, GDS, views
+     - under 3 minutes
+     - ``final.odb``, ``final.v`` and ``final.def`` have the same md5 as ce_c7p30's; the GDS files compare equal in KLayout, their headers differing only in the write time
+   * - Change 1, change 2
+     - 1,064 s, 3,509 s
+     - 3 and 158 violations, 16 and 31 antenna nets, every instance as before
+   * - Rev B's GDS, XOR, views
+     - under 2 minutes
+     - XOR of the ten front-end layers equal
+
+Rev A's sign-off in that run ended SIGNOFF OPEN with 25 checks passed, open on routing, antenna, drc, lvs and electrical, as run signoff_c7p30. The own checks passed except the spare distance (one row point 81.7 um from a group). Rev B's sign-off ended SIGNOFF FAIL with 25 checks passed (run signoff_revb_clean). Its clocks check failed only because the pending row for rev B's clock slew had nothing left to fail, and that row was removed afterwards. Rev B's routing, antenna, drc, lvs and electrical were open. Its timed scan shift passed 8 of 8 chains at ss and ff, and the four-state run passed. ``signoff run --release`` on each configuration of that checkout gave the results in the run table (runs release_a_c7p30 and release_revb_c7p30).
 
 Open
 ----
 
-Every open item stands with its figure and cause in ``signoff/pending``, and the README's table gives each figure with its run. For rev A these are the router violations (17) with the DRC (2) and LVS (9 shorts) misses at the register block's square, the global route's overflow, 133 antenna nets, 2,514 slew pins at ss, clock slew on the status leaf, the routed cell count, four dout pins captured beyond 60 um and one row point beyond the spare distance. For rev B they are its 316 router violations with 50 DRC violations and 15 LVS shorts, 140 antenna nets and 2,728 slew pins at ss, most of them where change 2's straight-guided nets cross the register block's square and SPEC_NOISE's face row, and the status leaf's clock slew, which rev B keeps from rev A. Change 2 is proved on its own on this route too (run eco_change2_ce2: equiv and frozen 6 of 6, 340 router violations), and both changes together inside rev B (equiv and frozen).
+Every open item stands with its figure and cause in ``signoff/pending``, and the README's table gives each figure with its run. For rev A these are the router's 5 violations with the DRC (1) and LVS (4 shorts) misses they cause, the global route's overflow, 15 antenna nets, 308 slew pins at ss, the routed cell count and one row point beyond the spare distance. For rev B they are 158 router violations with 35 DRC violations and 10 LVS shorts, 31 antenna nets and 477 slew pins at ss, most of them where change 2's straight-guided nets cross the register block's square and SPEC_NOISE's face row at the die's south edge. Change 2's own proof ran on the previous rev A (run eco_change2_ce2: equiv and frozen 6 of 6), and both changes together pass equiv and frozen inside rev B's sign-off.
 
-Since this record
------------------
-
-The main line's rev A has since moved to the seventh route of floorplan g (runs more_c7 and ce_c7, sign-off run signoff_c7, ``runs/route_attempt7.rst``). Release 1.0 as recorded above is of the previous rev A (run ce_hold) and the rev B built on it, and its files are rebuilt only from the commits named above. Rev B has not yet been built on the seventh route, and release 1.0 will be recorded again once both revisions of the main line have their sign-off runs.
+The previous record of release 1.0 was of the earlier rev A (run ce_hold) and was not built from one clean checkout. ``runs/eco_revb.rst`` keeps its figures.
