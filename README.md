@@ -51,7 +51,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open, each with its figure in `signoff/pending`: the router's last 5 violations, four of them round the port-0 write-data registers at (500, 500), and the LVS (4 shorts) and routing misses they cause, with one deck violation where the diode step left a short piece of met1; the global route's 168 overflow units; 15 antenna nets; 308 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed cell count (42,490 against 36,000 to 40,000); the spare distance; rev B's routing, DRC, LVS, antenna and electrical misses, most of them from change 2's straight-guided nets at the die's south edge; release 1.0 is recorded but not signed off (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85.
+Open, each with its figure in `signoff/pending`: the router's last 5 violations, four of them round the port-0 write-data registers at (500, 500), and the LVS (4 shorts) and routing misses they cause, with one deck violation where the diode step left a short piece of met1; the global route's 168 overflow units; 15 antenna nets; 308 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; the routed cell count (42,490 against 36,000 to 40,000); the spare distance; rev B's routing, DRC, LVS, antenna and electrical misses, most of them from change 2's straight-guided nets at the die's south edge; release 1.0 is recorded but not signed off (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. Two steps on branches are not yet in the flow (`runs/route_fix.rst`). route_fix moves the cells beside the router's last violations, routes their nets again and puts diodes at the pins over the antenna rule. On a copy of rev A it reached 0 router violations and 4 antenna nets, but nets that it routed the long way raised the slew pins at ss to 436 (run signoff_rf1), and its version with straight guides had not finished. A slew step that buffers the long nets before the closing ECO left 35 slew pins on the nets it routed, with 29 of its new nets left unrouted in that run (run ce_slew1).
 
 ## Tools
 
