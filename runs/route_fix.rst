@@ -82,6 +82,6 @@ Not run or not checked
 ----------------------
 
 - route_fix is on the branch ``wt-fix`` and the slew step on ``wt-slew``. Neither is in the main line's flow, and rev A stays ce_c7p30.
-- The slew step with the fix for its unrouted nets was started again (run ce_slew2, with route_fix after it) and had not finished when these notes were written.
+- The slew step with the fix for its unrouted nets was started again (run ce_slew2, with route_fix after it) and had not finished when these notes were written. Its first eight passes gave the same counts as ce_slew1's, so the fix may not have taken effect; the open-net check at the end of the closing ECO will show it.
 - The diode step's minimum-area check has no routed result.
 - Sign-off of rf_c7p30 was stopped before routing, DRC and LVS, so its router result of 0 violations has no sign-off count.
