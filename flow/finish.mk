@@ -1,6 +1,6 @@
 # Detailed route, fill, GDS and the hand-off views
 
-.PHONY: detail_route route_more route_eco closing_eco layout_image finish gds views check_route
+.PHONY: detail_route route_more route_eco closing_eco route_fix layout_image finish gds views check_route
 
 detail_route: $(FLOW_BUILD)/10_detail_route.odb
 $(FLOW_BUILD)/10_detail_route.odb: $(FLOW_BUILD)/9_global_route.odb \
@@ -61,9 +61,24 @@ $(FLOW_BUILD)/10c_closing_eco.odb: $(FLOW_BUILD)/10a_route_more.odb $(CLOSING_EC
 	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/closing_eco.tcl 2>&1 | tee logs/closing_eco.log && \
 	echo "stage closing_eco took $$SECONDS s" | tee -a logs/closing_eco.log
 
+# The router's last violations sit where pins crowd (the corner of the
+# window SRAM at (500, 500) on every route of floorplan g). The cells
+# within ROUTE_FIX_REACH of each get padding and move to the nearest sites
+# with room, and their nets and the shorted nets are routed again
+# (flow/scripts/route_fix.tcl).
+route_fix: $(FLOW_BUILD)/10d_route_fix.odb
+$(FLOW_BUILD)/10d_route_fix.odb: $(FLOW_BUILD)/10c_closing_eco.odb $(ROUTE_FIX_INPUTS) \
+		$(call content_stamp,route_fix,flow/scripts/route_fix.tcl flow/scripts/route_layers.tcl)
+	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
+	@echo "stage route_fix: $$(date -u +%FT%TZ)"
+	cd $(FLOW_BUILD) && SECONDS=0 && ROUTE_FIX_INPUT=10c_closing_eco.odb ROUTE_FIX_OUTPUT=10d_route_fix.odb \
+	ROUTE_FIX_REPORT=reports/closing_eco_drc.rpt \
+	openroad -no_init -exit -threads $(FLOW_THREADS) $(FLOW_SCRIPTS)/route_fix.tcl 2>&1 | tee logs/route_fix.log && \
+	echo "stage route_fix took $$SECONDS s" | tee -a logs/route_fix.log
+
 # final.def, final.v and final.sdc come from the same session.
 finish: $(FLOW_BUILD)/final.odb
-$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10c_closing_eco.odb $(call content_stamp,finish,flow/scripts/finish.tcl)
+$(FLOW_BUILD)/final.odb: $(FLOW_BUILD)/10d_route_fix.odb $(call content_stamp,finish,flow/scripts/finish.tcl)
 	$(call openroad_stage,finish)
 
 $(FLOW_BUILD)/final.def $(FLOW_BUILD)/final.v $(FLOW_BUILD)/final.sdc: $(FLOW_BUILD)/final.odb ;

@@ -1,7 +1,7 @@
 # Fill and the final database, DEF, netlist and SDC
 set ::clock_tree_built 1
 source $::env(FLOW_ROOT)/flow/scripts/load.tcl
-open_stage 10c_closing_eco.odb
+open_stage 10d_route_fix.odb
 set block [ord::get_db_block]
 
 # fill

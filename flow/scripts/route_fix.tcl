@@ -1,0 +1,283 @@
+# Cells beside the router's last violations move apart, on the routed database
+
+set flow_build $::env(FLOW_BUILD)
+read_db $flow_build/$::env(ROUTE_FIX_INPUT)
+source $::env(FLOW_ROOT)/flow/scripts/route_layers.tcl
+set block [ord::get_db_block]
+set um [$block getDbUnitsPerMicron]
+set reach [expr { round($::env(ROUTE_FIX_REACH) * $um) }]
+set padding $::env(ROUTE_FIX_PADDING)
+
+proc micron { value } {
+  return [format %.2f [expr { double($value) / $::um }]]
+}
+
+proc cell_places { } {
+  set places {}
+  foreach inst [$::block getInsts] {
+    lassign [$inst getLocation] x y
+    dict set places [$inst getName] [list [[$inst getMaster] getName] $x $y [$inst getOrient]]
+  }
+  return $places
+}
+
+proc net_pins { } {
+  set pins {}
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] } continue
+    set here {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lassign [$inst getLocation] x y
+      lappend here [$iterm getName]@$x,$y,[$inst getOrient]
+    }
+    dict set pins [$net getName] [lsort $here]
+  }
+  return $pins
+}
+
+# the timer's instance of a database name, with or without escapes
+proc timer_cell { name } {
+  set cell [get_cells -quiet $name]
+  if { $cell eq "" } {
+    set cell [get_cells -quiet [string map {\\ {}} $name]]
+  }
+  if { $cell eq "" } {
+    utl::error FLW 156 "route fix: $name is not found by get_cells"
+  }
+  return $cell
+}
+
+proc open_nets { } {
+  set count 0
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND} } continue
+    if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } continue
+    if { [$net getWire] eq "NULL" } {
+      incr count
+    }
+  }
+  return $count
+}
+
+# The named nets lose their wiring and are routed again; every other net's
+# wiring is detached around the incremental global route. The router can
+# refuse the kept wiring of a few nets, with a diagonal step (DRT-1010) or
+# a pin it cannot reach (DRT-1231); those nets lose their wiring too.
+proc route_again { release name } {
+  foreach net_name [dict keys $release] {
+    set wire [[$::block findNet $net_name] getWire]
+    if { $wire ne "NULL" } {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set kept_wires {}
+  foreach net [$::block getNets] {
+    if { [$net isSpecial] || [dict exists $release [$net getName]] } continue
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      $wire detach
+      lappend kept_wires $wire $net
+    }
+  }
+  global_route -end_incremental -allow_congestion
+  foreach {wire net} $kept_wires {
+    $wire attach $net
+  }
+  if { [open_nets] != [dict size $release] } {
+    utl::error FLW 152 "route fix: [open_nets] nets without wiring, [dict size $release] released"
+  }
+  set route_arguments [list -droute_end_iter $::env(ROUTE_FIX_ITERATIONS) \
+    -output_drc $::flow_build/reports/${name}_drc.rpt -verbose 1]
+  for {set attempt 1} {$attempt <= 10} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set log [utl::teeStringEnd]
+    if { !$failed } break
+    set refused {}
+    foreach line [split $log "\n"] {
+      if { [regexp {DRT-(1010|1231)\].* on net (\S+)} $line -> code net_name] } {
+        dict set refused $net_name 1
+      }
+    }
+    if { ![dict size $refused] || $attempt == 10 } {
+      utl::error FLW 153 "route fix: detailed route stopped: $message"
+    }
+    foreach net_name [dict keys $refused] {
+      set wire [[$::block findNet $net_name] getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "route fix: attempt $attempt stopped on $message, [dict size $refused] nets lose their wiring"
+  }
+}
+
+# violations of the last route
+set report $flow_build/$::env(ROUTE_FIX_REPORT)
+set stream [open $report]
+set violations {}
+set shorted {}
+while { [gets $stream line] >= 0 } {
+  if { [regexp {^violation type: (.+)$} $line -> kind] } continue
+  if { [regexp {^\s+srcs: (.*)$} $line -> sources] } {
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if { ![regexp {^net:(.+)$} $source -> name] } continue
+      if { [$block findNet $name] eq "NULL" } {
+        set name [string map {\\ {}} $name]
+      }
+      set net [$block findNet $name]
+      if { $net eq "NULL" } {
+        utl::error FLW 151 "route fix: net $name of the report is not in the database"
+      }
+      if { ![$net isSpecial] && [$net getSigType] ni {POWER GROUND} } {
+        dict set shorted $name 1
+      }
+    }
+    continue
+  }
+  if { [regexp {^\s+bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)$} $line -> x0 y0 x1 y1 layer] } {
+    lappend violations [list [expr { round($x0 * $um) }] [expr { round($y0 * $um) }] \
+      [expr { round($x1 * $um) }] [expr { round($y1 * $um) }] $layer]
+    continue
+  }
+  if { [string trim $line] ne "" } {
+    utl::error FLW 150 "route fix: unparsed line in $report: $line"
+  }
+}
+close $stream
+puts "route fix: [llength $violations] violations in $report"
+
+# cells within reach of a violation
+set movable {}
+foreach violation $violations {
+  lassign $violation x0 y0 x1 y1 layer
+  foreach inst [$block getInsts] {
+    if { [$inst getPlacementStatus] ne "PLACED" || [[$inst getMaster] getType] ne "CORE" } continue
+    set box [$inst getBBox]
+    if { [$box xMax] < $x0 - $reach || [$box xMin] > $x1 + $reach \
+      || [$box yMax] < $y0 - $reach || [$box yMin] > $y1 + $reach } continue
+    if { [regexp {__(fill|tap|decap)} [[$inst getMaster] getName]] } continue
+    if { [lsearch -exact $movable $inst] < 0 } {
+      lappend movable $inst
+    }
+  }
+}
+puts "route fix: [llength $movable] cells within [micron $reach] um: [lsort [lmap inst $movable {$inst getName}]]"
+
+set places_before [cell_places]
+set pins_before [net_pins]
+global_route -start_incremental
+
+# The padded cells move to the nearest sites with room beside them.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [lsearch -exact $movable $inst] >= 0 } continue
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if { [llength $movable] } {
+  set cells [lmap inst $movable {timer_cell [$inst getName]}]
+  set_placement_padding -instances $cells -left $padding -right $padding
+  # The limit widens until every padded cell has a site.
+  foreach limit {{20 10} {40 20} {100 40}} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement -max_displacement $limit} message]
+    set log [utl::teeStringEnd]
+    if { !$failed } break
+    if { ![regexp {DPL-0035\]} $log] || $limit eq {100 40} } {
+      utl::error FLW 157 "route fix: detailed placement stopped: $message"
+    }
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+set moved {}
+dict for {name place} [cell_places] {
+  if { [dict get $places_before $name] ne $place } {
+    lassign [dict get $places_before $name] master x y
+    lassign $place master nx ny
+    lappend moved "$name ([micron [expr { $nx - $x }]], [micron [expr { $ny - $y }]])"
+  }
+}
+puts "route fix: [llength $moved] cells moved: $moved"
+
+# Nets whose pins moved and the nets of each short lose their wiring.
+set release $shorted
+dict for {name pins} [net_pins] {
+  if { [dict get $pins_before $name] ne $pins } {
+    dict set release $name 1
+  }
+}
+puts "route fix: [dict size $release] nets to route again: [lsort [dict keys $release]]"
+route_again $release route_fix
+set antenna_nets [check_antennas -report_file $flow_build/reports/route_fix_antennas.rpt]
+
+# diodes
+# Each pin over the antenna rule gets a diode beside it, and its net is
+# routed once more, at most twice.
+set diode_master [[ord::get_db] findMaster sky130_fd_sc_hd__diode_2]
+for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
+  set pins {}
+  set stream [open $flow_build/reports/route_fix_antennas.rpt]
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^Net: (\S+)} $line -> net_name] } continue
+    if { [regexp {^\s+Pin:\s+(\S+)} $line -> pin_name] } continue
+    if { [string match *VIOLATED* $line] } {
+      dict set pins $pin_name 1
+    }
+  }
+  close $stream
+  if { [dict size $pins] == 0 } break
+  global_route -start_incremental
+  set diodes {}
+  set again {}
+  foreach pin_name [lsort [dict keys $pins]] {
+    set iterm [$block findITerm $pin_name]
+    if { $iterm eq "NULL" } {
+      set iterm [$block findITerm [string map {\\ {}} $pin_name]]
+    }
+    if { $iterm eq "NULL" } {
+      utl::error FLW 158 "route fix: antenna pin $pin_name is not in the database"
+    }
+    set index 0
+    while { [$block findInst route_fix_diode_$index] ne "NULL" } {
+      incr index
+    }
+    set diode [odb::dbInst_create $block $diode_master route_fix_diode_$index]
+    [$diode findITerm DIODE] connect [$iterm getNet]
+    set box [$iterm getBBox]
+    $diode setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    $diode setPlacementStatus PLACED
+    lappend diodes $diode
+    dict set again [[$iterm getNet] getName] 1
+  }
+  global_connect
+  set locked {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $diodes $inst] < 0 && [$inst getPlacementStatus] eq "PLACED" } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement -max_displacement {40 20}
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  puts "route fix: antenna round $round, [llength $diodes] diodes on [dict size $again] nets: [lsort [dict keys $again]]"
+  route_again $again route_fix_antenna$round
+  set antenna_nets [check_antennas -report_file $flow_build/reports/route_fix_antennas.rpt]
+}
+
+set unrouted [open_nets]
+puts "route fix: [detailed_route_num_drvs] violations, $antenna_nets antenna nets, $unrouted unrouted nets"
+if { $unrouted > 0 } {
+  utl::error FLW 154 "route fix: $unrouted nets have no wiring"
+}
+write_db $flow_build/$::env(ROUTE_FIX_OUTPUT)
