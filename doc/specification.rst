@@ -958,6 +958,11 @@ Antenna diodes
 
 Diodes enter twice. The global route stage repairs antennas on its guides, and route_more repairs them once more on the routed wires. The first repair works on guides that detailed routing later leaves, so it stacks diodes where no routed wire needs them: up to 49 on one net, and 344 of the 578 slew pins at ss on the seventh route were diode pins (run signoff_c7). The closing_eco stage therefore starts with a step of its own (``flow/scripts/prune_diodes.py``) that takes out, one at a time, each diode whose net still passes the antenna check without it. The wire stub that led only to that diode is cut back to the route, and no net is routed again. A diode stays if the route passes through its pin, if a piece of wire would be left floating, or if the net fails the check on the cut wiring. The step stops if the count of antenna nets rises or any other cell moves (FLW-0130). On the seventh route it took out 2,447 of 3,693 diodes, and the closing ECO's 30 router passes then ended at 5 violations (run ce_c7p30).
 
+Last router violations
+----------------------
+
+The router's last violations on every route of floorplan g sit where pins crowd, most of them at the south-east corner of the window SRAM at (500, 500), where the port-0 write-data registers stand below the macro's pin face. More passes do not move them. The route_fix stage after the closing ECO (``flow/scripts/route_fix.tcl``) reads the closing ECO's violation report and gives every cell within 3 um of a violation two sites of padding on each side. Detailed placement then moves only those cells, with every other cell locked, to the nearest sites with room. The nets whose pins moved and the nets named in each short are routed again with an incremental global route, and every other net keeps its wiring. New routes can break the antenna rule, so each pin over the rule then gets a diode beside it and its net is routed once more, for at most two rounds.
+
 Power grid and IR drop
 ======================
 

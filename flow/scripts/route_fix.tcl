@@ -252,7 +252,21 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
     set diode [odb::dbInst_create $block $diode_master route_fix_diode_$index]
     [$diode findITerm DIODE] connect [$iterm getNet]
     set box [$iterm getBBox]
-    $diode setLocation [expr { ([$box xMin] + [$box xMax]) / 2 }] [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
+    # beside an SRAM pin, just outside the macro's nearest edge
+    set owner [$iterm getInst]
+    if { [[$owner getMaster] getType] eq "BLOCK" } {
+      set edge [$owner getBBox]
+      set gap [expr { 5 * $um }]
+      set best [lsort -integer -index 0 [list \
+        [list [expr { $x - [$edge xMin] }] [expr { [$edge xMin] - $gap }] $y] \
+        [list [expr { [$edge xMax] - $x }] [expr { [$edge xMax] + $gap }] $y] \
+        [list [expr { $y - [$edge yMin] }] $x [expr { [$edge yMin] - $gap }]] \
+        [list [expr { [$edge yMax] - $y }] $x [expr { [$edge yMax] + $gap }]]]]
+      lassign [lindex $best 0] distance x y
+    }
+    $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     lappend diodes $diode
     dict set again [[$iterm getNet] getName] 1
@@ -265,7 +279,15 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
       lappend locked $inst
     }
   }
-  detailed_placement -max_displacement {40 20}
+  foreach limit {{40 20} {100 40} {200 60}} {
+    utl::teeStringBegin
+    set failed [catch {detailed_placement -max_displacement $limit} message]
+    set log [utl::teeStringEnd]
+    if { !$failed } break
+    if { ![regexp {DPL-0035\]} $log] || $limit eq {200 60} } {
+      utl::error FLW 159 "route fix: detailed placement of the diodes stopped: $message"
+    }
+  }
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
