@@ -60,6 +60,71 @@ proc open_nets { } {
   return $count
 }
 
+# detours
+# The incremental global route takes some released nets the long way round
+# (net413 came out at 990 fF on the first run of this stage). As in the
+# closing ECO, a net whose guides reach more than ROUTE_FIX_DETOUR um past
+# its pins gets guides over its pins' box, one gcell wider, on met1 to met4,
+# with its pin guides kept. Nets on an SRAM pin keep their route, since
+# boxes over a macro stop the router (DRT-0229).
+proc straighten { release } {
+  set tech [[ord::get_db] getTech]
+  set die [$::block getDieArea]
+  set straightened {}
+  foreach name [dict keys $release] {
+    set net [$::block findNet $name]
+    set boxes {}
+    set on_macro 0
+    foreach iterm [$net getITerms] {
+      lappend boxes [[$iterm getInst] getBBox]
+      if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+        set on_macro 1
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      lappend boxes [$bterm getBBox]
+    }
+    if { $on_macro } continue
+    set x0 1e12; set y0 1e12; set x1 -1e12; set y1 -1e12
+    foreach box $boxes {
+      set x0 [expr { min($x0, [$box xMin]) }]
+      set y0 [expr { min($y0, [$box yMin]) }]
+      set x1 [expr { max($x1, [$box xMax]) }]
+      set y1 [expr { max($y1, [$box yMax]) }]
+    }
+    set reach 0
+    set gcell 1e12
+    set pin_guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      set reach [expr { max($reach, $x0 - [$box xMin], [$box xMax] - $x1, $y0 - [$box yMin], [$box yMax] - $y1) }]
+      set gcell [expr { min($gcell, [$box dx], [$box dy]) }]
+      if { [$guide isConnectedToTerm] } {
+        lappend pin_guides [list [$guide getLayer] [$guide getViaLayer] \
+          [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    if { $reach <= $::env(ROUTE_FIX_DETOUR) * $::um } continue
+    set gcell [expr { int($gcell) }]
+    set x0 [expr { max([$die xMin], (int($x0) / $gcell - 1) * $gcell) }]
+    set y0 [expr { max([$die yMin], (int($y0) / $gcell - 1) * $gcell) }]
+    set x1 [expr { min([$die xMax], (int($x1) / $gcell + 2) * $gcell) }]
+    set y1 [expr { min([$die yMax], (int($y1) / $gcell + 2) * $gcell) }]
+    $net clearGuides
+    foreach pin_guide $pin_guides {
+      lassign $pin_guide layer via_layer left bottom right top
+      set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect pin_rect $left $bottom $right $top] 0]
+      $guide setIsConnectedToTerm 1
+    }
+    foreach layer_name {met1 met2 met3 met4} {
+      set layer [$tech findLayer $layer_name]
+      odb::dbGuide_create $net $layer $layer [odb::Rect box_rect $x0 $y0 $x1 $y1] 0
+    }
+    lappend straightened [format "%s (%s um beyond its pins)" $name [micron $reach]]
+  }
+  puts "route fix: [llength $straightened] released nets detoured and got straight guides: $straightened"
+}
+
 # The named nets lose their wiring and are routed again; every other net's
 # wiring is detached around the incremental global route. The router can
 # refuse the kept wiring of a few nets, with a diagonal step (DRT-1010) or
@@ -84,6 +149,7 @@ proc route_again { release name } {
   foreach {wire net} $kept_wires {
     $wire attach $net
   }
+  straighten $release
   if { [open_nets] != [dict size $release] } {
     utl::error FLW 152 "route fix: [open_nets] nets without wiring, [dict size $release] released"
   }
