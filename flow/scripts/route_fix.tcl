@@ -125,11 +125,32 @@ proc straighten { release } {
   puts "route fix: [llength $straightened] released nets detoured and got straight guides: $straightened"
 }
 
+# A net's guides as a list of {layer via_layer x0 y0 x1 y1 connected}
+proc guide_specs { net } {
+  set specs {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend specs [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isConnectedToTerm]]
+  }
+  return $specs
+}
+proc set_guides { net specs } {
+  $net clearGuides
+  foreach spec $specs {
+    lassign $spec layer via_layer x0 y0 x1 y1 connected
+    set guide [odb::dbGuide_create $net $layer $via_layer [odb::Rect guide_rect $x0 $y0 $x1 $y1] 0]
+    if { $connected } {
+      $guide setIsConnectedToTerm 1
+    }
+  }
+}
+
 # The named nets lose their wiring and are routed again; every other net's
 # wiring is detached around the incremental global route. The router can
 # refuse the kept wiring of a few nets, with a diagonal step (DRT-1010) or
 # a pin it cannot reach (DRT-1231); those nets lose their wiring too.
-proc route_again { release name } {
+proc route_again { release name {restore {}} } {
   foreach net_name [dict keys $release] {
     set wire [[$::block findNet $net_name] getWire]
     if { $wire ne "NULL" } {
@@ -149,7 +170,16 @@ proc route_again { release name } {
   foreach {wire net} $kept_wires {
     $wire attach $net
   }
-  straighten $release
+  set rest {}
+  foreach net_name [dict keys $release] {
+    if { ![dict exists $restore $net_name] } {
+      dict set rest $net_name 1
+    }
+  }
+  dict for {net_name specs} $restore {
+    set_guides [$::block findNet $net_name] $specs
+  }
+  straighten $rest
   if { [open_nets] != [dict size $release] } {
     utl::error FLW 152 "route fix: [open_nets] nets without wiring, [dict size $release] released"
   }
@@ -282,6 +312,7 @@ dict for {name pins} [net_pins] {
 }
 puts "route fix: [dict size $release] nets to route again: [lsort [dict keys $release]]"
 route_again $release route_fix
+write_db $flow_build/route_fix_moved.odb
 set antenna_nets [check_antennas -report_file $flow_build/reports/route_fix_antennas.rpt]
 
 # diodes
@@ -303,6 +334,7 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
   global_route -start_incremental
   set diodes {}
   set again {}
+  set protected {}
   foreach pin_name [lsort [dict keys $pins]] {
     set iterm [$block findITerm $pin_name]
     if { $iterm eq "NULL" } {
@@ -335,7 +367,11 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     lappend diodes $diode
-    dict set again [[$iterm getNet] getName] 1
+    lappend protected $diode $iterm
+    set net_name [[$iterm getNet] getName]
+    if { ![dict exists $again $net_name] } {
+      dict set again $net_name [guide_specs [$iterm getNet]]
+    }
   }
   global_connect
   set locked {}
@@ -359,7 +395,35 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
   }
   check_placement -verbose
   puts "route fix: antenna round $round, [llength $diodes] diodes on [dict size $again] nets: [lsort [dict keys $again]]"
-  route_again $again route_fix_antenna$round
+  # A net with a new diode keeps the guides of its last route, and a box
+  # over the diode and the pin it protects, one gcell wider beside a cell's
+  # pin, joins them on met1 and met2. The incremental global route had taken such nets up to
+  # 974 um past their pins, and the straight boxes that replaced those
+  # routes made the router's guide-tile passes take 23 minutes each on one
+  # thread (run rf_c7p30b).
+  set tech [[ord::get_db] getTech]
+  set die [$block getDieArea]
+  set grid_x [[$block getGCellGrid] getGridX]
+  set gcell [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
+  foreach {diode iterm} $protected {
+    set net_name [[$iterm getNet] getName]
+    set specs [dict get $again $net_name]
+    set a [$diode getBBox]
+    set b [$iterm getBBox]
+    # no wider beside an SRAM pin, so that the box stays off the macro
+    set wider 1
+    if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+      set wider 0
+    }
+    set x0 [expr { max([$die xMin], (min([$a xMin], [$b xMin]) / $gcell - $wider) * $gcell) }]
+    set y0 [expr { max([$die yMin], (min([$a yMin], [$b yMin]) / $gcell - $wider) * $gcell) }]
+    set x1 [expr { min([$die xMax], (max([$a xMax], [$b xMax]) / $gcell + 1 + $wider) * $gcell) }]
+    set y1 [expr { min([$die yMax], (max([$a yMax], [$b yMax]) / $gcell + 1 + $wider) * $gcell) }]
+    lappend specs [list [$tech findLayer met1] [$tech findLayer met1] $x0 $y0 $x1 $y1 1]
+    lappend specs [list [$tech findLayer met2] [$tech findLayer met2] $x0 $y0 $x1 $y1 0]
+    dict set again $net_name $specs
+  }
+  route_again $again route_fix_antenna$round $again
   set antenna_nets [check_antennas -report_file $flow_build/reports/route_fix_antennas.rpt]
 }
 
