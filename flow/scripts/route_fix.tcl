@@ -330,11 +330,11 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
     }
   }
   close $stream
-  if { [dict size $pins] == 0 } break
-  global_route -start_incremental
-  set diodes {}
-  set again {}
-  set protected {}
+  # An SRAM pin gets no diode: beside the macro one fixed none of the five
+  # SRAM address nets in two rounds, and the legalization took one to the
+  # far side of the next macro, 1,212 um from its pin (run rf_c7p30c).
+  set cell_pins {}
+  set sram_pins {}
   foreach pin_name [lsort [dict keys $pins]] {
     set iterm [$block findITerm $pin_name]
     if { $iterm eq "NULL" } {
@@ -343,6 +343,19 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
     if { $iterm eq "NULL" } {
       utl::error FLW 158 "route fix: antenna pin $pin_name is not in the database"
     }
+    if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
+      lappend sram_pins $pin_name
+    } else {
+      lappend cell_pins $iterm
+    }
+  }
+  puts "route fix: antenna round $round, [llength $sram_pins] SRAM pins left without a diode: $sram_pins"
+  if { [llength $cell_pins] == 0 } break
+  global_route -start_incremental
+  set diodes {}
+  set again {}
+  set protected {}
+  foreach iterm $cell_pins {
     set index 0
     while { [$block findInst route_fix_diode_$index] ne "NULL" } {
       incr index
@@ -352,18 +365,6 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
     set box [$iterm getBBox]
     set x [expr { ([$box xMin] + [$box xMax]) / 2 }]
     set y [expr { ([$box yMin] + [$box yMax]) / 2 }]
-    # beside an SRAM pin, just outside the macro's nearest edge
-    set owner [$iterm getInst]
-    if { [[$owner getMaster] getType] eq "BLOCK" } {
-      set edge [$owner getBBox]
-      set gap [expr { 5 * $um }]
-      set best [lsort -integer -index 0 [list \
-        [list [expr { $x - [$edge xMin] }] [expr { [$edge xMin] - $gap }] $y] \
-        [list [expr { [$edge xMax] - $x }] [expr { [$edge xMax] + $gap }] $y] \
-        [list [expr { $y - [$edge yMin] }] $x [expr { [$edge yMin] - $gap }]] \
-        [list [expr { [$edge yMax] - $y }] $x [expr { [$edge yMax] + $gap }]]]]
-      lassign [lindex $best 0] distance x y
-    }
     $diode setLocation $x $y
     $diode setPlacementStatus PLACED
     lappend diodes $diode
@@ -396,8 +397,8 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
   check_placement -verbose
   puts "route fix: antenna round $round, [llength $diodes] diodes on [dict size $again] nets: [lsort [dict keys $again]]"
   # A net with a new diode keeps the guides of its last route, and a box
-  # over the diode and the pin it protects, one gcell wider beside a cell's
-  # pin, joins them on met1 and met2. The incremental global route had taken such nets up to
+  # over the diode and the pin it protects, one gcell wider, joins them on
+  # met1 and met2. The incremental global route had taken such nets up to
   # 974 um past their pins, and the straight boxes that replaced those
   # routes made the router's guide-tile passes take 23 minutes each on one
   # thread (run rf_c7p30b).
@@ -405,24 +406,29 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
   set die [$block getDieArea]
   set grid_x [[$block getGCellGrid] getGridX]
   set gcell [expr { [lindex $grid_x 1] - [lindex $grid_x 0] }]
+  # A diode that the legalization put more than 100 um from its pin is
+  # taken out again, since its box would reach over other cells' nets.
+  set dropped {}
   foreach {diode iterm} $protected {
     set net_name [[$iterm getNet] getName]
     set specs [dict get $again $net_name]
     set a [$diode getBBox]
     set b [$iterm getBBox]
-    # no wider beside an SRAM pin, so that the box stays off the macro
-    set wider 1
-    if { [[[$iterm getInst] getMaster] getType] eq "BLOCK" } {
-      set wider 0
+    set reach [expr { abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter]) }]
+    if { $reach > 100 * $um } {
+      lappend dropped "[$diode getName] ([micron $reach] um from [[$iterm getInst] getName]/[[$iterm getMTerm] getName])"
+      odb::dbInst_destroy $diode
+      continue
     }
-    set x0 [expr { max([$die xMin], (min([$a xMin], [$b xMin]) / $gcell - $wider) * $gcell) }]
-    set y0 [expr { max([$die yMin], (min([$a yMin], [$b yMin]) / $gcell - $wider) * $gcell) }]
-    set x1 [expr { min([$die xMax], (max([$a xMax], [$b xMax]) / $gcell + 1 + $wider) * $gcell) }]
-    set y1 [expr { min([$die yMax], (max([$a yMax], [$b yMax]) / $gcell + 1 + $wider) * $gcell) }]
+    set x0 [expr { max([$die xMin], (min([$a xMin], [$b xMin]) / $gcell - 1) * $gcell) }]
+    set y0 [expr { max([$die yMin], (min([$a yMin], [$b yMin]) / $gcell - 1) * $gcell) }]
+    set x1 [expr { min([$die xMax], (max([$a xMax], [$b xMax]) / $gcell + 2) * $gcell) }]
+    set y1 [expr { min([$die yMax], (max([$a yMax], [$b yMax]) / $gcell + 2) * $gcell) }]
     lappend specs [list [$tech findLayer met1] [$tech findLayer met1] $x0 $y0 $x1 $y1 1]
     lappend specs [list [$tech findLayer met2] [$tech findLayer met2] $x0 $y0 $x1 $y1 0]
     dict set again $net_name $specs
   }
+  puts "route fix: antenna round $round, [llength $dropped] diodes taken out again: $dropped"
   route_again $again route_fix_antenna$round $again
   set antenna_nets [check_antennas -report_file $flow_build/reports/route_fix_antennas.rpt]
 }
