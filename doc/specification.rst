@@ -961,7 +961,9 @@ Diodes enter twice. The global route stage repairs antennas on its guides, and r
 Last router violations
 ----------------------
 
-The router's last violations on every route of floorplan g sit where pins crowd, most of them at the south-east corner of the window SRAM at (500, 500), where the port-0 write-data registers stand below the macro's pin face. More passes do not move them. The route_fix stage after the closing ECO (``flow/scripts/route_fix.tcl``) reads the closing ECO's violation report and gives every cell within 3 um of a violation two sites of padding on each side. Detailed placement then moves only those cells, with every other cell locked, to the nearest sites with room. The nets whose pins moved and the nets named in each short are routed again with an incremental global route, and every other net keeps its wiring. New routes can break the antenna rule, so each pin over the rule then gets a diode beside it and its net is routed once more, for at most two rounds.
+The router's last violations on every route of floorplan g sit where pins crowd, most of them at the south-east corner of the window SRAM at (500, 500), where the port-0 write-data registers stand below the macro's pin face. More passes do not move them. The route_fix stage after the closing ECO (``flow/scripts/route_fix.tcl``) reads the closing ECO's violation report and gives every cell within 3 um of a violation (``ROUTE_FIX_REACH``) two sites of padding on each side (``ROUTE_FIX_PADDING``). Detailed placement then moves only those cells, with every other cell locked, to the nearest sites with room; the limit widens from 20 to 100 sites, and a cell that finds no site at the widest limit loses its padding and is placed once more. The nets whose pins moved and the nets named in each short are routed again after an incremental global route, and every other net keeps its wiring. A released net whose new guides reach more than 50 um past its pins (``ROUTE_FIX_DETOUR``) gets guides over its pins' box instead, one gcell wider, on met1 to met4, unless it has an SRAM pin.
+
+New routes can break the antenna rule. Each pin of a standard cell over the rule then gets a diode beside it, for at most two rounds. Its net keeps the guides of its last route, with a box over the diode and the pin, one gcell wider, on met1 and met2, so the diode joins the route near the gate. A diode that legalization puts more than 100 um from its pin is taken out again. SRAM pins get no diode: a diode outside the macro edge fixed none of the five SRAM address nets over the rule, whose partial ratios lie on the met3 and met4 wires into the pin (run rf_c7p30c).
 
 Power grid and IR drop
 ======================
