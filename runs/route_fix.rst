@@ -1,7 +1,7 @@
 Last violations, antennas and slew on the routed database
 ==========================================================
 
-Rev A (ce_c7p30) left 5 router violations, 15 antenna nets and 308 slew pins at ss after its closing ECO, and every route of floorplan g had kept violations at the same places. This record covers a stage after the closing ECO that clears the router's leftovers and most antenna nets (branch ``wt-fix``), a slew repair on the routed database and a fix to the diode step (branch ``wt-slew``), and a make signoff from a clean checkout of ``8193f12``. Every flow stage ran at 8 threads, the flow's pinned count.
+Rev A (ce_c7p30) left 5 router violations, 15 antenna nets and 308 slew pins at ss after its closing ECO, and every route of floorplan g had kept violations at the same places. This record covers a stage after the closing ECO that clears the router's leftovers and most antenna nets (route_fix, now in the flow; rev A is its run rf_c7p30e), a slew repair on the routed database and a fix to the diode step (branch ``wt-slew``), and a make signoff from a clean checkout of ``8193f12``. Every flow stage ran at 8 threads, the flow's pinned count.
 
 Where the violations sit
 ------------------------
@@ -78,10 +78,63 @@ Clean checkout
 
 ``make signoff`` in a fresh clone of ``8193f12`` (run clean_c7p30, 8 threads pinned to 7 cores) rebuilt rev A through route_more, the closing ECO and finish. ``10c_closing_eco.odb``, ``final.odb``, ``final.v`` and ``final.def`` have the same md5 as ce_c7p30's, and the two GDS files compare equal in KLayout (their headers carry the write time). The closing ECO took 4,032 s, with 5 violations and 15 antenna nets as on ce_c7p30. Rev A's sign-off in that run gave SIGNOFF OPEN with 25 passed, open on routing, antenna, drc, lvs and electrical, as on signoff_c7p30. Change 1 routed in 1,064 s to 3 violations and 16 antenna nets, and change 2 on its output in 3,509 s to 158 violations and 31 antenna nets.
 
+Diodes on kept guides
+---------------------
+
+The second version (run rf_c7p30b, ``2786d7c``) was stopped in its first diode round. The incremental global route had taken 9 of the 16 diode nets 87 to 974 um past their pins, and their straight boxes spanned most of the die. The router's guide-tile passes then ran on one thread for 23 minutes each (``cpu time = 00:23:43, elapsed time = 00:23:30``) and stood at 28 violations after six passes.
+
+In the diode rounds a net now keeps the guides of its last route, with one box over the new diode and the pin it protects, a gcell wider, on met1 and met2. The third version (run rf_c7p30c) finished in 2,562 s at 4 violations and 5 antenna nets. The 4 violations were met1 shorts of ``u_cap_ref/net1050`` against two SRAMs. Its diode for the SRAM pin ``addr1[2]``, placed 5 um west of the macro, had been legalized to (1,231.9, 1,047.2), 1,212 um away behind the next macro, and the box from pin to diode crossed both macros. None of the five SRAM address nets over the rule had been fixed by such a diode in either round; their partial ratios lie on the met3 and met4 wires into the pin, above any diode's connection. SRAM pins therefore get no diode, and a diode legalized more than 100 um from its pin is taken out again. A fourth run (rf_c7p30d) stopped at its first diode round on a call that dbBox does not have (``xCenter``); the distance is now taken from the box corners, and the diode round was run on its saved database with the router left out before the next full run.
+
+Rev A: rf_c7p30e
+----------------
+
+Run rf_c7p30e (branch ``wt-fix`` at ``637af64``, 8 threads on 8 cores, route_fix on ce_c7p30's closing ECO, 2,036 s) is rev A. Its ``route_fix.tcl`` equals the main line's but for the padding fallback below, which its placement never reached, since every padded cell found a site within 100 sites:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Route
+     - Diodes
+     - Passes
+     - Antenna nets after
+   * - moved cells (18 of 20 moved, 50 nets, 11 with straight guides)
+     - none
+     - 745, 392, 336, 218, 182, 179, 174, 149, 144, 116, 72, 59, 1, 0
+     - 16
+   * - diode round 1 (5 SRAM pins left)
+     - 11 on 11 nets
+     - 247, 70, 32, 19, 19, 19, 3, 3, 0
+     - 7
+   * - diode round 2 (5 SRAM pins left)
+     - 1 on ``net398``
+     - 46, 22, 18, 18, 3, 3, 1, 1, 0
+     - 6
+
+Its sign-off (run signoff_rf_c7p30e) gives setup +0.193 ns and hold +0.030 ns, 25 checks passed, and these open items:
+
+.. code-block:: text
+
+   antenna nets: 6 nets break an antenna rule: net397 on met3 at u_registers/_1763_/A (ratio 830.15, at most 400.00), u_spec_noise/net1038 on met3 at u_spec_noise/u_macro/addr1[3] (ratio 9361.20, at most 5938.28), u_cap_obs/net1042 on met4 at u_cap_obs/u_macro/addr1[0] (ratio 11773.47, at most 5938.28) and 3 more
+   routing rules/Min_Area/met1: 1 ... u_spec_noise/net1058 at 831.910 352.410 um
+   drc rule/m1.6: 1 of 'm1.6 : min. m1 area : 0.083um²' at (831.91, 352.41) in tufa_aclr
+   electrical slew/func/ss_100C_1v60: 314 pins over; worst u_cap_obs/u_macro/addr0[0] 4.065 ns (at most 1)
+   electrical capacitance/func/ss_100C_1v60: 4 pins over; worst u_memory_ports/port0_address[36]$_DFF_P_/Q 209.1 fF (at most 102.5)
+   lvs pending/*: nothing fails under the pending row tufa_aclr:lvs: remove the row
+
+LVS now matches; the run failed only on the pending row for the 4 shorts that route_fix removed, and that row is gone. Against ce_c7p30 (run signoff_c7p30): router violations 5 to 0, sign-off shorts 5 to 0, LVS shorts 4 to 0, antenna nets 15 to 6, deck violations 1 to 1, slew pins at ss 308 to 314. The own checks on its final database (run own_rf_c7p30e) give 42,502 cells and 45.42% utilization, spare share 2.77% and the same row point 81.7 um from a group.
+
+Slew step with every new net routed
+-----------------------------------
+
+ce_slew2's first passes equalled ce_slew1's, and a test on the slew step's database explains it: after ``global_route -start_incremental``, nine of the 29 nets taken off and put back on a pin, or with a cell moved to its own place, still had no guides after ``-end_incremental``. The incremental route routes a net again only where its pin positions changed or the net was made in its session. The same nine nets made anew under their own names got 7 to 177 guides each. The closing ECO on ``wt-slew`` now makes every slew net anew that way.
+
+Run ce_slew3 (branch ``wt-slew`` at ``6ab72aa``, 8 threads on cores 8 to 14, 7,581 s for the stage with the prune and slew steps) routed every net: 269 buffers and diodes, 484 nets routed again, passes 6,974 to 32 over 30, and ``closing eco: 32 violations, 43 antenna nets, 0 unrouted nets``. Extracted in a session of its own and timed at ss with the functional SDC (run slew_eval3, 4 threads), its output has 90 slew pins over and no capacitance pin; the same method on rf_c7p30e gives 310 and 4, where sign-off gives 314 and 4.
+
+Its route_fix stopped at once: 3 of the 60 padded cells round its 32 violations, two register-block flops by the south-edge ports among them, found no site within 100 um (FLW-0157). Such a cell now loses its padding and is placed once more. The rerun (``885a69d``, started before the ``xCenter`` fix, so its diode round would have stopped as rf_c7p30d's did) stood between 202 and 306 violations after 18 passes of its moved-cell route (2,883 at the start) when it was stopped to give its cores to rev B. The slew step's route is therefore not rev A yet.
+
 Not run or not checked
 ----------------------
 
-- route_fix is on the branch ``wt-fix`` and the slew step on ``wt-slew``. Neither is in the main line's flow, and rev A stays ce_c7p30.
-- The slew step with the fix for its unrouted nets was started again (run ce_slew2, with route_fix after it) and had not finished when these notes were written. Its first eight passes gave the same counts as ce_slew1's, so the fix may not have taken effect; the open-net check at the end of the closing ECO will show it.
-- The diode step's minimum-area check has no routed result.
-- Sign-off of rf_c7p30 was stopped before routing, DRC and LVS, so its router result of 0 violations has no sign-off count.
+- The slew step and the diode step's minimum-area check are on the branch ``wt-slew`` only. Neither has a finished route_fix or a sign-off run, so rev A keeps 314 slew pins at ss and the m1.6 hit on ``net1058``.
+- net397 broke the antenna rule in route_fix's second diode round, which is the last; a third round was not tried.
+- No route was tried that reaches the five SRAM address pins from below, which is what their antenna ratios need.
