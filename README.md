@@ -4,44 +4,44 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 ![tufa_aclr routed on floorplan g, metal 1 to 4 of the GDS: the seven SRAMs in a ring with their read faces to the die edge, the logic in the cross between them, the keep-out in the southeast corner](runs/final_layout.png)
 
-The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run ce_c7p30.
+The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run rf_c7p30e.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with 5 router violations left. They come after 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes in a session of their own, and the closing ECO's 30 passes, which follow the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`). Four of the 5 lie round the port-0 write-data registers at (500, 500). The whole sign-off run on that route (run signoff_c7p30) ends SIGNOFF OPEN with 25 checks passed, among them setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (308 slew pins at ss), antenna (15 nets), DRC (1), LVS (4 shorts) and routing. `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts; its figures below come from a make signoff in a clean checkout of `8193f12` (run clean_c7p30), which rebuilt rev A byte for byte.
+The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with no router violation. Its route takes 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes, the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and the route_fix stage, which moves the cells beside the last 5 violations, routes their nets again and gives the pins over the antenna rule diodes (`runs/route_fix.rst`). The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
 
 ## Targets and results
 
-Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step, fill and GDS at `cacf6d0` (run ce_c7p30), and sign-off on that (run signoff_c7p30, configuration and pending rows of `177f2d6`; recorded in `runs/signoff.csv` by run record_c7p30 with the pending rows of `202825a`). Own checks marked own_c7p30 ran on ce_c7p30's final database with the flow of `cacf6d0`. The flow files of those commits are the main line's. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes. Rev B's figures are of that clean run at `8193f12` (runs eco_revb_clean, signoff_revb_clean, own_revb_clean), with change 2's own proof from the previous rev A (run eco_change2_ce2).
+Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step at `cacf6d0` (run ce_c7p30), route_fix, fill and GDS at `637af64` (run rf_c7p30e, whose `route_fix.tcl` equals that of this line but for a placement fallback that its run never reached), and sign-off on that (run signoff_rf_c7p30e2, configuration of `177f2d6` and pending rows of `d841dc6`). Own checks marked own_rf_c7p30e ran on rf_c7p30e's final database. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes, and ce_c7p30, signoff_c7p30 and own_c7p30 the route before route_fix. Rev B's figures are named in its rows.
 
-This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued).
+This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. route_fix then took the router violations and LVS shorts to 0 and the antenna nets to 6, with 314 slew pins at ss. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
 | RTL coverage over all bench runs | 90% of lines and branches | 98.71% lines, 98.17% branches | `signoff` coverage in CI (`make ci`) at `2405bb4` |
 | Mutants caught | 85% of all, 70% in control | 96.7% and 85.0% (survivors 24, 91, 93, 109) | `signoff` mutants in CI at `2405bb4`, `runs/mutants.rst` |
-| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | sign-off goals (run signoff_c7p30) |
+| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | sign-off goals (run signoff_rf_c7p30e2) |
 | Noise capture | at most 7,000 cycles | 6,068 cycles | bench `+test=workload` in CI at `2405bb4` |
 | Tracking loop latency | at most 28 cycles | 20 cycles (FARROW_ORDER 2), L = 10 samples | specification, Loop latency |
-| Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check | `signoff` size (run signoff_c7p30) |
-| Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,782 at detailed placement; 42,490 routed, of them 1,246 antenna diodes, after the closing ECO took out 2,447 that the routed wires did not need (missed) | `make check_floorplan` (run dr_c7), `make check_route` (run own_c7p30) |
-| Utilization | 45% | 45.41% routed (440,919 um² over 970,903 um²; 46.04% without the diode step, run own_c7); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_c7p30), `make check_floorplan` (run dr_c7) |
-| Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_c7p30) |
+| Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check | `signoff` size (run signoff_rf_c7p30e2) |
+| Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,782 at detailed placement; 42,502 routed, of them 1,258 antenna diodes, after the closing ECO took out 2,447 that the routed wires did not need (missed) | `make check_floorplan` (run dr_c7), `make check_route` (run own_rf_c7p30e) |
+| Utilization | 45% | 45.42% routed (440,949 um² over 970,903 um²; 46.04% without the diode step, run own_c7); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_rf_c7p30e), `make check_floorplan` (run dr_c7) |
+| Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_rf_c7p30e2) |
 | Global route | no overflow | 168 after the clock tree, repair and antenna repair, kept for detailed routing (missed) | `make global_route` (run gr_c7), `runs/route_attempt7.rst` |
-| Detailed route | no violation | 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 5 after the closing ECO's diode step and 30 passes, 4 of them at (500, 500) (missed) | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7p30) |
-| Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.029 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_c7p30), `runs/route_attempt7.rst` |
-| Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included (188.4 ps at tt on the previous rev A) | `signoff` clocks (run signoff_c7p30), `runs/route_attempt5.rst` |
-| Slew and capacitance | within the library's and the SRAMs' limits | 308 slew and 4 capacitance pins over at ss, 13 and 1 at tt, 3 slew pins at ff (missed; 578 at ss without the diode step, 2,514 on the previous rev A) | `signoff` electrical (runs signoff_c7p30, signoff_c7), `runs/route_attempt7.rst` |
-| DRC, LVS, antennas | clean | 1 deck violation, 4 LVS shorts, 15 antenna nets (missed; 2, 9 and 133 on the previous rev A) | `signoff` drc, lvs, antenna (run signoff_c7p30) |
-| Static IR drop, power | at most 3% a rail | 0.40% (7.1 mV), 116.7 mW | `signoff` ir, power (run signoff_c7p30) |
-| Register pairing, netlist against RTL | all registers paired | passes on the final netlist; equiv and gatesim pass too | `signoff` rtl, equiv, gatesim (run signoff_c7p30) |
-| Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction; the broken copy fails its chain | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_c7p30) |
-| Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_c7p30) |
-| Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.77%; one point 81.7 um from a group (missed) | `make check_spares` on final.odb (run own_c7p30) |
+| Detailed route | no violation | 0 after route_fix; 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 5 after the closing ECO's diode step and 30 passes | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7p30), `make route_fix` (run rf_c7p30e) |
+| Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.030 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_rf_c7p30e2), `runs/route_attempt7.rst` |
+| Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included; worst clock-pin slew 142.9 ps at tt | `signoff` clocks (run signoff_rf_c7p30e2), `runs/route_attempt5.rst` |
+| Slew and capacitance | within the library's and the SRAMs' limits | 314 slew and 4 capacitance pins over at ss, 13 and 1 at tt, 3 slew pins at ff (missed; 308 before route_fix, 578 at ss without the diode step); a slew step on a branch left 90 at ss by own extraction on a route that is not finished (run slew_eval3) | `signoff` electrical (runs signoff_rf_c7p30e2, signoff_c7p30, signoff_c7), `runs/route_fix.rst` |
+| DRC, LVS, antennas | clean | 1 deck violation (m1.6), LVS matches, 6 antenna nets, five of them SRAM address pins (missed; 1, 4 and 15 before route_fix) | `signoff` drc, lvs, antenna (run signoff_rf_c7p30e2) |
+| Static IR drop, power | at most 3% a rail | 0.40% (7.1 mV), 116.7 mW | `signoff` ir, power (run signoff_rf_c7p30e2) |
+| Register pairing, netlist against RTL | all registers paired | passes on the final netlist; equiv and gatesim pass too | `signoff` rtl, equiv, gatesim (run signoff_rf_c7p30e2) |
+| Scan shift through every chain, timed | all chains at ss and ff | 8 of 8 chains pass at ss and ff on the final netlist with SDF from sign-off's extraction; the broken copy fails its chain | `make scan_shift_timed SCAN_DATABASE=build/flow/final.odb` (run own_rf_c7p30e) |
+| Control outputs known after reset, four-state | none unknown | none unknown on the final netlist | `make four_state FOUR_STATE_NETLIST=build/flow/final.v` (run own_rf_c7p30e) |
+| Spare cells | 2.5 to 3% of cell area, every row point within 80 um of a group | 2.77%; one point 81.7 um from a group (missed) | `make check_spares` on final.odb (run own_rf_c7p30e) |
 | dout capture at the SRAM faces | every dout pin's flop within 60 um | 448 of 448, farthest 31.4 um | `make check_capture` on the detailed placement (run own_c7) |
 | Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | on ce_c7p30: 25 spares, 44 nets touched, every instance as before, 3 router violations and 16 antenna nets; the proof (equiv and frozen pass, the wrong-bit copy fails) was last run on ce_hold | `make eco_change1_layout` in `make signoff` at `8193f12` (run eco_revb_clean); `eco_change1_proof` on ce_hold with the scripts of `4ea5b39` (run eco_change1_ce) |
 | Rev B, change 2 on rev A's route | same | on change 1's output on ce_c7p30: 56 spares, 111 nets touched, every instance as before, 10 detoured nets given straight guides, 158 router violations, 31 antenna nets; its own proof on ce_hold alone: equiv and frozen 6 of 6, the clear-from-bit-3 copy fails equiv | `make eco_revb_layout` in `make signoff` at `8193f12` (run eco_revb_clean); `eco_change2_proof` on ce_hold at 4 threads with the scripts of `6d510a4` (run eco_change2_ce2) |
 | Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on ce_c7p30: XOR of the ten front-end layers empty; sign-off SIGNOFF FAIL with 25 passed (setup +0.190 ns, hold +0.040 ns, every clocks item, equiv, frozen, IR), failed only on the rev B clocks row of `signoff/pending` that had nothing left to fail (removed), open routing (56 shorts, 39 spacing), antenna (31), DRC (35), LVS (10 shorts) and electrical (477 slew pins at ss) (missed); timed scan shift 8 of 8 chains at ss and ff and four-state pass on rev B's netlist | `make signoff` from a clean checkout of `8193f12` (runs eco_revb_clean, signoff_revb_clean, own_revb_clean); the previous rev A's rev B in `runs/eco_revb.rst` |
 
-The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair, the antenna diodes left after the closing ECO's diode step and its five delay cells bring the routed count to 42,490.
+The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair, the antenna diodes left after the closing ECO's diode step, its five delay cells and route_fix's 12 diodes bring the routed count to 42,502.
 
 ## RTL freeze
 
