@@ -76,3 +76,14 @@ Open
 Every open item stands with its figure and cause in ``signoff/pending``, and the README's table gives each figure with its run. For rev A these are the router's 5 violations with the DRC (1) and LVS (4 shorts) misses they cause, the global route's overflow, 15 antenna nets, 308 slew pins at ss, the routed cell count and one row point beyond the spare distance. For rev B they are 158 router violations with 35 DRC violations and 10 LVS shorts, 31 antenna nets and 477 slew pins at ss, most of them where change 2's straight-guided nets cross the register block's square and SPEC_NOISE's face row at the die's south edge. Change 2's own proof ran on the previous rev A (run eco_change2_ce2: equiv and frozen 6 of 6), and both changes together pass equiv and frozen inside rev B's sign-off.
 
 The previous record of release 1.0 was of the earlier rev A (run ce_hold) and was not built from one clean checkout. ``runs/eco_revb.rst`` keeps its figures.
+
+Since release 1.0
+-----------------
+
+The main line has since added the route_fix stage after the closing ECO (``runs/route_fix.rst``). Rev A of the main line is therefore run rf_c7p30e, not ce_c7p30, and it has not yet been rebuilt by a ``make signoff`` from a clean checkout. It was built in a worktree from ce_c7p30's closing ECO at ``637af64``, whose ``route_fix.tcl`` differs from the main line's only in a placement fallback that its run never reached.
+
+- Rev A (run signoff_rf_c7p30e2): SIGNOFF OPEN with 26 passed. LVS now matches and the router ends at 0 violations. Open are electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), and DRC and routing (one piece of met1 under minimum area). ``signoff run --release`` fails on those rows (run release_a_rfe).
+- Rev B on it (runs eco_revb_rfe, signoff_revb_rfe, own_revb_rfe): SIGNOFF OPEN with 26 passed. The front-end XOR is equal, and the timed scan shift and the four-state run pass. Open are routing (155 router violations, 63 shorts in sign-off), DRC (24), LVS (6 shorts, one of them joining VDD, VSS and net989), antenna (14 nets) and electrical (473 slew pins at ss). ``signoff run --release`` was not run on this rev B.
+
+A new release record needs a ``make signoff`` of the main line from a clean checkout.
+

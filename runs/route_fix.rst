@@ -132,9 +132,25 @@ Run ce_slew3 (branch ``wt-slew`` at ``6ab72aa``, 8 threads on cores 8 to 14, 7,5
 
 Its route_fix stopped at once: 3 of the 60 padded cells round its 32 violations, two register-block flops by the south-edge ports among them, found no site within 100 um (FLW-0157). Such a cell now loses its padding and is placed once more. The rerun (``885a69d``, started before the ``xCenter`` fix, so its diode round would have stopped as rf_c7p30d's did) stood between 202 and 306 violations after 18 passes of its moved-cell route (2,883 at the start) when it was stopped to give its cores to rev B. The slew step's route is therefore not rev A yet.
 
+Rev B on rf_c7p30e
+------------------
+
+``make signoff_revb`` on rf_c7p30e (runs eco_revb_rfe, signoff_revb_rfe, own_revb_rfe, cores 8 to 14) ran change 1 in 319 s to 0 router violations and 7 antenna nets, and change 2 in 2,918 s to 155 violations and 14 antenna nets. Every instance stayed as it was, and the XOR of the ten front-end layers is equal. Sign-off ended SIGNOFF OPEN with 26 passed, setup +0.195 ns and hold +0.035 ns:
+
+.. code-block:: text
+
+   routing shorts: 63 shorts: net367 to scan_enable_chain7_group0 on met1 at 1076.435 42.325 um, ...
+   antenna nets: 14 nets break an antenna rule: core_reset_n on met3 at u_align/_10203_/A (ratio 829.19, at most 400.00), ...
+   lvs shorts: 6 shorts: VDD [_042_/VPB (964.39, 518.16)] with VSS [_042_/VNB (964.39, 518.16)] with net989 [u_memory_ports/_1614_/B (1302.95, 830.96)], ...
+   electrical slew/func/ss_100C_1v60: 473 pins over; worst spare_g013_mux/S 5.324 ns (at most 1)
+
+Against rev B on ce_c7p30 (run signoff_revb_clean), antenna nets went from 31 to 14, deck violations from 35 to 24 and LVS shorts from 10 to 6; shorts in sign-off went from 56 to 63 and slew pins at ss from 477 to 473. Almost every routing and deck fault lies between x 1,074 and 1,108 um at the die's south edge, where change 2's straight-guided nets cross the register block's square. One LVS short joins VDD, VSS and ``net989``; extraction names it at ``_042_`` (964.39, 518.16), away from that corner, and where the short lies was not found. Rev A itself matches in LVS, so the short comes from the changes' routing.
+
 Not run or not checked
 ----------------------
 
 - The slew step and the diode step's minimum-area check are on the branch ``wt-slew`` only. Neither has a finished route_fix or a sign-off run, so rev A keeps 314 slew pins at ss and the m1.6 hit on ``net1058``.
 - net397 broke the antenna rule in route_fix's second diode round, which is the last; a third round was not tried.
 - No route was tried that reaches the five SRAM address pins from below, which is what their antenna ratios need.
+- Where rev B's supply short with ``net989`` lies was not found, and no rev B repair that moves no cell was tried.
+- ``signoff run --release`` was not run on rev B of rf_c7p30e.
