@@ -414,7 +414,8 @@ for {set round 1} {$round <= 2 && $antenna_nets > 0} {incr round} {
     set specs [dict get $again $net_name]
     set a [$diode getBBox]
     set b [$iterm getBBox]
-    set reach [expr { abs([$a xCenter] - [$b xCenter]) + abs([$a yCenter] - [$b yCenter]) }]
+    set reach [expr { abs([$a xMin] + [$a xMax] - [$b xMin] - [$b xMax]) / 2 \
+      + abs([$a yMin] + [$a yMax] - [$b yMin] - [$b yMax]) / 2 }]
     if { $reach > 100 * $um } {
       lappend dropped "[$diode getName] ([micron $reach] um from [[$iterm getInst] getName]/[[$iterm getMTerm] getName])"
       odb::dbInst_destroy $diode
