@@ -9,10 +9,22 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Spares farther than this from the point a gate or flop is wanted at are
-# not taken, so the script stops rather than wire across the block.
-set spare_range 150.0
+# not taken, so the script stops rather than wire across the block. With
+# the south edge kept out (below), the address decode's nearest free NOR2
+# lies 177 um from the address registers, so the range is 200 um.
+set spare_range 200.0
 if { [info exists ::env(ECO_SPARE_RANGE)] } {
   set spare_range $::env(ECO_SPARE_RANGE)
+}
+
+# Spares whose centre lies less than this from the die's south edge are not
+# taken. The ports and the register block fill the tracks there, and change
+# 2's gates from the groups g002, g012 and g013 (y under 45 um) left 155
+# router violations at x 1,070 to 1,110 um, y under 40 um, on rev A's route
+# rf_c7p30e (run eco_revb_rfe).
+set spare_south_keepout 60.0
+if { [info exists ::env(ECO_SPARE_SOUTH_KEEPOUT)] } {
+  set spare_south_keepout $::env(ECO_SPARE_SOUTH_KEEPOUT)
 }
 
 proc plain { name } {
@@ -211,6 +223,7 @@ proc take_spare { kind point purpose {clocks {}} } {
     if { [lsearch -exact $::used $inst] >= 0 || ![free $inst] } continue
     if { [llength $clocks] > 0 && [flop_clock $inst] ni $clocks } continue
     lassign [centre $inst] x y
+    if { $y < $::spare_south_keepout && $clocks ne "status" } continue
     set distance [expr { hypot($x - $px, $y - $py) }]
     if { $distance < $best_distance } {
       set best $inst
