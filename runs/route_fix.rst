@@ -149,8 +149,8 @@ Against rev B on ce_c7p30 (run signoff_revb_clean), antenna nets went from 31 to
 Not run or not checked
 ----------------------
 
-- The slew step and the diode step's minimum-area check are on the branch ``wt-slew`` only. Neither has a finished route_fix or a sign-off run, so rev A keeps 314 slew pins at ss and the m1.6 hit on ``net1058``.
+- The slew step and the diode step's minimum-area check are on the branch ``wt-slew`` only. Neither has a finished route_fix or a sign-off run, so rev A keeps 314 slew pins at ss and the m1.6 hit on ``net1058`` (the later versions are in ``runs/south_band.rst``).
 - net397 broke the antenna rule in route_fix's second diode round, which is the last; a third round was not tried.
 - No route was tried that reaches the five SRAM address pins from below, which is what their antenna ratios need.
-- Where rev B's supply short with ``net989`` lies was not found, and no rev B repair that moves no cell was tried.
+- Where rev B's supply short with ``net989`` lies was not found here; sign-off's routing list puts VDD shorts in the band along the south edge, and change 2 with that band kept out is in ``runs/south_band.rst``.
 - ``signoff run --release`` was not run on rev B of rf_c7p30e.

@@ -12,7 +12,7 @@ The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with th
 
 Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step at `cacf6d0` (run ce_c7p30), route_fix, fill and GDS at `637af64` (run rf_c7p30e, whose `route_fix.tcl` equals that of this line but for a placement fallback that its run never reached), and sign-off on that (run signoff_rf_c7p30e2, configuration of `177f2d6` and pending rows of `d841dc6`). Own checks marked own_rf_c7p30e ran on rf_c7p30e's final database. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes, and ce_c7p30, signoff_c7p30 and own_c7p30 the route before route_fix. Rev B's figures are named in its rows.
 
-This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. route_fix then took the router violations and LVS shorts to 0 and the antenna nets to 6, with 314 slew pins at ss. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued).
+This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. route_fix then took the router violations and LVS shorts to 0 and the antenna nets to 6, with 314 slew pins at ss. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued). The same clone, brought to this line, ran `make signoff` from there: route_fix gave a database equal byte for byte to rf_c7p30e's, and sign-off and the own checks gave the same figures (run clean_rfe, `runs/south_band.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -51,7 +51,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, a route with no router violation and LVS matching, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (155 router violations, 63 shorts in sign-off), DRC (24), LVS (6 shorts, one of them joining the supplies), antenna (14) and electrical (473 slew pins at ss) misses, most of them where change 2's straight-guided nets cross the register block's square at the die's south edge; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, is on the branch `wt-slew`: its closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets, and its route_fix has not finished.
+Open, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (155 router violations, 63 shorts in sign-off), DRC (24), LVS (6 shorts, one of them joining the supplies), antenna (14) and electrical (473 slew pins at ss) misses, most of them where change 2's straight-guided nets cross the register block's square at the die's south edge; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, is on the branches `wt-slew` to `wt-slew3`: its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
 
 ## Tools
 
