@@ -80,10 +80,11 @@ The previous record of release 1.0 was of the earlier rev A (run ce_hold) and wa
 Since release 1.0
 -----------------
 
-The main line has since added the route_fix stage after the closing ECO (``runs/route_fix.rst``). Rev A of the main line is therefore run rf_c7p30e, not ce_c7p30, and it has not yet been rebuilt by a ``make signoff`` from a clean checkout. It was built in a worktree from ce_c7p30's closing ECO at ``637af64``, whose ``route_fix.tcl`` differs from the main line's only in a placement fallback that its run never reached.
+The main line has since added the route_fix stage after the closing ECO (``runs/route_fix.rst``). Rev A of the main line is therefore run rf_c7p30e, not ce_c7p30. It was built in a worktree from ce_c7p30's closing ECO at ``637af64``, whose ``route_fix.tcl`` differs from the main line's only in a placement fallback that its run never reached. The clean clone of release 1.0, brought to ``0ddba50``, then ran ``make signoff``: only route_fix and the stages after it ran, and its route_fix database equals rf_c7p30e's byte for byte (run clean_rfe, ``runs/south_band.rst``).
 
 - Rev A (run signoff_rf_c7p30e2): SIGNOFF OPEN with 26 passed. LVS now matches and the router ends at 0 violations. Open are electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), and DRC and routing (one piece of met1 under minimum area). ``signoff run --release`` fails on those rows (run release_a_rfe).
 - Rev B on it (runs eco_revb_rfe, signoff_revb_rfe, own_revb_rfe): SIGNOFF OPEN with 26 passed. The front-end XOR is equal, and the timed scan shift and the four-state run pass. Open are routing (155 router violations, 63 shorts in sign-off), DRC (24), LVS (6 shorts, one of them joining VDD, VSS and net989), antenna (14 nets) and electrical (473 slew pins at ss). ``signoff run --release`` was not run on this rev B.
+- Rev B with change 2's spares kept out of the band along the south edge (``4524d92``; runs revb2_trial, signoff_revb_band, signoff_revb_band2, own_revb_band): DRC passes, routing and LVS keep 3 and 2 shorts, antenna 20 nets and electrical 481 slew pins at ss. The front-end XOR is equal, and the timed scan shift and the four-state run pass. ``signoff run --release`` was not run on it.
 
-A new release record needs a ``make signoff`` of the main line from a clean checkout.
+A new release record needs both revisions signed off.
 

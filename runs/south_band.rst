@@ -46,3 +46,19 @@ Change 2 with the south band kept out
 Change 2 had taken 17 of its gates from groups g002, g012 and g013, at y under 45 um, and rev B's 155 router violations, 63 sign-off shorts, 24 deck violations and 6 LVS shorts lay between x 1,074 and 1,108 um at the south edge (run eco_revb_rfe). Sign-off's routing list there also holds met1 and met2 shorts of VDD to net323, net357, net399 and net401, round (1,086 to 1,104, 24 to 30) um, which is where the LVS short that joins VDD, VSS and net989 comes from.
 
 Change 2 now takes no spare whose centre lies less than 60 um from the south edge (flops on the status leaf excepted), and its spare range is 200 um. Within 150 um the nearest free NOR2 for the address decode lay 176.8 um away. A trial without routing on rev A rf_c7p30e's change-1 database placed all 56 gates and flops at y 107 um and above. The routed trial (run revb2_trial, the committed script on the same input as ``make eco_revb_layout``, 8 threads on cores 0 to 7) went from 1,570 violations to 5 after 22 passes (eco_revb_rfe: 2,210 to 155 after 17).
+
+The trial's output was put in the clean clone's ``build/eco/revb_layout`` (the same files that ``make eco_revb_layout`` writes, after change 1's database there was found equal to eco_revb_rfe's), and ``make signoff_revb`` ran from there (run signoff_revb_band, cores 0 to 7): rev B's GDS, views, XOR, own checks and sign-off.
+
+- Front-end XOR: all ten layers equal.
+- Own checks: the timed scan shift passes 8 of 8 chains at ss and ff, and the broken copy fails one chain; the four-state run passes on rev B's netlist.
+- Sign-off: drc passes in full; the only failing item was the pending row ``tufa_aclr_revb:drc`` itself, which is removed. Routing has 3 shorts (net367 to net399 on met1 at (1,105.61, 25.33) um, and ``u_registers/_1616_`` to net327 and net1659 on met4 at (1,105.4 to 1,106.3, 25.5) um), LVS the same 2 shorts and no supply short, 20 antenna nets (worst net398 on met3 at ``spare_g016_mux/A1``, 807.90 against 400) and 481 slew and 28 capacitance pins at ss (worst ``spare_g018_mux/S`` at 6.752 ns). Setup, hold and every clocks item pass.
+
+Against spares from the band (run signoff_revb_rfe): shorts 63 to 3, spacing violations 26 to 0, deck violations 24 to 0, LVS shorts 6 to 2, antenna nets 14 to 20, slew pins at ss 473 to 481 and capacitance pins 24 to 28. The gates now stand 107 um or more from the edge, so change 2's nets are longer, and their small spare drivers read higher slew; the antenna nets grew for the same reason. Sign-off was run again with the pending rows rewritten (run signoff_revb_band2).
+
+Not run or not checked
+----------------------
+
+- The slew step's third version had not finished its closing ECO at landing, and no route_fix that moves no cell reached a clean route on any slew-step output.
+- Change 2's longer nets were not buffered: spare buffers stand in each group, but the script does not yet place them on a net that its gates drive over 100 um.
+- ``signoff run --release`` was not run on this rev B.
+- The south ports still stand at the slot's pin pitch between the macros; a wider slot, which would take the crowding out of the band at its cause, needs a new floorplan and a full route, and was not tried.

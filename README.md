@@ -39,7 +39,7 @@ This route is the seventh on floorplan g. Against the previous rev A (runs ce_ho
 | dout capture at the SRAM faces | every dout pin's flop within 60 um | 448 of 448, farthest 31.4 um | `make check_capture` on the detailed placement (run own_c7) |
 | Rev B, change 1 on rev A's route | spare cells and metal only, proved against the patched RTL | on rf_c7p30e: 25 spares, 73 pin changes, 44 nets touched, every instance as before, 0 router violations and 7 antenna nets (3 and 16 on ce_c7p30); the proof (equiv and frozen pass, the wrong-bit copy fails) was last run on ce_hold | `make eco_change1_layout` in `make signoff_revb` at `637af64` (run eco_revb_rfe); `eco_change1_proof` on ce_hold with the scripts of `4ea5b39` (run eco_change1_ce) |
 | Rev B, change 2 on rev A's route | same | on change 1's output on rf_c7p30e: 56 spares, 175 pin changes, 111 nets touched, every instance as before, 10 detoured nets given straight guides, 155 router violations, 14 antenna nets (158 and 31 on ce_c7p30); its own proof on ce_hold alone: equiv and frozen 6 of 6, the clear-from-bit-3 copy fails equiv | `make eco_revb_layout` in `make signoff_revb` at `637af64` (run eco_revb_rfe); `eco_change2_proof` on ce_hold at 4 threads with the scripts of `6d510a4` (run eco_change2_ce2) |
-| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on rf_c7p30e: XOR of the ten front-end layers empty; sign-off SIGNOFF OPEN with 26 passed (setup +0.195 ns, hold +0.035 ns, every clocks item, equiv, frozen, IR), open routing (63 shorts, 26 spacing), antenna (14), DRC (24), LVS (6 shorts, one of them joining VDD, VSS and net989) and electrical (473 slew pins at ss) (missed); timed scan shift 8 of 8 chains at ss and ff and four-state pass on rev B's netlist | `make signoff_revb` in branch `wt-fix` at `637af64` with the pending rows of `d841dc6` (runs eco_revb_rfe, signoff_revb_rfe, own_revb_rfe); the clean run of `8193f12` on ce_c7p30 in `doc/release.rst` |
+| Rev B, both changes, GDS, front-end XOR and sign-off | SIGNOFF PASS, empty XOR | on rf_c7p30e, with change 2's spares kept out of the 60 um band along the south edge: change 2 ends at 3 router violations; XOR of the ten front-end layers empty; sign-off SIGNOFF OPEN with 27 passed (setup, hold, every clocks item, equiv, frozen, IR and now drc), open routing (3 shorts), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) (missed); timed scan shift 8 of 8 chains at ss and ff and four-state pass on rev B's netlist | change 2 by the committed script on rf_c7p30e's change-1 database (run revb2_trial), then `make signoff_revb` in the clean clone at `4524d92` (runs signoff_revb_band, own_revb_band) and its sign-off run again at `221fca1` with the rewritten pending rows (run signoff_revb_band2); with spares from the band: 63 shorts, 24 deck violations, 6 LVS shorts (run signoff_revb_rfe); the clean run of `8193f12` on ce_c7p30 in `doc/release.rst` |
 
 The size figures and the unit breakdown are in the specification's Size section. The synthesized count and the placed count are within the requirements' estimate; the clock tree, its repair, the antenna diodes left after the closing ECO's diode step, its five delay cells and route_fix's 12 diodes bring the routed count to 42,502.
 
@@ -51,7 +51,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, a route with no router violation and LVS matching, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (155 router violations, 63 shorts in sign-off), DRC (24), LVS (6 shorts, one of them joining the supplies), antenna (14) and electrical (473 slew pins at ss) misses, most of them where change 2's straight-guided nets cross the register block's square at the die's south edge; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, is on the branches `wt-slew` to `wt-slew3`: its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
+Open, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, is on the branches `wt-slew` to `wt-slew3`: its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
 
 ## Tools
 
