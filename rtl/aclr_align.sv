@@ -11,6 +11,7 @@ module aclr_align #(
   input  logic        clk,
   input  logic        reset_n,
   input  logic        start,
+  input  logic        abort,
   input  logic        noise_mode,
   input  logic [4:0]  gain_shift,
   input  logic [4:0]  delay_shift,
@@ -158,6 +159,7 @@ module aclr_align #(
   logic               window_request;
   logic [8:0]         window_sample;
   logic [3:0]         window_odd;
+  logic [2:0]         window_fresh;
   logic [15:0]        window_coefficient;
   logic [3:0]         product_update_enable;
 
@@ -203,7 +205,7 @@ module aclr_align #(
   logic signed [27:0] delay_next;
   logic [1:0]         write_finish;
 
-  assign pass_clear = start || load_track;
+  assign pass_clear = start || abort || load_track;
 
   // Offset and limits of a pass starting now
   assign offset_next = $signed({delay_acc[27], delay_acc[27:24]}) + $signed({4'b0, delay_acc[23]});
@@ -245,7 +247,7 @@ module aclr_align #(
   assign reference_in_range = (reference_address[10:9] == 2'b00) && !noise_pass;
 
   always_ff @(posedge clk) begin
-    if (!reset_n || load_track) begin
+    if (!reset_n || abort || load_track) begin
       reading <= 1'b0;
       read_wait <= 1'b0;
       slot_count <= 10'd0;
@@ -265,8 +267,7 @@ module aclr_align #(
     end
   end
 
-  // Sample tokens and read flags. START and LOAD_TRACK also clear them, so a
-  // pass cut short by an abort leaves nothing behind in the pipeline.
+  // sample tokens and read flags
   always_ff @(posedge clk) begin
     if (!reset_n || pass_clear) begin
       cap_ref_p1_en <= 1'b0;
@@ -482,11 +483,13 @@ module aclr_align #(
       cap_obs_p1_addr <= 9'd0;
       window_p1_en <= 1'b0;
       window_sample <= 9'd0;
+      window_fresh <= '0;
     end else begin
       cap_obs_p1_en <= token[OBSERVATION_READ - 1];
       cap_obs_p1_addr <= cap_obs_p1_addr + 9'(cap_obs_p1_en);
       window_p1_en <= window_request;
       window_sample <= window_sample + 9'(window_request);
+      window_fresh <= {window_fresh[1:0], window_p1_en};
     end
   end
 
@@ -538,16 +541,18 @@ module aclr_align #(
     .clipped(difference_clipped_q)
   );
 
-  // The window coefficient is reloaded every cycle. In a pair pass the
-  // window buffer is read every other cycle, so its face flop holds the word
-  // for both cycles of a sample.
+  // The window coefficient is taken only in the cycle in which the face flop
+  // holds a fresh word, and kept for the second cycle of a pair-pass sample.
+  // The macro's output is undefined again from the next rising edge.
   always_ff @(posedge clk) begin
     if (token[RESIDUAL - 1]) begin
       residual_i <= difference_clipped_i;
       residual_q <= difference_clipped_q;
     end
     slope_held_q <= slope_q;
-    window_coefficient <= window_odd[3] ? window_p1_rdata[31:16] : window_p1_rdata[15:0];
+    if (window_fresh[2]) begin
+      window_coefficient <= window_odd[3] ? window_p1_rdata[31:16] : window_p1_rdata[15:0];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -1,12 +1,14 @@
 // Capture registers the sample and TDD ports, counts the valid samples of each
-// stream from START and reports trigger edges to the sequencer. Once a trigger
-// is taken we write 512 words per stream through port 0, pairing the
+// stream from the core reset and reports trigger edges to the sequencer. Once
+// a trigger is taken we write 512 words per stream through port 0, pairing the
 // observation with the reference by count. A window slot on a buffer is
 // announced a cycle ahead, and a sample due in that cycle waits in a
 // two-entry skid buffer.
 module aclr_capture (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        count_clk,
+  input  logic        count_reset_n,
 
   // sample and TDD ports
   input  logic        obs_valid,
@@ -64,8 +66,9 @@ module aclr_capture (
   logic        noise;
   logic [9:0]  obs_taken;
   logic [9:0]  ref_taken;
-  logic        obs_target_valid;
   logic [15:0] obs_target;
+  logic [15:0] target_now;
+  logic [15:0] obs_lead;
   logic [11:0] delay_used;
   logic        obs_first;
   logic        obs_take;
@@ -87,13 +90,9 @@ module aclr_capture (
   // port registers
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      obs_valid_port <= 1'b0;
-      ref_valid_port <= 1'b0;
       trigger_port <= 1'b0;
       idle_port <= 1'b0;
     end else begin
-      obs_valid_port <= obs_valid;
-      ref_valid_port <= ref_valid;
       trigger_port <= tdd_trigger;
       idle_port <= tdd_idle;
     end
@@ -121,11 +120,18 @@ module aclr_capture (
   assign trigger_idle = idle_port;
 
   // sample counts
-  always_ff @(posedge clk) begin
-    if (!reset_n || measurement_start) begin
+  // The valid ports and the counts run on the free clock from the core reset,
+  // so that a count names the same sample in every measurement, whatever edge
+  // START or ABORT acts on.
+  always_ff @(posedge count_clk) begin
+    if (!count_reset_n) begin
+      obs_valid_port <= 1'b0;
+      ref_valid_port <= 1'b0;
       obs_count <= '0;
       ref_count <= '0;
     end else begin
+      obs_valid_port <= obs_valid;
+      ref_valid_port <= ref_valid;
       if (obs_valid_port) begin
         obs_count <= obs_count + 16'd1;
       end
@@ -139,7 +145,9 @@ module aclr_capture (
   assign capturing = capture_start | running;
   assign noise = capture_start ? capture_noise : noise_held;
   assign delay_used = obs_delay < 12'd2 ? 12'd2 : obs_delay;
-  assign obs_first = noise ? 1'b1 : obs_target_valid && obs_count == obs_target;
+  assign target_now = ref_count + 16'(delay_used);
+  assign obs_lead = obs_count - (running ? obs_target : target_now);
+  assign obs_first = noise || !obs_lead[15];
   assign ref_take = capturing && !noise && ref_valid_port && !ref_taken[9];
   assign obs_take = capturing && obs_valid_port && !obs_taken[9] && (obs_taken != 10'd0 || obs_first);
   assign streams_complete = obs_taken[9] && (noise_held || ref_taken[9]);
@@ -151,8 +159,6 @@ module aclr_capture (
       noise_held <= 1'b0;
       obs_taken <= '0;
       ref_taken <= '0;
-      obs_target_valid <= 1'b0;
-      obs_target <= '0;
     end else begin
       if (capture_start) begin
         running <= 1'b1;
@@ -164,10 +170,12 @@ module aclr_capture (
       if (ref_take) begin
         ref_taken <= ref_taken + 10'd1;
       end
-      if (ref_take && ref_taken == 10'd0) begin
-        obs_target_valid <= 1'b1;
-        obs_target <= ref_count + 16'(delay_used);
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture_start) begin
+      obs_target <= target_now;
     end
   end
 

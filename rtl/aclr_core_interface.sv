@@ -231,7 +231,7 @@ module aclr_core_interface (
     end
   end
 
-  // A LOAD_TRACK may wait for align, so the initial values are held here.
+  // initial values of LOAD_TRACK
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       load_gain_init_i <= 18'h10000;

@@ -51,6 +51,7 @@ module aclr_farrow #(
 
   localparam int LINE_LENGTH = tap_position(0, 0) + 1;
 
+  logic signed [15:0] reference_q_held;
   logic signed [15:0] line [LINE_LENGTH];
   logic [LINE_LENGTH-1:0] line_valid;
   logic signed [17:0] coefficient [ORDER + 1];
@@ -59,14 +60,20 @@ module aclr_farrow #(
   logic signed [17:0] step_derivative [ORDER];
 
   // tap line, zero outside the buffer
-  // The Q half is taken from the face flop a cycle after the I half. The
-  // next read of the buffer comes two cycles after this one, so the flop
-  // still holds the word.
+  // The face flop holds a word for one cycle only, since the macro's output
+  // is undefined from the next rising edge. The Q half is therefore kept
+  // here while the I half enters, and enters a cycle later.
+  always_ff @(posedge clk) begin
+    if (reference_valid_i) begin
+      reference_q_held <= reference_word[15:0];
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reference_valid_i) begin
       line[0] <= reference_word[31:16];
     end else if (reference_valid_q) begin
-      line[0] <= reference_word[15:0];
+      line[0] <= reference_q_held;
     end else begin
       line[0] <= 16'sd0;
     end

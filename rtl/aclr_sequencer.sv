@@ -113,7 +113,6 @@ module aclr_sequencer (
   logic        reduce_done_delayed;
   logic        align_running;
   logic        align_done_delayed;
-  logic        load_pending;
   logic [2:0]  load_window;
 
   // capture counts
@@ -273,14 +272,14 @@ module aclr_sequencer (
   end
 
   // align
-  // Align keeps its clock after an ABORT until its pass ends, with its
-  // writes masked, because a reset would also clear the tracking state.
+  // ABORT stops an align pass at once through the flush cycle, which clears
+  // the pass but not the tracking state, so align's clock runs in that cycle.
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
+    if (!reset_n || abort_command) begin
       align_running <= 1'b0;
       align_done_delayed <= 1'b0;
     end else begin
-      align_running <= (state == CAPTURE && capture_done && !abort_command) || (align_running && !align_done);
+      align_running <= (state == CAPTURE && capture_done) || (align_running && !align_done);
       align_done_delayed <= align_running && align_done;
     end
   end
@@ -288,20 +287,14 @@ module aclr_sequencer (
   assign align_read_active = align_running || align_done_delayed;
   assign align_write_active = state == ALIGN;
 
-  // LOAD_TRACK waits while an aborted align pass drains.
+  // LOAD_TRACK
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      load_pending <= 1'b0;
       align_load_track <= 1'b0;
       load_window <= '0;
     end else begin
-      align_load_track <= (load_pending || load_track_command) && !align_running && !align_done_delayed;
+      align_load_track <= load_track_command;
       if (load_track_command) begin
-        load_pending <= 1'b1;
-      end else if (!align_running && !align_done_delayed) begin
-        load_pending <= 1'b0;
-      end
-      if ((load_pending || load_track_command) && !align_running && !align_done_delayed) begin
         load_window <= 3'(LOAD_CYCLES);
       end else if (load_window != 3'd0) begin
         load_window <= load_window - 3'd1;
@@ -309,7 +302,7 @@ module aclr_sequencer (
     end
   end
 
-  assign align_clock_enable = align_read_active || load_window != 3'd0;
+  assign align_clock_enable = align_read_active || flush || load_window != 3'd0;
 
   // counts
   always_ff @(posedge clk) begin

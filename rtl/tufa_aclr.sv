@@ -318,7 +318,8 @@ module tufa_aclr #(
     .reset_n_out(reg_core_reset_n)
   );
 
-  // ABORT gives the units other than align one cycle of reset.
+  // ABORT gives the units other than align one cycle of reset. Align only
+  // clears its pass, since a reset would also clear the tracking state.
   assign unit_reset_n = core_reset_n && !flush;
 
   // register block
@@ -592,6 +593,8 @@ module tufa_aclr #(
   aclr_capture u_capture (
     .clk(capture_clk),
     .reset_n(unit_reset_n),
+    .count_clk(core_clk),
+    .count_reset_n(core_reset_n),
     .obs_valid(obs_valid),
     .obs_i(obs_i),
     .obs_q(obs_q),
@@ -625,6 +628,7 @@ module tufa_aclr #(
     .clk(align_clk),
     .reset_n(core_reset_n),
     .start(align_start),
+    .abort(flush),
     .noise_mode(align_noise_mode),
     .gain_shift(shadow_gain_shift),
     .delay_shift(shadow_delay_shift),

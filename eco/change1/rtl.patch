@@ -15,17 +15,17 @@ after the same two flops would drop the update of the sample two later.
 
 --- a/rtl/aclr_align.sv
 +++ b/rtl/aclr_align.sv
-@@ -158,6 +158,8 @@
-   logic [8:0]         window_sample;
+@@ -161,6 +161,8 @@
    logic [3:0]         window_odd;
+   logic [2:0]         window_fresh;
    logic [15:0]        window_coefficient;
 +  logic               observation_clipped;
 +  logic [1:0]         clipped_stage;
    logic [3:0]         product_update_enable;
  
    // window products
-@@ -484,6 +486,18 @@
-     window_coefficient <= window_odd[3] ? window_p1_rdata[31:16] : window_p1_rdata[15:0];
+@@ -555,6 +557,18 @@
+     end
    end
  
 +  // Stepping B hold. A code in the top or bottom 512 of the range has bits
@@ -43,7 +43,7 @@ after the same two flops would drop the update of the sample two later.
    always_ff @(posedge clk) begin
      if (!reset_n || pass_clear) begin
        for (int stage = 0; stage < 4; stage++) begin
-@@ -491,9 +505,9 @@
+@@ -562,9 +576,9 @@
        end
      end else begin
        product_update_enable[0] <= subtract_update_enable;

@@ -5,17 +5,17 @@ code -32256, one step short of the bottom 512 codes.
 
 --- a/rtl/aclr_align.sv
 +++ b/rtl/aclr_align.sv
-@@ -138,6 +138,8 @@
-   logic signed [17:0] slope_held_i;
-   logic signed [17:0] slope_held_q;
+@@ -161,6 +161,8 @@
+   logic [3:0]         window_odd;
+   logic [2:0]         window_fresh;
    logic [15:0]        window_coefficient;
 +  logic               observation_clipped;
-+  logic               clipped_stage [2];
-   logic               product_update_enable [4];
++  logic [1:0]         clipped_stage;
+   logic [3:0]         product_update_enable;
  
-   // window and gradient products
-@@ -484,6 +486,18 @@
-     window_coefficient <= window_odd[3] ? window_p1_rdata[31:16] : window_p1_rdata[15:0];
+   // window products
+@@ -514,6 +516,18 @@
+     end
    end
  
 +  // Stepping B hold. A code in the top or bottom 512 of the range has bits
@@ -32,8 +32,8 @@ code -32256, one step short of the bottom 512 codes.
 +
    always_ff @(posedge clk) begin
      if (!reset_n || pass_clear) begin
-       for (int stage = 0; stage < 4; stage++) begin
-@@ -491,9 +505,9 @@
+       subtract_update_enable <= 1'b0;
+@@ -562,9 +576,9 @@
        end
      end else begin
        product_update_enable[0] <= subtract_update_enable;

@@ -116,7 +116,7 @@ clears clamp_seen.
    logic        window_request;
    logic        window_write;
    logic [2:0]  window_target;
-@@ -349,6 +350,7 @@
+@@ -350,6 +351,7 @@
      .command_abort(command_abort),
      .command_load_track(command_load_track),
      .events_clear(events_clear),
@@ -124,7 +124,7 @@ clears clamp_seen.
      .window_request(window_request),
      .window_write(window_write),
      .window_target(window_target),
-@@ -403,6 +405,7 @@
+@@ -404,6 +406,7 @@
      .command_abort(command_abort),
      .command_load_track(command_load_track),
      .events_clear(events_clear),
@@ -132,7 +132,7 @@ clears clamp_seen.
      .window_request(window_request),
      .window_write(window_write),
      .window_target(window_target),
-@@ -466,6 +469,8 @@
+@@ -467,6 +470,8 @@
      .reduce_main_zero(reduce_main_zero),
      .reduce_lower_zero(reduce_lower_zero),
      .reduce_upper_zero(reduce_upper_zero),
