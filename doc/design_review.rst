@@ -82,8 +82,8 @@ Second review
    * - S4
      - Observation and reference are paired by their first samples after the trigger, so the pairing moves by one sample with the trigger's phase against the two valids.
      - high
-     - Both valids are counted from START, and the reference capture starts at a programmed count difference from the observation, whatever the phase.
-     - every case run: the bench draws the valid phases of the two streams from the run's seed, and the expected files do not depend on them
+     - Both valids are counted from the core reset, so neither START nor the trigger moves the pairing, and the observation capture starts at a programmed count difference from the reference, whatever the phase.
+     - every case run: the bench draws the valid phases of the two streams from the run's seed, and the expected files do not depend on them; the testbench's START-phase check pairs the same samples on every residue of the three-cycle frame
    * - S5
      - Crossings are signed off with no skew between the core_clk and reg_clk ports, so an outside divider's delay can break hold on the crossings.
      - medium

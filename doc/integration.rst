@@ -112,7 +112,7 @@ Each domain has an active-low reset port. Both edges of a reset pass a two-flop 
      - Clears
      - Leaves unchanged
    * - core_rst_n
-     - sequencer, capture, align, transform, accumulate and reduce, shadow configuration, tracking state, sticky events, results, drop count
+     - sequencer, capture, align, transform, accumulate and reduce, shadow configuration, tracking state, sticky events, results, drop count, capture counts, sample counts
      - register-block configuration, SRAM contents
    * - reg_rst_n
      - register-block configuration (to defaults), IRQ enables, the AXI4-Lite slave, done_irq

@@ -107,7 +107,7 @@ Ports
      - south
      - scan chains 0 to 7 (chains 0 to 6 on core_clk, 7 on reg_clk)
 
-All inputs are sampled on the rising edge of their clock. The sample streams run at 61.44 Msps, valid in two of every three core_clk cycles on average. Both streams must keep the same average rate.
+All inputs are sampled on the rising edge of their clock. The sample streams run at 61.44 Msps, valid in two of every three core_clk cycles on average. Both streams must keep the same average rate and carry the same sample instants from the core reset on, so neither may leave out a sample that the other sends. Samples are counted from the core reset. When a pair capture starts, the observation count may lead the reference count by at most OBS_DELAY (at least 2), which covers a one-cycle move of one stream's valid pattern against the other's. With a larger lead the capture takes the next observation sample, misaligned by the excess.
 
 Register map
 ============
@@ -278,7 +278,7 @@ Every register is 32 bits wide at a word-aligned byte address. Bits not listed r
      - yes
      - 512 words
 
-Other addresses answer DECERR with no effect (reads return 0). Configuration registers are copied into shadow registers by START; a write to them during a measurement takes effect at the next START. The tracking registers show the gain and delay as they stood at the end of the last align pass or LOAD_TRACK, and do not change during a pass. ACLR_LOWER, ACLR_UPPER and REDUCE_STATUS are cleared by START and written once by reduce, just before the done event.
+Other addresses answer DECERR with no effect (reads return 0). A write to a read-only register is answered OKAY and has no effect. Configuration registers are copied into shadow registers by START; a write to them during a measurement takes effect at the next START. GAIN_INIT_I, GAIN_INIT_Q and DELAY_INIT have no shadow. LOAD_TRACK takes them as they stand on its command edge. The tracking registers show the gain and delay as they stood at the end of the last align pass or LOAD_TRACK, and do not change during a pass. ACLR_LOWER, ACLR_UPPER and REDUCE_STATUS are cleared by START and written once by reduce, just before the done event.
 
 Stepping B: REDUCE_STATUS bit 4
 -------------------------------
@@ -309,10 +309,12 @@ Commands
 --------
 
 * START is accepted only while no measurement runs. It clears the events done, overrun, saturation, overflow and capture_done, the drop and capture counts and REDUCE_STATUS, then runs the measurement. While a measurement runs it is ignored.
-* ABORT ends a running measurement at once and returns the engine to idle. No done event is set and the spectra are undefined. An ABORT that acts after reduce has written the results, but before the done event, leaves the results in place. ABORT and START in one write: ABORT acts and START is ignored.
-* LOAD_TRACK loads the gain and delay accumulators from the INIT registers. It is accepted while the engine is not processing and ignored otherwise.
+* ABORT ends a running measurement at once and returns the engine to idle. No done event is set and the spectra are undefined. An ABORT that acts after reduce has written the results, but before the done event, leaves the results in place. An ABORT during an align pass stops the pass. The gain and delay accumulators keep the updates made before the ABORT, and the tracking registers keep the state of the last complete pass or LOAD_TRACK. ABORT and START in one write: ABORT acts and START is ignored.
+* LOAD_TRACK loads the gain and delay accumulators and the tracking registers from the INIT registers. It is accepted while the engine is not processing and ignored otherwise. An accepted LOAD_TRACK acts before its write is answered, so a tracking register read after the response returns the loaded value.
+* ABORT and LOAD_TRACK in one write while the engine is processing: ABORT acts and LOAD_TRACK is ignored.
+* START and LOAD_TRACK in one write while idle: both act, and the measurement starts from the loaded state.
 
-Each command acts exactly once, on one core_clk edge, however long the write takes.
+Each command acts exactly once, on one core_clk edge, however long the write takes. A COMMAND write is answered only after the core has acted on it.
 
 Stepping B: START leaves REDUCE_STATUS bit 4 (clamp_seen) as it is.
 

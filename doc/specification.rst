@@ -59,7 +59,7 @@ Each domain has an active-low reset port (``core_rst_n``, ``reg_rst_n``). Both e
      - Clears
      - Leaves unchanged
    * - core_rst_n
-     - sequencer (busy, state), capture, align, transform, accumulate and reduce pipelines, shadow configuration, tracking state (gain 1.0, delay 0), sticky events, results, drop count
+     - sequencer (busy, state), capture, align, transform, accumulate and reduce pipelines, shadow configuration, tracking state (gain 1.0, delay 0), sticky events, results, drop count, capture counts, sample counts
      - register-block configuration, SRAM contents (an access in flight at the reset edge may or may not complete)
    * - reg_rst_n
      - register-block configuration (to defaults), IRQ enables, the AXI4-Lite slave, done_irq
@@ -77,27 +77,29 @@ Modes
 Measurement
 ===========
 
-A measurement runs from a START command to the done event. START copies the configuration registers into shadow registers, clears the three spectra (512 cycles) and arms the trigger. Each trigger then starts a capture of the kind the idle flag gives:
+A measurement runs from a START command to the done event. START copies the configuration registers into shadow registers, clears the three spectra (512 cycles) and arms the trigger. The trigger is armed from the 515th core_clk edge after START's command edge, so a trigger at that edge or later is taken, and one before it falls in the clear and is dropped. Each trigger then starts a capture of the kind the idle flag gives:
 
 * tdd_idle = 0: a pair capture. Observation and reference are captured, the align pass subtracts the aligned reference, both buffers are transformed, and the residual and reference bin powers are added into SPEC_RES and SPEC_REF.
 * tdd_idle = 1: a noise capture. Only the observation is captured, the window pass windows it in place, and one transform adds its bin powers into SPEC_NOISE.
 
 A trigger is ignored when the count of its kind is already complete. When both counts are complete, reduce computes the results and the done event is set. The capture counts are powers of two: 2^PAIR_LOG2 pair captures and 2^NOISE_LOG2 noise captures, each log from 0 to 7.
 
-A trigger that arrives while the engine is processing (clear, capture, align, transform, accumulate, reduce) is dropped. It increments the drop count and sets the overrun event. A trigger while the engine is idle, with no measurement running, is ignored and not counted. ABORT returns the engine to idle from any state; the spectra are then undefined and no done event is set.
+A trigger that arrives while the engine is processing (clear, capture, align, transform, accumulate, reduce) is dropped. It increments the drop count and sets the overrun event. While the engine is processing, every trigger is dropped, whatever its kind. A trigger while the engine is idle, with no measurement running, is ignored and not counted. ABORT returns the engine to idle from any state; the spectra are then undefined and no done event is set.
 
 Trigger and capture
 ===================
 
 tdd_trigger and tdd_idle are sampled on every core_clk edge. A trigger is an edge at which tdd_trigger is sampled 1 after it was sampled 0 at the edge before; tdd_idle is taken at that same edge (edge T).
 
-The block counts valid observation samples and valid reference samples from the START command, each with its own 16-bit counter that wraps. Pairing is by count, so it does not depend on the phase of the trigger or of either valid.
+The block counts valid observation samples and valid reference samples from the core reset, each with its own 16-bit counter that wraps. START and ABORT leave the counts as they are, so a count names the same sample in every measurement. Pairing is by count, so it does not depend on the edge on which START acts or on the phase of the trigger or of either valid.
 
 * Reference: the capture takes the first 512 reference samples sampled after edge T. Let r0 be the count of the first one.
-* Observation, pair capture: the capture takes the 512 observation samples with counts r0 + OBS_DELAY to r0 + OBS_DELAY + 511 (modulo 2^16). OBS_DELAY is 2 to 4095, and smaller values act as 2, so the first observation sample is always ahead of the counter.
+* Observation, pair capture: the capture takes the 512 observation samples with counts r0 + OBS_DELAY to r0 + OBS_DELAY + 511 (modulo 2^16). OBS_DELAY is 2 to 4095, and smaller values act as 2. The first of them may arrive before, with or after reference sample r0.
 * Observation, noise capture: the first 512 observation samples sampled after edge T.
 
-Both streams must run at the same average rate, as they do at 61.44 Msps. Each capture buffer word is written as
+Both streams must run at the same average rate, as they do at 61.44 Msps, and carry the same sample instants from the core reset on. Neither stream may leave out a sample that the other sends. The capture fixes r0 + OBS_DELAY on the edge on which it starts, and the observation count may then lead the reference count by at most OBS_DELAY (2 where OBS_DELAY is smaller). Two streams that each carry two samples in every three cycles never differ by more than one count, and a one-cycle move of one stream's valid pattern adds at most one more, so OBS_DELAY 2 covers both. If the observation leads by more, its target sample has already passed, and the capture takes the next observation sample instead, so the pair is misaligned by the excess. A capture never waits for a count to come round again.
+
+Each capture buffer word is written as
 
 .. code-block:: text
 
@@ -139,7 +141,7 @@ The gain used in the datapath is ``g = gain_acc >>> 14`` (18-bit, Q2.16). At the
 
 During the pass the fractional delay ``mu = (delay_acc - (D << 24)) >>> 9`` (16-bit, Q1.15) stays within [-1, 1), because every delay update saturates at ``lo`` and ``hi``. The next pass rounds again, so the integer part follows a drifting delay from pass to pass without wind-up. The offset is kept within 8 samples so that the in-place writes never overtake the reference reads (see below); capture's OBS_DELAY removes the coarse delay.
 
-LOAD_TRACK sets ``gain_acc`` to the sign-extended GAIN_INIT shifted left by 14, with the 14 low bits cleared, and ``delay_acc`` to DELAY_INIT. A pass ends only after the updates of all 512 samples are in the accumulators, so the next pass and the tracking registers see every update. TRACK_GAIN_I and TRACK_GAIN_Q read ``g``, that is ``gain_acc >>> 14`` without rounding, and TRACK_DELAY reads ``delay_acc``.
+LOAD_TRACK sets ``gain_acc`` to the sign-extended GAIN_INIT shifted left by 14, with the 14 low bits cleared, and ``delay_acc`` to DELAY_INIT. A pass ends only after the updates of all 512 samples are in the accumulators, so the next pass and the tracking registers see every update. ABORT stops an align pass at once. The accumulators keep the updates that the pass made before the ABORT, and no later update of that pass reaches them. The tracking registers keep the state of the last complete pass or LOAD_TRACK until the next pass ends or LOAD_TRACK acts. TRACK_GAIN_I and TRACK_GAIN_Q read ``g``, that is ``gain_acc >>> 14`` without rounding, and TRACK_DELAY reads ``delay_acc``.
 
 Farrow interpolator
 -------------------
@@ -391,7 +393,7 @@ Sequencer and throughput
      - 12,500
      - 7,000
 
-The figures count from the trigger edge to the last accumulate write of the capture. The sustained workload run measures 11,355 and 6,068 cycles. The testbench measures them from the ports, from trigger to the rise of done_irq with only the capture-done interrupt enabled, which adds the interrupt's own latency of a few cycles.
+The figures count from the trigger edge to the last accumulate write of the capture. Each observation sample of OBS_DELAY above 64 adds 1.5 cycles to the pair capture, so the pair limit holds up to OBS_DELAY 729 by the table's budget. The noise capture does not depend on OBS_DELAY. The sustained workload run measures 11,355 and 6,068 cycles. The testbench measures them from the ports, from trigger to the rise of done_irq with only the capture-done interrupt enabled, which adds the interrupt's own latency of a few cycles.
 
 Memories
 ========
@@ -416,7 +418,7 @@ Memories
      - register window
      - transform and window reads
 
-Read data leaves the macro about half a cycle late, after the falling edge, so every read port is captured by a flop at the macro face (inside ``sram_512x32`` and ``sram_256x32``) with no logic in between. The macros have typical views only, so every figure on an SRAM path is an estimate. A write never meets a read of the same address in the same cycle. Port-0 ownership is decided in the core domain in one cycle, as the interface description states.
+Read data leaves the macro about half a cycle late, after the falling edge, so every read port is captured by a flop at the macro face (inside ``sram_512x32`` and ``sram_256x32``) with no logic in between. The macro's output is undefined again from just after the next rising edge, so the face flop holds a read word for one cycle only. A unit that needs the word longer (the Q half of a reference word in the Farrow tap line, the window coefficient of a pair-pass sample) takes it into a register of its own in that cycle. The macros have typical views only, so every figure on an SRAM path is an estimate. A write never meets a read of the same address in the same cycle. Port-0 ownership is decided in the core domain in one cycle, as the interface description states.
 
 Size
 ====

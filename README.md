@@ -70,7 +70,7 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 | `make check_route`, `check_spares`, `clock_report` | routed layout checks, spare share and distance, clock insertion, skew and port-register spread at each corner |
 | `make eco_change1_bench`, `eco_change1_layout`, `eco_change1_proof` | stepping-B change 1: the patched bench, the spare-cell ECO on the final database and its proof |
 | `make check_floorplan` | utilization, keep-out, pin sides, macro orientation, chains and routing-layer settings on the placed database |
-| `make check_capture` | every dout pin captured by one flop within 60 um of it (fails today, see `signoff/pending`) |
+| `make check_capture` | every dout pin captured by one flop within 60 um of it |
 | `make eco_change2_bench`, `eco_change2_faults`, `eco_revb_bench` | stepping-B change 2 on its own and both changes together on the patched bench, and the wrong patches failing |
 | `make eco_change2_layout`, `eco_change2_proof`, `eco_revb_layout`, `revb_xor`, `revb_xor_selftest` | the change-2 spare-cell ECO and its proof, rev B from rev A's routed database, and the front-end XOR of rev B's GDS against rev A's (the self-test fails it on a moved cell) |
 | `make eco_revb_synth`, `eco_revb_gds`, `eco_revb_views`, `signoff_revb` | rev B's synthesis, GDS and hand-off views (`build/eco/revb_layout/views`), and all of rev B with its own checks and the sign-off run of `eco/tufa_aclr_revb.toml` |
