@@ -7,8 +7,8 @@
 module aclr_capture (
   input  logic        clk,
   input  logic        reset_n,
-  input  logic        count_clk,
-  input  logic        count_reset_n,
+  input  logic        stream_clk,
+  input  logic        stream_reset_n,
 
   // sample and TDD ports
   input  logic        obs_valid,
@@ -98,7 +98,7 @@ module aclr_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stream_clk) begin
     obs_i_port <= obs_i;
     obs_q_port <= obs_q;
     ref_i_port <= ref_i;
@@ -120,11 +120,11 @@ module aclr_capture (
   assign trigger_idle = idle_port;
 
   // sample counts
-  // The valid ports and the counts run on the free clock from the core reset,
-  // so that a count names the same sample in every measurement, whatever edge
-  // START or ABORT acts on.
-  always_ff @(posedge count_clk) begin
-    if (!count_reset_n) begin
+  // The stream ports and the counts run on the free clock from the core
+  // reset, so that a count names the same sample in every measurement,
+  // whatever edge START or ABORT acts on.
+  always_ff @(posedge stream_clk) begin
+    if (!stream_reset_n) begin
       obs_valid_port <= 1'b0;
       ref_valid_port <= 1'b0;
       obs_count <= '0;

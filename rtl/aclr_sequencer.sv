@@ -122,8 +122,8 @@ module aclr_sequencer (
   assign noise_last = noise_count + 8'd1 == 8'(9'd1 << noise_log2);
 
   // triggers
-  // The capture ports keep their last values while the clock is gated, so
-  // triggers are looked at only from the cycle after START.
+  // The TDD port registers keep their last values while capture's clock is
+  // gated, so triggers are looked at only from the cycle after START.
   assign trigger_complete = trigger_idle ? noise_complete : pair_complete;
   assign trigger_accept = trigger && trigger_enable && state == ARMED && !trigger_complete;
   assign trigger_drop = trigger && trigger_enable && processing;

@@ -593,8 +593,8 @@ module tufa_aclr #(
   aclr_capture u_capture (
     .clk(capture_clk),
     .reset_n(unit_reset_n),
-    .count_clk(core_clk),
-    .count_reset_n(core_reset_n),
+    .stream_clk(core_clk),
+    .stream_reset_n(core_reset_n),
     .obs_valid(obs_valid),
     .obs_i(obs_i),
     .obs_q(obs_q),
