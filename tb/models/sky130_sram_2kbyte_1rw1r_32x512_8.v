@@ -1,7 +1,12 @@
-// Simulation model of the 512-word macro, written to the Liberty view's
-// behaviour: inputs are sampled on the rising edge, the array is written and
-// read on the falling edge, and read data is undefined from the rising edge
-// until the falling edge of a read cycle.
+// Simulation model of the 512-word macro, written to the kit's model and the
+// Liberty view: inputs are sampled on the rising edge, the array is written
+// and read on the falling edge. Each dout is undefined from just after every
+// rising edge of its clock, whether the port is selected or not, and carries
+// data only from the falling edge of a read cycle to the next rising edge.
+// Undefined is driven as the inverse of the port's last read data, so that a
+// two-state simulation cannot see that data again in a later cycle. The
+// update at the rising edge is nonblocking, so a flop on the same edge still
+// takes the data read at the falling edge before it.
 module sky130_sram_2kbyte_1rw1r_32x512_8 (
   input         clk0,
   input         csb0,
@@ -26,19 +31,23 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
   reg        csb1_reg;
   reg [8:0]  addr1_reg;
 
+  // last data read on each port
+  reg [31:0] read0_data;
+  reg [31:0] read1_data;
+
   always @(posedge clk0) begin
     csb0_reg <= csb0;
     web0_reg <= web0;
     wmask0_reg <= wmask0;
     addr0_reg <= addr0;
     din0_reg <= din0;
-    if (!csb0) dout0 <= 32'bx;
+    dout0 <= ~read0_data;
   end
 
   always @(posedge clk1) begin
     csb1_reg <= csb1;
     addr1_reg <= addr1;
-    if (!csb1) dout1 <= 32'bx;
+    dout1 <= ~read1_data;
   end
 
   always @(negedge clk0) begin
@@ -48,11 +57,17 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
       if (wmask0_reg[2]) mem[addr0_reg][23:16] <= din0_reg[23:16];
       if (wmask0_reg[3]) mem[addr0_reg][31:24] <= din0_reg[31:24];
     end
-    if (!csb0_reg && web0_reg) dout0 <= mem[addr0_reg];
+    if (!csb0_reg && web0_reg) begin
+      dout0 <= mem[addr0_reg];
+      read0_data <= mem[addr0_reg];
+    end
   end
 
   always @(negedge clk1) begin
-    if (!csb1_reg) dout1 <= mem[addr1_reg];
+    if (!csb1_reg) begin
+      dout1 <= mem[addr1_reg];
+      read1_data <= mem[addr1_reg];
+    end
   end
 
 endmodule
