@@ -65,6 +65,7 @@ module tufa_aclr_tb;
   localparam int  ABORT_WINDOW_FIRST = 20;
   localparam int  ABORT_WINDOW_LAST  = 10;
   localparam int  ABORT_IN_TRANSFORM [4] = '{2400, 5501, 7202, 10503};
+  localparam int  RESET_QUIET        = 8;
 
   typedef struct {
     bit          write;
@@ -331,6 +332,37 @@ module tufa_aclr_tb;
   longint trigger_drop_at = 0;
   int     triggers_fired = 0;
 
+  // The core counts the valid samples of each stream from its reset, and
+  // START does not clear the counts. The totals follow those counts: the
+  // streams are silent while the core reset or its release may be in the
+  // synchronizer, and START finds both totals equal (see equalize_streams),
+  // so the bench's own sample indices pair as the core's counts do.
+  int     obs_total = 0;
+  int     ref_total = 0;
+  longint core_reset_drive = -1000;
+  int     obs_fill = 0;
+  int     ref_fill = 0;
+  int     obs_skip = 0;
+  int     ref_skip = 0;
+  bit     auto_trigger_by_total = 1'b0;
+  int     trigger_ref_first = -1;
+  int     trigger_obs_beside = -1;
+
+  // Synthetic streams, periodic in 512 samples and indexed by the totals.
+  bit          synthetic_streams = 1'b0;
+  bit          synthetic_quiet = 1'b0;
+  logic [31:0] synthetic_ref_table [0:511];
+  logic [27:0] synthetic_obs_table [0:511];
+
+  function automatic logic [31:0] synthetic_ref(input int total);
+    return synthetic_ref_table[total % 512];
+  endfunction
+
+  function automatic logic [27:0] synthetic_obs(input int total);
+    if (synthetic_quiet) return '0;
+    return synthetic_obs_table[total % 512];
+  endfunction
+
   function automatic logic [27:0] obs_sample(input int count);
     logic [31:0] word;
     if (use_case_streams) begin
@@ -358,17 +390,39 @@ module tufa_aclr_tb;
   function automatic void drive_streams();
     bit obs_held;
     bit ref_held;
+    bit silent;
+    bit skipping;
     bit trigger_before;
     int reached;
+    int obs_driven;
     logic [31:0] garbage;
 
+    // the core reset and its release
+    if (!core_rst_n) begin
+      core_reset_drive = core_cycle;
+      obs_total = 0;
+      ref_total = 0;
+    end
+    silent = core_cycle < core_reset_drive + RESET_QUIET;
+
     // observation
-    obs_held = obs_stall >= 0 && obs_count >= obs_stall;
+    skipping = streams_on && !silent && obs_skip > 0;
+    if (skipping) obs_skip--;
+    obs_held = silent || skipping || (obs_stall >= 0 && obs_count >= obs_stall);
     garbage = next_garbage();
+    obs_driven = -1;
     if (streams_on && !obs_held && obs_pattern != 2) begin
       obs_valid = 1'b1;
-      {obs_i, obs_q} = obs_sample(obs_count);
+      {obs_i, obs_q} = synthetic_streams ? synthetic_obs(obs_total) : obs_sample(obs_count);
+      obs_driven = obs_total;
       obs_count++;
+      obs_total++;
+    end else if (!streams_on && !silent && obs_fill > 0 && core_cycle % 2 == 0) begin
+      obs_valid = 1'b1;
+      {obs_i, obs_q} = garbage[27:0];
+      obs_driven = obs_total;
+      obs_fill--;
+      obs_total++;
     end else begin
       obs_valid = 1'b0;
       {obs_i, obs_q} = garbage[27:0];
@@ -376,23 +430,39 @@ module tufa_aclr_tb;
     if (streams_on && !obs_held) obs_pattern = (obs_pattern + 1) % 3;
 
     // reference
-    ref_held = ref_stall >= 0 && ref_count >= ref_stall;
+    skipping = streams_on && !silent && ref_skip > 0;
+    if (skipping) ref_skip--;
+    ref_held = silent || skipping || (ref_stall >= 0 && ref_count >= ref_stall);
     garbage = next_garbage();
     if (streams_on && !ref_held && ref_pattern != 2) begin
       ref_valid = 1'b1;
-      {ref_i, ref_q} = ref_sample(ref_count);
+      {ref_i, ref_q} = synthetic_streams ? synthetic_ref(ref_total) : ref_sample(ref_count);
       ref_count++;
+      ref_total++;
+    end else if (!streams_on && !silent && ref_fill > 0 && core_cycle % 2 == 0) begin
+      ref_valid = 1'b1;
+      {ref_i, ref_q} = garbage;
+      ref_fill--;
+      ref_total++;
     end else begin
       ref_valid = 1'b0;
       {ref_i, ref_q} = garbage;
     end
     if (streams_on && !ref_held) ref_pattern = (ref_pattern + 1) % 3;
 
+    // first reference sample after the trigger edge, and the observation
+    // sample beside it
+    if (ref_valid && trigger_ref_first < 0 && core_cycle + 1 > trigger_edge) begin
+      trigger_ref_first = ref_total - 1;
+      trigger_obs_beside = obs_driven;
+    end
+
     // trigger
     trigger_before = tdd_trigger;
     if (tdd_trigger && core_cycle >= trigger_drop_at) tdd_trigger = 1'b0;
     if (auto_trigger_pending) begin
-      reached = auto_trigger_idle ? obs_count : ref_count;
+      if (auto_trigger_by_total) reached = auto_trigger_idle ? obs_total : ref_total;
+      else reached = auto_trigger_idle ? obs_count : ref_count;
       if (reached > auto_trigger_count) begin
         fail($sformatf("sample %0d passed before the engine was armed for its %s trigger",
                        auto_trigger_count, auto_trigger_idle ? "noise" : "pair"));
@@ -402,6 +472,8 @@ module tufa_aclr_tb;
         tdd_idle = auto_trigger_idle;
         trigger_edge = core_cycle + 1;
         trigger_drop_at = core_cycle + 1 + longint'(next_garbage() % 4);
+        trigger_ref_first = -1;
+        trigger_obs_beside = -1;
         triggers_fired++;
         auto_trigger_pending = 1'b0;
       end
@@ -422,6 +494,8 @@ module tufa_aclr_tb;
     tdd_idle = idle;
     trigger_edge = core_cycle + 1;
     trigger_drop_at = core_cycle + width;
+    trigger_ref_first = -1;
+    trigger_obs_beside = -1;
     triggers_fired++;
     return trigger_edge;
   endfunction
@@ -435,7 +509,31 @@ module tufa_aclr_tb;
     streams_on = 1'b0;
     obs_stall = -1;
     ref_stall = -1;
+    obs_skip = 0;
+    ref_skip = 0;
     auto_trigger_pending = 1'b0;
+    auto_trigger_by_total = 1'b0;
+    synthetic_streams = 1'b0;
+    synthetic_quiet = 1'b0;
+  endtask
+
+  // With the streams stopped, the stream behind gets filler samples until
+  // both totals are equal, so that a START that follows finds equal counts
+  // in the core however the last streams ended.
+  task automatic equalize_streams();
+    int difference;
+    int waited;
+    difference = ref_total - obs_total;
+    obs_fill = difference > 0 ? difference : 0;
+    ref_fill = difference < 0 ? -difference : 0;
+    waited = 0;
+    while ((obs_fill > 0 || ref_fill > 0) && waited < 2000) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (obs_fill > 0 || ref_fill > 0 || obs_total != ref_total)
+      fail($sformatf("stream totals not equalized: observation %0d, reference %0d", obs_total, ref_total));
+    core_wait(4);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1223,9 +1321,12 @@ module tufa_aclr_tb;
     for (int i = 0; i < case_config_lines; i++) reg_write(case_config_addr[i], case_config_data[i]);
   endtask
 
-  // Streams stay silent until START has acted, so counts start at zero.
+  // Streams stay silent until START has acted, and the core's counts of the
+  // two streams are equal at START, so the bench's indices from zero pair as
+  // the core's counts do.
   task automatic start_measurement();
     stop_streams();
+    equalize_streams();
     reg_write(ADDR_COMMAND, COMMAND_START);
     wait_status(STATUS_BUSY, STATUS_BUSY, 20, "after START");
     obs_count = 0;
@@ -1251,6 +1352,14 @@ module tufa_aclr_tb;
     end
     if (triggers_fired == fired) fail($sformatf("%s capture at sample %0d was never triggered", idle ? "noise" : "pair", count));
     trigger_at = trigger_edge;
+  endtask
+
+  // Capture whose first reference sample after the trigger edge has the
+  // core's count `total` (a stream total, not a bench index).
+  task automatic capture_at_total(input bit idle, input int total, output longint trigger_at);
+    auto_trigger_by_total = 1'b1;
+    capture_at_count(idle, total, trigger_at);
+    auto_trigger_by_total = 1'b0;
   endtask
 
   task automatic auto_capture(input int index, output longint trigger_at);
@@ -2548,6 +2657,7 @@ module tufa_aclr_tb;
   // capture and its processing fall on the same cycles against reg_clk.
   task automatic locked_start(input int phase);
     stop_streams();
+    equalize_streams();
     reg_write(ADDR_COMMAND, COMMAND_START);
     wait_status(STATUS_BUSY, STATUS_BUSY, 20, "after START");
     to_drive();
