@@ -76,7 +76,8 @@
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",
       "+test=both_resets +seed=10",
-      "+test=completion +seed=11"
+      "+test=completion +seed=11",
+      "+test=defects +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

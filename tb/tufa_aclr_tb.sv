@@ -3193,6 +3193,502 @@ module tufa_aclr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Run: defects
+  //
+  // Pairing by count against the phase of START, an observation sample that
+  // arrives beside the first reference sample, and LOAD_TRACK after an ABORT
+  // that cut an align pass. The streams are synthetic: the reference is five
+  // tones on bins of the 512-point transform, three in the main channel and
+  // one in each adjacent channel; the observation is SYNTH_GAIN times the
+  // reference `delay` samples earlier plus a small tone in the lower channel.
+  // With the right pairing the residual in the lower channel is that tone.
+
+  localparam real         SYNTH_GAIN       = 0.8;
+  localparam logic [31:0] SYNTH_GAIN_WORD  = 32'h0000_CCCD;   // 0.8 in Q2.16
+  localparam real         SYNTH_OBS_TONE   = 0.01;
+  localparam int          SYNTH_R0         = 100;             // first reference count, modulo 512
+  localparam int          RAW_WORDS        = 24;
+  localparam int          ACLR_TOLERANCE   = 64;              // 0.25 dB in Q8.8
+  localparam logic [31:0] ACLR_UPPER_FLOOR = 32'h0000_3000;   // 48 dB
+
+  localparam logic [31:0] RANGE_LOWER = 32'h0096_010F;   // bins 271 to 420
+  localparam logic [31:0] RANGE_MAIN  = 32'h0097_01B5;   // bins 437 to 75
+  localparam logic [31:0] RANGE_UPPER = 32'h0096_005C;   // bins 92 to 241
+
+  function automatic void synthetic_tone(input int k, output int bin, output real amplitude, output real phase);
+    case (k)
+      0:       begin bin = 13;   amplitude = 0.25; phase = 0.3; end
+      1:       begin bin = -29;  amplitude = 0.20; phase = 1.1; end
+      2:       begin bin = 41;   amplitude = 0.15; phase = 2.0; end
+      3:       begin bin = -120; amplitude = 0.10; phase = 0.7; end
+      default: begin bin = 150;  amplitude = 0.10; phase = 2.6; end
+    endcase
+  endfunction
+
+  function automatic int clip_round(input real value, input int bits);
+    int limit;
+    int rounded;
+    limit = 1 << (bits - 1);
+    rounded = int'(value);
+    if (rounded > limit - 1) return limit - 1;
+    if (rounded < -limit) return -limit;
+    return rounded;
+  endfunction
+
+  function automatic void synthetic_tables(input int delay);
+    real pi2;
+    real re;
+    real im;
+    real amplitude;
+    real phase;
+    int bin;
+    int ref_re;
+    int ref_im;
+    int source;
+    logic [15:0] i16;
+    logic [15:0] q16;
+    logic [13:0] i14;
+    logic [13:0] q14;
+    pi2 = 2.0 * 3.14159265358979323846;
+    for (int j = 0; j < 512; j++) begin
+      re = 0.0;
+      im = 0.0;
+      for (int k = 0; k < 5; k++) begin
+        synthetic_tone(k, bin, amplitude, phase);
+        re += amplitude * $cos(pi2 * real'(bin) * real'(j) / 512.0 + phase);
+        im += amplitude * $sin(pi2 * real'(bin) * real'(j) / 512.0 + phase);
+      end
+      i16 = 16'(clip_round(re * 32768.0, 16));
+      q16 = 16'(clip_round(im * 32768.0, 16));
+      synthetic_ref_table[j] = {i16, q16};
+    end
+    for (int j = 0; j < 512; j++) begin
+      source = (j - delay % 512 + 512) % 512;
+      ref_re = int'($signed(synthetic_ref_table[source][31:16]));
+      ref_im = int'($signed(synthetic_ref_table[source][15:0]));
+      re = SYNTH_GAIN * real'(ref_re) / 32768.0 + SYNTH_OBS_TONE * $cos(pi2 * -180.0 * real'(j) / 512.0 + 0.4);
+      im = SYNTH_GAIN * real'(ref_im) / 32768.0 + SYNTH_OBS_TONE * $sin(pi2 * -180.0 * real'(j) / 512.0 + 0.4);
+      i14 = 14'(clip_round(re * 8192.0, 14));
+      q14 = 14'(clip_round(im * 8192.0, 14));
+      synthetic_obs_table[j] = {i14, q14};
+    end
+  endfunction
+
+  // ACLR_LOWER that the right pairing gives: the main-channel power of the
+  // aligned reference over the power of the observation's own tone. Both
+  // spectra see the same window and scaling, so these cancel.
+  function automatic int synthetic_lower_expected();
+    real main_power;
+    real amplitude;
+    real phase;
+    int bin;
+    main_power = 0.0;
+    for (int k = 0; k < 5; k++) begin
+      synthetic_tone(k, bin, amplitude, phase);
+      if (bin >= -75 && bin <= 75) main_power += amplitude * amplitude;
+    end
+    main_power = main_power * SYNTH_GAIN * SYNTH_GAIN;
+    return int'(256.0 * 10.0 * $log10(main_power / (SYNTH_OBS_TONE * SYNTH_OBS_TONE)));
+  endfunction
+
+  function automatic logic [31:0] synthetic_ref_word(input int total);
+    return synthetic_ref(total);
+  endfunction
+
+  function automatic logic [31:0] synthetic_obs_word(input int total);
+    logic [27:0] sample;
+    sample = synthetic_obs_table[total % 512];
+    return {sample[27:14], 2'b00, sample[13:0], 2'b00};
+  endfunction
+
+  // Tables, configuration and tracking state for the synthetic streams.
+  task automatic synthetic_config(input int obs_delay);
+    real angle;
+    logic [15:0] c16;
+    logic [15:0] s16;
+    int w_even;
+    int w_odd;
+    for (int k = 0; k < 256; k++) begin
+      angle = 2.0 * 3.14159265358979323846 * real'(k) / 512.0;
+      c16 = 16'(int'(32767.0 * $cos(angle)));
+      s16 = 16'(int'(-32767.0 * $sin(angle)));
+      reg_write(BASE_TWIDDLE + 14'(4 * k), {c16, s16});
+    end
+    for (int k = 0; k < 256; k++) begin
+      w_even = int'(65536.0 * 0.5 * (1.0 - $cos(2.0 * 3.14159265358979323846 * real'(2 * k) / 512.0)));
+      w_odd = int'(65536.0 * 0.5 * (1.0 - $cos(2.0 * 3.14159265358979323846 * real'(2 * k + 1) / 512.0)));
+      if (w_even > 65535) w_even = 65535;
+      if (w_odd > 65535) w_odd = 65535;
+      reg_write(BASE_WINDOW + 14'(4 * k), {16'(w_odd), 16'(w_even)});
+    end
+    reg_write(ADDR_CAPTURES, 32'h0);
+    reg_write(ADDR_OBS_DELAY, 32'(obs_delay));
+    reg_write(ADDR_SCALE, 32'h0007_003F);
+    reg_write(ADDR_PSHIFT, 32'h0);
+    reg_write(ADDR_STEP, 32'h0000_0C0C);
+    reg_write(ADDR_LOWER_RANGE, RANGE_LOWER);
+    reg_write(ADDR_MAIN_RANGE, RANGE_MAIN);
+    reg_write(ADDR_UPPER_RANGE, RANGE_UPPER);
+    load_tracking(SYNTH_GAIN_WORD, 32'h0, 32'h0);
+    check_tracking(SYNTH_GAIN_WORD, 32'h0, 32'h0, "LOAD_TRACK of the synthetic gain");
+    reg_write(ADDR_IRQ_ENABLE, EVENT_CAPTURE_DONE);
+    synthetic_tables(obs_delay);
+  endtask
+
+  // START written at a drive point on the given residue of core cycles
+  // modulo 3. The command reaches the core a fixed number of cycles later,
+  // so the residues of the drive point are the residues of the START edge
+  // against a three-cycle stream frame that runs on.
+  task automatic start_on_residue(input int residue);
+    align_drive();
+    while (core_cycle % 3 != residue) to_drive();
+    reg_write(ADDR_COMMAND, COMMAND_START);
+    wait_status(STATUS_BUSY, STATUS_BUSY, 20, "after START");
+  endtask
+
+  // The first words of both capture buffers after an ABORT that cut a pair
+  // capture, against the pairing by count: reference samples from r0 and
+  // observation samples from r0 + delay. A miss names the pairing found.
+  task automatic check_raw_pairing(input int r0, input int delay);
+    logic [31:0] data;
+    logic [31:0] observed [0:RAW_WORDS-1];
+    int ref_misses;
+    int obs_misses;
+    int found;
+    bit aligned;
+    ref_misses = 0;
+    obs_misses = 0;
+    for (int k = 0; k < RAW_WORDS; k++) begin
+      reg_read(BASE_CAP_REF + 14'(4 * k), data);
+      if (data !== synthetic_ref_word(r0 + k)) begin
+        if (ref_misses == 0)
+          fail($sformatf("CAP_REF[%0d] read %h, expected %h (reference sample %0d)", k, data,
+                         synthetic_ref_word(r0 + k), r0 + k));
+        ref_misses++;
+      end
+      reg_read(BASE_CAP_OBS + 14'(4 * k), data);
+      observed[k] = data;
+      if (data !== synthetic_obs_word(r0 + delay + k)) obs_misses++;
+    end
+    if (obs_misses == 0) return;
+    found = -1000;
+    for (int shift = -4; shift <= 4 && found == -1000; shift++) begin
+      aligned = 1'b1;
+      for (int k = 0; k < RAW_WORDS; k++)
+        if (observed[k] !== synthetic_obs_word(r0 + delay + shift + k)) aligned = 1'b0;
+      if (aligned) found = shift;
+    end
+    if (found != -1000)
+      fail($sformatf("CAP_OBS[0] read %h, expected %h: observation sample j was paired with reference sample j - %0d, expected j - %0d (%0d of %0d words)",
+                     observed[0], synthetic_obs_word(r0 + delay), delay + found, delay, obs_misses, RAW_WORDS));
+    else
+      fail($sformatf("CAP_OBS[0] read %h, expected %h (observation sample %0d); no observation sample near it (%0d of %0d words)",
+                     observed[0], synthetic_obs_word(r0 + delay), r0 + delay, obs_misses, RAW_WORDS));
+  endtask
+
+  // Lets a pair capture that started at trigger_at run to its capture_done,
+  // then a noise capture of silent observation samples, and reads the
+  // results. The capture must end within the pair limit of the trigger;
+  // complete is 0 when it did not (the measurement is then aborted).
+  task automatic finish_synthetic_measurement(input longint trigger_at, input int rises, input string what,
+                                              output logic [31:0] lower, output logic [31:0] upper,
+                                              output logic [31:0] status, output bit complete);
+    bit seen;
+    longint cycles;
+    int noise_rises;
+    complete = 1'b0;
+    lower = '0;
+    upper = '0;
+    status = '0;
+    while (irq_rises == rises && core_cycle < trigger_at + PAIR_LIMIT + 200) @(negedge core_clk);
+    seen = irq_rises != rises;
+    cycles = irq_rise_cycle - trigger_at;
+    if (!seen || cycles > PAIR_LIMIT) begin
+      if (!seen) fail($sformatf("the pair capture did not end within %0d cycles of the trigger (no capture_done)", PAIR_LIMIT));
+      else fail($sformatf("the pair capture ended %0d cycles after the trigger, limit %0d", cycles, PAIR_LIMIT));
+      reg_write(ADDR_COMMAND, COMMAND_ABORT);
+      wait_status(32'h7, 32'h0, 20, {what, ": ABORT after the missed limit"});
+      reg_write(ADDR_EVENTS, 32'h1F);
+      return;
+    end
+    $display("%s: pair capture ended %0d cycles after the trigger", what, cycles);
+    clear_capture_done();
+    noise_rises = irq_rises;
+    wait_trigger_low();
+    synthetic_quiet = 1'b1;
+    @(negedge core_clk);
+    void'(fire_trigger(1'b1, random_range(1, 3)));
+    wait_irq_rise(noise_rises, 40000, {what, ": noise capture"}, seen);
+    if (!seen) return;
+    clear_capture_done();
+    wait_status(STATUS_BUSY, 32'h0, 2000, {what, ": done"});
+    synthetic_quiet = 1'b0;
+    reg_read(ADDR_ACLR_LOWER, lower);
+    reg_read(ADDR_ACLR_UPPER, upper);
+    reg_read(ADDR_REDUCE_STATUS, status);
+    complete = 1'b1;
+  endtask
+
+  function automatic void check_synthetic_results(input logic [31:0] lower, input logic [31:0] upper,
+                                                  input logic [31:0] status);
+    int expected;
+    expected = synthetic_lower_expected();
+    if (status !== 32'h1) fail($sformatf("REDUCE_STATUS %h, expected 1", status));
+    if (int'($signed(lower)) < expected - ACLR_TOLERANCE || int'($signed(lower)) > expected + ACLR_TOLERANCE)
+      fail($sformatf("ACLR_LOWER %h (%0.2f dB), the pairing by count gives %0.2f dB within %0.2f dB",
+                     lower, real'(int'($signed(lower))) / 256.0, real'(expected) / 256.0,
+                     real'(ACLR_TOLERANCE) / 256.0));
+    if (int'($signed(upper)) < int'(ACLR_UPPER_FLOOR))
+      fail($sformatf("ACLR_UPPER %h (%0.2f dB), below the %0.2f dB that the cancelled upper tone leaves",
+                     upper, real'(int'($signed(upper))) / 256.0, real'(ACLR_UPPER_FLOOR) / 256.0));
+  endfunction
+
+  // Both streams carry two samples in every three cycles and run on across
+  // every START, the reference one cycle after the observation in rounds 0
+  // to 2 and one cycle before it in rounds 3 to 5. Each START acts on
+  // another residue of the frame. A capture cut by ABORT shows the
+  // pairing word by word, and a full measurement whose first reference count
+  // is the same modulo 512 must give the same results on every residue.
+  task automatic test_pairing_phase();
+    longint trigger_at;
+    int target;
+    int waited;
+    int rises;
+    bit complete;
+    bit have_first;
+    logic [31:0] lower;
+    logic [31:0] upper;
+    logic [31:0] status;
+    logic [31:0] first_lower;
+    logic [31:0] first_upper;
+    string what;
+
+    section = "pairing against the START phase: setup";
+    stop_streams();
+    synthetic_config(10);
+    equalize_streams();
+    synthetic_streams = 1'b1;
+    obs_pattern = 0;
+    ref_pattern = 0;
+    ref_skip = 1;
+    streams_on = 1'b1;
+    have_first = 1'b0;
+    $display("pairing against the START phase: ACLR_LOWER expected %0.2f dB",
+             real'(synthetic_lower_expected()) / 256.0);
+
+    for (int n = 0; n < 6; n++) begin
+      // the observation moves two cycles later: the reference leads by one
+      if (n == 3) begin
+        obs_skip = 2;
+        core_wait(4);
+      end
+      // capture cut by ABORT: the captured words themselves
+      what = $sformatf("START on residue %0d (round %0d), capture cut by ABORT", n % 3, n);
+      section = {"pairing: ", what};
+      start_on_residue(n % 3);
+      wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+      target = ref_total + 8 + random_range(0, 60);
+      capture_at_total(1'b0, target, trigger_at);
+      waited = 0;
+      while (obs_total < target + 10 + RAW_WORDS + 8 && waited < 2000) begin
+        @(negedge core_clk);
+        waited++;
+      end
+      if (trigger_ref_first != target)
+        fail($sformatf("first reference sample after the trigger is %0d, planned %0d", trigger_ref_first, target));
+      reg_write(ADDR_COMMAND, COMMAND_ABORT);
+      wait_status(32'h7, 32'h0, 20, {what, ": ABORT during the capture"});
+      check_raw_pairing(target, 10);
+
+      // full measurement with the same first reference count modulo 512
+      what = $sformatf("START on residue %0d (round %0d), full measurement", n % 3, n);
+      section = {"pairing: ", what};
+      start_on_residue(n % 3);
+      wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+      target = ref_total + 8;
+      target = target + ((SYNTH_R0 - target) % 512 + 512) % 512;
+      rises = irq_rises;
+      capture_at_total(1'b0, target, trigger_at);
+      core_wait(6);
+      if (trigger_ref_first != target)
+        fail($sformatf("first reference sample after the trigger is %0d, planned %0d", trigger_ref_first, target));
+      finish_synthetic_measurement(trigger_at, rises, what, lower, upper, status, complete);
+      if (!complete) continue;
+      $display("%s: ACLR_LOWER %h, ACLR_UPPER %h", what, lower, upper);
+      check_synthetic_results(lower, upper, status);
+      if (!have_first) begin
+        first_lower = lower;
+        first_upper = upper;
+        have_first = 1'b1;
+      end else if (lower !== first_lower || upper !== first_upper)
+        fail($sformatf("ACLR_LOWER %h and ACLR_UPPER %h, the first round gave %h and %h for the same samples",
+                       lower, upper, first_lower, first_upper));
+    end
+    stop_streams();
+  endtask
+
+  // OBS_DELAY 2, both streams two samples in three cycles. The reference
+  // starts two cycles after the observation and, before the trigger, moves
+  // one cycle later again (no sample is lost), so that after the trigger the
+  // observation sample with count r0 + 2 arrives in the cycle of reference
+  // sample r0. First a full measurement, which must end within the pair
+  // limit, then a capture cut by ABORT for the words.
+  task automatic test_observation_ahead();
+    longint trigger_at;
+    int target;
+    int waited;
+    int rises;
+    bit complete;
+    logic [31:0] lower;
+    logic [31:0] upper;
+    logic [31:0] status;
+    string what;
+
+    section = "observation two samples ahead: setup";
+    stop_streams();
+    synthetic_config(2);
+    for (int n = 0; n < 2; n++) begin
+      what = n == 0 ? "observation r0 + 2 beside reference r0, full measurement" :
+                      "observation r0 + 2 beside reference r0, capture cut by ABORT";
+      section = what;
+      stop_streams();
+      equalize_streams();
+      reg_write(ADDR_COMMAND, COMMAND_START);
+      wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+      synthetic_streams = 1'b1;
+      obs_pattern = 0;
+      ref_pattern = 0;
+      ref_skip = 2;
+      streams_on = 1'b1;
+      core_wait(60 + random_range(0, 30));
+      ref_skip = 1;
+      core_wait(20 + random_range(0, 30));
+      target = ref_total + 4;
+      rises = irq_rises;
+      capture_at_total(1'b0, target, trigger_at);
+      core_wait(6);
+      if (trigger_ref_first != target || trigger_obs_beside != target + 2)
+        fail($sformatf("stimulus gave reference %0d beside observation %0d after the trigger, planned %0d and %0d",
+                       trigger_ref_first, trigger_obs_beside, target, target + 2));
+      if (n == 0) begin
+        finish_synthetic_measurement(trigger_at, rises, what, lower, upper, status, complete);
+        if (complete) begin
+          $display("%s: ACLR_LOWER %h, ACLR_UPPER %h", what, lower, upper);
+          check_synthetic_results(lower, upper, status);
+        end
+      end else begin
+        waited = 0;
+        while (obs_total < target + 2 + RAW_WORDS + 8 && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        reg_write(ADDR_COMMAND, COMMAND_ABORT);
+        wait_status(32'h7, 32'h0, 20, {what, ": ABORT during the capture"});
+        check_raw_pairing(target, 2);
+      end
+    end
+    stop_streams();
+  endtask
+
+  // LOAD_TRACK after an ABORT that cut an align pass. The capture ends about
+  // 770 cycles after the trigger at OBS_DELAY 2 and the pass takes 1,064
+  // cycles, so an ABORT written 950 to 1,280 cycles after the trigger (it
+  // acts within about 12 cycles) lands in the pass. The aborted pass leaves
+  // the tracking state alone, and a LOAD_TRACK accepted while the engine is
+  // not processing acts on its command edge, so every later read returns the
+  // loaded values.
+  task automatic test_load_after_abort();
+    int abort_at [4] = '{950, 1060, 1170, 1280};
+    longint trigger_at;
+    longint loaded_at;
+    longint slot;
+    longint abort_done;
+    logic [31:0] gain_i;
+    logic [31:0] gain_q;
+    logic [31:0] delay;
+    logic [31:0] expected_i;
+    logic [31:0] expected_q;
+    logic [31:0] expected_delay;
+    int reads;
+    int misses;
+    longint first_miss;
+    longint last_miss;
+    logic [31:0] miss_i;
+    logic [31:0] miss_q;
+    logic [31:0] miss_delay;
+    string what;
+
+    expected_i = sign_extend_gain(32'h0000_E000);
+    expected_q = sign_extend_gain(32'h0003_F000);
+    expected_delay = sign_extend_delay(32'h0FF0_0000);
+    use_case_streams = 1'b0;
+    stream_salt = next_random();
+    reg_write(ADDR_OBS_DELAY, 32'h2);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    foreach (abort_at[a]) begin
+      what = $sformatf("ABORT written %0d cycles after the pair trigger", abort_at[a]);
+      section = {"LOAD_TRACK after an ABORT in the align pass: ", what};
+      load_tracking(32'h0000_C000, 32'h0000_1000, 32'h0020_0000);
+      check_tracking(32'h0000_C000, 32'h0000_1000, 32'h0020_0000, "first LOAD_TRACK");
+      reg_write(ADDR_GAIN_INIT_I, 32'h0000_E000);
+      reg_write(ADDR_GAIN_INIT_Q, 32'h0003_F000);
+      reg_write(ADDR_DELAY_INIT, 32'h0FF0_0000);
+      reg_write(ADDR_STEP, 32'h0003_0808);
+      reg_write(ADDR_CAPTURES, 32'h0);
+      start_measurement();
+      wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+      @(negedge core_clk);
+      trigger_at = fire_trigger(1'b0, 2);
+      wait_until_cycle(trigger_at + 400);
+      reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_PROCESSING, {what, ": STATUS during the capture"});
+      wait_until_cycle(trigger_at + abort_at[a]);
+      align_drive();
+      reg_write(ADDR_COMMAND, COMMAND_ABORT);
+      abort_done = core_cycle - trigger_at;
+      reg_expect(ADDR_STATUS, 32'h0, {what, ": STATUS after the ABORT"});
+      check_tracking(32'h0000_C000, 32'h0000_1000, 32'h0020_0000, {what, ": tracking after the ABORT"});
+      reg_write(ADDR_COMMAND, COMMAND_LOAD_TRACK);
+      loaded_at = core_cycle;
+      reads = 0;
+      misses = 0;
+      first_miss = -1;
+      last_miss = -1;
+      while (core_cycle < loaded_at + 1500) begin
+        slot = core_cycle;
+        reg_read(ADDR_TRACK_GAIN_I, gain_i);
+        reg_read(ADDR_TRACK_GAIN_Q, gain_q);
+        reg_read(ADDR_TRACK_DELAY, delay);
+        reads++;
+        if (gain_i !== expected_i || gain_q !== expected_q || delay !== expected_delay) begin
+          if (misses == 0) begin
+            first_miss = slot - loaded_at;
+            miss_i = gain_i;
+            miss_q = gain_q;
+            miss_delay = delay;
+          end
+          last_miss = slot - loaded_at;
+          misses++;
+        end
+        wait_until_cycle(slot + 40);
+      end
+      $display("%s: ABORT answered %0d cycles after the trigger; %0d of %0d TRACK_* reads after the LOAD_TRACK differ",
+               what, abort_done, misses, reads);
+      if (misses > 0)
+        fail($sformatf("TRACK_GAIN_I, TRACK_GAIN_Q, TRACK_DELAY read %h %h %h %0d cycles after the LOAD_TRACK response, expected the loaded %h %h %h (%0d of %0d reads differ, the last %0d cycles after)",
+                       miss_i, miss_q, miss_delay, first_miss, expected_i, expected_q, expected_delay,
+                       misses, reads, last_miss));
+      stop_streams();
+    end
+    reg_write(ADDR_STEP, 32'h0000_0C0C);
+  endtask
+
+  task automatic test_defects();
+    test_pairing_phase();
+    test_observation_ahead();
+    test_load_after_abort();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   // One process per run keeps each generated function small.
@@ -3265,9 +3761,15 @@ module tufa_aclr_tb;
     test_finished = 1'b1;
   end
 
+  initial begin : defects_run
+    wait (selected_test == 11);
+    test_defects();
+    test_finished = 1'b1;
+  end
+
   initial begin : main
-    string run_names [11] = '{"workload", "tracking", "limits", "registers", "collisions", "events", "overrun",
-                              "core_reset", "reg_reset", "both_resets", "completion"};
+    string run_names [12] = '{"workload", "tracking", "limits", "registers", "collisions", "events", "overrun",
+                              "core_reset", "reg_reset", "both_resets", "completion", "defects"};
     string test_name;
     int seed;
     logic [31:0] name_hash;
@@ -3292,7 +3794,7 @@ module tufa_aclr_tb;
     section = "power-on reset";
     power_on_reset();
 
-    for (int i = 0; i < 11; i++) if (test_name == run_names[i]) selected_test = i;
+    for (int i = 0; i < 12; i++) if (test_name == run_names[i]) selected_test = i;
     if (selected_test < 0) fail({"unknown test ", test_name});
     else wait (test_finished);
     reg_wait(4);
