@@ -3596,7 +3596,8 @@ module tufa_aclr_tb;
   // acts within about 12 cycles) lands in the pass. The aborted pass leaves
   // the tracking state alone, and a LOAD_TRACK accepted while the engine is
   // not processing acts on its command edge, so every later read returns the
-  // loaded values.
+  // loaded values. A complete pass without updates afterwards must leave the
+  // loaded values too, so nothing of the aborted pass is in the accumulators.
   task automatic test_load_after_abort();
     int abort_at [4] = '{950, 1060, 1170, 1280};
     longint trigger_at;
@@ -3616,6 +3617,8 @@ module tufa_aclr_tb;
     logic [31:0] miss_i;
     logic [31:0] miss_q;
     logic [31:0] miss_delay;
+    int rises;
+    bit seen;
     string what;
 
     expected_i = sign_extend_gain(32'h0000_E000);
@@ -3677,9 +3680,23 @@ module tufa_aclr_tb;
         fail($sformatf("TRACK_GAIN_I, TRACK_GAIN_Q, TRACK_DELAY read %h %h %h %0d cycles after the LOAD_TRACK response, expected the loaded %h %h %h (%0d of %0d reads differ, the last %0d cycles after)",
                        miss_i, miss_q, miss_delay, first_miss, expected_i, expected_q, expected_delay,
                        misses, reads, last_miss));
+
+      // a complete pass without updates
+      reg_write(ADDR_STEP, 32'h0000_0C0C);
+      reg_write(ADDR_IRQ_ENABLE, EVENT_CAPTURE_DONE);
+      start_measurement();
+      wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+      rises = irq_rises;
+      @(negedge core_clk);
+      trigger_at = fire_trigger(1'b0, 2);
+      wait_irq_rise(rises, 40000, "pair capture after the LOAD_TRACK", seen);
+      reg_write(ADDR_COMMAND, COMMAND_ABORT);
+      wait_status(32'h7, 32'h0, 20, "ABORT after the capture");
+      reg_write(ADDR_EVENTS, 32'h1F);
+      reg_write(ADDR_IRQ_ENABLE, 32'h0);
+      check_tracking(32'h0000_E000, 32'h0003_F000, 32'h0FF0_0000, "tracking after a complete pass without updates");
       stop_streams();
     end
-    reg_write(ADDR_STEP, 32'h0000_0C0C);
   endtask
 
   task automatic test_defects();
