@@ -76,8 +76,7 @@
       "+test=core_reset +seed=8",
       "+test=reg_reset +seed=9",
       "+test=both_resets +seed=10",
-      "+test=completion +seed=11",
-      "+test=defects +seed=12"
+      "+test=completion +seed=11"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3193,7 +3193,7 @@ module tufa_aclr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
-  // Run: defects
+  // Defects checks, at the end of the both_resets run
   //
   // Pairing by count against the phase of START, an observation sample that
   // arrives beside the first reference sample, and LOAD_TRACK after an ABORT
@@ -3699,7 +3699,28 @@ module tufa_aclr_tb;
     end
   endtask
 
+  // Generators seeded as main seeds a run of this name. Main keeps its own
+  // copy of these lines, because the stepping B patches take them as context.
+  function automatic void seed_random(input string name, input int seed);
+    logic [31:0] name_hash;
+    name_hash = 32'h811c_9dc5;
+    for (int i = 0; i < name.len(); i++) name_hash = (name_hash ^ 32'(name[i])) * 32'h0100_0193;
+    random_state = mix(name_hash ^ 32'(seed)) | 32'h1;
+    garbage_state = mix(random_state + 32'h1234_5678) | 32'h1;
+    stream_salt = mix(random_state);
+  endfunction
+
+  // The checks start from a power-on reset with the random state of a run
+  // named defects and the same +seed, so their stimulus does not depend on
+  // what the host run did before them.
   task automatic test_defects();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    section = "defects: power-on reset";
+    stop_streams();
+    seed_random("defects", seed);
+    power_on_reset();
+
     test_pairing_phase();
     test_observation_ahead();
     test_load_after_abort();
@@ -3769,6 +3790,7 @@ module tufa_aclr_tb;
   initial begin : both_resets_run
     wait (selected_test == 9);
     test_both_resets();
+    test_defects();
     test_finished = 1'b1;
   end
 
@@ -3778,15 +3800,9 @@ module tufa_aclr_tb;
     test_finished = 1'b1;
   end
 
-  initial begin : defects_run
-    wait (selected_test == 11);
-    test_defects();
-    test_finished = 1'b1;
-  end
-
   initial begin : main
-    string run_names [12] = '{"workload", "tracking", "limits", "registers", "collisions", "events", "overrun",
-                              "core_reset", "reg_reset", "both_resets", "completion", "defects"};
+    string run_names [11] = '{"workload", "tracking", "limits", "registers", "collisions", "events", "overrun",
+                              "core_reset", "reg_reset", "both_resets", "completion"};
     string test_name;
     int seed;
     logic [31:0] name_hash;
@@ -3811,7 +3827,7 @@ module tufa_aclr_tb;
     section = "power-on reset";
     power_on_reset();
 
-    for (int i = 0; i < 12; i++) if (test_name == run_names[i]) selected_test = i;
+    for (int i = 0; i < 11; i++) if (test_name == run_names[i]) selected_test = i;
     if (selected_test < 0) fail({"unknown test ", test_name});
     else wait (test_finished);
     reg_wait(4);
