@@ -65,6 +65,7 @@ module tufa_aclr_tb;
   localparam int  ABORT_WINDOW_FIRST = 20;
   localparam int  ABORT_WINDOW_LAST  = 10;
   localparam int  ABORT_IN_TRANSFORM [4] = '{2400, 5501, 7202, 10503};
+  localparam int  ABORT_IN_ALIGN [2]     = '{1000, 1600};
   localparam int  RESET_QUIET        = 8;
 
   typedef struct {
@@ -2688,7 +2689,7 @@ module tufa_aclr_tb;
   // the results cleared, 1 for done, and 2 for an abort that came after the
   // results were written but before done.
   task automatic small_case_locked(input int phase, input int abort_delay, output longint done_after,
-                                   output int outcome);
+                                   output int outcome, input bit load_track = 1'b1);
     longint trigger_at;
     int rises;
     logic [31:0] events;
@@ -2696,7 +2697,8 @@ module tufa_aclr_tb;
     string what;
 
     what = abort_delay < 0 ? "small case" : $sformatf("ABORT %0d cycles after the noise trigger", abort_delay);
-    for (int i = 0; i < case_config_lines; i++) reg_write(case_config_addr[i], case_config_data[i]);
+    for (int i = 0; i < case_config_lines; i++)
+      if (load_track || case_config_addr[i] != ADDR_COMMAND) reg_write(case_config_addr[i], case_config_data[i]);
     reg_write(ADDR_IRQ_ENABLE, EVENT_DONE);
     locked_start(phase);
     wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
@@ -2752,6 +2754,60 @@ module tufa_aclr_tb;
     compare_case(1'b0);
   endtask
 
+  // ABORT in the align pass of the small case, then the small case again on
+  // the same phase without LOAD_TRACK. The cut pass runs with the updates
+  // off, so the accumulators keep the case's LOAD_TRACK values. A LOAD_TRACK
+  // in between would clear align and hide an in-place write left pending by
+  // the ABORT, which the next first ALIGN cycle would put into CAP_OBS or
+  // CAP_REF.
+  task automatic abort_in_align(input int phase, input int abort_delay);
+    longint trigger_at;
+    longint unused;
+    int outcome;
+    logic [31:0] step;
+    logic [31:0] gain_i;
+    logic [31:0] gain_q;
+    logic [31:0] delay;
+    logic [31:0] events;
+    string what;
+
+    step = 32'h0000_0C0C;
+    gain_i = GAIN_ONE;
+    gain_q = 32'h0;
+    delay = 32'h0;
+    for (int i = 0; i < case_config_lines; i++) begin
+      reg_write(case_config_addr[i], case_config_data[i]);
+      case (case_config_addr[i])
+        ADDR_STEP:        step = case_config_data[i];
+        ADDR_GAIN_INIT_I: gain_i = case_config_data[i];
+        ADDR_GAIN_INIT_Q: gain_q = case_config_data[i];
+        ADDR_DELAY_INIT:  delay = case_config_data[i];
+        default: ;
+      endcase
+    end
+    reg_write(ADDR_STEP, step & ~32'h0003_0000);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    locked_start(phase);
+    wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+    auto_capture(0, trigger_at);
+    wait_until_cycle(trigger_at + abort_delay);
+    align_drive();
+    what = $sformatf("ABORT in the align pass %0d cycles after the pair trigger, phase %0d", core_cycle - trigger_at, phase);
+    section = what;
+    reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_PROCESSING, "STATUS before ABORT");
+    reg_write(ADDR_COMMAND, COMMAND_ABORT);
+    reg_expect(ADDR_STATUS, 32'h0, "STATUS");
+    stop_streams();
+    reg_read(ADDR_EVENTS, events);
+    if (events[0] || events[4]) fail($sformatf("EVENTS %h", events));
+    check_tracking(gain_i, gain_q, delay, "tracking after the ABORT");
+
+    section = {"next measurement after the ", what};
+    small_case_locked(phase, -1, unused, outcome, 1'b0);
+    if (outcome != 1) fail("the small case did not complete");
+    compare_case(1'b0);
+  endtask
+
   task automatic test_completion();
     bit ok;
     int outcome;
@@ -2796,6 +2852,14 @@ module tufa_aclr_tb;
     section = "ABORT during the transforms";
     for (int phase = 0; phase < 2; phase++)
       foreach (ABORT_IN_TRANSFORM[k]) abort_in_transform(phase, ABORT_IN_TRANSFORM[k]);
+
+    // The align pass starts about 780 cycles after the pair trigger and
+    // takes 1,051 cycles, so these ABORTs act about 220 and 820 cycles into
+    // it. On phase 0 they act with a CAP_OBS write pending, on phase 1 with a
+    // CAP_REF write.
+    section = "ABORT during the align pass";
+    for (int phase = 0; phase < 2; phase++)
+      foreach (ABORT_IN_ALIGN[k]) abort_in_align(phase, ABORT_IN_ALIGN[k]);
 
     // all pair captures first, then two noise captures
     section = "noise captures after the pairs";
