@@ -7,7 +7,7 @@ of held samples for which the model gives the registers read.
 
 --- a/tb/tufa_aclr_tb.sv
 +++ b/tb/tufa_aclr_tb.sv
-@@ -1420,6 +1420,63 @@
+@@ -1421,6 +1421,63 @@
    // every event that the case can raise.
    bit keep_events = 1'b0;
  
@@ -71,7 +71,7 @@ of held samples for which the model gives the registers read.
    // mode 0: triggers at the case's counts; 1: stalled at parity 0; 2: parity 1
    task automatic run_case_measurement_body(input int mode, input bit report_cycles);
      longint trigger_at;
-@@ -1440,6 +1497,7 @@
+@@ -1441,6 +1498,7 @@
        if (keep_events && i == 0) drop_triggers(1, trigger_at + 2000, dropped);
        wait_irq_rise(rises, 40000, $sformatf("capture %0d", i), seen);
        if (!seen) return;
@@ -79,7 +79,7 @@ of held samples for which the model gives the registers read.
        cycles = irq_rise_cycle - trigger_at;
        if (report_cycles) begin
          if (case_trigger_idle[i]) begin
-@@ -1885,6 +1943,53 @@
+@@ -1886,6 +1944,53 @@
    endtask
  
    // ---------------------------------------------------------------------------
@@ -133,7 +133,7 @@ of held samples for which the model gives the registers read.
    // Run: registers
  
    task automatic test_registers();
-@@ -3800,9 +3905,15 @@
+@@ -3864,9 +3969,15 @@
      test_finished = 1'b1;
    end
  
@@ -151,7 +151,7 @@ of held samples for which the model gives the registers read.
      string test_name;
      int seed;
      logic [31:0] name_hash;
-@@ -3827,7 +3938,7 @@
+@@ -3891,7 +4002,7 @@
      section = "power-on reset";
      power_on_reset();
  

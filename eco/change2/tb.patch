@@ -20,7 +20,7 @@ small case leave it, and that a core reset clears it.
    localparam logic [31:0] STATUS_BUSY       = 32'h1;
    localparam logic [31:0] STATUS_PROCESSING = 32'h2;
    localparam logic [31:0] STATUS_ARMED      = 32'h4;
-@@ -1712,6 +1714,9 @@
+@@ -1713,6 +1715,9 @@
    // ---------------------------------------------------------------------------
    // Run: limits
  
@@ -30,7 +30,7 @@ small case leave it, and that a core reset clears it.
    // Registers that a measurement leaves behind, read with the engine idle.
    task automatic expect_idle_registers(input logic [31:0] events, input string what);
      reg_expect(ADDR_EVENTS, events, {what, ": EVENTS"});
-@@ -1725,14 +1730,14 @@
+@@ -1726,14 +1731,14 @@
  
    // Long after reduce has finished, so that no unit clock runs for it, each
    // set event is cleared alone by write-1-to-clear. Writes of 0, writes
@@ -48,7 +48,7 @@ small case leave it, and that a core reset clears it.
  
      section = {name, ": event clears while idle"};
      reg_wait(random_range(100, 300));
-@@ -1746,11 +1751,10 @@
+@@ -1747,11 +1752,10 @@
      reg_write(ADDR_EVENTS, 32'h0);
      reg_write(ADDR_EVENTS, 32'hFFFF_FFFF, 4'b1110);
      reg_write(ADDR_EVENTS, 32'hFFFF_FFE0);
@@ -64,7 +64,7 @@ small case leave it, and that a core reset clears it.
      expect_idle_registers(events, "after writes that clear nothing");
      check_irq_follows("after writes that clear nothing");
  
-@@ -1768,15 +1772,51 @@
+@@ -1769,15 +1773,51 @@
      end
      if (done_irq) fail("done_irq high with every event cleared");
  
@@ -116,7 +116,7 @@ small case leave it, and that a core reset clears it.
    // One reduce point: silent captures, with the spectrum words written while
    // the engine waits for the noise trigger, so reduce sees those words alone.
    task automatic reduce_point(ref logic [13:0] window_addr [$], ref logic [31:0] window_data [$],
-@@ -1878,6 +1918,7 @@
+@@ -1879,6 +1919,7 @@
        end
        run_case(names[i], 0, 1'b1, 1'b1);
        check_event_clears(names[i]);
@@ -124,7 +124,7 @@ small case leave it, and that a core reset clears it.
      end
      keep_events = 1'b0;
      report_capture_cycles();
-@@ -2672,7 +2713,7 @@
+@@ -2673,7 +2714,7 @@
    task automatic expect_results_cleared(input string what);
      reg_expect(ADDR_ACLR_LOWER, 32'h0, {what, ": ACLR_LOWER"});
      reg_expect(ADDR_ACLR_UPPER, 32'h0, {what, ": ACLR_UPPER"});
