@@ -86,5 +86,7 @@ The main line has since added the route_fix stage after the closing ECO (``runs/
 - Rev B on it (runs eco_revb_rfe, signoff_revb_rfe, own_revb_rfe): SIGNOFF OPEN with 26 passed. The front-end XOR is equal, and the timed scan shift and the four-state run pass. Open are routing (155 router violations, 63 shorts in sign-off), DRC (24), LVS (6 shorts, one of them joining VDD, VSS and net989), antenna (14 nets) and electrical (473 slew pins at ss). ``signoff run --release`` was not run on this rev B.
 - Rev B with change 2's spares kept out of the band along the south edge (``4524d92``; runs revb2_trial, signoff_revb_band, signoff_revb_band2, own_revb_band): DRC passes, routing and LVS keep 3 and 2 shorts, antenna 20 nets and electrical 481 slew pins at ss. The front-end XOR is equal, and the timed scan shift and the four-state run pass. ``signoff run --release`` was not run on it.
 
+Release 1.0's RTL, and every layout above, carries four defects that were mended later (``runs/rtl_defects.rst``): SRAM read data taken a cycle after the macro drives it, sample pairing that moved with START's edge, a missed first observation sample at OBS_DELAY 2, and a LOAD_TRACK delayed by an aborted align pass. Rev A is laid out again from synthesis on the mended RTL, and rev B follows from that route.
+
 A new release record needs both revisions signed off.
 

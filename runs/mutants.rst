@@ -85,3 +85,20 @@ Five mutants survived. Survivors 24 (a clock gate's test pin stuck at 0) and 93 
 * 109, ``rtl/aclr_transform.sv:122``: ``start`` stuck at 0 as the condition that clears ``read_second``. The completion run now aborts the pair capture during both transforms at four points on both reg_clk phases, covering both cycles of a butterfly, and then runs the small case to the model's results. The mutant still survives. On a copy with the fault, all 94 transform starts found the transform idle: the sequencer starts a transform only after the previous one has ended or after an ABORT, which resets the transform for a cycle, so the condition has no effect that a port can show. This rests on the runs and on reading the sequencer, not on a proof; the mutant check's own proof did not settle it in its time.
 
 The same work found that the completion run never sent an ABORT on phase 0 of its done-event sweep, because it read the done_irq rise before it happened. The bench now waits for the rise, and the sweep gives 7 aborted, 1 aborted with the results already written, and 4 completed measurements (4, 0 and 8 before).
+
+RTL with the defect mends
+-------------------------
+
+``signoff run signoff/tufa_aclr.toml --only lock,design,bench,coverage,mutants -j 7`` on the mended RTL with the kit-like macro models (run func_final, commit ``ca5c2bd``) passed both bars:
+
+.. code-block:: text
+
+   PASS  coverage     3 of 3 items passed, 260 s    98.71% lines, 98.17% branches
+   PASS  mutants      2 of 2 items passed, 404 s    96.7% of all, 80.0% in control
+
+The first run on the mended RTL (run func_merged) left two new survivors in control logic, and control stood at 75.0%:
+
+* 106, ``rtl/aclr_sequencer.sv:305``: ``flush`` stuck at 0 in align's clock enable. Without that edge, an ABORT leaves align's pass pipeline frozen with an in-place write pending, and the next measurement's first ALIGN cycle writes the stale word into CAP_OBS or CAP_REF before align's start clears the pipeline. Every earlier check followed such an ABORT with LOAD_TRACK, whose own clock window clears the pipeline. The completion run now aborts the pair pass 1,000 and 1,600 cycles after the trigger on both reg_clk phases, which hits a pending CAP_OBS write and a pending CAP_REF write, and then runs the small case without LOAD_TRACK. On a copy with the fault the run fails with 88 errors (``ACLR_LOWER (0050) read 00002805, expected 00002fec``), and func_final catches the mutant.
+* 96, ``rtl/aclr_align.sv:250``: core reset and ABORT no longer clear ``read_wait``. It is read only while ``reading`` is set, and the only way to set ``reading`` is align's start, which clears ``read_wait`` on the same edge, so no port can show the mutant. This rests on reading the RTL, not on a proof; the mutant check's proof did not settle it in its time.
+
+Survivors 24, 91, 93 and 110 are the earlier 24, 91, 93 and 109 of the sections above.

@@ -6,20 +6,22 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run rf_c7p30e.
 
-The design is **not signed off**. Floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with no router violation. Its route takes 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes, the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and the route_fix stage, which moves the cells beside the last 5 violations, routes their nets again and gives the pins over the antenna rule diodes (`runs/route_fix.rst`). The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
+The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`), and rev A is being laid out again from synthesis on the same floorplan and flow (run gr_rtl, at detailed routing). Until that route ends, every routed and sign-off figure below is of the previous RTL's layout (RTL of `fd343bb`), which the current RTL no longer matches.
+
+On the previous RTL, floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with no router violation. Its route takes 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes, the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and the route_fix stage, which moves the cells beside the last 5 violations, routes their nets again and gives the pins over the antenna rule diodes (`runs/route_fix.rst`). The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
 
 ## Targets and results
 
-Rev A's routed figures are of the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step at `cacf6d0` (run ce_c7p30), route_fix, fill and GDS at `637af64` (run rf_c7p30e, whose `route_fix.tcl` equals that of this line but for a placement fallback that its run never reached), and sign-off on that (run signoff_rf_c7p30e2, configuration of `177f2d6` and pending rows of `d841dc6`). Own checks marked own_rf_c7p30e ran on rf_c7p30e's final database. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes, and ce_c7p30, signoff_c7p30 and own_c7p30 the route before route_fix. Rev B's figures are named in its rows.
+Rev A's routed figures are of the previous RTL, with the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step at `cacf6d0` (run ce_c7p30), route_fix, fill and GDS at `637af64` (run rf_c7p30e, whose `route_fix.tcl` equals that of this line but for a placement fallback that its run never reached), and sign-off on that (run signoff_rf_c7p30e2, configuration of `177f2d6` and pending rows of `d841dc6`). Own checks marked own_rf_c7p30e ran on rf_c7p30e's final database. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes, and ce_c7p30, signoff_c7p30 and own_c7p30 the route before route_fix. Rev B's figures are named in its rows.
 
 This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. route_fix then took the router violations and LVS shorts to 0 and the antenna nets to 6, with 314 slew pins at ss. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued). The same clone, brought to this line, ran `make signoff` from there: route_fix gave a database equal byte for byte to rf_c7p30e's, and sign-off and the own checks gave the same figures (run clean_rfe, `runs/south_band.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| RTL coverage over all bench runs | 90% of lines and branches | 98.71% lines, 98.17% branches | `signoff` coverage in CI (`make ci`) at `2405bb4` |
-| Mutants caught | 85% of all, 70% in control | 96.7% and 85.0% (survivors 24, 91, 93, 109) | `signoff` mutants in CI at `2405bb4`, `runs/mutants.rst` |
-| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356) | sign-off goals (run signoff_rf_c7p30e2) |
-| Noise capture | at most 7,000 cycles | 6,068 cycles | bench `+test=workload` in CI at `2405bb4` |
+| RTL coverage over all bench runs | 90% of lines and branches | 98.71% lines, 98.17% branches | `signoff` coverage (run func_final at `ca5c2bd`, mended RTL with the kit-like macro models) |
+| Mutants caught | 85% of all, 70% in control | 96.7% and 80.0% (survivors 24, 91, 93, 96, 110) | `signoff` mutants (run func_final at `ca5c2bd`), `runs/mutants.rst` |
+| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356); the capture with the observation sample beside the first reference sample ends 11,337 cycles after its trigger | sign-off goals (run signoff_rf_c7p30e2); bench figures of the mended RTL in run func_final |
+| Noise capture | at most 7,000 cycles | 6,068 cycles | bench `+test=workload` (run func_final) |
 | Tracking loop latency | at most 28 cycles | 20 cycles (FARROW_ORDER 2), L = 10 samples | specification, Loop latency |
 | Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check | `signoff` size (run signoff_rf_c7p30e2) |
 | Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,782 at detailed placement; 42,502 routed, of them 1,258 antenna diodes, after the closing ECO took out 2,447 that the routed wires did not need (missed) | `make check_floorplan` (run dr_c7), `make check_route` (run own_rf_c7p30e) |
@@ -45,13 +47,13 @@ The size figures and the unit breakdown are in the specification's Size section.
 
 ## RTL freeze
 
-The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`), transform (`6e2ab86`) and multiplier (`75055e2`, `3e166f6`) changes. Its reasons are sign-off's size check (104,797 cells against the ceiling of 76,000), `runs/routability.rst` (the previous netlist does not route at 45%) and `runs/first_synthesis.rst` (the multiplier cost). One RTL change followed, at `0ca7b89`: the order-2 Farrow rows are stored at their own widths (16 and 17 bits), because synthesis removed their sign copies and sign-off's rtl check could not pair them (`runs/rtl_check.rst`). The outline is set from the routed standard-cell area: the first route (run dr_g16) held 435,166 um² of cells, and CELL_AREA 436,000 um² gives the 1.5:1 outline of 2,081.04 x 1,387.20 um with 970,903 um² of rows and a keep-out of 277.4 um. The route of that outline (run dr_c2) fills 45.68% of the rows. Later RTL changes need a reason from a report, a review or a failing test.
+The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`), transform (`6e2ab86`) and multiplier (`75055e2`, `3e166f6`) changes. Its reasons are sign-off's size check (104,797 cells against the ceiling of 76,000), `runs/routability.rst` (the previous netlist does not route at 45%) and `runs/first_synthesis.rst` (the multiplier cost). One RTL change followed, at `0ca7b89`: the order-2 Farrow rows are stored at their own widths (16 and 17 bits), because synthesis removed their sign copies and sign-off's rtl check could not pair them (`runs/rtl_check.rst`). The outline is set from the routed standard-cell area: the first route (run dr_g16) held 435,166 um² of cells, and CELL_AREA 436,000 um² gives the 1.5:1 outline of 2,081.04 x 1,387.20 um with 970,903 um² of rows and a keep-out of 277.4 um. The route of that outline (run dr_c2) fills 45.68% of the rows. Later RTL changes need a reason from a report, a review or a failing test. The four defect mends at `88f209d` and `e6259ef` followed failing testbench checks (`runs/rtl_defects.rst`).
 
 ## What is closed and what is open
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, a route with no router violation and LVS matching, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, is on the branches `wt-slew` to `wt-slew3`: its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
+Open: rev A's layout of the current RTL and rev B on it, with both sign-off runs (run gr_rtl has reached detailed routing). Open on the previous RTL's layout, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, is on the branches `wt-slew` to `wt-slew3`: its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
 
 ## Tools
 
