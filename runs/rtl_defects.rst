@@ -85,3 +85,8 @@ Layout
    * - global route stage
      - 1,040 s
      - 1,919 s
+   * - detailed route, 16 passes
+     - 221 violations, 135 antenna nets (run dr_c7, 8,547 s)
+     - 590 violations, 119 antenna nets, none unrouted (run dr_rtl, 7,419 s)
+
+The detailed route's passes ran below dr_c7's until the eleventh and then stalled (50,988, 36,173, 34,932, 11,729, 5,717, 3,674, 2,934, 2,392, 2,077, 1,797, 1,103, 921, 762, 731, 624, 595, 590). The global route's 250 overflow units lie mostly in two 200 um squares, 79 at (1,200, 400) among the memory ports' SRAM data nets and 77 at (1,000, 0) in the band along the south edge. route_more started at 23:16 and had not ended when this record was written, so the closing ECO, route_fix, the GDS, both sign-off runs and rev B have not run on this RTL.
