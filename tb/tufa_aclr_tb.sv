@@ -3791,6 +3791,209 @@ module tufa_aclr_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Observation lead and arming edge, at the end of the both_resets run
+
+  // OBS_DELAY 10 with the observation stream held 11 or 13 samples ahead of
+  // the reference at the trigger. The target r0 + 10 has then passed, so the
+  // capture must take the observation from r0 + 11 or r0 + 13 on. The
+  // synthetic observation is built for the pairing with r0 + 13, so the full
+  // measurement gives the synthetic results only if all 512 words pair so.
+  localparam int LEAD_DELAY = 10;
+  localparam int LEAD_FULL  = 13;
+
+  task automatic test_observation_lead();
+    int leads [3] = '{LEAD_FULL, LEAD_DELAY + 1, LEAD_FULL};
+    longint trigger_at;
+    int count;
+    int r0;
+    int waited;
+    int rises;
+    bit complete;
+    logic [31:0] lower;
+    logic [31:0] upper;
+    logic [31:0] status;
+    string what;
+
+    section = "observation lead beyond OBS_DELAY: setup";
+    stop_streams();
+    synthetic_config(LEAD_DELAY);
+    synthetic_tables(LEAD_FULL);
+    foreach (leads[n]) begin
+      what = $sformatf("observation %0d samples ahead at OBS_DELAY %0d", leads[n], LEAD_DELAY);
+      if (n == 0) what = {what, ", full measurement"};
+      else what = {what, ", capture cut by ABORT"};
+      section = what;
+      start_measurement();
+      synthetic_streams = 1'b1;
+      wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+      count = ref_count + 20 + random_range(0, 40);
+      rises = irq_rises;
+      stalled_capture(1'b0, count, leads[n], -1, trigger_at);
+      r0 = ref_total;
+      core_wait(6);
+      if (trigger_ref_first != r0)
+        fail($sformatf("first reference sample after the trigger is %0d, planned %0d", trigger_ref_first, r0));
+
+      if (n == 0) begin
+        finish_synthetic_measurement(trigger_at, rises, what, lower, upper, status, complete);
+        if (complete) begin
+          $display("%s: ACLR_LOWER %h, ACLR_UPPER %h", what, lower, upper);
+          check_synthetic_results(lower, upper, status);
+        end
+      end else begin
+        waited = 0;
+        while (obs_total < r0 + leads[n] + RAW_WORDS + 8 && waited < 2000) begin
+          @(negedge core_clk);
+          waited++;
+        end
+        reg_write(ADDR_COMMAND, COMMAND_ABORT);
+        wait_status(32'h7, 32'h0, 20, {what, ": ABORT during the capture"});
+        check_raw_pairing(r0, leads[n]);
+      end
+      stop_streams();
+    end
+  endtask
+
+  // START written at a drive point, with a one-edge pair trigger `planned`
+  // core edges after the drive point, or after the edge that accepted the
+  // write when by_acceptance is set. The engine is left alone until `settle`
+  // cycles after the acceptance, then read and aborted. offset and response
+  // count from the acceptance edge to the trigger edge and to the edge that
+  // raised BVALID.
+  task automatic start_against_trigger(input int planned, input bit by_acceptance, input int settle,
+                                       output int offset, output int response, output logic [31:0] drops,
+                                       output logic [31:0] status, output logic [31:0] events);
+    access_t access;
+    longint posted;
+    longint accepted;
+    longint trigger_at;
+
+    align_drive();
+    posted = core_cycle;
+    axi_write_post(ADDR_COMMAND, COMMAND_START, 4'hF);
+    if (!by_acceptance) begin
+      wait_until_cycle(posted + planned - 1);
+      trigger_at = fire_trigger(1'b0, 1);
+    end
+    axi_write_finish(access);
+    accepted = edge_cycle(access.accept_edge);
+    response = int'(edge_cycle(access.response_edge) - accepted);
+    if (access.resp != RESP_OKAY) fail($sformatf("START answered %b", access.resp));
+    if (by_acceptance) begin
+      if (core_cycle >= accepted + planned) fail("the trigger edge passed before the write was answered");
+      wait_until_cycle(accepted + planned - 1);
+      trigger_at = fire_trigger(1'b0, 1);
+    end
+    offset = int'(trigger_at - accepted);
+
+    wait_until_cycle(accepted + settle);
+    reg_read(ADDR_DROP_COUNT, drops);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_EVENTS, events);
+    reg_write(ADDR_COMMAND, COMMAND_ABORT);
+    wait_status(32'h7, 32'h0, 20, "ABORT after the trigger");
+  endtask
+
+  // START's command edge C is not visible at the ports. A trigger before C
+  // finds the engine idle and is not counted (START clears the count as
+  // well), and one after C falls in the clear and is counted, so the first
+  // counted trigger F places C at F - 1 or F. What a trigger on C itself does
+  // is not stated. Arming on the 515th edge after C then puts the first taken
+  // trigger at F + 514 or F + 515, so a trigger at F + 513 must be dropped
+  // and one at F + 515 taken. Offsets count from the edge that accepted the
+  // write.
+  task automatic test_arming_edge();
+    bit counted [int];
+    bit taken [int];
+    int offset;
+    int response;
+    int first_response;
+    int first_counted;
+    int last_ignored;
+    int lowest;
+    int highest;
+    int first_taken;
+    int last_dropped;
+    logic [31:0] drops;
+    logic [31:0] status;
+    logic [31:0] events;
+
+    section = "arming edge: triggers round START's command edge";
+    stop_streams();
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    reg_write(ADDR_CAPTURES, 32'h0);
+    first_response = -1;
+    for (int planned = 1; planned <= 16; planned++) begin
+      start_against_trigger(planned, 1'b0, 60, offset, response, drops, status, events);
+      if (first_response < 0) first_response = response;
+      if (response != first_response)
+        fail($sformatf("START answered %0d edges after its acceptance, earlier %0d", response, first_response));
+      if ((status & STATUS_BUSY) == 0) fail($sformatf("STATUS %h after START", status));
+      if (drops > 1) fail($sformatf("DROP_COUNT %0d for one trigger", drops));
+      counted[offset] = drops == 1;
+    end
+    lowest = 1000;
+    highest = -1000;
+    first_counted = 1000;
+    last_ignored = -1000;
+    foreach (counted[k]) begin
+      if (k < lowest) lowest = k;
+      if (k > highest) highest = k;
+      if (counted[k] && k < first_counted) first_counted = k;
+      if (!counted[k] && k > last_ignored) last_ignored = k;
+    end
+    $display("arming edge: triggers from %0d to %0d edges after START's acceptance, counted from %0d, BVALID after %0d",
+             lowest, highest, first_counted, first_response);
+    if (first_counted == 1000) begin
+      fail("no trigger near START was counted");
+      return;
+    end
+    if (last_ignored >= first_counted) fail("counted and ignored triggers interleave over the offset");
+    if (first_counted < 1 || first_counted > first_response + 1)
+      fail($sformatf("the first counted trigger is %0d edges after the acceptance, outside 1 to %0d",
+                     first_counted, first_response + 1));
+
+    section = "arming edge: triggers round the 515th edge after START's command edge";
+    for (int k = 510; k <= 517; k++) begin
+      start_against_trigger(first_counted + k, 1'b1, 600, offset, response, drops, status, events);
+      if (response != first_response)
+        fail($sformatf("START answered %0d edges after its acceptance, earlier %0d", response, first_response));
+      taken[k] = drops == 0 && status == (STATUS_BUSY | STATUS_PROCESSING) && !events[1];
+      if (!taken[k] && !(drops == 1 && status == (STATUS_BUSY | STATUS_ARMED) && events[1]))
+        fail($sformatf("trigger at F + %0d: DROP_COUNT %0d, STATUS %h, EVENTS %h, neither taken nor dropped",
+                       k, drops, status, events));
+    end
+    first_taken = 1000;
+    last_dropped = -1000;
+    foreach (taken[k]) begin
+      if (taken[k] && k < first_taken) first_taken = k;
+      if (!taken[k] && k > last_dropped) last_dropped = k;
+    end
+    $display("arming edge: with F = %0d, triggers dropped up to F + %0d and taken from F + %0d",
+             first_counted, last_dropped, first_taken);
+    if (last_dropped >= first_taken) fail("taken and dropped triggers interleave over the offset");
+    if (taken[513])
+      fail($sformatf("F = %0d: a trigger at F + 513 was taken and the first at F + %0d, so the trigger is armed at most %0d edges after START's command edge (F - 1 or F)",
+                     first_counted, first_taken, first_taken + 1));
+    if (!taken[515])
+      fail($sformatf("F = %0d: a trigger at F + 515 was dropped and the first taken at F + %0d, so the trigger is armed at least %0d edges after START's command edge (F - 1 or F)",
+                     first_counted, first_taken, first_taken));
+  endtask
+
+  // Stimulus seeded as for a run of this name, from a power-on reset.
+  task automatic test_capture_edges();
+    int seed;
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    section = "capture edges: power-on reset";
+    stop_streams();
+    seed_random("capture_edges", seed);
+    power_on_reset();
+
+    test_observation_lead();
+    test_arming_edge();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
 
   // One process per run keeps each generated function small.
@@ -3855,6 +4058,7 @@ module tufa_aclr_tb;
     wait (selected_test == 9);
     test_both_resets();
     test_defects();
+    test_capture_edges();
     test_finished = 1'b1;
   end
 
