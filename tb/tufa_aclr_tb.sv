@@ -2808,6 +2808,121 @@ module tufa_aclr_tb;
     compare_case(1'b0);
   endtask
 
+  // ABORT and LOAD_TRACK in one write while the engine processes, in the
+  // capture, the align pass and the first transform. ABORT acts and the load
+  // is ignored. The pass runs without updates, so a complete pass afterwards
+  // must leave the tracking registers at the earlier load as well.
+  task automatic abort_with_load_track();
+    int abort_at [3] = '{300, 1200, 2400};
+    logic [31:0] kept [3] = '{32'h0000_D000, 32'h0003_F800, 32'h0030_0000};
+    logic [31:0] ignored [3] = '{32'h0001_4000, 32'h0000_0800, 32'h0FD0_0000};
+    longint trigger_at;
+    logic [31:0] events;
+    int rises;
+    bit seen;
+
+    section = "ABORT and LOAD_TRACK in one write: setup";
+    use_case_streams = 1'b0;
+    stream_salt = next_random();
+    reg_write(ADDR_CAPTURES, 32'h0);
+    reg_write(ADDR_OBS_DELAY, 32'h2);
+    reg_write(ADDR_STEP, 32'h0000_0C0C);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    load_tracking(kept[0], kept[1], kept[2]);
+    check_tracking(kept[0], kept[1], kept[2], "LOAD_TRACK alone");
+    reg_write(ADDR_GAIN_INIT_I, ignored[0]);
+    reg_write(ADDR_GAIN_INIT_Q, ignored[1]);
+    reg_write(ADDR_DELAY_INIT, ignored[2]);
+
+    foreach (abort_at[a]) begin
+      section = $sformatf("ABORT and LOAD_TRACK in one write %0d cycles after the pair trigger", abort_at[a]);
+      start_measurement();
+      wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+      @(negedge core_clk);
+      trigger_at = fire_trigger(1'b0, 2);
+      wait_until_cycle(trigger_at + abort_at[a]);
+      align_drive();
+      reg_expect(ADDR_STATUS, STATUS_BUSY | STATUS_PROCESSING, "STATUS before the write");
+      reg_write(ADDR_COMMAND, COMMAND_ABORT | COMMAND_LOAD_TRACK);
+      reg_expect(ADDR_STATUS, 32'h0, "STATUS after the write");
+      check_tracking(kept[0], kept[1], kept[2], "tracking after the write");
+      reg_read(ADDR_EVENTS, events);
+      if (events[0] || events[4]) fail($sformatf("EVENTS %h", events));
+      stop_streams();
+    end
+
+    section = "complete pass after ABORT and LOAD_TRACK in one write";
+    reg_write(ADDR_IRQ_ENABLE, EVENT_CAPTURE_DONE);
+    start_measurement();
+    wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+    rises = irq_rises;
+    @(negedge core_clk);
+    trigger_at = fire_trigger(1'b0, 2);
+    wait_irq_rise(rises, 40000, "pair capture", seen);
+    reg_write(ADDR_COMMAND, COMMAND_ABORT);
+    wait_status(32'h7, 32'h0, 20, "ABORT after the capture");
+    reg_write(ADDR_EVENTS, 32'h1F);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+    check_tracking(kept[0], kept[1], kept[2], "tracking after a complete pass without updates");
+    stop_streams();
+  endtask
+
+  // START and LOAD_TRACK in one write while idle. Another state is loaded
+  // first and the small case's INIT values are written back without a load,
+  // so the tracking registers read the case's values right after the
+  // response only if the load acted, and the case's tracking results and
+  // spectra match the model only if its align pass started from them.
+  task automatic start_with_load_track();
+    logic [31:0] init [3] = '{GAIN_ONE, 32'h0, 32'h0};
+    logic [31:0] other [3] = '{32'h0001_2000, 32'h0003_E000, 32'h0FE0_0000};
+    longint trigger_at;
+    int rises;
+    bit seen;
+    bit ok;
+
+    section = "START and LOAD_TRACK in one write while idle";
+    load_case("small", ok);
+    if (!ok) return;
+    apply_case_config();
+    expected_drops = 0;
+    for (int i = 0; i < case_config_lines; i++)
+      case (case_config_addr[i])
+        ADDR_GAIN_INIT_I: init[0] = case_config_data[i];
+        ADDR_GAIN_INIT_Q: init[1] = case_config_data[i];
+        ADDR_DELAY_INIT:  init[2] = case_config_data[i];
+        default: ;
+      endcase
+    load_tracking(other[0], other[1], other[2]);
+    check_tracking(other[0], other[1], other[2], "LOAD_TRACK of another state");
+    reg_write(ADDR_GAIN_INIT_I, init[0]);
+    reg_write(ADDR_GAIN_INIT_Q, init[1]);
+    reg_write(ADDR_DELAY_INIT, init[2]);
+    reg_write(ADDR_IRQ_ENABLE, EVENT_CAPTURE_DONE);
+
+    stop_streams();
+    equalize_streams();
+    reg_write(ADDR_COMMAND, COMMAND_START | COMMAND_LOAD_TRACK);
+    check_tracking(init[0], init[1], init[2], "right after the response");
+    wait_status(STATUS_BUSY, STATUS_BUSY, 20, "after START");
+    obs_count = 0;
+    ref_count = 0;
+    obs_pattern = random_range(0, 2);
+    ref_pattern = random_range(0, 2);
+    streams_on = 1'b1;
+    wait_status(STATUS_ARMED, STATUS_ARMED, 400, "armed");
+    for (int i = 0; i < case_triggers; i++) begin
+      rises = irq_rises;
+      auto_capture(i, trigger_at);
+      wait_irq_rise(rises, 40000, $sformatf("capture %0d", i), seen);
+      if (!seen) return;
+      clear_capture_done();
+    end
+    wait_status(STATUS_BUSY, 32'h0, 2000, "done");
+    stop_streams();
+    compare_case(1'b0);
+    reg_write(ADDR_IRQ_ENABLE, 32'h0);
+  endtask
+
   task automatic test_completion();
     bit ok;
     int outcome;
@@ -2892,6 +3007,9 @@ module tufa_aclr_tb;
     if (!events[0]) fail($sformatf("REDUCE_STATUS %h without valid after the last noise capture", events));
     reg_write(ADDR_CAPTURES, 32'h0);
     reg_write(ADDR_IRQ_ENABLE, 32'h0);
+
+    abort_with_load_track();
+    start_with_load_track();
   endtask
 
   // ---------------------------------------------------------------------------
