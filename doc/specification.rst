@@ -77,7 +77,7 @@ Modes
 Measurement
 ===========
 
-A measurement runs from a START command to the done event. START copies the configuration registers into shadow registers, clears the three spectra (512 cycles) and arms the trigger. The trigger is armed from the 515th core_clk edge after START's command edge, so a trigger at that edge or later is taken, and one before it falls in the clear and is dropped. Each trigger then starts a capture of the kind the idle flag gives:
+A measurement runs from a START command to the done event. START copies the configuration registers into shadow registers, clears the three spectra (512 cycles) and arms the trigger. At the trigger port the edges count from START's write response (the core_clk edge on which BVALID rises). A trigger sampled on that edge or earlier finds the engine idle and is ignored, triggers sampled from the next edge on fall in the clear and are dropped, and the trigger is armed from the 513th core_clk edge after the response, so a trigger sampled there or later is taken. Each trigger then starts a capture of the kind the idle flag gives:
 
 * tdd_idle = 0: a pair capture. Observation and reference are captured, the align pass subtracts the aligned reference, both buffers are transformed, and the residual and reference bin powers are added into SPEC_RES and SPEC_REF.
 * tdd_idle = 1: a noise capture. Only the observation is captured, the window pass windows it in place, and one transform adds its bin powers into SPEC_NOISE.
@@ -1255,4 +1255,4 @@ The bench has no new run for change 2, because the design check allows twelve an
 Verification
 ============
 
-The testbench (``tb/tufa_aclr_tb.sv``) is self-checking and was written from this specification and the interface description, not from the RTL. It reads test cases that the reference model generates (``model/make_cases.py`` writes ``tests/cases/``) and compares spectra, results and tracking state bit for bit. Its runs cover a sustained workload, which prints the throughput figures and gives the activity for power, tracking (with cases in which the gain or mu changes on every sample), registers and collisions, clock-domain events, resets, overrun, limits (each limit case ends with every EVENTS bit cleared alone by write-1-to-clear while the engine is idle, and twelve reduce points write chosen spectrum words through the windows), and completion (results cleared by START, ABORT against the done event on both phases, ABORT during both transforms of a pair capture, ABORT during the align pass followed by a measurement without LOAD_TRACK, noise captures after the pairs, ABORT with LOAD_TRACK in one write while processing, and START with LOAD_TRACK in one write while idle). The resets run ends with pairing checks against START on every residue of the three-cycle sample frame, an observation sample beside the first reference sample at OBS_DELAY 2, and LOAD_TRACK after an ABORT in the align pass. It then holds the observation more than OBS_DELAY samples ahead of the reference at a trigger, and places the arming edge against the first trigger that START's clear counts, because START's command edge is not visible at the ports. The macro models (``tb/models``) make ``dout`` undefined from just after every rising edge, as the kit's model does, so a read that relies on a held word fails. Sign-off is the installed ``signoff`` command with ``signoff/tufa_aclr.toml``.
+The testbench (``tb/tufa_aclr_tb.sv``) is self-checking and was written from this specification and the interface description, not from the RTL. It reads test cases that the reference model generates (``model/make_cases.py`` writes ``tests/cases/``) and compares spectra, results and tracking state bit for bit. Its runs cover a sustained workload, which prints the throughput figures and gives the activity for power, tracking (with cases in which the gain or mu changes on every sample), registers and collisions, clock-domain events, resets, overrun, limits (each limit case ends with every EVENTS bit cleared alone by write-1-to-clear while the engine is idle, and twelve reduce points write chosen spectrum words through the windows), and completion (results cleared by START, ABORT against the done event on both phases, ABORT during both transforms of a pair capture, ABORT during the align pass followed by a measurement without LOAD_TRACK, noise captures after the pairs, ABORT with LOAD_TRACK in one write while processing, and START with LOAD_TRACK in one write while idle). The resets run ends with pairing checks against START on every residue of the three-cycle sample frame, an observation sample beside the first reference sample at OBS_DELAY 2, and LOAD_TRACK after an ABORT in the align pass. It then holds the observation more than OBS_DELAY samples ahead of the reference at a trigger, and checks the edges on which a trigger after START is first counted and first taken against START's write response. The macro models (``tb/models``) make ``dout`` undefined from just after every rising edge, as the kit's model does, so a read that relies on a held word fails. Sign-off is the installed ``signoff`` command with ``signoff/tufa_aclr.toml``.

@@ -4012,14 +4012,11 @@ module tufa_aclr_tb;
     wait_status(32'h7, 32'h0, 20, "ABORT after the trigger");
   endtask
 
-  // START's command edge C is not visible at the ports. A trigger before C
-  // finds the engine idle and is not counted (START clears the count as
-  // well), and one after C falls in the clear and is counted, so the first
-  // counted trigger F places C at F - 1 or F. What a trigger on C itself does
-  // is not stated. Arming on the 515th edge after C then puts the first taken
-  // trigger at F + 514 or F + 515, so a trigger at F + 513 must be dropped
-  // and one at F + 515 taken. Offsets count from the edge that accepted the
-  // write.
+  // START's command edge is not visible at the ports, so the edges count from
+  // the write response R (BVALID rising). A trigger sampled on R or before is
+  // ignored, one from R + 1 falls in the clear and is counted, and the first
+  // trigger taken is sampled on R + 513. Offsets count from the edge that
+  // accepted the write.
   task automatic test_arming_edge();
     bit counted [int];
     bit taken [int];
@@ -4067,11 +4064,11 @@ module tufa_aclr_tb;
       return;
     end
     if (last_ignored >= first_counted) fail("counted and ignored triggers interleave over the offset");
-    if (first_counted < 1 || first_counted > first_response + 1)
-      fail($sformatf("the first counted trigger is %0d edges after the acceptance, outside 1 to %0d",
-                     first_counted, first_response + 1));
+    if (first_counted != first_response + 1)
+      fail($sformatf("the first counted trigger is %0d edges after the acceptance, the response %0d",
+                     first_counted, first_response));
 
-    section = "arming edge: triggers round the 515th edge after START's command edge";
+    section = "arming edge: triggers round the 513th edge after START's response";
     for (int k = 510; k <= 517; k++) begin
       start_against_trigger(first_counted + k, 1'b1, 600, offset, response, drops, status, events);
       if (response != first_response)
@@ -4090,12 +4087,12 @@ module tufa_aclr_tb;
     $display("arming edge: with F = %0d, triggers dropped up to F + %0d and taken from F + %0d",
              first_counted, last_dropped, first_taken);
     if (last_dropped >= first_taken) fail("taken and dropped triggers interleave over the offset");
-    if (taken[513])
-      fail($sformatf("F = %0d: a trigger at F + 513 was taken and the first at F + %0d, so the trigger is armed at most %0d edges after START's command edge (F - 1 or F)",
-                     first_counted, first_taken, first_taken + 1));
-    if (!taken[515])
-      fail($sformatf("F = %0d: a trigger at F + 515 was dropped and the first taken at F + %0d, so the trigger is armed at least %0d edges after START's command edge (F - 1 or F)",
-                     first_counted, first_taken, first_taken));
+    if (taken[511])
+      fail($sformatf("F = %0d: a trigger at F + 511 was taken, the first at F + %0d, so the trigger is armed before the 513th edge after the response",
+                     first_counted, first_taken));
+    if (!taken[512])
+      fail($sformatf("F = %0d: a trigger at F + 512 was dropped, the first taken at F + %0d, so the trigger is armed after the 513th edge after the response",
+                     first_counted, first_taken));
   endtask
 
   // Stimulus seeded as for a run of this name, from a power-on reset.
