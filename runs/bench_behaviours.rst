@@ -42,7 +42,7 @@ Each check was run on a scratch copy of the RTL with one behaviour broken (copie
 Runs
 ----
 
-Function sign-off with the new checks (run func_tb2, ``signoff run --only lock,design,bench,coverage,mutants -j 7`` on cores 8 to 14): every item passes, 98.71% of lines and 98.17% of branches, mutants 96.7% of all and 80.0% in control, survivors 24, 91, 93, 96 and 110 as before. The two new runs' checks add 1.4 s (``both_resets``) and 0.9 s (``completion``) of simulation.
+Function sign-off with the new checks (run func_tb2 at ``b36bab3``, ``signoff run --only lock,design,bench,coverage,mutants -j 7`` on cores 8 to 14): every item passes, 98.71% of lines and 98.17% of branches, mutants 96.7% of all and 80.0% in control, survivors 24, 91, 93, 96 and 110 as before. The two new runs' checks add 1.4 s (``both_resets``) and 0.9 s (``completion``) of simulation.
 
 The stepping-B bench patches apply with line offsets only.
 
