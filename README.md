@@ -6,7 +6,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run rf_c7p30e.
 
-The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`), and rev A is being laid out again from synthesis on the same floorplan and flow (run gr_rtl; its detailed route ended at 590 router violations, run dr_rtl, and route_more was running at landing). Until that route ends, every routed and sign-off figure below is of the previous RTL's layout (RTL of `fd343bb`), which the current RTL no longer matches.
+The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`), and rev A is being laid out again from synthesis on the same floorplan and flow (run gr_rtl; its detailed route ended at 590 router violations, run dr_rtl, and route_more was running at landing). Until that route ends, every routed and sign-off figure below is of the previous RTL's layout (RTL of `fd343bb`), which the current RTL no longer matches. The bench also checks a capture whose observation leads by more than OBS_DELAY, ABORT or START in one write with LOAD_TRACK, and the edges from which START counts and takes a trigger, which the specification now gives against START's write response (`runs/bench_behaviours.rst`).
 
 On the previous RTL, floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with no router violation. Its route takes 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes, the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and the route_fix stage, which moves the cells beside the last 5 violations, routes their nets again and gives the pins over the antenna rule diodes (`runs/route_fix.rst`). The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
 
@@ -18,10 +18,10 @@ This route is the seventh on floorplan g. Against the previous rev A (runs ce_ho
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
-| RTL coverage over all bench runs | 90% of lines and branches | 98.71% lines, 98.17% branches | `signoff` coverage (run func_final at `ca5c2bd`, mended RTL with the kit-like macro models) |
-| Mutants caught | 85% of all, 70% in control | 96.7% and 80.0% (survivors 24, 91, 93, 96, 110) | `signoff` mutants (run func_final at `ca5c2bd`), `runs/mutants.rst` |
-| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356); the capture with the observation sample beside the first reference sample ends 11,337 cycles after its trigger | sign-off goals (run signoff_rf_c7p30e2); bench figures of the mended RTL in run func_final |
-| Noise capture | at most 7,000 cycles | 6,068 cycles | bench `+test=workload` (run func_final) |
+| RTL coverage over all bench runs | 90% of lines and branches | 98.71% lines, 98.17% branches | `signoff` coverage (run func_tb2 at `b36bab3`, mended RTL with the kit-like macro models and the checks of `runs/bench_behaviours.rst`) |
+| Mutants caught | 85% of all, 70% in control | 96.7% and 80.0% (survivors 24, 91, 93, 96, 110) | `signoff` mutants (run func_tb2 at `b36bab3`), `runs/mutants.rst` |
+| Pair capture, trigger to accumulated | at most 12,500 cycles | 11,355 cycles (largest 11,356); the capture with the observation sample beside the first reference sample ends 11,337 cycles after its trigger | sign-off goals (run signoff_rf_c7p30e2); bench figures of the mended RTL in run func_tb2 |
+| Noise capture | at most 7,000 cycles | 6,068 cycles | bench `+test=workload` (run func_tb2) |
 | Tracking loop latency | at most 28 cycles | 20 cycles (FARROW_ORDER 2), L = 10 samples | specification, Loop latency |
 | Cells after synthesis | 36,000 to 40,000 (locked ceiling 76,000) | 36,627 in sign-off's size check | `signoff` size (run signoff_rf_c7p30e2) |
 | Cells as placed and routed, with scan, repair and spares | 36,000 to 40,000 | 39,782 at detailed placement; 42,502 routed, of them 1,258 antenna diodes, after the closing ECO took out 2,447 that the routed wires did not need (missed) | `make check_floorplan` (run dr_c7), `make check_route` (run own_rf_c7p30e) |
