@@ -402,7 +402,7 @@ def cycle_estimate(kinds, counts, obs_delay):
     return int(last * 1.5) + tail + REDUCE_CYCLES
 
 
-def write_case(folder, definition):
+def write_case(folder, definition, farrow_order=model.FARROW_ORDER):
     if folder.exists():
         shutil.rmtree(folder)
     folder.mkdir(parents=True)
@@ -417,7 +417,7 @@ def write_case(folder, definition):
     (folder / "config.txt").write_text("".join(f"{a:04X} {d:08X}\n" for a, d in definition["config"]))
     (folder / "triggers.txt").write_text("".join(f"{k} {c}\n" for k, c in zip(kinds, counts)))
 
-    engine = model.run_case(folder)
+    engine = model.run_case(folder, farrow_order)
     expected = folder / "expected"
     expected.mkdir()
     for name, text in model.expected_files(engine).items():
@@ -468,6 +468,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(description="Write the test cases under tests/cases.")
     parser.add_argument("--out", type=pathlib.Path,
                         default=pathlib.Path(__file__).resolve().parent.parent / "tests" / "cases")
+    parser.add_argument("--farrow-order", type=int, default=model.FARROW_ORDER, choices=(2, 3, 4),
+                        help="FARROW_ORDER of the design under test (default %(default)s)")
     parser.add_argument("cases", nargs="*", help="case names (all by default)")
     args = parser.parse_args(argv)
 
@@ -479,7 +481,7 @@ def main(argv=None):
         names.remove("reduce")
         write_reduce_points(args.out / "reduce")
     for name in names:
-        engine, length, cycles = write_case(args.out / name, definitions[name])
+        engine, length, cycles = write_case(args.out / name, definitions[name], args.farrow_order)
         results = engine.results()
         print(f"{name}: {length} samples, about {cycles} cycles, "
               f"ACLR {model.signed(results['ACLR_LOWER'], 32) / 256:.2f} / "

@@ -259,7 +259,7 @@ the same.
      (folder / "config.txt").write_text("".join(f"{a:04X} {d:08X}\n" for a, d in definition["config"]))
      (folder / "triggers.txt").write_text("".join(f"{k} {c}\n" for k, c in zip(kinds, counts)))
  
--    engine = model.run_case(folder)
+-    engine = model.run_case(folder, farrow_order)
 +    alternatives = []
 +    hook = None
 +    if definition.get("holds"):
@@ -267,7 +267,7 @@ the same.
 +            if kind == "pair":
 +                alternatives.append(hold_alternatives(engine, count, obs_stream, ref_stream))
 +
-+    engine = model.run_case(folder, before_trigger=hook)
++    engine = model.run_case(folder, farrow_order, before_trigger=hook)
      expected = folder / "expected"
      expected.mkdir()
      for name, text in model.expected_files(engine).items():
