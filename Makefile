@@ -319,6 +319,75 @@ four_state: $(FOUR_STATE_NETLIST)
 
 .PHONY: four_state
 
+# The testbench at FARROW_ORDER 3 and 4, against the model's cases for each
+# order. Sign-off's bench item runs the default order, and its rules forbid a
+# bench that sets the design's parameters, so each order builds a copy of the
+# bench with the parameter set on dut. Every run of design.json goes ahead,
+# and the target fails at the end if any of them did not end in BENCH PASS.
+FARROW_ORDERS ?= 3 4
+FARROW_ORDERS_BUILD := build/farrow_orders
+FARROW_ORDERS_THREADS ?= 7
+FARROW_ORDERS_TIMEOUT ?= 600
+BENCH_TOP_FILE := tb/tufa_aclr_tb.sv
+DESIGN_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["files"])')
+BENCH_SOURCES := $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_RUNS := $(shell python3 -c 'import json; \
+	print(*(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+
+$(FARROW_ORDERS_BUILD)/%/cases/README.txt: model/make_cases.py model/aclr_model.py
+	rm -rf $(@D) && mkdir -p $(@D)
+	python3 model/make_cases.py --farrow-order $* --out $(@D) > $(FARROW_ORDERS_BUILD)/$*/cases.log
+
+# The copy must differ from the bench in the one line that sets the order.
+$(FARROW_ORDERS_BUILD)/%/obj/Vtufa_aclr_tb: design.json $(DESIGN_SOURCES) $(BENCH_SOURCES)
+	mkdir -p $(FARROW_ORDERS_BUILD)/$*
+	sed 's/^  tufa_aclr dut ($$/  tufa_aclr #(.FARROW_ORDER($*)) dut (/' $(BENCH_TOP_FILE) \
+		> $(FARROW_ORDERS_BUILD)/$*/tufa_aclr_tb.sv
+	[ "$$(diff $(BENCH_TOP_FILE) $(FARROW_ORDERS_BUILD)/$*/tufa_aclr_tb.sv | grep -c '^>')" = 1 ]
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+		-j $(FARROW_ORDERS_THREADS) --top-module tufa_aclr_tb --Mdir $(@D) \
+		$(DESIGN_SOURCES) $(filter-out $(BENCH_TOP_FILE),$(BENCH_SOURCES)) $(FARROW_ORDERS_BUILD)/$*/tufa_aclr_tb.sv \
+		$(CELL_VERILOG)/primitives.v $(CELL_VERILOG)/sky130_fd_sc_hd.v \
+		> $(FARROW_ORDERS_BUILD)/$*/build.log 2>&1 || { grep -m 1 '^%Error' $(FARROW_ORDERS_BUILD)/$*/build.log; exit 1; }
+
+# Every run on one order's build: $(1) order, $(2) case folder, $(3) log
+# folder. A run passes only if it exits with 0 and its last line before
+# Verilator's report is BENCH PASS; any other run sets status to 1.
+define farrow_order_runs
+mkdir -p $(3); \
+for run in $(BENCH_RUNS); do \
+  name=$${run//+/}; log=$(3)/$$name.log; \
+  timeout $(FARROW_ORDERS_TIMEOUT) $(FARROW_ORDERS_BUILD)/$(1)/obj/Vtufa_aclr_tb $${run//,/ } +case_root=$(2) \
+    > $$log 2>&1; \
+  code=$$?; last=$$(grep -v '^- ' $$log | tail -n 1); \
+  cycles=$$(sed -n 's/^FIGURE cycles //p' $$log); \
+  seconds=$$(sed -n 's/.*walltime \([0-9.]*\) s.*/\1/p' $$log); \
+  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ]; then \
+    echo "order $(1) $$name: BENCH PASS, $$cycles core cycles, $$seconds s"; \
+  else \
+    [ $$code -eq 124 ] && last="no verdict after $(FARROW_ORDERS_TIMEOUT) s"; \
+    echo "order $(1) $$name: FAIL, exit $$code: $$last"; \
+    grep -m 3 '^ERROR\|^%Error' $$log | sed 's/^/    /'; \
+    status=1; \
+  fi; \
+done
+endef
+
+farrow_orders: $(foreach order,$(FARROW_ORDERS),$(FARROW_ORDERS_BUILD)/$(order)/cases/README.txt \
+		$(FARROW_ORDERS_BUILD)/$(order)/obj/Vtufa_aclr_tb)
+	@status=0; \
+	for order in $(FARROW_ORDERS); do \
+	  $(call farrow_order_runs,$$order,$(FARROW_ORDERS_BUILD)/$$order/cases,$(FARROW_ORDERS_BUILD)/$$order/runs); \
+	done; \
+	exit $$status
+
+# Order 3's build against the order-2 cases: every run must fail.
+farrow_orders_broken: $(FARROW_ORDERS_BUILD)/3/obj/Vtufa_aclr_tb
+	@$(call farrow_order_runs,3,tests/cases,$(FARROW_ORDERS_BUILD)/3/broken) | tee $(FARROW_ORDERS_BUILD)/3/broken.txt
+	[ "$$(grep -c '^order 3 .*: FAIL, ' $(FARROW_ORDERS_BUILD)/3/broken.txt)" = $(words $(BENCH_RUNS)) ]
+
+.PHONY: farrow_orders farrow_orders_broken
+
 # The feed points of the IR check follow the grid: regenerate them after
 # the grid stage and commit the file when the outline changes.
 power_sources: $(FLOW_BUILD)/3_grid.odb
