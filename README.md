@@ -82,6 +82,7 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 | `make probe` | floorplan probe: the flow to detailed placement, a global route with ideal clocks, overflow by layer, slow-corner slack and the congestion picture (`FLOORPLAN_CANDIDATE` a to d, `CELL_AREA`, `GLOBAL_PLACE_DENSITY`) |
 | `make unit_cells` | cells by unit, split into multipliers, flops, adder cells and the rest, with each unit's RTL adders |
 | `make multiplier_test` | the multiplier at every width the design uses, on the kit's cell models |
+| `make farrow_orders` | the testbench at FARROW_ORDER 3 and 4: the model's cases for each order, the bench built with the top at that order and every run against those cases (`farrow_orders_broken` shows each run failing with order 3 against the order-2 cases) |
 | `make scan_shift_timed` | shift simulation of the routed netlist with SDF at ss and ff (`scan_shift_timed_broken` shows it failing on a broken chain) |
 
 `build/` should be a link to a folder outside the checkout (for example under `/var/cache`). `.ci/run` installs what CI needs and runs `make ci`.
