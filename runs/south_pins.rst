@@ -1,0 +1,34 @@
+South pins kept off SPEC_NOISE
+==============================
+
+The detailed route of the mended RTL (run dr_rtl) ended with 590 router violations after 16 passes, and 320 of them lay in one corner: x 1,060 to 1,110 um and y under 40 um, where the south edge meets SPEC_NOISE's west edge (1,106.3 um). The global route had 77 of its 250 overflow units in the same 200 um square. The pin placer had put 126 of the 135 south pins into x 990 to 1,101 um, against the macro. That corner is where SPEC_NOISE's south channel (25.9 um deep, holding its dout capture flops) opens, where its west-face pins leave the macro, and where the register block sits, so the port nets, the register block's nets and the macro's own nets all crossed there. The nets named most often were port buffer nets (net326, net314, net341), ``u_registers`` nets and shorts against ``u_spec_noise/u_macro`` itself.
+
+route_more on that route (run more_rtl) then slowed down: from its 17th pass each pass took 10 to 30 minutes, much of it in one thread, and the count went 407, 1,247, 861, 686.
+
+Change
+------
+
+Floorplan g now keeps the south pins 45 um from SPEC_NOISE's west edge (``flow/scripts/floorplan.tcl``, branch ``wt-pins``). Everything else is as in run gr_rtl: the same synthesis, outline, macros and flow, 8 threads.
+
+The pins then lie between x 707 and 1,061 um, the south group at 940 to 1,061 um.
+
+Global route (run gr_pins)
+--------------------------
+
+| Figure | gr_rtl | gr_pins |
+|---|---|---|
+| Overflow, first route | 237 | 14 |
+| Overflow after repair and antenna repair | 250 | 22 |
+| Overflow in the south square (1,000, 0) | 77 | 0 |
+| Overflow in the square (1,200, 400) | 79 | 5 |
+| Setup at ss | -0.294 ns | -0.129 ns |
+| Hold at ff | -0.016 ns | -0.020 ns |
+| Slew and capacitance pins at ss on the guides | 265 and 10 | 392 and 22 |
+| Nets given straight guides | 10 | 23 |
+
+The leftover overflow is spread over single gcells, one unit each. The square at (1,200, 400), among the memory ports' SRAM data nets, lost most of its overflow too, because the register block and its nets moved west with the pins. The slew count at ss is higher, and this was not looked into yet.
+
+Not done
+--------
+
+The detailed route of gr_pins was started on cores 8 to 14 and its result is not in this record yet. The main line still builds the floorplan without the change, so that its route_more can end.
