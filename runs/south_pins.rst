@@ -28,7 +28,23 @@ Global route (run gr_pins)
 
 The leftover overflow is spread over single gcells, one unit each. The square at (1,200, 400), among the memory ports' SRAM data nets, lost most of its overflow too, because the register block and its nets moved west with the pins. The slew count at ss is higher, and this was not looked into yet.
 
+Detailed route (run dr_pins)
+----------------------------
+
+The detailed route of gr_pins ran on cores 8 to 14 at 8 threads. Its passes converged more slowly than dr_rtl's, although the global route had far less overflow:
+
+| Pass | dr_rtl | dr_pins |
+|---|---|---|
+| 1 | 50,988 | 54,078 |
+| 4 | 11,729 | 16,485 |
+| 6 | 3,674 | 6,970 |
+| 8 | 2,392 | 4,874 |
+| 9 | 2,077 | 4,478 |
+
+The router writes its violation report only at the end of the stage, so where the extra violations lie was not seen. The run was still going at landing and had saved no database.
+
 Not done
 --------
 
-The detailed route of gr_pins was started on cores 8 to 14 and its result is not in this record yet. The main line still builds the floorplan without the change, so that its route_more can end.
+- dr_pins had not ended, so the change is judged at global route only and is not on the main line, which still builds floorplan g with the pins against SPEC_NOISE.
+- The higher slew count at ss on gr_pins's guides and the slower detailed route were not looked into.
