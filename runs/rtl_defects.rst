@@ -89,6 +89,8 @@ Layout
      - 221 violations, 135 antenna nets (run dr_c7, 8,547 s)
      - 590 violations, 119 antenna nets, none unrouted (run dr_rtl, 7,419 s)
 
-The detailed route's passes ran below dr_c7's until the eleventh and then stalled (50,988, 36,173, 34,932, 11,729, 5,717, 3,674, 2,934, 2,392, 2,077, 1,797, 1,103, 921, 762, 731, 624, 595, 590). The global route's 250 overflow units lie mostly in two 200 um squares, 79 at (1,200, 400) among the memory ports' SRAM data nets and 77 at (1,000, 0) in the band along the south edge. That first route_more was stopped by the end of its session and started again from the saved detailed route (run more_rtl, cores 0 to 7, from 03:14 UTC). Its antenna round found 119 nets over the rule, placed 349 diodes and released 142 nets. The 30 passes then went 3,940, 1,575, 1,327, 1,030, 923, 790, 773, 753, 729, 672, 583, 487, 469, 454, 432, 430, 407, 1,247, 861, 686, 543, 459, 431, 426, 386, 1,169, 635 and 453, and the last pass stood at 351 at 70% of its tiles at 08:00 UTC. From the 17th pass on each pass took 10 to 30 minutes, much of it in a single thread, and more_c7 on the previous RTL had reached 82 after 28 passes. The stage had not saved its database when this record was written, so the closing ECO, route_fix, the GDS, both sign-off runs and rev B have not run on this RTL.
+The detailed route's passes ran below dr_c7's until the eleventh and then stalled (50,988, 36,173, 34,932, 11,729, 5,717, 3,674, 2,934, 2,392, 2,077, 1,797, 1,103, 921, 762, 731, 624, 595, 590). The global route's 250 overflow units lie mostly in two 200 um squares, 79 at (1,200, 400) among the memory ports' SRAM data nets and 77 at (1,000, 0) in the band along the south edge. That first route_more was stopped by the end of its session and started again from the saved detailed route (run more_rtl, cores 0 to 7, from 03:14 UTC). Its antenna round found 119 nets over the rule, placed 349 diodes and released 142 nets. The 30 passes then went 3,940, 1,575, 1,327, 1,030, 923, 790, 773, 753, 729, 672, 583, 487, 469, 454, 432, 430, 407, 1,247, 861, 686, 543, 459, 431, 426, 386, 1,169, 635 and 453, and 321 after the 30th. From the 17th pass on each pass took 10 to 30 minutes, much of it in a single thread, and more_c7 on the previous RTL had reached 82 after 28 passes. The stage took 18,910 s and saved its database at 08:38 UTC with 321 violations, 26 antenna nets and no unrouted net. The closing ECO had started on it (its diode step saved ``10b_diodes.odb``) when the session ended, and that build folder was lost with the machine, so the closing ECO, route_fix, the GDS, both sign-off runs and rev B have not run on this RTL.
 
-Over half of dr_rtl's violations sat in one corner of the south edge, against SPEC_NOISE, and a floorplan that keeps the south pins out of that corner is on trial (``runs/south_pins.rst``).
+Over half of dr_rtl's violations sat in one corner of the south edge, against SPEC_NOISE. Two floorplan changes for that corner were tried, the south pins kept 45 um from the macro (``runs/south_pins.rst``) and a routing column west of it (``runs/spec_noise_column.rst``).
+
+On a new machine the build folder started empty, and the flow was built again from synthesis at ``cd8a13b``: the global and detailed routes equalled gr_rtl and dr_rtl (runs gr_rtl2 and dr_rtl2). route_more was started on dr_rtl2's database and stopped, since at more_rtl's 18,910 s it could not end within the session.
