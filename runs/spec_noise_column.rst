@@ -58,8 +58,9 @@ Run dr_chan: the same ``make gds``, 8 threads, on cores 8 to 14 and from its sec
 | 11 | 1,103 | 1,488 |
 | 12 | 921 | 1,064 |
 | 13 | 762 | 842 |
+| 14 | 731 | 690 |
 
-The column's route ran above dr_rtl2's at every pass so far, by 60% at the ninth and 10% at the thirteenth. At landing it had three passes to go and had written no report, so where its violations lie was not seen. It is not on the main line.
+The column's route ran above dr_rtl2's through the thirteenth pass, by 60% at the ninth and 10% at the thirteenth, and fell below it at the fourteenth. At landing it had two passes to go and had written no report, so where its violations lie was not seen. It is not on the main line.
 
 Not done
 --------
