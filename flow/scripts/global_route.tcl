@@ -279,9 +279,13 @@ foreach net [$block getNets] {
 # repaired too.
 # Without -allow_congestion on a route that keeps overflow, the reroute of
 # the repaired nets ran for 15 minutes without an end.
+# One round at a 10% margin, as on the routed wires in route_more. Five
+# rounds at 30% gave 2,138 of gr_rtl2's 3,226 diodes to 114 nets, up to 49
+# on one net, piled where the route is most crowded, and two thirds of all
+# diodes were not needed on the routed wires (run ce_c7p30).
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set cells [llength [[ord::get_db_block] getInsts]]
-set antenna_arguments {-iterations 5 -ratio_margin 30}
+set antenna_arguments {-iterations 1 -ratio_margin 10}
 if { $::env(GLOBAL_ROUTE_ALLOW_CONGESTION) } {
   lappend antenna_arguments -allow_congestion
 }
