@@ -8,7 +8,7 @@ route_more on that route (run more_rtl) then slowed down: from its 17th pass eac
 Change
 ------
 
-Floorplan g now keeps the south pins 45 um from SPEC_NOISE's west edge (``flow/scripts/floorplan.tcl``, branch ``wt-pins``). Everything else is as in run gr_rtl: the same synthesis, outline, macros and flow, 8 threads.
+Floorplan g now keeps the south pins 45 um from SPEC_NOISE's west edge (``flow/scripts/floorplan.tcl`` on the side branch ``wt-pins``, which was not kept). Everything else is as in run gr_rtl: the same synthesis, outline, macros and flow, 8 threads.
 
 The pins then lie between x 707 and 1,061 um, the south group at 940 to 1,061 um.
 

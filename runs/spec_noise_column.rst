@@ -21,7 +21,7 @@ Moving only the south pins 45 um west (``runs/south_pins.rst``) cleared that cor
 Change
 ------
 
-Floorplan g now has a column west of SPEC_NOISE (branch ``wt-chan``, ``flow/scripts/floorplan.tcl``): a hard blockage from the die's south edge to SPEC_NOISE's north edge, sized like the other channels for the pins of SPEC_NOISE's read-face channel and its east and west faces (17.1 um needed, 17.5 um on the site grid, x 1,088.82 to 1,106.30 um). The rows under it go, as under every channel of g, and the south pins and the register slot end at its west edge. The SPEC_RES corner is not changed: its violations are pin access on the macro's south face, not a channel mouth without a column.
+Floorplan g now has a column west of SPEC_NOISE (``flow/scripts/floorplan.tcl`` on the side branch ``wt-chan``, which was not kept): a hard blockage from the die's south edge to SPEC_NOISE's north edge, sized like the other channels for the pins of SPEC_NOISE's read-face channel and its east and west faces (17.1 um needed, 17.5 um on the site grid, x 1,088.82 to 1,106.30 um). The rows under it go, as under every channel of g, and the south pins and the register slot end at its west edge. The SPEC_RES corner is not changed: its violations are pin access on the macro's south face, not a channel mouth without a column.
 
 Figures
 -------
@@ -59,12 +59,28 @@ Run dr_chan: the same ``make gds``, 8 threads, on cores 8 to 14 and from its sec
 | 12 | 921 | 1,064 |
 | 13 | 762 | 842 |
 | 14 | 731 | 690 |
+| 15 | 624 | 495 |
+| 16 | 595 | 487 |
+| 17 | 590 | 485 |
 
-The column's route ran above dr_rtl2's through the thirteenth pass, by 60% at the ninth and 10% at the thirteenth, and fell below it at the fourteenth. At landing it had two passes to go and had written no report, so where its violations lie was not seen. It is not on the main line.
+The column's route ran above dr_rtl2's through the thirteenth pass, by 60% at the ninth and 10% at the thirteenth, and fell below it at the fourteenth. It ended at 485 violations, 125 antenna nets and no unrouted net, in 10,786 s against dr_rtl2's 7,324 s.
+
+The column moved the crowding rather than removing it. Its report places the violations as follows:
+
+| Where | dr_rtl2 | dr_chan |
+|---|---|---|
+| the 200 um square at (1,000, 0), against SPEC_NOISE | 320 | 0 |
+| x 1,200 to 1,600 um, y 400 to 600 um, SPEC_RES's south-west corner | 146 | 0 |
+| the 200 um square at (800, 200), the register block | 47 | 309 |
+| the 200 um square at (400, 400), the east mouth of the channel between CAP_OBS and WINDOW | 0 | 162 |
+| elsewhere | 77 | 14 |
+
+Of the 309 in the register block, 210 lie in the 100 um square at (900, 250), and 329 of their sources are ``u_registers`` nets. The register slot is 17.5 um narrower with the column, and the block's cells sit closer. This is the square where the previous RTL's routes also kept their last violations (``runs/route_attempt7.rst``). The SPEC_RES corner came out clean without any change there, so its violations on dr_rtl2 depend on the placement around it rather than on the macro's pin access alone.
+
+With 485 violations against 590, a run time half as long again, and worse slew and setup at global route, the column was not taken onto the main line, and the script change is kept only as described above. Its route_more (antenna round: 125 nets, 306 diodes, 172 nets released) was stopped in its fourth pass, at 5,333, 2,122 and 1,979 violations after the first three.
 
 Not done
 --------
 
-- dr_chan's last passes, its violation report and its route_more had not run at landing.
 - The setup path of -1.944 ns on gr_chan's global route and the higher slew count were not read.
-- The SPEC_RES south-west corner (139 of dr_rtl2's violations) has no change yet.
+- dr_chan's route_more was not run to the end.
