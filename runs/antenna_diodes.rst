@@ -83,8 +83,42 @@ Of the 160 violations left at the south pins, 74 lie in the 20 um square at (1,1
 
 The change is on the main line. route_more on dr_rtl2 (run more_rtl2) was started from the saved detailed route at 21:59 UTC, repeated more_rtl's counts pass for pass through the 23rd (3,940, 1,575 and so on to 407, 1,247, 861, 686, 543, 459 and 431) and was stopped there, since dr_ant had replaced its input.
 
+route_more on dr_ant
+--------------------
+
+``make gds`` went on from dr_ant into route_more (8 threads, cores 8 to 14, then 0 to 14, and 7 to 14 beside the trial below). Its antenna round added 665 diodes, and its passes ran close to more_rtl2's:
+
+| Pass | more_rtl2 | route_more on dr_ant |
+|---|---|---|
+| 1 | 3,940 | 5,991 |
+| 4 | 1,030 | 1,240 |
+| 8 | 753 | 892 |
+| 12 | 487 | 580 |
+| 13 | 469 | 472 |
+
+It was still running at landing, so its end, and whether the closing ECO can clear what it leaves, are not known.
+
+South pins with the one-round repair (run gr_pins2)
+---------------------------------------------------
+
+The south pins were kept 45 um from SPEC_NOISE's west edge once more, now with the one-round antenna repair: the pin region on the south edge ends at ``pin_slot_ux - 45`` in place of ``pin_slot_ux - 5`` (side branch ``wt-pins2``, rebuilt from the floorplan on a copy of the build, 8 threads on cores 0 to 6). On the earlier antenna repair this change had moved the crowding into the register block (run dr_pins2, ``runs/south_pins.rst``).
+
+| Figure | gr_ant | gr_pins2 |
+|---|---|---|
+| overflow after repair, before the antenna repair | 250 | 22 |
+| antenna violations in the first round, found and left after jumpers | 441 and 316 | 502 and 353 |
+| diodes | 1,084 | 1,240 |
+| setup at ss after the antenna repair | -0.415 ns | -0.115 ns |
+| hold at ss and ff | +0.195 and +0.017 ns | +0.175 and +0.021 ns |
+| slew and capacitance pins at ss on the guides | 112 and 2 | 125 and 13 |
+| nets given straight guides | 4 | 25 |
+
+The global route is the best of any run on this RTL. Its detailed route had finished one pass (50,933 violations) at landing, so whether the register block crowds again is not known, and the change stays off the main line until it has routed.
+
 Not done
 --------
 
 - route_more, the closing ECO, route_fix, GDS and sign-off on dr_ant had not ended at landing.
+- The detailed route of gr_pins2 had not ended at landing.
+- Keeping port buffers and register cells out of SPEC_NOISE's face rows was not tried.
 - The scan-in and scan-out nets between the south pins and the far ends of the chains (up to 1,200 um) and the SRAM address nets still carry the most diodes. Buffering them near their sinks was not tried.
