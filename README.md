@@ -6,7 +6,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run rf_c7p30e.
 
-The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`), and rev A's layout of the current RTL has not reached a routed, signed-off database. On floorplan g and this flow it builds through detailed routing with 354 router violations, 215 antenna nets and no open net (runs gr_ant and dr_ant). The global route now repairs antennas in one round at a 10% margin. Five rounds at 30% had piled up to 49 diodes on single long nets in the most crowded squares, 3,226 diodes in all, and that route ended at 590 violations (runs gr_rtl2 and dr_rtl2, `runs/antenna_diodes.rst`). route_more, the closing ECO, route_fix, GDS, both sign-off runs and rev B have not run on this route; on the earlier route of this RTL, route_more took 18,910 s to reach 321 violations (run more_rtl). Of the 354 violations, 160 lie at SPEC_NOISE's south-west corner beside the south pins, where port input buffers were legalized into the macro's face rows, and 95 in the register block. Two floorplan changes for that corner were tried on the earlier antenna repair and not taken (`runs/south_pins.rst`, `runs/spec_noise_column.rst`); each moved the crowding elsewhere. With the new antenna repair, the south pins kept 45 um from SPEC_NOISE bring the global route's overflow from 250 to 22 and setup at ss on the guides from -0.415 to -0.115 ns (run gr_pins2), and that route's detailed routing has not been run to the end. Every ECO and metal-change script in the tree (the closing ECO, route_fix and both stepping-B changes) works on any routed database, none was written for the previous layout alone, and all of them stay on the way to the new one. Every routed and sign-off figure below is of the previous RTL's layout (RTL of `fd343bb`), which the current RTL no longer matches. The bench also checks a capture whose observation leads by more than OBS_DELAY, ABORT or START in one write with LOAD_TRACK, and the edges from which START counts and takes a trigger, which the specification gives against START's write response (`runs/bench_behaviours.rst`).
+The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`), and rev A's layout of the current RTL has not reached a routed, signed-off database. On floorplan g and this flow it builds through detailed routing with 354 router violations, 215 antenna nets and no open net (runs gr_ant and dr_ant, flow at `c72a9e1`). The global route now repairs antennas in one round at a 10% margin. Five rounds at 30% had piled up to 49 diodes on single long nets in the most crowded squares, 3,226 diodes in all, and that route ended at 590 violations (runs gr_rtl2 and dr_rtl2, `runs/antenna_diodes.rst`). route_more, the closing ECO, route_fix, GDS, both sign-off runs and rev B have not run on this route; on the earlier route of this RTL, route_more took 18,910 s to reach 321 violations (run more_rtl). Of the 354 violations, 160 lie at SPEC_NOISE's south-west corner beside the south pins, where port input buffers were legalized into the macro's face rows, and 95 in the register block. Two floorplan changes for that corner were tried on the earlier antenna repair and not taken (`runs/south_pins.rst`, `runs/spec_noise_column.rst`); each moved the crowding elsewhere. With the new antenna repair, the south pins kept 45 um from SPEC_NOISE bring the global route's overflow from 250 to 22 and setup at ss on the guides from -0.415 to -0.115 ns (run gr_pins2, the pin line of `runs/antenna_diodes.rst` on `c72a9e1`), and that route's detailed routing has not been run to the end. Every ECO and metal-change script in the tree (the closing ECO, route_fix and both stepping-B changes) works on any routed database, none was written for the previous layout alone, and all of them stay on the way to the new one. Every routed and sign-off figure below is of the previous RTL's layout (RTL of `fd343bb`), which the current RTL no longer matches. The bench also checks a capture whose observation leads by more than OBS_DELAY, ABORT or START in one write with LOAD_TRACK, and the edges from which START counts and takes a trigger, which the specification gives against START's write response (`runs/bench_behaviours.rst`).
 
 On the previous RTL, floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with no router violation. Its route takes 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes, the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and the route_fix stage, which moves the cells beside the last 5 violations, routes their nets again and gives the pins over the antenna rule diodes (`runs/route_fix.rst`). The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
 
