@@ -171,6 +171,38 @@ proc release_face_cells {} {
   }
 }
 
+# SPEC_NOISE's south rows
+# SPEC_NOISE stands on the south edge, and the rows between its write face
+# and the edge hold its capture flops and face spares. The south pins end
+# at its west corner, and the legalizations of the clock tree stage pushed
+# port buffers and register cells from the crowded corner into those rows,
+# whose nets then turned round the macro's corner. Those rows become an
+# exclusive region that holds the cells placed there now, port buffers
+# excepted, so that every later legalization keeps new and other cells
+# out of them.
+set spec_noise_box [[find_macro u_spec_noise] getBBox]
+set core_box [$block getCoreArea]
+if { [$spec_noise_box yMin] - [$core_box yMin] > 30 * [$block getDbUnitsPerMicron] } {
+  utl::error FLW 68 "SPEC_NOISE does not stand on the south edge"
+}
+set south_region [odb::dbRegion_create $block spec_noise_south]
+$south_region setRegionType EXCLUSIVE
+odb::dbBox_create $south_region [$spec_noise_box xMin] [$core_box yMin] [$spec_noise_box xMax] \
+  [$spec_noise_box yMin]
+set south_group [odb::dbGroup_create $south_region spec_noise_south]
+set south_members 0
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED" } continue
+  if { [string match input* [$inst getName]] || [string match output* [$inst getName]] } continue
+  set box [$inst getBBox]
+  if { [$box xMin] >= [$spec_noise_box xMin] && [$box xMax] <= [$spec_noise_box xMax]
+       && [$box yMin] >= [$core_box yMin] && [$box yMax] <= [$spec_noise_box yMin] } {
+    $south_group addInst $inst
+    incr south_members
+  }
+}
+puts "SPEC_NOISE's south rows: $south_members cells"
+
 # conb_1 beside some cells breaks npc.2
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set_placement_padding -instances [get_cells u_registers/*] -left 1 -right 1
