@@ -283,6 +283,19 @@ foreach net [$block getNets] {
 # rounds at 30% gave 2,138 of gr_rtl2's 3,226 diodes to 114 nets, up to 49
 # on one net, piled where the route is most crowded, and two thirds of all
 # diodes were not needed on the routed wires (run ce_c7p30).
+#
+# SPEC_NOISE's south rows stop being a region of their own here. A diode
+# belongs beside its pin, and a diode for a capture flop in those rows
+# finds no free site outside them within the legalizer's reach (DPL-0036
+# on three diodes when the region stayed).
+set south_region [[ord::get_db_block] findRegion spec_noise_south]
+if { $south_region eq "NULL" } {
+  utl::error FLW 69 "no region spec_noise_south from detailed placement"
+}
+foreach group [$south_region getGroups] {
+  odb::dbGroup_destroy $group
+}
+odb::dbRegion_destroy $south_region
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 set cells [llength [[ord::get_db_block] getInsts]]
 set antenna_arguments {-iterations 1 -ratio_margin 10}
