@@ -926,7 +926,7 @@ Ring with face rows
 Candidate g keeps the ring and the pin edges of f and changes three things, each from what f's probe showed.
 
 * The read faces of the five row macros turn to the die edge and their write faces to the block or to a column channel: CAP_REF (MY), TWIDDLE (R0) and SPEC_REF (R0) in the north row, CAP_OBS (R180) and SPEC_NOISE (MX) in the south row. WINDOW (MY) and SPEC_RES (R0) keep their read faces up. A read face has 35 pins and a write face 72, so only 35 nets of each row macro now run round its end. In f those nets, from write faces at the edge, were most of the overflow over the macros.
-* The dout capture flops stand in rows along their faces (global placement holds them there, and detailed placement sets each on a free site clear of the taps before it legalizes the rest), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. Every face gets rows for 35% flop fill, two rows in all, because a face row is the only row within 80 um of most of its points and takes their spare groups, the tree's leaves and repair buffers too. With one row at the inner faces (70% flop fill) those rows overfilled, and legalization moved 112 capture flops more than 60 um from their pins. A soft blockage over the rows keeps other cells out in global placement.
+* The dout capture flops stand in rows along their faces (global placement holds them there, and detailed placement sets each on a free site clear of the taps before it legalizes the rest), so the half-cycle path from a dout pin to its flop is a few microns whatever the face looks at. The pins may drive only 27.6 fF, about 100 um of wire, and a dout pin must drive its flop's D alone. The floorplan check holds every dout pin to a flop within 60 um. This replaces f's rule that a read face never looks at the die edge, which was there for the same path. Every face gets rows for 35% flop fill, two rows in all, because a face row is the only row within 80 um of most of its points and takes their spare groups, the tree's leaves and repair buffers too. With one row at the inner faces (70% flop fill) those rows overfilled, and legalization moved 112 capture flops more than 60 um from their pins. A soft blockage over the rows keeps other cells out in global placement. SPEC_NOISE's write-face rows along the south edge, where the south pins end at the macro's corner, are an exclusive region from detailed placement to the global route's antenna repair: they keep the cells placed there after global placement and take no port buffer and no cell that a later repair adds, since port buffers that the clock tree's legalizations pushed into them left their nets turning round the macro's corner (run record ``runs/south_rows.rst``).
 * Every other gap is a routing channel, with a hard blockage and no rows. Its width is its pins over the tracks per um, times CHANNEL_MARGIN, and at least two gcells (13.8 um), so that a whole gcell lies in it wherever the grid falls. At full use (f) the router spilled the rest over the macros.
 
 The west column (CAP_OBS, WINDOW and CAP_REF, 1,230.6 um of macros) is the tightest part of the ring, so two more choices save its height. The 33 reference pins stand on the north edge over the gap east of CAP_REF, where they run straight down, instead of over CAP_REF, whose edge channel then carries the read face alone. The middle macro of each column steps by rows, its lower edge a halo above a row boundary, instead of by the 6.9 um macro grid, which lost up to 4.5 um. SPEC_RES and SPEC_REF stand two gcells from the east die edge, like every other channel, for their addr1 pins. The margin is the largest at which both columns then fit: 0.93. At the router's 0.1 adjustments that is still the full track count that the pins need.

@@ -96,7 +96,7 @@ route_more on dr_ant
 | 12 | 487 | 580 |
 | 13 | 469 | 472 |
 
-It was still running at landing, so its end, and whether the closing ECO can clear what it leaves, are not known.
+It went on to 448 violations after the 14th pass and 436 after the 15th, and then stopped with its session, unsaved, so its end, and whether the closing ECO can clear what it leaves, are not known.
 
 South pins with the one-round repair (run gr_pins2)
 ---------------------------------------------------
@@ -113,12 +113,11 @@ The south pins were kept 45 um from SPEC_NOISE's west edge once more, now with t
 | slew and capacitance pins at ss on the guides | 112 and 2 | 125 and 13 |
 | nets given straight guides | 4 | 25 |
 
-The global route is the best of any run on this RTL. Its detailed route had finished one pass (50,933 violations) at landing, so whether the register block crowds again is not known, and the change stays off the main line until it has routed.
+Its detailed route, built again from synthesis on a new machine (runs gr_pins2b, equal to gr_pins2, and dr_pins2b), lay behind dr_ant at every pass it reached: 50,933, 37,276, 35,068, 14,851, 7,849 and 5,723 after six passes, against dr_ant's 3,378 after the sixth, and it stopped there with its session. The change was not taken; SPEC_NOISE's south rows kept for its face cells took its place (``runs/south_rows.rst``).
 
 Not done
 --------
 
-- route_more, the closing ECO, route_fix, GDS and sign-off on dr_ant had not ended at landing.
-- The detailed route of gr_pins2 had not ended at landing.
-- Keeping port buffers and register cells out of SPEC_NOISE's face rows was not tried.
+- route_more on dr_ant stopped after 15 passes; the closing ECO, route_fix, GDS and sign-off did not run on it.
+- The detailed route of the pins kept 45 um from SPEC_NOISE ran six passes only.
 - The scan-in and scan-out nets between the south pins and the far ends of the chains (up to 1,200 um) and the SRAM address nets still carry the most diodes. Buffering them near their sinks was not tried.

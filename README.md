@@ -6,7 +6,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run rf_c7p30e.
 
-The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`), and rev A's layout of the current RTL has not reached a routed, signed-off database. On floorplan g and this flow it builds through detailed routing with 354 router violations, 215 antenna nets and no open net (runs gr_ant and dr_ant, flow at `c72a9e1`). The global route now repairs antennas in one round at a 10% margin. Five rounds at 30% had piled up to 49 diodes on single long nets in the most crowded squares, 3,226 diodes in all, and that route ended at 590 violations (runs gr_rtl2 and dr_rtl2, `runs/antenna_diodes.rst`). route_more, the closing ECO, route_fix, GDS, both sign-off runs and rev B have not run on this route; on the earlier route of this RTL, route_more took 18,910 s to reach 321 violations (run more_rtl). Of the 354 violations, 160 lie at SPEC_NOISE's south-west corner beside the south pins, where port input buffers were legalized into the macro's face rows, and 95 in the register block. Two floorplan changes for that corner were tried on the earlier antenna repair and not taken (`runs/south_pins.rst`, `runs/spec_noise_column.rst`); each moved the crowding elsewhere. With the new antenna repair, the south pins kept 45 um from SPEC_NOISE bring the global route's overflow from 250 to 22 and setup at ss on the guides from -0.415 to -0.115 ns (run gr_pins2, the pin line of `runs/antenna_diodes.rst` on `c72a9e1`), and that route's detailed routing has not been run to the end. Every ECO and metal-change script in the tree (the closing ECO, route_fix and both stepping-B changes) works on any routed database, none was written for the previous layout alone, and all of them stay on the way to the new one. Every routed and sign-off figure below is of the previous RTL's layout (RTL of `fd343bb`), which the current RTL no longer matches. The bench also checks a capture whose observation leads by more than OBS_DELAY, ABORT or START in one write with LOAD_TRACK, and the edges from which START counts and takes a trigger, which the specification gives against START's write response (`runs/bench_behaviours.rst`).
+The design is **not signed off**, and rev A's layout of the current RTL is not finished. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`). The last finished layout is that of the RTL of `fd343bb`: route rf_c7p30e, its sign-off run signoff_rf_c7p30e2, and rev B built from it. That layout carries all four defects, and every routed and sign-off figure in the table below is of it. The current RTL's layout has reached the end of detailed routing on floorplan g, with one round of antenna repair at a 10% margin on the global route and SPEC_NOISE's south rows kept for its face cells from detailed placement to the antenna repair: the global route keeps 169 overflow units and 1,016 diodes, with setup at -0.350 ns at ss and hold at +0.039 ns at ff on the guides (run gr_face), and the detailed route ends at 200 router violations, 214 antenna nets and no open net after 17 passes (run dr_face, `runs/south_rows.rst`). Of the 200, 108 lie just west of SPEC_NOISE's south-west corner among the port buffers and 88 in the register block. Without the south rows kept, the same flow ended at 354 violations (runs dr_ant and dr_ant3), and route_more on that route reached 472 violations after 13 passes and 436 after 15, when it stopped with its session, unsaved (run more_ant, `runs/antenna_diodes.rst`). route_more, the closing ECO, route_fix, fill, GDS, the views, both sign-off runs and rev B have not run to the end on the current RTL. Two floorplan changes for SPEC_NOISE's corner on the earlier antenna repair, and the south pins kept 45 um from SPEC_NOISE on the new one, were not taken (`runs/south_pins.rst`, `runs/spec_noise_column.rst`, `runs/antenna_diodes.rst`). Every ECO and metal-change script in the tree (the closing ECO, route_fix and both stepping-B changes) works on any routed database, none was written for the previous layout alone, and all of them stay on the way to the new one. The bench also checks a capture whose observation leads by more than OBS_DELAY, ABORT or START in one write with LOAD_TRACK, and the edges from which START counts and takes a trigger, which the specification gives against START's write response (`runs/bench_behaviours.rst`).
 
 On the previous RTL, floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with no router violation. Its route takes 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes, the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and the route_fix stage, which moves the cells beside the last 5 violations, routes their nets again and gives the pins over the antenna rule diodes (`runs/route_fix.rst`). The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
 
@@ -53,7 +53,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, a route with no router violation and LVS matching, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open: rev A's layout of the current RTL and rev B on it, with both sign-off runs (the flow has run through detailed routing on this RTL, run dr_ant). Open on the previous RTL's layout, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, was tried on side lines that were not kept (`runs/south_band.rst` describes them): its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
+Open: rev A's layout of the current RTL and rev B on it, with both sign-off runs (the flow has run through detailed routing on this RTL, with 200 router violations left, run dr_face). Open on the previous RTL's layout, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, was tried on side lines that were not kept (`runs/south_band.rst` describes them): its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
 
 ## Tools
 
