@@ -87,8 +87,18 @@ Decision
 
 The change is on the main line: every figure of the global route is better, and the detailed route ends at 200 violations against 354, with the violations left in two places instead of four. The south pins kept 45 um from SPEC_NOISE (side branch ``wt-pins2``) are not taken: their detailed route lay behind dr_ant at every pass it reached (run dr_pins2b, ``runs/antenna_diodes.rst``).
 
+After the detailed route
+------------------------
+
+Two runs went on from dr_face side by side, 8 threads each:
+
+- route_more (run more_face, cores 0 to 7): its antenna round found 214 nets over the rule and added 685 diodes, releasing 271 nets; then 5,930, 2,200, 1,834, 1,195, 1,031, 985, 933, 821, 747, 722, 533, 367, 217, 164, 149, 147, 142 and 141 violations after 18 passes. It was still running at landing.
+- The closing ECO straight on dr_face, without route_more, in a scratch copy of the build (run ce_face, cores 8 to 14, 3,854 s): its diode step took out 410 of the 1,016 diodes, it added the 5 delay cells for shift-mode hold, and its 30 passes went 240, 221, 209, 202, 177, 131, 78, 58, 9, 4 and 3 to 1 violation, with 217 antenna nets and no open net. route_fix on that, with 9 cells padded round the last violation, was running at landing.
+
+Without the antenna round, 217 nets are still over the antenna rule, and route_fix gives diodes only to pins over the rule on the nets that it routes again. Which of the two ways goes on to GDS is not decided.
+
 Not done
 --------
 
-- route_more, the closing ECO, route_fix, GDS and sign-off on dr_face had not ended at landing.
+- route_more, route_fix, GDS and sign-off on dr_face had not ended at landing.
 - The crowding west of the corner and the register block's two spots have no change of their own.
