@@ -28,6 +28,7 @@ This route is the seventh on floorplan g. Against the previous rev A (runs ce_ho
 | Utilization | 45% | 45.42% routed (440,949 um² over 970,903 um²; 46.04% without the diode step, run own_c7); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_rf_c7p30e), `make check_floorplan` (run dr_c7) |
 | Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_rf_c7p30e2) |
 | Global route | no overflow | 168 after the clock tree, repair and antenna repair, kept for detailed routing (missed) | `make global_route` (run gr_c7), `runs/route_attempt7.rst` |
+| Layout of the current RTL (rev A) and rev B on it, signed off | routed to GDS with views, whole sign-off of both revisions | not finished (missed): global route 169 overflow units, 1,016 diodes, setup -0.350 ns at ss on the guides; detailed route 200 router violations, 214 antenna nets, no open net; route_more 141 violations after 18 passes, still running at landing; closing ECO straight on the detailed route 1 violation, 217 antenna nets (scratch) | `make detail_route` at `f301e40` (runs gr_face, dr_face), `make route_more` at `f301e40` (run more_face), `make closing_eco` on a copy (run ce_face), `runs/south_rows.rst` |
 | Detailed route | no violation | 0 after route_fix; 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 5 after the closing ECO's diode step and 30 passes | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7p30), `make route_fix` (run rf_c7p30e) |
 | Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.030 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_rf_c7p30e2), `runs/route_attempt7.rst` |
 | Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included; worst clock-pin slew 142.9 ps at tt | `signoff` clocks (run signoff_rf_c7p30e2), `runs/route_attempt5.rst` |
