@@ -92,13 +92,13 @@ After the detailed route
 
 Two runs went on from dr_face side by side, 8 threads each:
 
-- route_more (run more_face, cores 0 to 7): its antenna round found 214 nets over the rule and added 685 diodes, releasing 271 nets; then 5,930, 2,200, 1,834, 1,195, 1,031, 985, 933, 821, 747, 722, 533, 367, 217, 164, 149, 147, 142 and 141 violations after 18 passes. It was still running at landing.
-- The closing ECO straight on dr_face, without route_more, in a scratch copy of the build (run ce_face, cores 8 to 14, 3,854 s): its diode step took out 410 of the 1,016 diodes, it added the 5 delay cells for shift-mode hold, and its 30 passes went 240, 221, 209, 202, 177, 131, 78, 58, 9, 4 and 3 to 1 violation, with 217 antenna nets and no open net. route_fix on that padded 9 cells round the last violation and routed 24 nets again, reaching 0 violations after 14 passes. Its antenna round then added 217 diodes on 185 nets, with 32 SRAM pins left without a diode, and the reroute went from 3,818 to 41 violations after 15 passes. It was still running when this record was written.
+- route_more (run more_face, cores 0 to 7): its antenna round found 214 nets over the rule and added 685 diodes, releasing 271 nets; then 5,930, 2,200, 1,834, 1,195, 1,031, 985, 933, 821, 747, 722, 533, 367, 217, 164, 149, 147, 142, 141, 124, 67 and 49 violations after 21 passes. It was stopped there to free cores, and its database was not kept.
+- The closing ECO straight on dr_face, without route_more, in a scratch copy of the build (run ce_face, cores 8 to 14, 3,854 s): its diode step took out 410 of the 1,016 diodes, it added the 5 delay cells for shift-mode hold, and its 30 passes went 240, 221, 209, 202, 177, 131, 78, 58, 9, 4 and 3 to 1 violation, with 217 antenna nets and no open net. route_fix on that padded 9 cells round the last violation and routed 24 nets again, reaching 0 violations after 14 passes. Its antenna round then added 217 diodes on 185 nets, with 32 SRAM pins left without a diode, and the reroute went from 3,818 to 0 violations after 23 passes. A second antenna round added 30 diodes on 30 nets, and that reroute was at 14 violations after 5 passes, still running when this record was written.
 
 Without the antenna round, 217 nets are still over the antenna rule, and route_fix gives diodes only to pins over the rule on the nets that it routes again. Which of the two ways goes on to GDS is not decided.
 
 Not done
 --------
 
-- route_more, route_fix, GDS and sign-off on dr_face had not ended at landing.
+- route_more on dr_face stopped at 49 violations; route_fix on the scratch closing ECO had not ended; GDS and sign-off did not run.
 - The crowding west of the corner and the register block's two spots have no change of their own.
