@@ -280,9 +280,11 @@ signoff_function:
 signoff_early: $(FLOW_BUILD)/6_global_place.odb
 	signoff run signoff/tufa_aclr.toml --early $< --out build/signoff/early
 
-# Continuous integration: function checks, then the flow to global placement
-# with its constraint and floorplan checks.
-ci: model_check signoff_function signoff_early check_floorplan
+# Continuous integration: function checks, the bench at the other Farrow
+# orders (sign-off's bench, coverage and mutants run only the default order,
+# so nothing else reaches the order-3 and order-4 subfilters), then the flow
+# to global placement with its constraint and floorplan checks.
+ci: model_check signoff_function farrow_orders_ci signoff_early check_floorplan
 
 # Multiplier unit test: exhaustive at small widths, corners and random pairs
 # at every width the design uses, on the kit's cell models. z marks a 17-bit
@@ -386,7 +388,13 @@ farrow_orders_broken: $(FARROW_ORDERS_BUILD)/3/obj/Vtufa_aclr_tb
 	@$(call farrow_order_runs,3,tests/cases,$(FARROW_ORDERS_BUILD)/3/broken) | tee $(FARROW_ORDERS_BUILD)/3/broken.txt
 	[ "$$(grep -c '^order 3 .*: FAIL, ' $(FARROW_ORDERS_BUILD)/3/broken.txt)" = $(words $(BENCH_RUNS)) ]
 
-.PHONY: farrow_orders farrow_orders_broken
+# CI builds the two orders side by side, 14 threads in all.
+farrow_orders_ci:
+	$(MAKE) --no-print-directory -j 2 $(foreach order,$(FARROW_ORDERS),$(FARROW_ORDERS_BUILD)/$(order)/cases/README.txt \
+		$(FARROW_ORDERS_BUILD)/$(order)/obj/Vtufa_aclr_tb)
+	$(MAKE) --no-print-directory farrow_orders farrow_orders_broken
+
+.PHONY: farrow_orders farrow_orders_broken farrow_orders_ci
 
 # The feed points of the IR check follow the grid: regenerate them after
 # the grid stage and commit the file when the outline changes.

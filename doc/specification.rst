@@ -1257,4 +1257,4 @@ Verification
 
 The testbench (``tb/tufa_aclr_tb.sv``) is self-checking and was written from this specification and the interface description, not from the RTL. It reads test cases that the reference model generates (``model/make_cases.py`` writes ``tests/cases/``) and compares spectra, results and tracking state bit for bit. Its runs cover a sustained workload, which prints the throughput figures and gives the activity for power, tracking (with cases in which the gain or mu changes on every sample), registers and collisions, clock-domain events, resets, overrun, limits (each limit case ends with every EVENTS bit cleared alone by write-1-to-clear while the engine is idle, and twelve reduce points write chosen spectrum words through the windows), and completion (results cleared by START, ABORT against the done event on both phases, ABORT during both transforms of a pair capture, ABORT during the align pass followed by a measurement without LOAD_TRACK, noise captures after the pairs, ABORT with LOAD_TRACK in one write while processing, and START with LOAD_TRACK in one write while idle). The resets run ends with pairing checks against START on every residue of the three-cycle sample frame, an observation sample beside the first reference sample at OBS_DELAY 2, and LOAD_TRACK after an ABORT in the align pass. It then holds the observation more than OBS_DELAY samples ahead of the reference at a trigger, and checks the edges on which a trigger after START is first counted and first taken against START's write response. The macro models (``tb/models``) make ``dout`` undefined from just after every rising edge, as the kit's model does, so a read that relies on a held word fails. Sign-off is the installed ``signoff`` command with ``signoff/tufa_aclr.toml``.
 
-Sign-off runs the testbench at the design's FARROW_ORDER of 2 only. ``make farrow_orders`` builds it with the top at orders 3 and 4 as well, and runs all eleven runs at each order against cases that the model writes for that order.
+Sign-off runs the testbench, coverage and mutants at the design's FARROW_ORDER of 2 only, so the subfilters of orders 3 and 4 are not elaborated there. ``make farrow_orders`` builds the bench with the top at orders 3 and 4 as well, and runs all eleven runs at each order against cases that the model writes for that order. CI runs it, together with ``make farrow_orders_broken``, in which order 3's build fails every run against the order-2 cases.

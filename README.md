@@ -64,7 +64,7 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` (goals needs a routed die area and is left to the whole run), the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
+| `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` (goals needs a routed die area and is left to the whole run), `make farrow_orders` and `make farrow_orders_broken` (the bench at FARROW_ORDER 3 and 4, which sign-off's items do not reach), the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
 | `make cases` | rewrites `tests/cases` from the model and fails if they change |
 | `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `spares`, `scan_stitch`, `detail_place`, `clock_tree`, `global_route`, `detail_route`, `route_more`, `closing_eco`, `route_fix`, `finish`, `gds` | the flow stages, each saving a database in `build/flow` (route_more starts with one round of antenna repair on the routed wires; closing_eco starts by taking out the diodes that the routed wires do not need, with their wire stubs, in `10b_diodes.odb`; route_fix moves the cells beside the router's last violations, routes their nets again and gives pins over the antenna rule diodes) |
 | `make route_eco`, `make layout_image` | antenna and timing repair on the routed database in a session of its own (off the way to `final.odb` for now); the small layout picture of the GDS |
