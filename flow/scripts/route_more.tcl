@@ -41,6 +41,45 @@ set antenna_before [check_antennas]
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 repair_antennas -iterations 1 -ratio_margin 10
 global_connect
+
+# diode legalization
+# On a routed database the repair puts each diode at a free site beside its
+# pin without the placement padding that keeps conb_1 clear of npc.2. The
+# diodes are legalized again with every other cell locked, and a diode that
+# moves loses its wiring so that the passes below route it.
+set diodes {}
+set locked {}
+foreach inst [$block getInsts] {
+  if { ![dict exists $places [$inst getName]] } {
+    lappend diodes $inst [$inst getLocation]
+  } elseif { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+foreach limit {{40 20} {100 40} {200 60}} {
+  utl::teeStringBegin
+  set failed [catch {detailed_placement -max_displacement $limit} message]
+  set log [utl::teeStringEnd]
+  if { !$failed } break
+  if { ![regexp {DPL-0035\]} $log] || $limit eq {200 60} } {
+    utl::error FLW 73 "detailed placement of the diodes stopped: $message"
+  }
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+set diodes_moved {}
+foreach {inst location} $diodes {
+  if { [$inst getLocation] eq $location } continue
+  lappend diodes_moved [$inst getName]
+  set wire [[[$inst findITerm DIODE] getNet] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "antenna repair: [llength $diodes_moved] diodes moved by legalization: $diodes_moved"
 set moved {}
 foreach inst [$block getInsts] {
   set name [$inst getName]

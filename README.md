@@ -6,7 +6,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run rf_c7p30e.
 
-The design is **not signed off**, and rev A's layout of the current RTL is not finished. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`). The last finished layout is that of the RTL of `fd343bb`: route rf_c7p30e, its sign-off run signoff_rf_c7p30e2, and rev B built from it. That layout carries all four defects, and every routed and sign-off figure in the table below is of it. The current RTL's layout has reached the end of detailed routing on floorplan g, with one round of antenna repair at a 10% margin on the global route and SPEC_NOISE's south rows kept for its face cells from detailed placement to the antenna repair: the global route keeps 169 overflow units and 1,016 diodes, with setup at -0.350 ns at ss and hold at +0.039 ns at ff on the guides (run gr_face), and the detailed route ends at 200 router violations, 214 antenna nets and no open net after 17 passes (run dr_face, `runs/south_rows.rst`). Of the 200, 108 lie just west of SPEC_NOISE's south-west corner among the port buffers and 88 in the register block. Without the south rows kept, the same flow ended at 354 violations (runs dr_ant and dr_ant3), and route_more on that route reached 472 violations after 13 passes and 436 after 15, when it stopped with its session, unsaved (run more_ant, `runs/antenna_diodes.rst`). From dr_face, route_more reached 49 violations after 21 passes and was stopped (run more_face), and the closing ECO run straight on the detailed route, without route_more's antenna round, ended at 1 violation with 217 antenna nets (run ce_face, scratch). route_fix, fill, GDS, the views, both sign-off runs and rev B have not run to the end on the current RTL. Two floorplan changes for SPEC_NOISE's corner on the earlier antenna repair, and the south pins kept 45 um from SPEC_NOISE on the new one, were not taken (`runs/south_pins.rst`, `runs/spec_noise_column.rst`, `runs/antenna_diodes.rst`). Every ECO and metal-change script in the tree (the closing ECO, route_fix and both stepping-B changes) works on any routed database, none was written for the previous layout alone, and all of them stay on the way to the new one. The bench also checks a capture whose observation leads by more than OBS_DELAY, ABORT or START in one write with LOAD_TRACK, and the edges from which START counts and takes a trigger, which the specification gives against START's write response (`runs/bench_behaviours.rst`).
+The design is **not signed off**, and rev A's layout of the current RTL is not finished. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`). The last finished layout is that of the RTL of `fd343bb`: route rf_c7p30e, its sign-off run signoff_rf_c7p30e2, and rev B built from it. That layout carries all four defects, and every routed and sign-off figure in the table below is of it. The current RTL's layout has reached the end of detailed routing on floorplan g, with one round of antenna repair at a 10% margin on the global route and SPEC_NOISE's south rows kept for its face cells from detailed placement to the antenna repair: the global route keeps 169 overflow units and 1,016 diodes, with setup at -0.350 ns at ss and hold at +0.039 ns at ff on the guides (run gr_face), and the detailed route ends at 200 router violations, 214 antenna nets and no open net after 17 passes (run dr_face, `runs/south_rows.rst`). Of the 200, 108 lie just west of SPEC_NOISE's south-west corner among the port buffers and 88 in the register block. Without the south rows kept, the same flow ended at 354 violations (runs dr_ant and dr_ant3), and route_more on that route reached 472 violations after 13 passes and 436 after 15, when it stopped with its session, unsaved (run more_ant, `runs/antenna_diodes.rst`). From dr_face, route_more reached 49 violations after 21 passes and was stopped (run more_face), and the closing ECO run straight on the detailed route, without route_more's antenna round, ended at 1 violation with 217 antenna nets (run ce_face, scratch). route_fix, fill, GDS, the views, both sign-off runs and rev B have not run to the end on the current RTL. route_more legalizes its antenna diodes again, with the tie cells' padding, and checks the placement (runs probe_more and more_pad, `runs/route_more_padding.rst`). No run of `make signoff` has been made with that. The last one, from a clean checkout of `4b1f0ea` on other machines (run signoff_4b1f0ea, whose logs are not kept here), got route_more to 7 violations and 41 antenna nets after its 30 passes and stopped in the closing ECO's placement check (DPL-0033), on a diode in a spare tie cell's padding. Two floorplan changes for SPEC_NOISE's corner on the earlier antenna repair, and the south pins kept 45 um from SPEC_NOISE on the new one, were not taken (`runs/south_pins.rst`, `runs/spec_noise_column.rst`, `runs/antenna_diodes.rst`). Every ECO and metal-change script in the tree (the closing ECO, route_fix and both stepping-B changes) works on any routed database, none was written for the previous layout alone, and all of them stay on the way to the new one. The bench also checks a capture whose observation leads by more than OBS_DELAY, ABORT or START in one write with LOAD_TRACK, and the edges from which START counts and takes a trigger, which the specification gives against START's write response (`runs/bench_behaviours.rst`).
 
 On the previous RTL, floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with no router violation. Its route takes 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes, the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and the route_fix stage, which moves the cells beside the last 5 violations, routes their nets again and gives the pins over the antenna rule diodes (`runs/route_fix.rst`). The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
 
@@ -28,7 +28,7 @@ This route is the seventh on floorplan g. Against the previous rev A (runs ce_ho
 | Utilization | 45% | 45.42% routed (440,949 um² over 970,903 um²; 46.04% without the diode step, run own_c7); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_rf_c7p30e), `make check_floorplan` (run dr_c7) |
 | Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_rf_c7p30e2) |
 | Global route | no overflow | 168 after the clock tree, repair and antenna repair, kept for detailed routing (missed) | `make global_route` (run gr_c7), `runs/route_attempt7.rst` |
-| Layout of the current RTL (rev A) and rev B on it, signed off | routed to GDS with views, whole sign-off of both revisions | not finished (missed): global route 169 overflow units, 1,016 diodes, setup -0.350 ns at ss on the guides; detailed route 200 router violations, 214 antenna nets, no open net; route_more 49 violations after 21 passes, stopped; closing ECO straight on the detailed route 1 violation, 217 antenna nets (scratch) | `make detail_route` at `f301e40` (runs gr_face, dr_face), `make route_more` at `f301e40` (run more_face), `make closing_eco` on a copy (run ce_face), `runs/south_rows.rst` |
+| Layout of the current RTL (rev A) and rev B on it, signed off | routed to GDS with views, whole sign-off of both revisions | not finished (missed): global route 169 overflow units, 1,016 diodes, setup -0.350 ns at ss on the guides; detailed route 200 router violations, 214 antenna nets, no open net; route_more 49 violations after 21 passes, stopped, and 7 violations and 41 antenna nets after 30 passes in a clean-checkout run that then stopped in the closing ECO's placement check; closing ECO straight on the detailed route 1 violation, 217 antenna nets (scratch) | `make detail_route` at `f301e40` (runs gr_face, dr_face), `make route_more` at `f301e40` (run more_face), `make signoff` at `4b1f0ea` (run signoff_4b1f0ea), `make closing_eco` on a copy (run ce_face), `runs/south_rows.rst`, `runs/route_more_padding.rst` |
 | Detailed route | no violation | 0 after route_fix; 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 5 after the closing ECO's diode step and 30 passes | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7p30), `make route_fix` (run rf_c7p30e) |
 | Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.030 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_rf_c7p30e2), `runs/route_attempt7.rst` |
 | Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included; worst clock-pin slew 142.9 ps at tt | `signoff` clocks (run signoff_rf_c7p30e2), `runs/route_attempt5.rst` |
@@ -66,7 +66,7 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 |---|---|
 | `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` (goals needs a routed die area and is left to the whole run), `make farrow_orders` and `make farrow_orders_broken` (the bench at FARROW_ORDER 3 and 4, which sign-off's items do not reach), the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
 | `make cases` | rewrites `tests/cases` from the model and fails if they change |
-| `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `spares`, `scan_stitch`, `detail_place`, `clock_tree`, `global_route`, `detail_route`, `route_more`, `closing_eco`, `route_fix`, `finish`, `gds` | the flow stages, each saving a database in `build/flow` (route_more starts with one round of antenna repair on the routed wires; closing_eco starts by taking out the diodes that the routed wires do not need, with their wire stubs, in `10b_diodes.odb`; route_fix moves the cells beside the router's last violations, routes their nets again and gives pins over the antenna rule diodes) |
+| `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `spares`, `scan_stitch`, `detail_place`, `clock_tree`, `global_route`, `detail_route`, `route_more`, `closing_eco`, `route_fix`, `finish`, `gds` | the flow stages, each saving a database in `build/flow` (route_more starts with one round of antenna repair on the routed wires, legalizes the new diodes again with every other cell locked and checks the placement; closing_eco starts by taking out the diodes that the routed wires do not need, with their wire stubs, in `10b_diodes.odb`; route_fix moves the cells beside the router's last violations, routes their nets again and gives pins over the antenna rule diodes) |
 | `make route_eco`, `make layout_image` | antenna and timing repair on the routed database in a session of its own (off the way to `final.odb` for now); the small layout picture of the GDS |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF for each corner (a session each), netlist, SDC |
 | `make signoff` | the flow from a clean checkout to GDS, the views, the project's own checks (`signoff_own`) and the whole sign-off run of rev A, then rev B from rev A's routed database with its views, own checks and sign-off run (`signoff_revb`) |
