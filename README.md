@@ -86,6 +86,6 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 | `make farrow_orders` | the testbench at FARROW_ORDER 3 and 4: the model's cases for each order, the bench built with the top at that order and every run against those cases (`farrow_orders_broken` shows each run failing with order 3 against the order-2 cases) |
 | `make scan_shift_timed` | shift simulation of the routed netlist with SDF at ss and ff (`scan_shift_timed_broken` shows it failing on a broken chain) |
 
-`build/` should be a link to a folder outside the checkout (for example under `/var/cache`). `.ci/run` installs what CI needs and runs `make ci`.
+`build/` should be a link to a folder outside the checkout (for example under `/var/cache`). `.ci/run` installs what CI needs and runs `make ci`, which took 2,083 s at `800ad27` on 14 cores (run ci_800ad27), over the aim of 20 minutes (a row in `signoff/pending`).
 
 The block is flat, so flat timing across a hierarchy does not apply. The SDC sets no separate limit on clock-path slew, so the project has no clock-slew script; sign-off's clocks check holds clock pins to its own limits.
