@@ -28,10 +28,13 @@ $(FLOW_BUILD)/10b_route_eco.odb: $(FLOW_BUILD)/10_detail_route.odb \
 	echo "stage route_eco took $$SECONDS s" | tee -a logs/route_eco.log
 
 # A router that reads the finished route back in a new session starts
-# from the last pass's violations and keeps every wire. On floorplan g's
-# first route, 30 such passes took 223 violations to 33 in 98 minutes,
-# where passes 17 to 21 of the first session had reached 119
-# (runs/closure_route.rst).
+# from the last pass's violations and keeps every wire, after one round of
+# antenna repair on the routed wires. Not on the way to final.odb: on the
+# current route its 30 passes take over five hours at 8 threads, where the
+# closing ECO straight on the detailed route ends its own passes at 1
+# violation in about an hour and route_fix then gives the antenna nets
+# their diodes (run record "SPEC_NOISE's south rows kept for its face
+# cells").
 route_more: $(FLOW_BUILD)/10a_route_more.odb
 $(FLOW_BUILD)/10a_route_more.odb: $(FLOW_BUILD)/10_detail_route.odb \
 		$(call content_stamp,route_more,flow/scripts/route_more.tcl flow/scripts/route_layers.tcl)
@@ -44,12 +47,12 @@ $(FLOW_BUILD)/10a_route_more.odb: $(FLOW_BUILD)/10_detail_route.odb \
 # their wire stubs (flow/scripts/prune_diodes.py, 10b_diodes.odb). The
 # parasitics come from a session of their own, as for route_eco.
 closing_eco: $(FLOW_BUILD)/10c_closing_eco.odb
-$(FLOW_BUILD)/10c_closing_eco.odb: $(FLOW_BUILD)/10a_route_more.odb $(CLOSING_ECO_INPUTS) \
+$(FLOW_BUILD)/10c_closing_eco.odb: $(FLOW_BUILD)/10_detail_route.odb $(CLOSING_ECO_INPUTS) \
 		$(call content_stamp,closing_eco,flow/scripts/closing_eco.tcl flow/scripts/extract.tcl \
 			flow/scripts/prune_diodes.py flow/scripts/route_layers.tcl constraints/shift.sdc)
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
 	@echo "stage closing_eco: $$(date -u +%FT%TZ)"
-	cd $(FLOW_BUILD) && PRUNE_INPUT=10a_route_more.odb PRUNE_OUTPUT=10b_diodes.odb \
+	cd $(FLOW_BUILD) && PRUNE_INPUT=10_detail_route.odb PRUNE_OUTPUT=10b_diodes.odb \
 	PRUNE_REPORT=reports/prune_diodes.txt openroad -no_init -exit -threads $(FLOW_THREADS) \
 	-python $(FLOW_SCRIPTS)/prune_diodes.py > logs/prune_diodes.log 2>&1 && \
 	grep "^prune diodes:" logs/prune_diodes.log && test -f 10b_diodes.odb || \

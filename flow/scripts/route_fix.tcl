@@ -209,6 +209,12 @@ proc route_again { release name {restore {}} } {
   }
 }
 
+# Both legalizations below (the padded cells and the diodes) keep the tie
+# cells' padding: a conb_1 beside some cells breaks npc.2, and on a routed
+# database only this session's padding keeps a moved cell or a new diode
+# out of it. check_placement after each then checks it too.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+
 # violations of the last route
 set report $flow_build/$::env(ROUTE_FIX_REPORT)
 set stream [open $report]
