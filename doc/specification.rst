@@ -958,14 +958,14 @@ An upright macro has the met4 sides of its supply ring running north-south, so t
 Antenna diodes
 --------------
 
-Diodes enter twice. The global route stage repairs antennas on its guides, and route_more repairs them once more on the routed wires. The first repair works on guides that detailed routing later leaves, so it stacks diodes where no routed wire needs them: up to 49 on one net, and 344 of the 578 slew pins at ss on the seventh route were diode pins (run signoff_c7). The closing_eco stage therefore starts with a step of its own (``flow/scripts/prune_diodes.py``) that takes out, one at a time, each diode whose net still passes the antenna check without it. The wire stub that led only to that diode is cut back to the route, and no net is routed again. A diode stays if the route passes through its pin, if a piece of wire would be left floating, or if the net fails the check on the cut wiring. The step stops if the count of antenna nets rises or any other cell moves (FLW-0130). On the seventh route it took out 2,447 of 3,693 diodes, and the closing ECO's 30 router passes then ended at 5 violations (run ce_c7p30).
+Diodes enter twice. The global route stage repairs antennas on its guides, and route_fix gives a diode to each pin that is still over the rule on the routed wires. The first repair works on guides that detailed routing later leaves, so it stacks diodes where no routed wire needs them: up to 49 on one net, and 344 of the 578 slew pins at ss on the seventh route were diode pins (run signoff_c7). The closing_eco stage therefore starts with a step of its own (``flow/scripts/prune_diodes.py``) that takes out, one at a time, each diode whose net still passes the antenna check without it. The wire stub that led only to that diode is cut back to the route, and no net is routed again. A diode stays if the route passes through its pin, if a piece of wire would be left floating, or if the net fails the check on the cut wiring. The step stops if the count of antenna nets rises or any other cell moves (FLW-0130). On the seventh route it took out 2,447 of 3,693 diodes, and the closing ECO's 30 router passes then ended at 5 violations (run ce_c7p30).
 
 Last router violations
 ----------------------
 
 The router's last violations on every route of floorplan g sit where pins crowd, most of them at the south-east corner of the window SRAM at (500, 500), where the port-0 write-data registers stand below the macro's pin face. More passes do not move them. The route_fix stage after the closing ECO (``flow/scripts/route_fix.tcl``) reads the closing ECO's violation report and gives every cell within 3 um of a violation (``ROUTE_FIX_REACH``) two sites of padding on each side (``ROUTE_FIX_PADDING``). Detailed placement then moves only those cells, with every other cell locked, to the nearest sites with room; the limit widens from 20 to 100 sites, and a cell that finds no site at the widest limit loses its padding and is placed once more. The nets whose pins moved and the nets named in each short are routed again after an incremental global route, and every other net keeps its wiring. A released net whose new guides reach more than 50 um past its pins (``ROUTE_FIX_DETOUR``) gets guides over its pins' box instead, one gcell wider, on met1 to met4, unless it has an SRAM pin.
 
-New routes can break the antenna rule. Each pin of a standard cell over the rule then gets a diode beside it, for at most two rounds. Its net keeps the guides of its last route, with a box over the diode and the pin, one gcell wider, on met1 and met2, so the diode joins the route near the gate. A diode that legalization puts more than 100 um from its pin is taken out again. SRAM pins get no diode: a diode outside the macro edge fixed none of the five SRAM address nets over the rule, whose partial ratios lie on the met3 and met4 wires into the pin (run rf_c7p30c).
+The detailed route leaves some nets over the antenna rule, and new routes can break it. After its own routing, route_fix checks every net, and each pin of a standard cell over the rule gets a diode beside it, for at most two rounds. Only the diodes then move, with every other cell locked and the tie cells' padding kept. Its net keeps the guides of its last route, with a box over the diode and the pin, one gcell wider, on met1 and met2, so the diode joins the route near the gate. A diode that legalization puts more than 100 um from its pin is taken out again. SRAM pins get no diode: a diode outside the macro edge fixed none of the five SRAM address nets over the rule, whose partial ratios lie on the met3 and met4 wires into the pin (run rf_c7p30c).
 
 Power grid and IR drop
 ======================

@@ -10,9 +10,11 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Spares farther than this from the point a gate or flop is wanted at are
 # not taken, so the script stops rather than wire across the block. With
-# the south edge kept out (below), the address decode's nearest free NOR2
-# lies 177 um from the address registers, so the range is 200 um.
-set spare_range 200.0
+# the south edge kept out (below), the farthest gates that the script takes
+# on the current RTL's route are the clear-load NAND3 at 215.9 um and an
+# inverter of state[1] at 201.5 um from their points (run revb_range, on
+# change 1's output on the closing ECO's database), so the range is 220 um.
+set spare_range 220.0
 if { [info exists ::env(ECO_SPARE_RANGE)] } {
   set spare_range $::env(ECO_SPARE_RANGE)
 }

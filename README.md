@@ -6,15 +6,19 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run rf_c7p30e.
 
-The design is **not signed off**, and rev A's layout of the current RTL is not finished. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`). The last finished layout is that of the RTL of `fd343bb`: route rf_c7p30e, its sign-off run signoff_rf_c7p30e2, and rev B built from it. That layout carries all four defects, and every routed and sign-off figure in the table below is of it. The current RTL's layout has reached the end of detailed routing on floorplan g, with one round of antenna repair at a 10% margin on the global route and SPEC_NOISE's south rows kept for its face cells from detailed placement to the antenna repair: the global route keeps 169 overflow units and 1,016 diodes, with setup at -0.350 ns at ss and hold at +0.039 ns at ff on the guides (run gr_face), and the detailed route ends at 200 router violations, 214 antenna nets and no open net after 17 passes (run dr_face, `runs/south_rows.rst`). Of the 200, 108 lie just west of SPEC_NOISE's south-west corner among the port buffers and 88 in the register block. Without the south rows kept, the same flow ended at 354 violations (runs dr_ant and dr_ant3), and route_more on that route reached 472 violations after 13 passes and 436 after 15, when it stopped with its session, unsaved (run more_ant, `runs/antenna_diodes.rst`). From dr_face, route_more reached 49 violations after 21 passes and was stopped (run more_face), and the closing ECO run straight on the detailed route, without route_more's antenna round, ended at 1 violation with 217 antenna nets (run ce_face, scratch). route_fix, fill, GDS, the views, both sign-off runs and rev B have not run to the end on the current RTL. route_more legalizes its antenna diodes again, with the tie cells' padding, and checks the placement (runs probe_more and more_pad, `runs/route_more_padding.rst`). No run of `make signoff` has been made with that. The last one, from a clean checkout of `4b1f0ea` on other machines (run signoff_4b1f0ea, whose logs are not kept here), got route_more to 7 violations and 41 antenna nets after its 30 passes and stopped in the closing ECO's placement check (DPL-0033), on a diode in a spare tie cell's padding. Two floorplan changes for SPEC_NOISE's corner on the earlier antenna repair, and the south pins kept 45 um from SPEC_NOISE on the new one, were not taken (`runs/south_pins.rst`, `runs/spec_noise_column.rst`, `runs/antenna_diodes.rst`). Every ECO and metal-change script in the tree (the closing ECO, route_fix and both stepping-B changes) works on any routed database, none was written for the previous layout alone, and all of them stay on the way to the new one. The bench also checks a capture whose observation leads by more than OBS_DELAY, ABORT or START in one write with LOAD_TRACK, and the edges from which START counts and takes a trigger, which the specification gives against START's write response (`runs/bench_behaviours.rst`).
+The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`); three of them give wrong results or a stalled capture. The last layout routed to GDS and signed off is of the RTL of `fd343bb`, which has all four defects: route rf_c7p30e, its sign-off run signoff_rf_c7p30e2, and rev B built from it. The chip that this layout describes is therefore wrong. Every routed and sign-off figure in the table below is of it, except in the row of the current RTL's layout.
 
-On the previous RTL, floorplan g, a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins, routes with no router violation. Its route takes 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes, the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and the route_fix stage, which moves the cells beside the last 5 violations, routes their nets again and gives the pins over the antenna rule diodes (`runs/route_fix.rst`). The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
+Rev A's layout of the current RTL is not finished, and rev B has not been built on it. `make signoff` at `48c5d13` (run sg_48c5d13, `runs/current_layout.rst`) ran in a build whose stages from synthesis to the detailed route had been made at `fde1407` from inputs of the same content (run dr_face2), so make's content stamps kept them; it is not a run from a clean checkout. On floorplan g, with SPEC_NOISE's south rows kept for its face cells (`runs/south_rows.rst`), the global route keeps 169 overflow units and 1,016 diodes, and the detailed route ends at 200 router violations, 214 antenna nets and no open net (runs gr_face, dr_face2). The closing ECO, now straight on the detailed route, took out 410 diodes that the routed wires do not need, put 6 delay cells at the reset synchronizers for shift-mode hold, and ended at 1 router violation, 217 antenna nets and no open net, in 7,137 s. route_fix moved 8 cells beside that violation and routed their nets to 0 violations. Its first antenna round gave 217 diodes to 185 nets, leaving 32 SRAM pins without a diode as it is written to, and the reroute reached 0 violations again; its second round gave 31 diodes to 31 nets, and that reroute was at 41 violations after 5 passes when this line landed, with `make signoff` still running. Fill, GDS, the views, rev A's sign-off, both stepping-B changes with their proofs, rev B's GDS, the front-end XOR and rev B's sign-off have not run on the current RTL. The chain from synthesis takes longer than a working session here on 8 threads: 4.6 hours to the detailed route, 2 hours for the closing ECO, more than 3 hours for route_fix, then GDS, views and the two sign-off runs.
+
+route_more (one antenna repair round on the routed wires and 30 more router passes) and route_eco are in the tree but off the way to `final.odb`. route_more last ran in the chain at `4b1f0ea` (run signoff_4b1f0ea, on other machines: 7 violations and 41 antenna nets after 30 passes, then the closing ECO's placement check stopped on a diode that its round had put in a tie cell's padding). Its mend at `800ad27`, which legalizes those diodes again and checks the placement, ran once on a scratch copy with one pass (run more_pad, `runs/route_more_padding.rst`). route_fix, which also legalizes moved cells and new diodes on the routed database, sets the tie cells' padding first and checks the placement after each legalization (run pad_rf). The closing ECO, route_fix and both stepping-B scripts work on any routed database; on the current route, change 2 needs a spare range of 220 um, where it had 200 (run revb_range).
+
+The last finished layout, on the previous RTL, is floorplan g: a ring of the seven SRAMs with their read faces turned to the die edge, their dout capture flops in rows at each face and routing channels sized from their pins. Its route took 16 detailed-route passes, one round of antenna repair on the routed wires with 28 more passes (route_more, run more_c7), the closing ECO's 30 passes after the removal of 2,447 antenna diodes that the routed wires did not need (`runs/route_attempt7.rst`), and route_fix (`runs/route_fix.rst`), with no router violation at the end. The whole sign-off run on that route (run signoff_rf_c7p30e2) ends SIGNOFF OPEN with 26 checks passed, among them LVS, setup and hold in both modes at every corner, clocks (port registers and clock-pin slew), structure, grid, placement, crossings, equiv, rtl, gatesim, macros, parasitics, corners, sdc, constrained, exceptions, power, IR and the goals. It misses electrical (314 slew pins at ss), antenna (6 nets, five of them SRAM address pins), DRC (1, a minimum-area piece of met1) and routing (the same piece). `signoff/pending` lists each miss with its figure and cause. Rev B is built from rev A's routed database by the two stepping-B scripts.
 
 ## Targets and results
 
 Rev A's routed figures are of the previous RTL, with the flow at `e5ccf67` to the detailed route (runs gr_c7, dr_c7), the route_more stage of `b6dd043` (run more_c7), the closing ECO with its diode step at `cacf6d0` (run ce_c7p30), route_fix, fill and GDS at `637af64` (run rf_c7p30e, whose `route_fix.tcl` equals that of this line but for a placement fallback that its run never reached), and sign-off on that (run signoff_rf_c7p30e2, configuration of `177f2d6` and pending rows of `d841dc6`). Own checks marked own_rf_c7p30e ran on rf_c7p30e's final database. Runs ce_c7, signoff_c7 and own_c7 are the same route without the diode step and with 10 closing passes, and ce_c7p30, signoff_c7p30 and own_c7p30 the route before route_fix. Rev B's figures are named in its rows.
 
-This route is the seventh on floorplan g. Against the previous rev A (runs ce_hold and signoff_ce) it adds two status leaves, the face cells placed clear of taps before each legalization, repair on the first global route 20% inside the slew and capacitance limits, clock nets kept on their earlier guides where a later route takes them round the SRAMs, one round of antenna repair on the routed wires in route_more, and a closing ECO that first takes out the diodes that the routed wires do not need and then also takes any register input under 0 ns of hold at ff. Slew pins at ss went from 2,514 to 308, antenna nets from 133 to 15, router violations from 17 to 5, deck violations from 2 to 1 and LVS shorts from 9 to 4, and the status leaf's clock-pin slew now passes. route_fix then took the router violations and LVS shorts to 0 and the antenna nets to 6, with 314 slew pins at ss. A fresh clone built the same route stage by stage through detailed routing (run clean_c7), and it repeated route_more too (run clean_c7, continued). The same clone, brought to this line, ran `make signoff` from there: route_fix gave a database equal byte for byte to rf_c7p30e's, and sign-off and the own checks gave the same figures (run clean_rfe, `runs/south_band.rst`).
+A fresh clone built that route stage by stage through detailed routing and route_more (run clean_c7), and `make signoff` in the same clone then gave a route_fix database equal byte for byte to rf_c7p30e's, with the same sign-off and own-check figures (run clean_rfe, `runs/south_band.rst`).
 
 | Target | Requirement | Measured | Run |
 |---|---|---|---|
@@ -28,7 +32,7 @@ This route is the seventh on floorplan g. Against the previous rev A (runs ce_ho
 | Utilization | 45% | 45.42% routed (440,949 um² over 970,903 um²; 46.04% without the diode step, run own_c7); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_rf_c7p30e), `make check_floorplan` (run dr_c7) |
 | Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_rf_c7p30e2) |
 | Global route | no overflow | 168 after the clock tree, repair and antenna repair, kept for detailed routing (missed) | `make global_route` (run gr_c7), `runs/route_attempt7.rst` |
-| Layout of the current RTL (rev A) and rev B on it, signed off | routed to GDS with views, whole sign-off of both revisions | not finished (missed): global route 169 overflow units, 1,016 diodes, setup -0.350 ns at ss on the guides; detailed route 200 router violations, 214 antenna nets, no open net; route_more 49 violations after 21 passes, stopped, and 7 violations and 41 antenna nets after 30 passes in a clean-checkout run that then stopped in the closing ECO's placement check; closing ECO straight on the detailed route 1 violation, 217 antenna nets (scratch) | `make detail_route` at `f301e40` (runs gr_face, dr_face), `make route_more` at `f301e40` (run more_face), `make signoff` at `4b1f0ea` (run signoff_4b1f0ea), `make closing_eco` on a copy (run ce_face), `runs/south_rows.rst`, `runs/route_more_padding.rst` |
+| Layout of the current RTL (rev A) and rev B on it, signed off | routed to GDS with views, whole sign-off of both revisions | not finished (missed): global route 169 overflow units, 1,016 diodes, setup -0.350 ns at ss on the guides; detailed route 200 router violations, 214 antenna nets, no open net; closing ECO on the detailed route 1 router violation, 217 antenna nets, no open net, 6 delay cells; route_fix 0 violations after its own reroute, 217 diodes on 185 nets and 0 again, then 31 diodes on 31 nets and 41 violations after 5 passes, still running when this line landed; 32 SRAM pins over the antenna rule get no diode; no GDS, views or sign-off run of either revision | `make detail_route` at `fde1407` (runs gr_face, dr_face2), `make signoff` at `48c5d13` (run sg_48c5d13), `runs/current_layout.rst` |
 | Detailed route | no violation | 0 after route_fix; 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 5 after the closing ECO's diode step and 30 passes | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7p30), `make route_fix` (run rf_c7p30e) |
 | Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.030 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_rf_c7p30e2), `runs/route_attempt7.rst` |
 | Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included; worst clock-pin slew 142.9 ps at tt | `signoff` clocks (run signoff_rf_c7p30e2), `runs/route_attempt5.rst` |
@@ -54,7 +58,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, a route with no router violation and LVS matching, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open: rev A's layout of the current RTL and rev B on it, with both sign-off runs (the flow has run through detailed routing on this RTL, with 200 router violations left, run dr_face). Open on the previous RTL's layout, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, was tried on side lines that were not kept (`runs/south_band.rst` describes them): its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
+Open: rev A's layout of the current RTL and rev B on it, with both sign-off runs (the flow has run through the closing ECO on this RTL, and route_fix was running when this line landed, run sg_48c5d13). Open on the previous RTL's layout, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, was tried on side lines that were not kept (`runs/south_band.rst` describes them): its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
 
 ## Tools
 
@@ -66,8 +70,8 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 |---|---|
 | `make ci` | the test command: model self-checks, `signoff run --only lock,design,bench,coverage,mutants` (goals needs a routed die area and is left to the whole run), `make farrow_orders` and `make farrow_orders_broken` (the bench at FARROW_ORDER 3 and 4, which sign-off's items do not reach), the flow to global placement with `signoff run --early`, and the floorplan check after detailed placement |
 | `make cases` | rewrites `tests/cases` from the model and fails if they change |
-| `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `spares`, `scan_stitch`, `detail_place`, `clock_tree`, `global_route`, `detail_route`, `route_more`, `closing_eco`, `route_fix`, `finish`, `gds` | the flow stages, each saving a database in `build/flow` (route_more starts with one round of antenna repair on the routed wires, legalizes the new diodes again with every other cell locked and checks the placement; closing_eco starts by taking out the diodes that the routed wires do not need, with their wire stubs, in `10b_diodes.odb`; route_fix moves the cells beside the router's last violations, routes their nets again and gives pins over the antenna rule diodes) |
-| `make route_eco`, `make layout_image` | antenna and timing repair on the routed database in a session of its own (off the way to `final.odb` for now); the small layout picture of the GDS |
+| `make synth`, `floorplan`, `grid`, `taps`, `scan`, `global_place`, `spares`, `scan_stitch`, `detail_place`, `clock_tree`, `global_route`, `detail_route`, `closing_eco`, `route_fix`, `finish`, `gds` | the flow stages, each saving a database in `build/flow` (closing_eco starts from the detailed route by taking out the diodes that the routed wires do not need, with their wire stubs, in `10b_diodes.odb`; route_fix moves the cells beside the router's last violations, routes their nets again and gives pins over the antenna rule diodes, keeping the tie cells' padding) |
+| `make route_more`, `make route_eco`, `make layout_image` | off the way to `final.odb`: one round of antenna repair on the routed wires with 30 more router passes (the new diodes legalized again with every other cell locked, and the placement checked), and antenna and timing repair on the routed database in a session of its own; the small layout picture of the GDS |
 | `make views` | hand-off views in `build/flow/views`: GDS, LEF, Liberty and SPEF for each corner (a session each), netlist, SDC |
 | `make signoff` | the flow from a clean checkout to GDS, the views, the project's own checks (`signoff_own`) and the whole sign-off run of rev A, then rev B from rev A's routed database with its views, own checks and sign-off run (`signoff_revb`) |
 | `make check_route`, `check_spares`, `clock_report` | routed layout checks, spare share and distance, clock insertion, skew and port-register spread at each corner |
@@ -86,6 +90,6 @@ The project needs the installed `signoff` command (sign-off), OpenROAD-flow-scri
 | `make farrow_orders` | the testbench at FARROW_ORDER 3 and 4: the model's cases for each order, the bench built with the top at that order and every run against those cases (`farrow_orders_broken` shows each run failing with order 3 against the order-2 cases) |
 | `make scan_shift_timed` | shift simulation of the routed netlist with SDF at ss and ff (`scan_shift_timed_broken` shows it failing on a broken chain) |
 
-`build/` should be a link to a folder outside the checkout (for example under `/var/cache`). `.ci/run` installs what CI needs and runs `make ci`, which took 2,083 s at `800ad27` on 14 cores (run ci_800ad27), over the aim of 20 minutes (a row in `signoff/pending`).
+`build/` should be a link to a folder outside the checkout (for example under `/var/cache`). `.ci/run` installs what CI needs and runs `make ci`, which took 2,083 s at `800ad27` on 14 cores (run ci_800ad27) and 2,290 s at `48c5d13` on 7 cores beside a layout run (run ci_48c5d13), over the aim of 20 minutes (a row in `signoff/pending`).
 
 The block is flat, so flat timing across a hierarchy does not apply. The SDC sets no separate limit on clock-path slew, so the project has no clock-slew script; sign-off's clocks check holds clock pins to its own limits.
