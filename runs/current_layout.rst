@@ -34,7 +34,14 @@ route_fix
 
 route_fix read the closing ECO's one violation, padded the 9 cells within 3 um of it, and moved 8 of them, all in the register block (up to 8.7 um, with the tie cells' padding set for the first time in this stage), and the placement check passed. It routed 24 nets again, 7 of them with straight guides, and the router went 306, 148, 146, 143, 117, 116, 79, 32, 11 and 7 to 0 violations.
 
-Its first antenna round then found 217 cell pins over the rule on 185 nets and placed 217 diodes (up to 12.2 um from their first sites, every other cell locked); the placement check passed again. 32 SRAM pins got no diode, as the stage intends: 12 on CAP_OBS, 9 on CAP_REF, 6 on SPEC_NOISE, 3 on SPEC_RES, 1 on TWIDDLE and 1 on WINDOW. These are the figures of route_fix on ce_face. The reroute went 3,801, 1,215, 897, 419, 311, 298, 292, 280, 278, 264, 132, 60, 42, 40, 39, 2 and 0, with passes of 2 to 10 minutes. It reached 0 violations again. The check after it found 63 nets over the rule: the same 32 SRAM pins and 31 cell pins on 31 nets. The second round placed 31 diodes, and its reroute went 392, 103, 73, 41 and 41 in its first 5 passes, about 10 minutes each. That is where the stage stood when this record was written, 3 hours 10 minutes after it began. Whatever the second round leaves over the rule stays, since the stage has no third round, and the 32 SRAM pins stay over it in any case.
+Its first antenna round then found 217 cell pins over the rule on 185 nets and placed 217 diodes (up to 12.2 um from their first sites, every other cell locked); the placement check passed again. 32 SRAM pins got no diode, as the stage intends: 12 on CAP_OBS, 9 on CAP_REF, 6 on SPEC_NOISE, 3 on SPEC_RES, 1 on TWIDDLE and 1 on WINDOW. These are the figures of route_fix on ce_face. The reroute went 3,801, 1,215, 897, 419, 311, 298, 292, 280, 278, 264, 132, 60, 42, 40, 39, 2 and 0, with passes of 2 to 10 minutes. It reached 0 violations again. The check after it found 63 nets over the rule: the same 32 SRAM pins and 31 cell pins on 31 nets. The second round placed 31 diodes, and its reroute went 392, 103, 73, 41, 3, 2, 1 and 0, with passes of up to 10 minutes. The stage has no third round:
+
+.. code-block:: text
+
+   route fix: 0 violations, 50 antenna nets, 0 unrouted nets
+   stage route_fix took 12659 s
+
+Of the 50, 32 are the SRAM pins. Fill then took 29 s (``final: 50 antenna nets``), and the GDS streamed in 11 s; check_gds passed, with 107,643 cells and 387,241 vias of 10 kinds in both the GDS and the DEF.
 
 Rev B on the closing ECO's database
 -----------------------------------
@@ -49,4 +56,4 @@ To learn early whether the stepping-B scripts run on the new route, both were ru
 Not done
 --------
 
-When this record was written, route_fix was in its first antenna round, and make signoff was still running. Fill, GDS, the views, rev A's sign-off, both stepping-B changes on rev A's routed database with their proofs, rev B's GDS, the front-end XOR and rev B's sign-off have not run on the current RTL. A clean checkout was not used, for the reason under Build.
+When this record was written, make signoff was writing the views. The views, rev A's sign-off, both stepping-B changes on rev A's routed database with their proofs, rev B's GDS, the front-end XOR and rev B's sign-off have not run on the current RTL. A clean checkout was not used, for the reason under Build.

@@ -8,7 +8,7 @@ The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of
 
 The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`); three of them give wrong results or a stalled capture. The last layout routed to GDS and signed off is of the RTL of `fd343bb`, which has all four defects: route rf_c7p30e, its sign-off run signoff_rf_c7p30e2, and rev B built from it. The chip that this layout describes is therefore wrong. Every routed and sign-off figure in the table below is of it, except in the row of the current RTL's layout.
 
-Rev A's layout of the current RTL is not finished, and rev B has not been built on it. `make signoff` at `48c5d13` (run sg_48c5d13, `runs/current_layout.rst`) ran in a build whose stages from synthesis to the detailed route had been made at `fde1407` from inputs of the same content (run dr_face2), so make's content stamps kept them; it is not a run from a clean checkout. On floorplan g, with SPEC_NOISE's south rows kept for its face cells (`runs/south_rows.rst`), the global route keeps 169 overflow units and 1,016 diodes, and the detailed route ends at 200 router violations, 214 antenna nets and no open net (runs gr_face, dr_face2). The closing ECO, now straight on the detailed route, took out 410 diodes that the routed wires do not need, put 6 delay cells at the reset synchronizers for shift-mode hold, and ended at 1 router violation, 217 antenna nets and no open net, in 7,137 s. route_fix moved 8 cells beside that violation and routed their nets to 0 violations. Its first antenna round gave 217 diodes to 185 nets, leaving 32 SRAM pins without a diode as it is written to, and the reroute reached 0 violations again; its second round gave 31 diodes to 31 nets, and that reroute was at 41 violations after 5 passes when this line landed, with `make signoff` still running. Fill, GDS, the views, rev A's sign-off, both stepping-B changes with their proofs, rev B's GDS, the front-end XOR and rev B's sign-off have not run on the current RTL. The chain from synthesis takes longer than a working session here on 8 threads: 4.6 hours to the detailed route, 2 hours for the closing ECO, more than 3 hours for route_fix, then GDS, views and the two sign-off runs.
+Rev A's layout of the current RTL is routed to GDS but not signed off, and rev B has not been built on it. `make signoff` at `48c5d13` (run sg_48c5d13, `runs/current_layout.rst`) ran in a build whose stages from synthesis to the detailed route had been made at `fde1407` from inputs of the same content (run dr_face2), so make's content stamps kept them; it is not a run from a clean checkout. On floorplan g, with SPEC_NOISE's south rows kept for its face cells (`runs/south_rows.rst`), the global route keeps 169 overflow units and 1,016 diodes, and the detailed route ends at 200 router violations, 214 antenna nets and no open net (runs gr_face, dr_face2). The closing ECO, now straight on the detailed route, took out 410 diodes that the routed wires do not need, put 6 delay cells at the reset synchronizers for shift-mode hold, and ended at 1 router violation, 217 antenna nets and no open net, in 7,137 s. route_fix moved 8 cells beside that violation and routed their nets to 0 violations. Its first antenna round gave 217 diodes to 185 nets, leaving 32 SRAM pins without a diode as it is written to, and the reroute reached 0 violations again; its second round gave 31 diodes to 31 nets, and route_fix ended at 0 router violations, 50 antenna nets and no open net in 12,659 s. Fill and GDS followed (check_gds passes: 107,643 cells and 387,241 vias in both the GDS and the DEF); the views were being written when this line landed, with `make signoff` still running. The views, rev A's sign-off, both stepping-B changes with their proofs, rev B's GDS, the front-end XOR and rev B's sign-off have not run on the current RTL. The chain from synthesis takes longer than a working session here on 8 threads: 4.6 hours to the detailed route, 2 hours for the closing ECO, 3.5 hours for route_fix, then GDS, views and the two sign-off runs.
 
 route_more (one antenna repair round on the routed wires and 30 more router passes) and route_eco are in the tree but off the way to `final.odb`. route_more last ran in the chain at `4b1f0ea` (run signoff_4b1f0ea, on other machines: 7 violations and 41 antenna nets after 30 passes, then the closing ECO's placement check stopped on a diode that its round had put in a tie cell's padding). Its mend at `800ad27`, which legalizes those diodes again and checks the placement, ran once on a scratch copy with one pass (run more_pad, `runs/route_more_padding.rst`). route_fix, which also legalizes moved cells and new diodes on the routed database, sets the tie cells' padding first and checks the placement after each legalization (run pad_rf). The closing ECO, route_fix and both stepping-B scripts work on any routed database; on the current route, change 2 needs a spare range of 220 um, where it had 200 (run revb_range).
 
@@ -32,7 +32,7 @@ A fresh clone built that route stage by stage through detailed routing and route
 | Utilization | 45% | 45.42% routed (440,949 um² over 970,903 um²; 46.04% without the diode step, run own_c7); 42.17% at detailed placement, held to 42.5% there | `make check_route` (run own_rf_c7p30e), `make check_floorplan` (run dr_c7) |
 | Outline | at most 3,682,100 um² | 2,081.04 x 1,387.20 um (2,886,819 um²) for CELL_AREA 436,000 | `signoff` goals (run signoff_rf_c7p30e2) |
 | Global route | no overflow | 168 after the clock tree, repair and antenna repair, kept for detailed routing (missed) | `make global_route` (run gr_c7), `runs/route_attempt7.rst` |
-| Layout of the current RTL (rev A) and rev B on it, signed off | routed to GDS with views, whole sign-off of both revisions | not finished (missed): global route 169 overflow units, 1,016 diodes, setup -0.350 ns at ss on the guides; detailed route 200 router violations, 214 antenna nets, no open net; closing ECO on the detailed route 1 router violation, 217 antenna nets, no open net, 6 delay cells; route_fix 0 violations after its own reroute, 217 diodes on 185 nets and 0 again, then 31 diodes on 31 nets and 41 violations after 5 passes, still running when this line landed; 32 SRAM pins over the antenna rule get no diode; no GDS, views or sign-off run of either revision | `make detail_route` at `fde1407` (runs gr_face, dr_face2), `make signoff` at `48c5d13` (run sg_48c5d13), `runs/current_layout.rst` |
+| Layout of the current RTL (rev A) and rev B on it, signed off | routed to GDS with views, whole sign-off of both revisions | not finished (missed): global route 169 overflow units, 1,016 diodes, setup -0.350 ns at ss on the guides; detailed route 200 router violations, 214 antenna nets, no open net; closing ECO on the detailed route 1 router violation, 217 antenna nets, no open net, 6 delay cells; route_fix 0 violations after its own reroute, 217 diodes on 185 nets and 0 again, then 31 diodes on 31 nets: 0 violations, 50 antenna nets, no open net; GDS with check_gds passing; 32 SRAM pins over the antenna rule get no diode; no views or sign-off run of either revision when this line landed | `make detail_route` at `fde1407` (runs gr_face, dr_face2), `make signoff` at `48c5d13` (run sg_48c5d13), `runs/current_layout.rst` |
 | Detailed route | no violation | 0 after route_fix; 221 router violations after 16 passes, 82 after route_more's antenna repair and 28 passes, 5 after the closing ECO's diode step and 30 passes | `make detail_route` (run dr_c7), `make route_more` (run more_c7), `make closing_eco` (run ce_c7p30), `make route_fix` (run rf_c7p30e) |
 | Setup and hold, extracted, func and shift at ss, tt and ff | no violation | setup +0.193 ns; hold +0.250, +0.091 and +0.030 ns at ss, tt and ff in both modes, after five delay cells at the reset synchronizers for shift | `signoff` slack (run signoff_rf_c7p30e2), `runs/route_attempt7.rst` |
 | Clocks at the ports and clock slew | within 0.5 ns of the mean, 150 ps | every item passes, the status leaves included; worst clock-pin slew 142.9 ps at tt | `signoff` clocks (run signoff_rf_c7p30e2), `runs/route_attempt5.rst` |
@@ -58,7 +58,7 @@ The second RTL freeze is at commit `bd53d93`, after the shared align (`eb20765`)
 
 Closed: the specification, the interface description with the stepping-B rules of REDUCE_STATUS bit 4, the integration notes (`doc/integration.rst`), the review table (`doc/design_review.rst`), the reference model and its cases, the shared-datapath RTL with its Booth multipliers and their unit test, the testbench, constraints for both modes, floorplan g with the outline from the first route's area, the clock tree by region sized again on the global route, with status leaves (every clocks item passes), the dout capture at the SRAM faces (`make check_capture`), antenna diodes on the global route, the flow from synthesis to GDS and the hand-off views, a route with no router violation and LVS matching, the routed database's checks that pass in sign-off, the timed scan shift and the four-state run on the final netlist, both stepping-B changes' RTL, model and bench patches, both layout scripts with their proofs, rev B's GDS, views and sign-off configuration, and the front-end XOR with its self-test.
 
-Open: rev A's layout of the current RTL and rev B on it, with both sign-off runs (the flow has run through the closing ECO on this RTL, and route_fix was running when this line landed, run sg_48c5d13). Open on the previous RTL's layout, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, was tried on side lines that were not kept (`runs/south_band.rst` describes them): its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
+Open: rev A's layout of the current RTL and rev B on it, with both sign-off runs (the flow has run through the closing ECO on this RTL, route_fix and GDS, run sg_48c5d13; its views and sign-off were running when this line landed). Open on the previous RTL's layout, each with its figure in `signoff/pending`: 314 slew and 4 capacitance pins at ss on nets that detailed routing or the antenna repair took round congestion; 6 antenna nets, five of them SRAM address pins whose ratios lie on the met3 and met4 wires into the pin; one piece of met1 under minimum area where the closing ECO's diode step cut a stub (the DRC and routing misses); the global route's 168 overflow units; the routed cell count (42,502 against 36,000 to 40,000); the spare distance; rev B's routing (3 router violations and 3 shorts in sign-off), LVS (2 shorts), antenna (20) and electrical (481 slew pins at ss) misses, the shorts in the register block's square at the die's south edge, where change 2 now takes no spare; release 1.0 is recorded but not signed off, and rev A has moved on since (`doc/release.rst`). Four route attempts were not adopted (`runs/route_attempt3.rst`, `runs/route_attempt4.rst`, `runs/route_attempt5.rst`, and the density trial in `runs/route_attempt7.rst`); the fifth and the spares branch gave the status leaves and the face-cell placement that this route carries. Taking diodes out and routing their nets again (run thin_c7) left 562 router violations, and the diode step with 10 closing passes (run ce_c7p10) 85. The route_fix stage took rev A's last 5 router violations, its 4 LVS shorts and 9 of its 15 antenna nets away (run rf_c7p30e, `runs/route_fix.rst`). A slew step that buffers the long nets before the closing ECO, with a diode step that keeps metal above minimum area, was tried on side lines that were not kept (`runs/south_band.rst` describes them): its first closing ECO routed every net and left 90 slew pins at ss by own extraction (run slew_eval3), but 32 router violations and 43 antenna nets; none of the route_fix runs on it or on the second version's closing ECO (27 violations, 109 slew pins) reached a clean route, since the violations sit among the port cells of the band along the south edge (`runs/south_band.rst`).
 
 ## Tools
 
