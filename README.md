@@ -4,7 +4,7 @@ tufa-aclr is the reference-subtracted ACLR estimator of the radio unit's observa
 
 ![tufa_aclr routed on floorplan g, metal 1 to 4 of the GDS: the seven SRAMs in a ring with their read faces to the die edge, the logic in the cross between them, the keep-out in the southeast corner](runs/final_layout.png)
 
-The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run rf_c7p30e.
+The picture is made by `make layout_image` (`flow/gds_image.py`) from the GDS of run sg_48c5d13, rev A of the current RTL, which is routed but not signed off.
 
 The design is **not signed off**. Four RTL defects were mended at `88f209d` and `e6259ef`, each with a testbench check that fails on the previous RTL (`runs/rtl_defects.rst`); three of them give wrong results or a stalled capture. The last layout routed to GDS and signed off is of the RTL of `fd343bb`, which has all four defects: route rf_c7p30e, its sign-off run signoff_rf_c7p30e2, and rev B built from it. The chip that this layout describes is therefore wrong. Every routed and sign-off figure in the table below is of it, except in the row of the current RTL's layout.
 
